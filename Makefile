@@ -16,7 +16,7 @@ DEVICE := --85k --package CABGA381 --speed 8
 LPF    := constraints/gw_top.lpf
 SEEDS  := 1 2 3 4
 
-.PHONY: all ci lint pins synth pack pnr full tools clean
+.PHONY: all ci lint pins clocks synth pack pnr full tools clean
 all: ci
 
 include model/model.mk
@@ -38,16 +38,22 @@ lint:
 pins:
 	$(PYTHON) scripts/check_pins.py
 
+# constraint frequencies, PLL outputs and synthesis settings against the clock table
+CLOCK_LOGS := $(BUILD)/synth/gw_shell.log $(foreach v,$(VARIANTS),$(BUILD)/synth/gw_top_$(v).log)
+
+clocks:
+	$(PYTHON) scripts/check_clocks.py --netlist $(BUILD)/synth/gw_shell.json --logs $(CLOCK_LOGS)
+	$(PYTHON) scripts/check_clocks.py --selftest --netlist $(BUILD)/synth/gw_shell.json --logs $(BUILD)/synth/gw_shell.log
+
 # Full-size release run from a clean checkout: place and route of both images
 # on four seeds with the shell comparison, bitstreams, the protocol models, the
 # long testbench cases, coverage, the netlist smoke test and the four-state run.
+# The simulations run beside place and route, which keeps eight cores busy.
 full: tools
 	$(MAKE) synth
-	$(MAKE) -j 8 pnr
-	$(MAKE) bitstreams
-	$(MAKE) model
+	$(MAKE) clocks
 	$(MAKE) cases-long
-	$(MAKE) release-sim
+	$(MAKE) -j 12 pnr bitstreams model release-sim
 
 tools:
 	bash scripts/install_tools.sh

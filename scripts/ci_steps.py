@@ -21,6 +21,7 @@ LANES = [
     [("tb-short", "make -s tb-short TB_PARALLEL=6"),
      ("tb-selftest", "make -s tb-selftest")],
     [("synth", "make -s -j 3 synth"),
+     ("clocks", "make -s clocks"),
      ("pack", "make -s -j 2 pack"),
      ("iologic", "scripts/check_iologic.py build/pnr/pack_gre.log build/pnr/pack_udp.log")],
     [("planted-faults", "make -s planted")],

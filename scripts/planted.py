@@ -432,8 +432,8 @@ OPERATORS = {
 }
 
 CHECK_OF_OPERATOR = {
-    "io_type": "pins", "locate_move": "pins", "delete_frequency": "pins",
-    "drop_synth_option": "synth", "device_flag": "iologic/pack",
+    "io_type": "pins", "locate_move": "pins", "delete_frequency": "clocks-lpf",
+    "drop_synth_option": "clocks", "device_flag": "iologic/pack",
     "region_edge": "iologic/pack", "owner_region": "iologic/pack",
 }
 
@@ -472,7 +472,8 @@ def command_draw(args):
         with open(os.path.join(ROOT, path)) as handle:
             texts[path] = handle.read()
         for number, code, comment in code_lines(path, texts[path]):
-            operators = [op for op in OPERATORS if sites_of(op, path, code, texts[path])]
+            operators = [op for op in OPERATORS if (not args.operator or op in args.operator)
+                         and sites_of(op, path, code, texts[path])]
             if operators:
                 candidates.append((path, number, code, comment, operators))
     if not candidates:
@@ -666,9 +667,9 @@ def case_variant(path):
 
 def check_family(check):
     """Checks that share build products in one tree."""
-    if check in ("synth", "iologic/pack"):
+    if check in ("synth", "iologic/pack", "clocks"):
         return "synth"
-    if check == "pins":
+    if check in ("pins", "clocks-lpf"):
         return "pins"
     return "tb"
 
@@ -683,6 +684,21 @@ def run_check(check, tree, log, build_jobs):
         if code and "check_pins: FAIL" in text:
             return "fail", "pins: " + text.split("check_pins: ")[1].splitlines()[0]
         return "error", "pins exit %s without a verdict" % code
+
+    if check in ("clocks", "clocks-lpf"):
+        command = [sys.executable, "scripts/check_clocks.py"]
+        if check == "clocks":
+            targets = ["build/synth/gw_shell.json", "build/synth/gw_top_gre.json"]
+            if run(["make", "-s"] + targets, tree, log, SYNTH_TIMEOUT) != 0:
+                return "error", "make %s failed" % " ".join(targets)
+            command += ["--netlist", targets[0], "--logs", "build/synth/gw_shell.log", "build/synth/gw_top_gre.log"]
+        code = run(command, tree, log, 120)
+        text = open(log, errors="replace").read()
+        if code == 0 and "check_clocks: PASS" in text:
+            return "pass", check
+        if code and "check_clocks: FAIL" in text:
+            return "fail", "clocks: " + text.rsplit("check_clocks: ", 1)[1].splitlines()[0]
+        return "error", "check_clocks exit %s without a verdict" % code
 
     if check in ("synth", "iologic/pack"):
         target = "build/synth/gw_top_gre.json" if check == "synth" else "build/pnr/pack_gre.log"
@@ -870,6 +886,8 @@ def main():
     draw.add_argument("--seed", type=int)
     draw.add_argument("--unit", action="append", choices=sorted(UNITS))
     draw.add_argument("--constraints", action="store_true", help="draw from the constraints and flow settings")
+    draw.add_argument("--operator", action="append", choices=sorted(OPERATORS),
+                      help="draw only lines that take one of these operators")
     draw.add_argument("--check", help="check expected to catch it, for RTL a case name (default %s)" % DEFAULT_CASE)
     draw.add_argument("--dry-run", action="store_true")
 
