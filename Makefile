@@ -23,6 +23,7 @@ include model/model.mk
 include tb/tb.mk
 include murphi/model.mk
 include flow/flow.mk
+include flow/ooc.mk
 include tests/planted/planted.mk
 include tb/unit/unit.mk
 -include flow/release.mk
