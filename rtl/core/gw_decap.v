@@ -10,7 +10,10 @@ module gw_decap #(
 ) (
     input              clk,
     input              rst,
-    input              step,
+    input              step_receive,
+    input              step_fifo,
+    input              step_parse,
+    input              step_output,
 
     input      [36:0]  rx_entry,
     input              rx_valid,
@@ -86,7 +89,7 @@ module gw_decap #(
     gw_ctx_rx receive (
         .clk       (clk),
         .rst       (rst),
-        .step      (step),
+        .step      (step_receive),
         .rx_entry  (rx_entry),
         .rx_valid  (rx_valid),
         .rx_pop    (rx_pop),
@@ -102,8 +105,34 @@ module gw_decap #(
         .out_data  (in_data)
     );
 
-    // delay FIFO, which takes only the words from the one holding the top entry's first half
+    // Strobes of the coming step, registered in the cycle before it. The
+    // receive outputs and the parse state change only at the end of a step
+    // cycle, so each strobe equals the step-gated term it replaces in every
+    // cycle, and the step flip-flop no longer drives the parse control.
     wire        keep;
+    reg         f_parsing;
+    reg         fifo_wr;
+    reg         word_in;
+    reg         word_sof;
+    reg         word_parse;
+    reg         frame_end;
+
+    always @(posedge clk) begin
+        fifo_wr    <= ~step_fifo & in_valid & (in_end | keep);
+        word_in    <= ~step_parse & in_valid & ~in_end;
+        word_sof   <= ~step_parse & in_valid & ~in_end & in_sof;
+        word_parse <= ~step_parse & in_valid & ~in_end & (in_sof | f_parsing);
+        frame_end  <= ~step_parse & in_valid & in_end;
+        if (rst) begin
+            fifo_wr    <= 1'b0;
+            word_in    <= 1'b0;
+            word_sof   <= 1'b0;
+            word_parse <= 1'b0;
+            frame_end  <= 1'b0;
+        end
+    end
+
+    // delay FIFO, which takes only the words from the one holding the top entry's first half
     wire [35:0] head;
     wire        head_valid;
     reg         take;
@@ -111,10 +140,10 @@ module gw_decap #(
     gw_ctx_fifo delay (
         .clk      (clk),
         .rst      (rst),
-        .step     (step),
-        .wr       (step & in_valid & (in_end | keep)),
+        .step     (step_fifo),
+        .wr       (fifo_wr),
         .wr_data  (in_end ? {1'b1, 34'd0, in_good} : {1'b0, in_eof, in_bytes, in_data}),
-        .rd       (step & take),
+        .rd       (step_fifo & take),
         .head     (head),
         .head_valid (head_valid),
         .room     (room)
@@ -123,7 +152,6 @@ module gw_decap #(
     // parse of the outer headers and the inner stack
     reg  [5:0]  f_word;
     reg  [15:0] f_prev;
-    reg         f_parsing;
     reg         f_done;
     reg         f_mac_high;
     reg         f_mac_low;
@@ -150,9 +178,7 @@ module gw_decap #(
     reg  [2:0]  f_depth;
     reg  [79:0] f_stack;
 
-    wire        word_in = step & in_valid & ~in_end;
     wire [5:0]  index = f_word;
-    wire        active = in_sof | f_parsing;
     // bytes 4k+14 to 4k+17 of the frame end in word k+4, so every outer field
     // and every inner entry is one aligned word
     wire [31:0] aligned = {f_prev[7:0], f_prev[15:8], in_data[7:0], in_data[15:8]};
@@ -177,19 +203,36 @@ module gw_decap #(
         entry_in_length  <= next_end <= f_length;
     end
 
+    // Entry decisions, registered every cycle but read only with word_parse.
+    // Their inputs hold from the cycle before a step, so they are exact there,
+    // as entry_in_length already is.
+    reg         entry_first;
+    reg         entry_more;
+    reg         entry_last;
+    reg         entry_last_length;
+
+    always @(posedge clk) begin
+        entry_first       <= entry_here & entry_whole & (f_depth == 3'd0);
+        entry_more        <= entry_here & entry_whole;
+        entry_last        <= in_eof | (entry_here & (~entry_whole | aligned[8] | f_depth == 3'd3));
+        entry_last_length <= entry_here & (f_depth != 3'd0);
+    end
+
+    wire entry_take = entry_first | (entry_more & entry_in_length);
+
     always @(posedge clk) begin
         if (word_in) begin
             f_prev <= in_data[31:16];
             f_word <= (index == 6'd63) ? 6'd63 : index + 6'd1;
         end
         // clear at each end so that nothing carries into the next sof word
-        if (step && in_valid && in_end) begin
+        if (frame_end) begin
             f_word     <= 6'd0;
             f_ip_on    <= 1'b0;
             f_stack_on <= 1'b0;
         end
 
-        if (word_in && in_sof) begin
+        if (word_sof) begin
             f_mac_high   <= {in_data[7:0], in_data[15:8], in_data[23:16], in_data[31:24]} == own_mac[47:16];
             f_mac_low    <= 1'b0;
             f_type_ok    <= 1'b0;
@@ -199,7 +242,7 @@ module gw_decap #(
             f_stack      <= 80'd0;
         end
 
-        if (word_in && active) begin
+        if (word_parse) begin
             if (index == 6'd1)
                 f_mac_low <= {in_data[7:0], in_data[15:8]} == own_mac[15:0];
             if (index == 6'd3)
@@ -244,7 +287,7 @@ module gw_decap #(
                 f_skip_one <= 1'b0;
 
             // inner stack, entries past the total length are not taken
-            if (entry_here && entry_whole && (f_depth == 3'd0 || entry_in_length)) begin
+            if (entry_take) begin
                 if (f_depth == 3'd0) begin
                     f_top       <= aligned[11:0];
                     f_top_ok    <= 1'b1;
@@ -279,10 +322,10 @@ module gw_decap #(
     reg        checksum_ok;
 
     always @(posedge clk) begin
-        if (step) begin
+        if (step_parse) begin
             pair       <= aligned[31:16] + aligned[15:0];
-            pair_valid <= word_in & active & (index == 6'd4 || (f_ip_on && f_ip_left != 4'd0));
-            if (word_in && in_sof)
+            pair_valid <= word_parse & (index == 6'd4 || (f_ip_on && f_ip_left != 4'd0));
+            if (word_sof)
                 sum <= 21'd0;
             else if (pair_valid)
                 sum <= sum + {4'd0, pair};
@@ -294,9 +337,7 @@ module gw_decap #(
     end
 
     // parse state; the descriptor stays busy from sof until handed over
-    wire parse_end = word_in & active &
-                     (in_eof | (entry_here & (~entry_whole | (f_depth != 3'd0 && !entry_in_length) |
-                                              aligned[8] | f_depth == 3'd3)));
+    wire parse_end = word_parse & (entry_last | (entry_last_length & ~entry_in_length));
     reg  handoff;
 
     always @(posedge clk) begin
@@ -304,11 +345,11 @@ module gw_decap #(
             f_done <= 1'b0;
             f_busy <= 1'b0;
         end
-        if (word_in && in_sof) begin
+        if (word_sof) begin
             f_busy    <= 1'b1;
             f_parsing <= 1'b1;
         end
-        if (parse_end || (step && in_valid && in_end && f_parsing)) begin
+        if (parse_end || (frame_end && f_parsing)) begin
             f_parsing <= 1'b0;
             f_done    <= 1'b1;
         end
@@ -362,7 +403,14 @@ module gw_decap #(
     // the frame's last byte is byte 13 + total length, in word (13 + length) / 4
     wire [16:0] tail = {1'b0, f_length} + 17'd13;
 
-    always @* handoff = step & f_done & ~p_valid;
+    // handoff and load are registered in the cycle before the step, as the
+    // parse strobes are. The lookup's done pulse falls in a step cycle, so
+    // p_wait and the p_ fields behind load_reason also change only at steps.
+    always @(posedge clk) begin
+        handoff <= ~step_output & f_done & ~p_valid;
+        if (rst)
+            handoff <= 1'b0;
+    end
 
     always @(posedge clk) begin
         if (handoff) begin
@@ -448,7 +496,14 @@ module gw_decap #(
     reg        b_swap;
     reg [15:0] b_type;
 
-    always @* load = step & (b_state == B_IDLE) & p_valid & ~p_wait;
+    reg [3:0] load_reason;
+
+    always @(posedge clk) begin
+        load <= ~step_output & (b_state == B_IDLE) & p_valid & ~p_wait;
+        load_reason <= late_reason;
+        if (rst)
+            load <= 1'b0;
+    end
 
     wire head_data = head_valid & ~head[35];
     wire head_end  = head_valid & head[35];
@@ -486,7 +541,7 @@ module gw_decap #(
     // output datapath
     always @(posedge clk) begin
         if (load) begin
-            b_reason <= late_reason;
+            b_reason <= load_reason;
             b_dmac   <= p_mac;
             b_smac   <= port_mac[48 * p_port +: 48];
             b_entry  <= {p_label, p_top[11:8], p_top[7:0] - 8'd1};
@@ -498,7 +553,7 @@ module gw_decap #(
             fb_ring  <= p_port[1:0];
         end
 
-        if (step && b_state == B_FORWARD) begin
+        if (step_output && b_state == B_FORWARD) begin
             if (!head_done) begin
                 fb_data <= {4'b0011, head_word};
                 if (head_data && b_skip)
@@ -525,7 +580,7 @@ module gw_decap #(
         ev_valid  <= 1'b0;
 
         if (load) begin
-            b_state <= (late_reason == 4'd0) ? B_FORWARD : B_DROP;
+            b_state <= (load_reason == 4'd0) ? B_FORWARD : B_DROP;
             b_head  <= 2'd0;
             b_first <= 1'b1;
             head_done <= 1'b0;
@@ -533,7 +588,7 @@ module gw_decap #(
             b_short <= 1'b0;
         end
 
-        if (step) begin
+        if (step_output) begin
             case (b_state)
                 B_FORWARD: begin
                     if (!head_done) begin
@@ -594,5 +649,31 @@ module gw_decap #(
         fb_bf_offset <= 4'd0;
         fb_bf_data   <= 32'd0;
     end
+
+`ifdef SIM
+    // registered strobes against the step-gated terms they replace
+    reg strobe_check;
+    initial strobe_check = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            strobe_check <= 1'b1;
+        else if (strobe_check &&
+                 (fifo_wr    != (step_fifo & in_valid & (in_end | keep)) ||
+                  word_in    != (step_parse & in_valid & ~in_end) ||
+                  word_sof   != (step_parse & in_valid & ~in_end & in_sof) ||
+                  word_parse != (step_parse & in_valid & ~in_end & (in_sof | f_parsing)) ||
+                  frame_end  != (step_parse & in_valid & in_end) ||
+                  handoff    != (step_output & f_done & ~p_valid) ||
+                  load       != (step_output & (b_state == B_IDLE) & p_valid & ~p_wait) ||
+                  (load && load_reason != late_reason) ||
+                  (word_parse && entry_take != (entry_here & entry_whole &
+                                                (f_depth == 3'd0 || entry_in_length))) ||
+                  (word_parse && parse_end != (in_eof | (entry_here & (~entry_whole | aligned[8] |
+                                                                         (f_depth != 3'd0 && !entry_in_length) |
+                                                                         f_depth == 3'd3))))))
+            $error("%m: registered step strobe differs from its step-gated term");
+    end
+`endif
 
 endmodule

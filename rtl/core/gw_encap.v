@@ -10,7 +10,10 @@ module gw_encap #(
 ) (
     input              clk,
     input              rst,
-    input              step,
+    input              step_receive,
+    input              step_fifo,
+    input              step_parse,
+    input              step_output,
 
     input      [36:0]  rx_entry,
     input              rx_valid,
@@ -85,7 +88,7 @@ module gw_encap #(
     gw_ctx_rx receive (
         .clk       (clk),
         .rst       (rst),
-        .step      (step),
+        .step      (step_receive),
         .rx_entry  (rx_entry),
         .rx_valid  (rx_valid),
         .rx_pop    (rx_pop),
@@ -101,6 +104,32 @@ module gw_encap #(
         .out_data  (in_data)
     );
 
+    // Strobes of the coming step, registered in the cycle before it. The
+    // receive outputs and the parse state change only at the end of a step
+    // cycle, so each strobe equals the step-gated term it replaces in every
+    // cycle, and the step flip-flop no longer drives the parse control.
+    reg         f_parsing;
+    reg         fifo_wr;
+    reg         word_in;
+    reg         word_sof;
+    reg         word_parse;
+    reg         frame_end;
+
+    always @(posedge clk) begin
+        fifo_wr    <= ~step_fifo & in_valid;
+        word_in    <= ~step_parse & in_valid & ~in_end;
+        word_sof   <= ~step_parse & in_valid & ~in_end & in_sof;
+        word_parse <= ~step_parse & in_valid & ~in_end & (in_sof | f_parsing);
+        frame_end  <= ~step_parse & in_valid & in_end;
+        if (rst) begin
+            fifo_wr    <= 1'b0;
+            word_in    <= 1'b0;
+            word_sof   <= 1'b0;
+            word_parse <= 1'b0;
+            frame_end  <= 1'b0;
+        end
+    end
+
     // delay FIFO
     wire [35:0] head;
     wire        head_valid;
@@ -109,10 +138,10 @@ module gw_encap #(
     gw_ctx_fifo delay (
         .clk      (clk),
         .rst      (rst),
-        .step     (step),
-        .wr       (step & in_valid),
+        .step     (step_fifo),
+        .wr       (fifo_wr),
         .wr_data  (in_end ? {1'b1, 34'd0, in_good} : {1'b0, in_eof, in_bytes, in_data}),
-        .rd       (step & take),
+        .rd       (step_fifo & take),
         .head     (head),
         .head_valid (head_valid),
         .room     (room)
@@ -121,7 +150,6 @@ module gw_encap #(
     // parse of the Ethernet header and label stack
     reg  [5:0]  f_word;
     reg  [15:0] f_prev;
-    reg         f_parsing;
     reg         f_done;
     reg         f_mac_high;
     reg         f_mac_low;
@@ -133,23 +161,31 @@ module gw_encap #(
     reg  [2:0]  f_depth;
     reg  [79:0] f_stack;
 
-    wire        word_in = step & in_valid & ~in_end;
     wire [5:0]  index = f_word;
-    wire        active = in_sof | f_parsing;
     // the entry that ends in this word, bytes 14+4k to 17+4k of the frame
     wire [31:0] entry = {f_prev[7:0], f_prev[15:8], in_data[7:0], in_data[15:8]};
     wire        entry_here = (index[5:2] != 4'd0) & ~f_depth[2];
     wire        entry_whole = ~in_eof | (in_bytes != 2'd0);
+
+    // Entry decisions, registered every cycle but read only with word_parse.
+    // Their inputs hold from the cycle before a step, so they are exact there.
+    reg         entry_take;
+    reg         entry_last;
+
+    always @(posedge clk) begin
+        entry_take <= entry_here & entry_whole;
+        entry_last <= in_eof | (entry_here & (~entry_whole | entry[8] | f_depth == 3'd3));
+    end
 
     always @(posedge clk) begin
         if (word_in) begin
             f_prev <= in_data[31:16];
             f_word <= (index == 6'd63) ? 6'd63 : index + 6'd1;
         end
-        if (step && in_valid && in_end)
+        if (frame_end)
             f_word <= 6'd0;
 
-        if (word_in && in_sof) begin
+        if (word_sof) begin
             f_mac_high <= {in_data[7:0], in_data[15:8], in_data[23:16], in_data[31:24]} == own_mac[47:16];
             f_mac_low  <= 1'b0;
             f_type_ok  <= 1'b0;
@@ -158,13 +194,13 @@ module gw_encap #(
             f_stack    <= 80'd0;
         end
 
-        if (word_in && active) begin
+        if (word_parse) begin
             if (index == 6'd1)
                 f_mac_low <= {in_data[7:0], in_data[15:8]} == own_mac[15:0];
             if (index == 6'd3)
                 f_type_ok <= {in_data[7:0], in_data[15:8]} == 16'h8847;
 
-            if (entry_here && entry_whole) begin
+            if (entry_take) begin
                 if (f_depth == 3'd0) begin
                     f_top      <= entry[11:0];
                     f_top_ok   <= 1'b1;
@@ -186,8 +222,7 @@ module gw_encap #(
     end
 
     // parse state; the descriptor stays busy from sof until handed over
-    wire parse_end = word_in & active &
-                     (in_eof | (entry_here & (~entry_whole | entry[8] | f_depth == 3'd3)));
+    wire parse_end = word_parse & entry_last;
     reg  handoff;
 
     always @(posedge clk) begin
@@ -195,11 +230,11 @@ module gw_encap #(
             f_done <= 1'b0;
             f_busy <= 1'b0;
         end
-        if (word_in && in_sof) begin
+        if (word_sof) begin
             f_busy    <= 1'b1;
             f_parsing <= 1'b1;
         end
-        if (parse_end || (step && in_valid && in_end && f_parsing)) begin
+        if (parse_end || (frame_end && f_parsing)) begin
             f_parsing <= 1'b0;
             f_done    <= 1'b1;
         end
@@ -244,7 +279,14 @@ module gw_encap #(
     reg [31:0] p_hash;
     reg        load;
 
-    always @* handoff = step & f_done & ~p_valid;
+    // handoff and load are registered in the cycle before the step, as the
+    // parse strobes are. The lookup's done pulse falls in a step cycle, so
+    // p_wait and the p_ fields behind load_reason also change only at steps.
+    always @(posedge clk) begin
+        handoff <= ~step_output & f_done & ~p_valid;
+        if (rst)
+            handoff <= 1'b0;
+    end
 
     always @(posedge clk) begin
         if (handoff) begin
@@ -331,7 +373,14 @@ module gw_encap #(
     reg        b_swap;
     reg [7:0]  b_tos;
 
-    always @* load = step & (b_state == B_IDLE) & p_valid & ~p_wait;
+    reg [3:0] load_reason;
+
+    always @(posedge clk) begin
+        load <= ~step_output & (b_state == B_IDLE) & p_valid & ~p_wait;
+        load_reason <= late_reason;
+        if (rst)
+            load <= 1'b0;
+    end
 
     wire head_data = head_valid & ~head[35];
     wire head_end  = head_valid & head[35];
@@ -397,7 +446,7 @@ module gw_encap #(
     // output datapath
     always @(posedge clk) begin
         if (load) begin
-            b_reason <= late_reason;
+            b_reason <= load_reason;
             b_dmac   <= p_mac;
             b_smac   <= port_mac[48 * p_port +: 48];
             b_dst    <= p_ip;
@@ -412,7 +461,7 @@ module gw_encap #(
             fb_ring  <= p_port[1:0];
         end
 
-        if (step && b_state == B_FORWARD) begin
+        if (step_output && b_state == B_FORWARD) begin
             if (!head_done) begin
                 fb_data <= {4'b0011, head_word};
                 if (head_data && b_skip != 3'd0)
@@ -430,7 +479,7 @@ module gw_encap #(
             end
         end
 
-        if (step) begin
+        if (step_output) begin
             case (b_fin)
                 2'd0: begin
                     fb_bf_offset <= 4'd4;
@@ -458,7 +507,7 @@ module gw_encap #(
         ev_valid  <= 1'b0;
 
         if (load) begin
-            b_state  <= (late_reason == 4'd0) ? B_FORWARD : B_DROP;
+            b_state  <= (load_reason == 4'd0) ? B_FORWARD : B_DROP;
             b_head   <= 4'd0;
             b_first  <= 1'b1;
             head_done <= 1'b0;
@@ -467,7 +516,7 @@ module gw_encap #(
             b_fin    <= 2'd0;
         end
 
-        if (step) begin
+        if (step_output) begin
             case (b_state)
                 B_FORWARD: begin
                     if (!head_done) begin
@@ -531,5 +580,29 @@ module gw_encap #(
             ev_valid  <= 1'b0;
         end
     end
+
+`ifdef SIM
+    // registered strobes against the step-gated terms they replace
+    reg strobe_check;
+    initial strobe_check = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst)
+            strobe_check <= 1'b1;
+        else if (strobe_check &&
+                 (fifo_wr    != (step_fifo & in_valid) ||
+                  word_in    != (step_parse & in_valid & ~in_end) ||
+                  word_sof   != (step_parse & in_valid & ~in_end & in_sof) ||
+                  word_parse != (step_parse & in_valid & ~in_end & (in_sof | f_parsing)) ||
+                  frame_end  != (step_parse & in_valid & in_end) ||
+                  handoff    != (step_output & f_done & ~p_valid) ||
+                  load       != (step_output & (b_state == B_IDLE) & p_valid & ~p_wait) ||
+                  (load && load_reason != late_reason) ||
+                  (word_parse && entry_take != (entry_here & entry_whole)) ||
+                  (word_parse && entry_last != (in_eof | (entry_here & (~entry_whole | entry[8] |
+                                                                          f_depth == 3'd3))))))
+            $error("%m: registered step strobe differs from its step-gated term");
+    end
+`endif
 
 endmodule

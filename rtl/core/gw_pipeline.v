@@ -71,17 +71,18 @@ module gw_pipeline #(
     end
 
 
-    // Each context gets its own copy of the step, because the step enables
-    // most of the context's registers and one flip-flop would drive them all.
+    // step copies, one per group of each context: receive, delay FIFO, parse
+    // and output. Each copy is its own toggle, so no single flip-flop drives a
+    // whole context. keep stops synthesis from merging them back into one.
     reg phase;
-    reg encap_step;
-    reg decap_step;
+    (* keep *) reg [3:0] encap_step;
+    (* keep *) reg [3:0] decap_step;
 
     always @(posedge clk)
         if (rst) begin
             phase <= 1'b0;
-            encap_step <= 1'b1;
-            decap_step <= 1'b0;
+            encap_step <= 4'b1111;
+            decap_step <= 4'b0000;
         end else begin
             phase <= ~phase;
             encap_step <= ~encap_step;
@@ -122,7 +123,10 @@ module gw_pipeline #(
     gw_encap #(.VARIANT(VARIANT)) encap (
         .clk          (clk),
         .rst          (rst),
-        .step         (encap_step),
+        .step_receive (encap_step[0]),
+        .step_fifo    (encap_step[1]),
+        .step_parse   (encap_step[2]),
+        .step_output  (encap_step[3]),
         .rx_entry     (rx_entry[36:0]),
         .rx_valid     (rx_valid[0]),
         .rx_pop       (rx_pop[0]),
@@ -160,7 +164,10 @@ module gw_pipeline #(
     gw_decap #(.VARIANT(VARIANT)) decap (
         .clk          (clk),
         .rst          (rst),
-        .step         (decap_step),
+        .step_receive (decap_step[0]),
+        .step_fifo    (decap_step[1]),
+        .step_parse   (decap_step[2]),
+        .step_output  (decap_step[3]),
         .rx_entry     (rx_entry[73:37]),
         .rx_valid     (rx_valid[1]),
         .rx_pop       (rx_pop[1]),
