@@ -35,14 +35,22 @@ module gw_fbuf (
     reg  [10:0] frames [0:3];
 
     // open frame
+    //
+    // live is open and not marked. Only the bank write enables and live itself
+    // wait for the room check. The pointers, counts and head words follow every
+    // write request, because a refused word clears live and nothing reads them
+    // again before the next first word sets them afresh.
     reg         open;
-    reg         marked;
+    reg         live;
     reg  [1:0]  open_ring;
-    reg  [9:0]  start_ptr;
+    reg  [3:0]  open_select;
+    reg  [8:0]  start_ptr;
     reg  [10:0] write_ptr;
     reg  [4:0]  word_count;
-    reg  [15:0] written;
-    reg  [3:0]  sideband [0:15];
+    reg  [3:0]  last_word;
+
+    // sideband bits and bank half of the first 16 words, for the back-fill
+    reg  [4:0]  head [0:15];
 
     // space check
     //
@@ -50,17 +58,24 @@ module gw_fbuf (
     // compute them from the read pointers of the cycle before, which can only
     // understate the room, by at most the word read in that cycle.
     reg  [3:0]  start_full;
-    reg         write_full;
 
-    wire [1:0]  target_ring = fb_start ? fb_ring : open_ring;
-    wire [10:0] target_ptr = fb_start ? commit_ptr[fb_ring] : write_ptr;
-    wire        full = fb_start ? start_full[fb_ring] : write_full;
-    wire        frame_live = fb_start || (open && !marked);
-    wire        write_ok = fb_wr && frame_live && !full;
-    wire        write_refused = fb_wr && frame_live && full;
-    wire [9:0]  fill_ptr = start_ptr + {6'd0, fb_bf_offset};
-    wire        fill_ok = fb_bf && open && !marked && written[fb_bf_offset];
-    wire        commit_ok = fb_commit && open && !marked;
+    // The frame's own flag has three cases, after no write, after a first word
+    // and after a further word. Each is registered apart and the choice is made
+    // after the register, because the ring select on top of the pointer compare
+    // was too deep for one cycle.
+    reg         held_full;
+    reg         first_full;
+    reg         next_full;
+    reg         wrote;
+    reg         started;
+    wire        write_full = !wrote ? held_full : started ? first_full : next_full;
+
+    wire [9:0]  target_ptr = fb_start ? commit_ptr[fb_ring][9:0] : write_ptr[9:0];
+    wire        start_ok = fb_wr && fb_start && !start_full[fb_ring];
+    wire        next_ok = fb_wr && !fb_start && live && !write_full;
+    wire [8:0]  fill_ptr = start_ptr + {5'd0, fb_bf_offset};
+    wire        fill_ok = fb_bf && live && fb_bf_offset <= last_word;
+    wire        commit_ok = fb_commit && live;
 
     wire [3:0]  commit_full;
     wire [3:0]  commit_almost;
@@ -71,6 +86,7 @@ module gw_fbuf (
     // pointer plus one beside it to find the last free word without an adder
     reg  [10:0] commit_next [0:3];
     reg  [10:0] write_next;
+    wire [10:0] commit_after [0:3];
 
     genvar q;
     generate
@@ -81,13 +97,17 @@ module gw_fbuf (
             assign commit_almost[q] = commit_next[q] == limit;
             assign write_at_full[q] = write_ptr == limit;
             assign write_almost[q] = write_next == limit;
+
+            // add before the ring select, which is on the first word's path
+            assign commit_after[q] = commit_next[q] + 11'd1;
         end
     endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
             start_full <= 4'd0;
-            write_full <= 1'b0;
+            held_full <= 1'b0;
+            wrote <= 1'b0;
         end else begin
             // a commit leaves the ring's commit pointer where the frame's
             // write pointer was, and that room is already known
@@ -95,33 +115,50 @@ module gw_fbuf (
             if (commit_ok)
                 start_full[open_ring] <= write_full;
 
-            if (write_ok)
-                write_full <= fb_start ? commit_almost[fb_ring] : write_almost[open_ring];
-            else
-                write_full <= write_at_full[open_ring];
+            held_full <= |(write_at_full & open_select);
+            first_full <= |(commit_almost & (4'd1 << fb_ring));
+            next_full <= |(write_almost & open_select);
+            wrote <= fb_wr;
+            started <= fb_start;
         end
     end
 
     // memory write port, registered
+    //
+    // Each bank's enable is built per ring and half, so that the room check
+    // meets only one bank bit in the last step.
     reg  [7:0]  bank_we;
     reg  [8:0]  bank_waddr;
     reg  [35:0] bank_wdata;
 
+    wire [4:0]  fill_head = head[fb_bf_offset];
+    wire [7:0]  start_bank;
+    wire [7:0]  next_bank;
+    wire [7:0]  fill_bank;
+
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : half
+            wire [1:0] start_half = commit_ptr[q][9] ? 2'b10 : 2'b01;
+            wire [1:0] next_half = write_ptr[9] ? 2'b10 : 2'b01;
+            wire [1:0] fill_half = fill_head[4] ? 2'b10 : 2'b01;
+
+            assign start_bank[2*q +: 2] = fb_ring == q ? start_half : 2'b00;
+            assign next_bank[2*q +: 2] = open_select[q] ? next_half : 2'b00;
+            assign fill_bank[2*q +: 2] = open_select[q] ? fill_half : 2'b00;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (rst)
             bank_we <= 8'd0;
-        else if (write_ok)
-            bank_we <= 8'd1 << {target_ring, target_ptr[9]};
-        else if (fill_ok)
-            bank_we <= 8'd1 << {open_ring, fill_ptr[9]};
         else
-            bank_we <= 8'd0;
+            bank_we <= ({8{start_ok}} & start_bank) | ({8{next_ok}} & next_bank) | ({8{fill_ok}} & fill_bank);
     end
 
     always @(posedge clk) begin
         if (fb_bf) begin
-            bank_waddr <= fill_ptr[8:0];
-            bank_wdata <= {sideband[fb_bf_offset], fb_bf_data};
+            bank_waddr <= fill_ptr;
+            bank_wdata <= {fill_head[3:0], fb_bf_data};
         end else begin
             bank_waddr <= target_ptr[8:0];
             bank_wdata <= fb_data;
@@ -132,38 +169,40 @@ module gw_fbuf (
     always @(posedge clk) begin
         if (rst) begin
             open <= 1'b0;
-            marked <= 1'b0;
+            live <= 1'b0;
         end else begin
             if (fb_wr && fb_start) begin
                 open <= 1'b1;
-                marked <= full;
-            end else if (write_refused)
-                marked <= 1'b1;
+                live <= !start_full[fb_ring];
+            end else if (fb_wr && write_full)
+                live <= 1'b0;
 
-            if (fb_commit || fb_abort)
+            if (fb_commit || fb_abort) begin
                 open <= 1'b0;
+                live <= 1'b0;
+            end
         end
     end
 
     always @(posedge clk) begin
         if (fb_wr && fb_start) begin
             open_ring <= fb_ring;
-            start_ptr <= commit_ptr[fb_ring][9:0];
-            word_count <= 5'd0;
-            written <= 16'd0;
+            open_select <= 4'd1 << fb_ring;
+            start_ptr <= commit_ptr[fb_ring][8:0];
         end
 
-        if (write_ok) begin
-            write_ptr <= target_ptr + 11'd1;
-            write_next <= target_ptr + 11'd2;
-            if (!word_count[4] || fb_start) begin
-                sideband[fb_start ? 4'd0 : word_count[3:0]] <= fb_data[35:32];
-                written[fb_start ? 4'd0 : word_count[3:0]] <= 1'b1;
-            end
-            if (fb_start)
+        if (fb_wr) begin
+            write_ptr <= fb_start ? commit_next[fb_ring] : write_next;
+            write_next <= fb_start ? commit_after[fb_ring] : write_next + 11'd1;
+            if (fb_start || !word_count[4])
+                head[fb_start ? 4'd0 : word_count[3:0]] <= {target_ptr[9], fb_data[35:32]};
+            if (fb_start) begin
                 word_count <= 5'd1;
-            else if (!word_count[4])
+                last_word <= 4'd0;
+            end else if (!word_count[4]) begin
                 word_count <= word_count + 5'd1;
+                last_word <= word_count[3:0];
+            end
         end
     end
 
@@ -174,7 +213,7 @@ module gw_fbuf (
             fb_ring_full <= 1'b0;
         end else begin
             fb_forwarded <= commit_ok;
-            fb_ring_full <= fb_commit && open && marked;
+            fb_ring_full <= fb_commit && open && !live;
         end
     end
 
@@ -247,7 +286,7 @@ module gw_fbuf (
 
     generate
         for (q = 0; q < 4; q = q + 1) begin : count
-            assign frame_in[q] = commit_ok && open_ring == q;
+            assign frame_in[q] = commit_ok && open_select[q];
             // a frame leaves the count when its last word comes out
             assign frame_out[q] = read_valid[2] && rd_data[35] && ring_select[2] == q;
             assign frames_next[11*q +: 11] = frames[q] + {10'd0, frame_in[q]} - {10'd0, frame_out[q]};
