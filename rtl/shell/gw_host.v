@@ -122,7 +122,8 @@ module gw_host (
     wire        mdio_read;
     wire [4:0]  mdio_phy, mdio_register;
     wire [15:0] mdio_write_data;
-    wire [31:0] mdio_read_data;
+    wire [31:0] mdio_data;
+    reg  [31:0] mdio_status;
     reg         mdio_side;
 
     gw_reg_file registers (
@@ -157,8 +158,8 @@ module gw_host (
         .mdio_register    (mdio_register),
         .mdio_write_data  (mdio_write_data),
         .mdio_busy        (mdio_busy),
-        .mdio_read_data   (mdio_side ? mdio_read_data[31:16] : mdio_read_data[15:0]),
         .phy_reset        (phy_reset),
+        .mdio_status      (mdio_status),
         .variant          (variant)
     );
 
@@ -167,6 +168,14 @@ module gw_host (
         if (reg_rst)              mdio_side <= 1'b0;
         else if (mdio_start[1])   mdio_side <= 1'b1;
         else if (mdio_start[0])   mdio_side <= 1'b0;
+
+    // MDIO_STATUS read, registered next to the masters
+    always @(posedge reg_clk)
+        if (bus_address == 14'h0061)
+            mdio_status <= {(mdio_busy != 2'b00), 15'd0,
+                            mdio_side ? mdio_data[31:16] : mdio_data[15:0]};
+        else
+            mdio_status <= 32'd0;
 
     genvar s;
     generate
@@ -180,7 +189,7 @@ module gw_host (
                 .phy_register (mdio_register),
                 .write_data (mdio_write_data),
                 .busy       (mdio_busy[s]),
-                .read_data  (mdio_read_data[16*s +: 16]),
+                .read_data  (mdio_data[16*s +: 16]),
                 .mdc        (mdc[s]),
                 .mdio_out   (mdio_out[s]),
                 .mdio_oe    (mdio_oe[s]),

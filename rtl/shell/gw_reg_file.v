@@ -1,10 +1,14 @@
 // Register-domain registers, table staging and the reg_clk side of the register bus.
-// Registers of the register domain answer in one cycle. Core-domain addresses
-// go to gw_core_regs over a toggle handshake whose address and data stay
-// still until the answer toggle comes back, and the bus refuses (reads give
-// zero, writes are dropped) while either side is in reset. One table command
-// runs at a time. A response that arrives with no command outstanding belongs
-// to a command cut off by a register reset and is dropped.
+// Every register group (these registers and the MDIO status) registers its
+// own read data from the held bus address, and the answer ORs the groups one
+// cycle later, so registers of the register domain answer in two cycles.
+// Signals of the SRAM unit, which sits at the far edge of the die, enter
+// through flops, behind one gate at most. Core-domain addresses go to
+// gw_core_regs over a toggle handshake whose address and data stay still
+// until the answer toggle comes back, and the bus refuses (reads give zero,
+// writes are dropped) while either side is in reset. One table command runs
+// at a time. A response that arrives with no command outstanding belongs to
+// a command cut off by a register reset and is dropped.
 module gw_reg_file (
     input              clk,
     input              rst,
@@ -45,8 +49,10 @@ module gw_reg_file (
     output reg [4:0]   mdio_register,
     output reg [15:0]  mdio_write_data,
     input      [1:0]   mdio_busy,
-    input      [15:0]  mdio_read_data,
     output reg [1:0]   phy_reset,
+
+    // MDIO_STATUS, registered next to the masters
+    input      [31:0]  mdio_status,
 
     input              variant
 );
@@ -62,7 +68,6 @@ module gw_reg_file (
     localparam TBL_CLEAR_COUNT = 9'h048;
     localparam TBL_RDATA_HI    = 9'h050;
     localparam MDIO_CMD        = 9'h060;
-    localparam MDIO_STATUS     = 9'h061;
     localparam PHY_RESET       = 9'h062;
 
     wire [8:0] word = bus_address[10:2];
@@ -72,7 +77,8 @@ module gw_reg_file (
 
     reg  core_waiting;
     reg  core_launch;
-    wire start = bus_request & ~bus_acknowledge & ~core_waiting;
+    reg  answer_ready;
+    wire start = bus_request & ~bus_acknowledge & ~core_waiting & ~answer_ready;
 
     // register bus, reg_clk side
     reg [1:0] peer_up;
@@ -114,6 +120,12 @@ module gw_reg_file (
     reg         command_outstanding;
     reg         table_done;
     reg         table_aborted;
+    reg         read_capture;
+    reg         response_seen;
+    reg         response_done;
+    reg         host_up_seen;
+    reg         valid_seen;
+    reg         ready_seen;
 
     wire table_busy = host_cmd_valid | command_outstanding;
     assign host_rsp_pop = host_rsp_valid;
@@ -164,12 +176,32 @@ module gw_reg_file (
                 command_op   <= bus_write_data[1:0];
                 command_four <= bus_write_data[2];
             end
-            if (host_rsp_valid & command_outstanding & (command_op == 2'd2)) begin
+            if (host_rsp_valid & read_capture) begin
                 for (k = 0; k < 4; k = k + 1)
                     read_low[k] <= host_rsp[36*k +: 32];
                 read_high <= {host_rsp[143:140], host_rsp[107:104], host_rsp[71:68], host_rsp[35:32]};
             end
         end
+
+    // SRAM unit signals, taken into flops first. The take is rebuilt from
+    // the two flops here, so its gate stays with the command state.
+    always @(posedge clk)
+        if (rst) begin
+            read_capture  <= 1'b0;
+            response_seen <= 1'b0;
+            valid_seen    <= 1'b0;
+            ready_seen    <= 1'b0;
+        end else begin
+            read_capture  <= command_outstanding & (command_op == 2'd2);
+            response_seen <= host_rsp_valid & command_outstanding;
+            valid_seen    <= host_cmd_valid;
+            ready_seen    <= host_cmd_ready;
+        end
+
+    always @(posedge clk) begin
+        response_done <= host_rsp[144];
+        host_up_seen  <= host_up;
+    end
 
     // command progress
     always @(posedge clk)
@@ -189,15 +221,15 @@ module gw_reg_file (
                 host_cmd_valid <= 1'b1;
                 table_done     <= 1'b0;
                 table_aborted  <= 1'b0;
-            end else if (host_rsp_valid & command_outstanding) begin
+            end else if (response_seen) begin
                 command_outstanding <= 1'b0;
-                table_done          <= host_rsp[144];
-                table_aborted       <= ~host_rsp[144];
-            end else if (table_busy & ~host_up) begin
+                table_done          <= response_done;
+                table_aborted       <= ~response_done;
+            end else if (table_busy & ~host_up_seen) begin
                 host_cmd_valid      <= 1'b0;
                 command_outstanding <= 1'b0;
                 table_aborted       <= 1'b1;
-            end else if (host_cmd_valid & host_cmd_ready) begin
+            end else if (valid_seen & ready_seen & host_cmd_valid) begin
                 host_cmd_valid      <= 1'b0;
                 command_outstanding <= 1'b1;
             end
@@ -224,14 +256,20 @@ module gw_reg_file (
             soft_reset <= 11'd0;
 
     // register-domain reads
+    reg        variant_seen;
     reg [31:0] local_data;
+    reg [31:0] local_read;
+
+    always @(posedge clk)
+        variant_seen <= variant;
 
     always @(*) begin
         local_data = 32'd0;
         if (in_map)
             case (word)
                 ID:              local_data = 32'h4D504C53;
-                VARIANT:         local_data = {31'd0, variant};
+                VARIANT:         local_data = {31'd0, variant_seen};
+                STATUS:          local_data = {13'd0, table_busy, 1'b0, host_up_seen, 16'd0};
                 TBL_ADDR:        local_data = {11'd0, table_address};
                 9'h041:          local_data = write_low[0];
                 9'h042:          local_data = write_low[1];
@@ -245,34 +283,52 @@ module gw_reg_file (
                 9'h04E:          local_data = read_low[2];
                 9'h04F:          local_data = read_low[3];
                 TBL_RDATA_HI:    local_data = {16'd0, read_high};
-                MDIO_STATUS:     local_data = {(mdio_busy != 2'b00), 15'd0, mdio_read_data};
                 PHY_RESET:       local_data = {30'd0, phy_reset};
                 default:         local_data = 32'd0;
             endcase
     end
 
-    // answer to the SPI slave
+    always @(posedge clk)
+        local_read <= local_data;
+
+    // The core answer is taken when its toggle has been synchronized, and
+    // the data has stood still since the toggle left core_clk.
+    reg [31:0] core_read_held;
+
+    always @(posedge clk)
+        if (start)
+            core_read_held <= 32'd0;
+        else if (core_waiting & core_answer)
+            core_read_held <= core_read_data;
+
+    // answer to the SPI slave, one cycle after the data is known
+    reg refused;
+
     always @(posedge clk)
         if (rst) begin
             bus_acknowledge <= 1'b0;
             core_waiting    <= 1'b0;
+            answer_ready    <= 1'b0;
         end else begin
-            bus_acknowledge <= 1'b0;
+            bus_acknowledge <= answer_ready;
+            answer_ready    <= 1'b0;
             if (core_waiting) begin
                 if (core_answer | ~core_ready) begin
-                    core_waiting    <= 1'b0;
-                    bus_acknowledge <= 1'b1;
-                    bus_read_data   <= core_ready ? core_read_data : 32'd0;
-                    if (core_ready && core_address == STATUS)
-                        bus_read_data <= core_read_data | {13'd0, table_busy, 1'b0, host_up, 16'd0};
+                    core_waiting <= 1'b0;
+                    answer_ready <= 1'b1;
+                    refused      <= ~core_ready;
                 end
             end else if (start) begin
                 if (core_launch) begin
                     core_waiting <= 1'b1;
                 end else begin
-                    bus_acknowledge <= 1'b1;
-                    bus_read_data   <= to_core ? 32'd0 : local_data;
+                    answer_ready <= 1'b1;
+                    refused      <= to_core;
                 end
             end
         end
+
+    always @(posedge clk)
+        if (answer_ready)
+            bus_read_data <= refused ? 32'd0 : core_read_held | local_read | mdio_status;
 endmodule

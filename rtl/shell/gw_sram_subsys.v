@@ -115,14 +115,16 @@ module gw_sram_subsys #(
         end
 
     // host crossings
-    wire cmd_wr_ready, cmd_wr_full, rsp_host_ready;
-    wire reply_wr_ready;
-    reg  host_meta, host_stable;
+    wire       cmd_wr_ready, rsp_host_ready;
+    wire [1:0] cmd_free;
+    wire       reply_wr_ready;
+    reg        host_meta, host_stable;
+    reg        cmd_ready;
 
     gw_async_fifo #(.WIDTH(189), .ADDR_BITS(1)) command (
         .wr_clk(reg_clk), .wr_rst(reg_rst),
-        .wr_en(host_cmd_valid), .wr_data(host_cmd),
-        .wr_ready(cmd_wr_ready), .wr_full(cmd_wr_full), .wr_free(),
+        .wr_en(host_cmd_valid & cmd_ready), .wr_data(host_cmd),
+        .wr_ready(cmd_wr_ready), .wr_full(), .wr_free(cmd_free),
         .rd_clk(sram_clk), .rd_rst(crossing_rst),
         .rd_pop(cmd_pop), .rd_data(cmd_data),
         .rd_valid(cmd_valid), .rd_ready());
@@ -135,18 +137,28 @@ module gw_sram_subsys #(
         .rd_pop(host_rsp_pop), .rd_data(host_rsp),
         .rd_valid(host_rsp_valid), .rd_ready(rsp_host_ready));
 
-    assign host_cmd_ready = cmd_wr_ready & ~cmd_wr_full & host_stable;
+    // The register side sees only flops of this unit, which sits at the far
+    // edge of the die from the host port. Ready is therefore registered. It
+    // drops for the cycle after a take, because the register file sees the
+    // take one cycle late and still holds valid then. If the crossing falls
+    // in the cycle of a take, the FIFO drops the entry that the register file
+    // counts as taken, and host_up falls two cycles later, which ends the
+    // command aborted.
+    wire cmd_take = host_cmd_valid & cmd_ready;
 
     always @(posedge reg_clk)
         if (reg_rst) begin
             host_meta   <= 1'b0;
             host_stable <= 1'b0;
+            cmd_ready   <= 1'b0;
         end else begin
             host_meta   <= cmd_wr_ready & rsp_host_ready;
             host_stable <= host_meta;
+            cmd_ready   <= cmd_wr_ready & host_stable & ~cmd_take & (cmd_free != 2'd0);
         end
 
-    assign host_up = host_stable;
+    assign host_cmd_ready = cmd_ready;
+    assign host_up        = host_stable;
 
     /* verilator lint_on PINCONNECTEMPTY */
 
