@@ -2,6 +2,8 @@
 // preamble is stripped and the FCS is checked and held back by a four-byte
 // delay line, so only frame bytes reach the 32-bit packer. Words go to the
 // receive FIFO as they fill, and each frame ends with one status entry.
+// A frame that starts while the status entry before it still waits for room
+// writes no data, and only an overflow status entry of its own follows later.
 // After a reset of the crossing nothing is written until the next frame.
 module gw_rgmii_rx #(
     parameter MAX_BYTES = 2000
@@ -75,13 +77,15 @@ module gw_rgmii_rx #(
     reg  [36:0] word_entry;
     reg         end_pending, status_pending;
     reg  [36:0] status_entry;
+    reg  [13:0] missed;
 
     wire [31:0] crc_next;
     gw_crc32 crc32 (.crc(crc), .data(rx_byte), .next(crc_next));
 
     wire       can_write  = wr_ready & ~wr_full;
     wire       word_write = word_strobe & ~overflow;
-    wire       start_ok   = ~blocked & wr_ready & ~end_pending & ~status_pending;
+    wire       slot_busy  = end_pending | status_pending | (missed != 14'd0);
+    wire       start_ok   = ~blocked & wr_ready & ~slot_busy;
     wire [7:0] out_byte   = delay_line[7:0];
     wire       out_valid  = delay_fill[2];
 
@@ -187,6 +191,24 @@ module gw_rgmii_rx #(
                 status_pending <= 1'b0;
         end
 
-    assign wr_en   = word_write | (status_pending & ~word_strobe);
-    assign wr_data = word_strobe ? word_entry : status_entry;
+    // frames missed behind a waiting status
+    // They keep their order behind that status, and each gets an overflow
+    // status entry with a byte count of zero. The count saturates, and a
+    // frame beyond it goes uncounted.
+    localparam [36:0] MISSED_ENTRY = {1'b1, 30'd0, 6'b001000};
+
+    wire start_missed = state == PREAMBLE && rx_dv && is_sfd && ~blocked && wr_ready && slot_busy;
+    wire missed_write = (missed != 14'd0) & ~end_pending & ~status_pending & ~word_strobe;
+    wire missed_done  = missed_write & can_write;
+
+    always @(posedge clk)
+        if (rst | ~wr_ready)
+            missed <= 14'd0;
+        else if (start_missed & ~missed_done & (missed != 14'h3FFF))
+            missed <= missed + 14'd1;
+        else if (missed_done & ~start_missed)
+            missed <= missed - 14'd1;
+
+    assign wr_en   = word_write | (status_pending & ~word_strobe) | missed_write;
+    assign wr_data = word_strobe ? word_entry : missed_write ? MISSED_ENTRY : status_entry;
 endmodule
