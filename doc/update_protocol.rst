@@ -338,6 +338,19 @@ under each is the directed test that must cover it.
    undriven bus at k+2. The fix is rule 10, and case 5 covers it once the SRAM
    cycle model fails on a write that samples an undriven or unknown bus.
 
+Second testbench for counterexamples 1 and 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counterexample 1 is tested by both ``tb/unit/tb_sram_subsys.v`` and
+``tb/unit/tb_sram_protocol.sv`` (``make unit-sram-protocol``), and the second,
+written from the documents with its own SRAM cycle model, takes the host
+crossing down with a ``reg_rst`` pulse at each sram_clk offset, because the
+ports give no way to hold only the SRAM side down for one cycle.
+Counterexample 2 is tested by both in the same way, the second pulsing
+``core_rst`` at each offset of a next-hop read and then checking that the
+response FIFO takes exactly its depth plus its show-ahead word with pops
+held.
+
 What the models leave out
 -------------------------
 

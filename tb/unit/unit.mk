@@ -21,3 +21,26 @@ unit-sram: $(UNIT_OUT)/good/Vtb_sram_subsys
 unit-sram-selftest: $(UNIT_OUT)/bad/Vtb_sram_subsys
 	-timeout 900 $< > $(UNIT_OUT)/bad.log 2>&1
 	grep -q "^FAIL" $(UNIT_OUT)/bad.log && echo "unit-sram fails on a late SRAM model, as it must"
+
+# Counterexamples 1 and 2 again, written from the documents with their own SRAM model
+UNIT_PROTOCOL_VFLAGS := --binary --timing -DSIM -Wno-fatal -Wno-lint -Wno-style --top-module tb_sram_protocol \
+                        -CFLAGS -O2 -j 2
+
+.PHONY: unit-sram-protocol unit-sram-protocol-selftest
+
+$(UNIT_OUT)/protocol_%/Vtb_sram_protocol: tb/unit/tb_sram_protocol.sv $(UNIT_SRAM_RTL)
+	@mkdir -p $(UNIT_OUT)
+	verilator $(UNIT_PROTOCOL_VFLAGS) $(if $(filter late,$*),-DSRAM_LATE) $(if $(filter nohold,$*),-DSKIP_HOLD) \
+	    -Mdir $(UNIT_OUT)/protocol_$* $^ > $(UNIT_OUT)/protocol_build_$*.log 2>&1 \
+	    || { tail -20 $(UNIT_OUT)/protocol_build_$*.log; exit 1; }
+
+unit-sram-protocol: $(UNIT_OUT)/protocol_good/Vtb_sram_protocol
+	timeout 900 $< > $(UNIT_OUT)/protocol_good.log 2>&1; grep -E "^(offsets|PASS|FAIL)" $(UNIT_OUT)/protocol_good.log | tail -4
+	grep -qx PASS $(UNIT_OUT)/protocol_good.log && ! grep -q "^FAIL" $(UNIT_OUT)/protocol_good.log
+
+# the checks must fail with an SRAM model that answers one edge late, and without the resets
+unit-sram-protocol-selftest: $(UNIT_OUT)/protocol_late/Vtb_sram_protocol $(UNIT_OUT)/protocol_nohold/Vtb_sram_protocol
+	-timeout 900 $(UNIT_OUT)/protocol_late/Vtb_sram_protocol > $(UNIT_OUT)/protocol_late.log 2>&1
+	-timeout 900 $(UNIT_OUT)/protocol_nohold/Vtb_sram_protocol > $(UNIT_OUT)/protocol_nohold.log 2>&1
+	grep -q "^FAIL" $(UNIT_OUT)/protocol_late.log && echo "unit-sram-protocol fails on a late SRAM model, as it must"
+	grep -q "^FAIL" $(UNIT_OUT)/protocol_nohold.log && echo "unit-sram-protocol fails without the crossing resets, as it must"
