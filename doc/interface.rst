@@ -80,7 +80,9 @@ Every data word but the one marked ``eof`` holds four bytes. ``bytes-1`` is
 meaningful only on the ``eof`` word. The FCS is stripped by the MAC. Every
 frame is its data entries followed by exactly one status entry. A status entry
 can also follow a frame whose data was cut short by an overflow or a reset, in
-which case its ``good`` bit is clear.
+which case its ``good`` bit is clear. A frame that starts while the status entry
+before it still waits for room writes no data entry, and gets a status entry
+of its own with only bit 3 set and a byte count of zero.
 
 ========  =======================================================
 Status    Meaning
@@ -206,6 +208,35 @@ side, and ``lk_up`` is high while the crossing is out of reset on both sides.
 The lookup unit adds one to its epoch whenever ``lk_up`` falls, ends each
 lookup in flight as ``aborted``, and discards any response whose epoch is not
 its own.
+
+Host crossing (shell, reg_clk to sram_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file sends each table command as one 189-bit entry, and the SRAM
+unit answers each finished command with one 145-bit entry. Both FIFOs are
+``gw_async_fifo`` with two entries.
+
+=========  =====================================================
+Bits       Command entry
+=========  =====================================================
+188:187    op, 1 write, 2 read, 3 clear
+186        four words
+185:165    SRAM word address (``TBL_ADDR``)
+164:144    words to clear (``TBL_CLEAR_COUNT``)
+143:0      staged words 3 to 0, word k in bits 36k+35:36k
+=========  =====================================================
+
+=========  =====================================================
+Bits       Response entry
+=========  =====================================================
+144        done, always 1
+143:0      read words 3 to 0 as in the command, zero after a write or clear
+=========  =====================================================
+
+``host_cmd_valid``, ``host_cmd`` and ``host_cmd_ready`` form the command
+side, and ``host_rsp_valid``, ``host_rsp`` and ``host_rsp_pop`` the
+show-ahead response side. A response is only written for a command whose
+crossing stayed up from its grant to its done.
 
 Core configuration and counter events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,16 +414,49 @@ The control processor follows these rules:
 Requests that meet
 ------------------
 
+Where two requests can meet on one address, entry, port or bus, the outcome
+is fixed below. Where the table says the order is free, a test must accept
+either order and nothing else.
+
 ================================================  =============================================================
 Case                                              Outcome
 ================================================  =============================================================
-host write and a lookup of the same entry         whole old entry or whole new entry, whichever burst is first
+host write and a lookup of the same entry         whole old entry or whole new entry, whichever burst the
+                                                  arbiter grants first
+label rewrite between a frame's two reads         the frame can pair the old label entry with the new next hop
+                                                  (or the reverse); the update rules keep every such pair valid
 two pipelines reading the same entry              both read it, in either order
-host read-back and a host write                   the host runs one command at a time, so the order is its own
-counter read and an increment in the same cycle   increment appears in this read or the next
-soft reset and a transfer in flight               see the reset rules of ``doc/spec.rst``; a crossing accepts nothing until both sides are out of reset
-two contexts committing to one egress port        separate rings, the egress alternates between them by frame
-lookup response and an SRAM soft reset            response dropped by its epoch, its frame counted ``lookup_aborted``
+table clear and traffic                           lookups are interleaved between the clear's one-word bursts;
+                                                  a lookup reads each word either before or after its clear,
+                                                  and a cleared label word is not valid (``label_invalid``)
+table clear or write and the next ``TBL_CMD``     a ``TBL_CMD`` written while ``busy`` is set is ignored
+host read of ``TBL_RDATA`` while ``busy``         order free: the words may be partly updated; they are those of
+                                                  the command only after ``done``
+frames of several pipelines for one egress port   each source pipeline has its own ring on the port; the egress
+                                                  sends whole frames and takes the rings in turn, so frames keep
+                                                  their order per source port and the order between sources is
+                                                  free
+counter read and an increment in the same cycle   increment appears in this read or the next, never lost
+reads of two different counters                   each read is whole on its own; there is no snapshot across
+                                                  counters, so their order against traffic is free
+both MDIO masters                                 one command at a time: an ``MDIO_CMD`` written while either
+                                                  side is busy is ignored; ``MDIO_STATUS`` shows the side that
+                                                  ran last
+MDIO command and ``PHY_RESET``                    order free; a PHY held in reset does not answer, and a read
+                                                  then returns the idle bus (0xFFFF with the board pull-up)
+configuration write and a frame in flight         the frame samples each register once at the point given in
+                                                  ``doc/spec.rst``, so it can see old and new values of
+                                                  different registers; rule: such writes only with
+                                                  ``CONTROL.0`` clear or the ports idle
+``CONTROL.0`` cleared with frames in flight       frames whose stack is parsed after the write takes effect are
+                                                  dropped ``fwd_disabled``; frames parsed before it are sent
+two ``SOFT_RESET`` bits in one write              each reset runs on its own; the order in which they take
+                                                  effect is free
+soft reset and a transfer in flight               see the reset table of ``doc/spec.rst``; a crossing accepts
+                                                  nothing until both sides are out of reset
+SPI transaction and a register soft reset         the transaction is ignored to its end; the next one works
+lookup response and an SRAM soft reset            response dropped by its epoch, its frame counted
+                                                  ``lookup_aborted``
 ================================================  =============================================================
 
 Clock crossings
