@@ -38,9 +38,10 @@ $(SYNTH)/gw_top_%.json: $(SYNTH)/gw_top_%.digest $(SYNTH)/gw_shell.json
 synth: $(foreach v,$(VARIANTS),$(SYNTH)/gw_top_$(v).json)
 
 # pack only, as CI runs it
-$(PNR)/pack_%.log: $(SYNTH)/gw_top_%.json $(LPF)
+$(PNR)/pack_%.log: $(SYNTH)/gw_top_%.json $(LPF) $(PNR)/shell_ties.py
 	@mkdir -p $(@D)
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --threads 1 > $@ 2>&1 || (tail -20 $@; exit 1)
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pre-pack $(PNR)/shell_ties.py --pack-only --threads 1 \
+	    > $@ 2>&1 || (tail -20 $@; exit 1)
 
 pack: $(foreach v,$(VARIANTS),$(PNR)/pack_$(v).log)
 
@@ -56,28 +57,41 @@ PNR_FLAGS = $(DEVICE) --lpf $(LPF) --threads 1
 GRE_PLACER := --placer static
 UDP_PLACER := --placer heap
 
-$(PNR)/gre_s%/done: $(SYNTH)/gw_top_gre.json $(LPF) constraints/floorplan.py
+# Both images get the same ties before packing, so the packer builds the same
+# shell clusters in each (see scripts/shell_lock.py).
+$(PNR)/shell_ties.py: $(SYNTH)/gw_shell.json scripts/shell_lock.py
 	@mkdir -p $(@D)
-	-nextpnr-ecp5 $(PNR_FLAGS) $(GRE_PLACER) --json $< --pre-place constraints/floorplan.py --seed $* \
+	$(PYTHON) scripts/shell_lock.py ties $< $@
+
+$(PNR)/gre_s%/done: $(SYNTH)/gw_top_gre.json $(LPF) constraints/floorplan.py $(PNR)/shell_ties.py
+	@mkdir -p $(@D)
+	-nextpnr-ecp5 $(PNR_FLAGS) $(GRE_PLACER) --json $< --pre-pack $(PNR)/shell_ties.py \
+	    --pre-place constraints/floorplan.py --seed $* \
 	    --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/gw_top.config \
 	    --placed-svg $(@D)/placed.svg > $(@D)/nextpnr.log 2>&1; echo $$? > $(@D)/exit_code
 	@touch $@
 
-$(PNR)/shell_lock.py: $(PNR)/gre_s$(COMMITTED_SEED)/done scripts/shell_lock.py
-	$(PYTHON) scripts/shell_lock.py $(PNR)/gre_s$(COMMITTED_SEED)/routed.json constraints/floorplan.py $@
+# The lock binds every shell cluster whole, at the BELs of the GRE image,
+# because the analytic placer moves a cluster by its root and unbinds locked
+# members with it.
+$(PNR)/shell_lock.py: $(PNR)/gre_s$(COMMITTED_SEED)/done scripts/shell_lock.py constraints/floorplan.py
+	$(PYTHON) scripts/shell_lock.py lock $(PNR)/gre_s$(COMMITTED_SEED)/routed.json constraints/floorplan.py $@
 
-$(PNR)/udp_s%/done: $(SYNTH)/gw_top_udp.json $(LPF) $(PNR)/shell_lock.py
+$(PNR)/udp_s%/done: $(SYNTH)/gw_top_udp.json $(LPF) $(PNR)/shell_ties.py $(PNR)/shell_lock.py
 	@mkdir -p $(@D)
-	-nextpnr-ecp5 $(PNR_FLAGS) $(UDP_PLACER) --json $< --pre-place $(PNR)/shell_lock.py --seed $* \
+	-nextpnr-ecp5 $(PNR_FLAGS) $(UDP_PLACER) --json $< --pre-pack $(PNR)/shell_ties.py \
+	    --pre-place $(PNR)/shell_lock.py --seed $* \
 	    --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/gw_top.config \
 	    --placed-svg $(@D)/placed.svg > $(@D)/nextpnr.log 2>&1; echo $$? > $(@D)/exit_code
 	@touch $@
 
 pnr: $(foreach v,$(VARIANTS),$(foreach s,$(SEEDS),$(PNR)/$(v)_s$(s)/done))
 	$(PYTHON) scripts/timing_summary.py $(PNR) $(VARIANTS) -- $(SEEDS)
+	$(PYTHON) scripts/timing_summary.py --selftest $(PNR)/gre_s$(COMMITTED_SEED)/nextpnr.log
 	$(PYTHON) scripts/check_crossings.py $(foreach v,$(VARIANTS),$(PNR)/$(v)_s$(COMMITTED_SEED)/report.json)
 	$(PYTHON) scripts/check_crossings.py --selftest $(PNR)/gre_s$(COMMITTED_SEED)/report.json
 	$(PYTHON) scripts/compare_shell.py $(PNR)/gre_s$(COMMITTED_SEED)/routed.json $(PNR)/udp_s$(COMMITTED_SEED)/routed.json
+	$(PYTHON) scripts/compare_shell.py --selftest $(PNR)/udp_s$(COMMITTED_SEED)/routed.json
 
 $(PNR)/%.bit: $(PNR)/%/done
 	ecppack --compress $(PNR)/$*/gw_top.config $@
