@@ -34,6 +34,47 @@ traffic at full rate then overfills a ring by about 300 frames a second
 (200 ppm of 1.488 Mpps). Such ring-full drops are policy drops like the ones
 above, and they are counted.
 
+The rate an egress port forwards is therefore set by the slower of its two
+wires. A stream of equal frames of L bytes at line rate from a transmitter
+whose clock is off by p (within 100 ppm either way), leaving as frames of L'
+bytes on a port driven by our core clock off by c, is forwarded at
+
+    R = min(125 MHz x (1 + p) / (L + 20), 125 MHz x (1 + c) / (L' + 20))
+
+frames a second, and the rest of the stream counts ``ring_full``. Toward the
+core L' is L + 28, so the core wire sets R. Toward the MPLS side L' is L - 28
+but at least 64, so the ingress sets R except for minimum frames from a
+transmitter faster than our clock. At p = c = 0:
+
+==============  ========================================  ========================================
+Frame with FCS  Toward the core (L', R, policy drop)      Toward the MPLS side (L', R, policy drop)
+==============  ========================================  ========================================
+64              92, 1,116,071 pps, 25.0 %                 64, 1,488,095 pps, none
+1,518           1,546, 79,821 pps, 1.8 %                  1,490, 81,274 pps, none
+2,004           2,032, 60,916 pps, 1.4 %                  1,976, 61,759 pps, none
+==============  ========================================  ========================================
+
+An offset moves R by the same number of ppm. From a transmitter 100 ppm
+slow, 64-byte frames reach the MPLS side at 1,487,946 pps. From one 100 ppm
+fast, at our exact clock, they still leave at 1,488,095 pps and the extra
+149 a second fill the ring until they are counted.
+
+The drops of an overload that starts with an empty ring lag behind this
+fraction, because the ring first fills. Take N equal frames at line rate into
+a port that only they load, leaving as w-word frames, with T the time between
+the ends of the first and last frames and t the egress time of one frame
+(L' + 20 byte times). The egress sends back to back from the first commit
+until the ring runs empty. When the last frame is committed or rolled back,
+the ring holds between 1,024 - 2w and 1,024 words, latency moves the first
+and the last commit by less than 2 us, and we allow one frame of rounding at
+each end. The forwarded count F then lies in
+
+    (T - 2 us) / t + (1,024 - 2w) / w - 1  <=  F  <=  (T + 2 us) / t + 1,024 / w + 1
+
+and N - F frames are dropped. For the 600 minimum frames of each MPLS port in
+``ci_policydrop`` (w = 22, t = 896 ns) that is about 490 to 500 forwarded
+and 100 to 110 dropped, where the steady fraction alone would predict 150.
+
 A pipeline moves one 32-bit word per core_clk cycle and gives its two
 contexts alternate cycles, so each context gets a step every 16 ns (2 Gbps)
 for its 1 Gbps port. A minimum frame lasts 672 ns, which is 42 steps. In that
@@ -108,7 +149,9 @@ a context counter is the count of frames and not of decisions. The reason is
 of the context's list below. A frame that passes every check is committed
 and counted ``forwarded`` or, when its ring had no room, ``ring_full``. A
 frame that lost all of its data to an overflow never reaches a context and is
-counted by the port counters alone.
+counted by the port counters alone. A frame that starts while the status entry
+of the frame before it still waits for room in the FIFO writes no data and
+counts as a FIFO overflow alone, for up to 16,383 such frames in a row.
 
 The TX MAC sends each committed frame after seven bytes 0x55 and the SFD,
 pads it with zero bytes to 60 bytes, appends the FCS and keeps a 12-byte gap.

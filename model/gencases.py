@@ -2,6 +2,7 @@
 """Writes the testbench cases in tests/cases from the reference model."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -10,11 +11,13 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from gwmodel import control  # noqa: E402
 from gwmodel import registers as reg  # noqa: E402
-from gwmodel.case import Case, last_bit_ns  # noqa: E402
+from gwmodel.case import READ_DRAIN_NS, Case, last_bit_ns  # noqa: E402
 from gwmodel.gateway import Config  # noqa: E402
 from gwmodel.tables import LabelRoute, NextHop, next_hop_address  # noqa: E402
 from gwmodel.frames import Entry, ethernet, stack_bytes  # noqa: E402
 from gwmodel.traffic import Net  # noqa: E402
+from gwmodel.resetsync import PIN_NS, ResetCase  # noqa: E402
+from gwmodel.case import Effect, State  # noqa: E402
 
 MPLS_PORTS = (0, 1, 2, 3)
 LATENCY_NS = 2000
@@ -243,11 +246,14 @@ def case_drops(name, variant, seed):
         dict(pop=False, total_delta=rng.randrange(2, 900)), dict(pop=False, total_length=0xFFFF),
         dict(pop=True, depth=1, payload="ipv4", total_delta=1),
         dict(pop=True, depth=1, payload="other", total_delta=4),
+        dict(pop=True, depth=1, payload="ipv4", total_length=20 + tunnel + 4),
+        dict(pop=True, depth=1, payload="ipv6", length=60, total_length=20 + tunnel + 4),
         dict(pop=False, depth=1, length=60, total_delta=-10),
         dict(pop=False, depth=1, length=60, ihl=15, total_length=46),
         dict(pop=False, depth=1, length=60, ihl=10, total_length=46),
         dict(pop=False, depth=1, length=60, ihl=15, version=6, total_length=46),
         dict(pop=False, depth=1, length=60, ihl=15, ethertype=reg.ETH_VLAN),
+        dict(pop=False, depth=1, length=60, ihl=1), dict(pop=False, depth=1, length=60, ihl=4),
         dict(pop=False, flags=("badfcs",)), dict(pop=False, flags=("rxer=%d" % rng.randrange(8, 90),)),
         dict(label=4, ttl=0, pop=False), dict(pop=False, version=5, label=7),
     ]
@@ -256,7 +262,9 @@ def case_drops(name, variant, seed):
             faults.append(dict(pop=False, gre_flags=flags, length=rng.randrange(100, 200)))
         faults += [dict(pop=False, gre_protocol=reg.ETH_IPV4),
                    dict(pop=False, gre_protocol=reg.ETH_MPLS_MULTICAST),
-                   dict(pop=False, key=False), dict(pop=True, depth=1, payload="ipv6", key=False)]
+                   dict(pop=False, key=False), dict(pop=True, depth=1, payload="ipv6", key=False),
+                   dict(pop=True, depth=1, payload="ipv4", key=False, total_length=20 + 4 + 4),
+                   dict(pop=False, depth=1, length=60, ihl=4, key=False)]
     else:
         faults += [dict(pop=False, udp_port=6634), dict(pop=False, udp_port=4789)]
     phase = case.phase("decap_drops")
@@ -275,7 +283,27 @@ def case_drops(name, variant, seed):
         intact(net, phase, port, gap=600)
         phase.frame(port, net.core_frame(port, entries, 2000), 20)
         intact(net, phase, port)
+    read_stall(net, case.phase("read_stall"))
     return case
+
+
+def read_stall(net, phase, stop=2000, run=9000):
+    """The core stops reading two receive FIFOs. On port 0 a 400-byte frame
+    overflows the FIFO, on port 4 a 132-byte frame fills it exactly and its
+    status entry waits. Each is followed at line rate by frames that start
+    while that status entry waits, and every one of them must be counted."""
+    # frames of port 4 leave only after the run
+    phase.latency_ns = None
+    for port, first in ((0, 400), (4, 132)):
+        phase.event(stop, "read", (port, "stop"))
+        phase.event(run, "read", (port, "run"))
+        either(net, phase, port, length=first, pop=False, depth=1, gap=300)
+        either(net, phase, port, length=100, pop=False, depth=1, gap=0)
+        either(net, phase, port, length=60, pop=False, depth=1, gap=0)
+        # the FIFO drains within READ_DRAIN_NS of the run
+        gap = int((run + READ_DRAIN_NS + 400 - phase.stream_end(port)) / 8)
+        either(net, phase, port, length=100, pop=False, depth=1, gap=gap)
+        intact(net, phase, port)
 
 
 # table rewrites
@@ -463,6 +491,21 @@ def case_resets(name, variant, seed):
         control.write_label(phase, label, route)
     traffic_until(net, phase, range(8), 20000 + spacing * 8 + 20000, length=(60, 1518), gap=(800, 1600))
 
+    # Port resets with frames waiting in the port's rings, and in the middle
+    # of a 2,000-byte frame on the port's own wire
+    phase = case.phase("port_reset_queued")
+    for port in (0, 1):
+        for _ in range(2):
+            encap(net, phase, port, egress=4, length=1518, gap=0, pop=False, depth=2)
+    for port in (6, 7):
+        for _ in range(2):
+            decap(net, phase, port, egress=2, length=1518, gap=0, pop=False, depth=2)
+    for port, egress in ((3, 5), (5, 3)):
+        either(net, phase, port, egress=egress, length=2000, pop=False, depth=2)
+        intact(net, phase, port)
+    for port, at in ((4, 20000), (2, 21000), (3, 8000), (5, 9000)):
+        phase.event(at, "reset", ("port", port))
+
     phase = case.phase("after")
     for port in range(8):
         for _ in range(4):
@@ -613,6 +656,165 @@ def case_latency(name, variant, seed, full_rate_ns=40000):
     return case
 
 
+# line rate and policy drops
+
+# Clock offsets of the PHYs in the rate cases, MPLS ports first. The core
+# clock of the testbench is exact.
+RATE_PPM = (100, -100, 50, -25, -100, 100, -40, 0)
+# A frame's latency varies by less than this, so it is what one frame start
+# can move each end of a rate window by when the egress is not saturated.
+RATE_JITTER_NS = 2000.0
+RATE_SETTLE_NS = 200000.0
+# a 20 ms window keeps that within 100 ppm of the rate
+RATE_DURATION_NS = 20200000.0
+
+
+def line_rate(length, ppm=0):
+    """Frames a second at line rate for a frame of `length` bytes without FCS."""
+    return 125e6 * (1.0 + ppm * 1e-6) / (max(length, reg.MIN_FRAME) + 24)
+
+
+def egress_length(spec, egress):
+    lengths = {len(frame) for frame in spec.egress[egress]}
+    if len(lengths) != 1:
+        raise ValueError("a rate stream needs one egress length per frame")
+    return lengths.pop()
+
+
+def expected_rate(case, frames, egress):
+    """Egress frame rate of one stream of equal frames at line rate, the
+    smaller of the ingress rate at the source's offset and the egress line
+    rate at the exact core clock."""
+    first = frames[0]
+    return min(line_rate(len(first.data), case.ppm[first.port]),
+               line_rate(egress_length(first, egress)))
+
+
+def add_rate(case, phase, port, egress, end_ns):
+    frames = phase.frames[port]
+    rate = expected_rate(case, frames, egress)
+    window = end_ns - RATE_SETTLE_NS
+    margin = RATE_JITTER_NS / window
+    phase.rate(egress, RATE_SETTLE_NS, end_ns, rate * (1.0 - margin), rate * (1.0 + margin))
+
+
+def evaluate_through(case, phase):
+    """Outcomes of the frames of `phase`, which the rate and counter records
+    need before the case is rendered. Returns the counter ranges before the
+    phase and leaves the case as it was, because render() evaluates again."""
+    state, counters = case.state, dict(case.counters)
+    for earlier in case.phases[:case.phases.index(phase)]:
+        case.evaluate(earlier)
+        case.add_counts(earlier)
+    before = dict(case.counters)
+    case.evaluate(phase)
+    case.state, case.counters = state, counters
+    return before
+
+
+def add_policy_drops(case, phase, port, egress, before):
+    """Counter ranges of one stream of equal frames at line rate into an egress
+    port that it alone loads beyond line rate.
+
+    The egress sends back to back from the first commit until its ring runs
+    empty. When the last frame of the stream is committed or rolled back, the
+    ring holds between 1,024 minus two frames and 1,024 words, and a frame's
+    latency moves the first and the last commit by less than RATE_JITTER_NS.
+    The forwarded frames are therefore the egress frame times between the
+    first and the last ingress frame end, plus what the ring holds, give or
+    take one frame for rounding at each end."""
+    frames = phase.frames[port]
+    words = math.ceil(egress_length(frames[0], egress) / 4)
+    slot = 1.0 / line_rate(egress_length(frames[0], egress)) * 1e9
+    span = frames[-1].end - frames[0].end
+    low = math.floor((span - RATE_JITTER_NS) / slot + (reg.RING_WORDS - 2 * words) / words) - 1
+    high = math.ceil((span + RATE_JITTER_NS) / slot + reg.RING_WORDS / words) + 1
+    count = len(frames)
+    if high >= count:
+        raise ValueError("stream of port %d does not overload port %d" % (port, egress))
+    context = reg.context_index(port)
+    for address, add_low, add_high in (
+            (reg.context_counter(context, reg.FORWARDED), low, high),
+            (reg.context_counter(context, reg.RING_FULL), count - high, count - low),
+            (reg.port_counter(egress, reg.TX_FRAMES), low, high)):
+        base = before.get(address, (0, 0))
+        if base[0] != base[1]:
+            raise ValueError("counter %04x is not known exactly before phase %s" % (address, phase.name))
+        phase.bound(address, base[0] + add_low, base[0] + add_high)
+
+
+def add_no_drops(case, phase, port, egress, before):
+    """Counter ranges of a stream of equal frames at line rate that its egress
+    port can carry. A transmitter faster than our clock gains on the egress
+    only by its offset, and the ring absorbs that over the stream unless it
+    exceeds what the ring holds less two frames."""
+    frames = phase.frames[port]
+    words = math.ceil(egress_length(frames[0], egress) / 4)
+    slot = 1e9 / line_rate(egress_length(frames[0], egress))
+    gained = len(frames) - 1 - (frames[-1].end - frames[0].end) / slot
+    if gained > reg.RING_WORDS // words - 2:
+        raise ValueError("stream of port %d gains %.1f frames on port %d" % (port, gained, egress))
+    context = reg.context_index(port)
+    for address, added in ((reg.context_counter(context, reg.FORWARDED), len(frames)),
+                           (reg.context_counter(context, reg.RING_FULL), 0),
+                           (reg.port_counter(egress, reg.TX_FRAMES), len(frames))):
+        base = before.get(address, (0, 0))
+        if base[0] != base[1]:
+            raise ValueError("counter %04x is not known exactly before phase %s" % (address, phase.name))
+        phase.bound(address, base[0] + added, base[0] + added)
+
+
+def line_rate_stream(net, phase, port, egress, length, duration_ns):
+    """Frames of one length back to back until duration_ns. The count is
+    worked out first, because placing the stream after every frame would
+    take quadratic time."""
+    count = math.ceil(duration_ns / phase.byte_ns(port) / (length + 24)) + 1
+    for index in range(count):
+        if port in MPLS_PORTS:
+            depth = 1 + index % 4
+        else:
+            # a minimum core frame holds two entries behind its outer headers
+            depth = 1 + index % (2 if length < 64 else 4)
+        either(net, phase, port, egress=egress, length=length, depth=depth, pop=False, gap=0)
+    if phase.stream_end(port) < duration_ns:
+        raise ValueError("stream of port %d ends early" % port)
+
+
+def case_line_rate(name, variant, seed, length, duration_ns):
+    case, net, rng, _ = setup_case(name, variant, "all eight ports at line rate in both directions with "
+                                   "frames of %d bytes with FCS, egress frame rates measured" % (length + 4), seed)
+    case.ppm = list(RATE_PPM)
+    phase = case.phase("line_rate_%d" % (length + 4))
+    phase.overloaded = set(CORE_PORTS)
+    for port in range(8):
+        line_rate_stream(net, phase, port, (port + 4) % 8, length, duration_ns)
+
+    before = evaluate_through(case, phase)
+    for port in range(8):
+        egress = (port + 4) % 8
+        add_rate(case, phase, port, egress, duration_ns)
+        if port in MPLS_PORTS:
+            add_policy_drops(case, phase, port, egress, before)
+        else:
+            add_no_drops(case, phase, port, egress, before)
+    return case
+
+
+def case_policy_drop(name, variant, seed, frames_per_port=600):
+    case, net, rng, _ = setup_case(name, variant, "each MPLS port at line rate of minimum frames into "
+                                   "its own core port, policy drops predicted per port", seed)
+    case.ppm = list(RATE_PPM)
+    phase = case.phase("overload")
+    phase.overloaded = set(CORE_PORTS)
+    for port in MPLS_PORTS:
+        for index in range(frames_per_port):
+            encap(net, phase, port, egress=port + 4, length=60, depth=1 + index % 4, pop=False, gap=0)
+    before = evaluate_through(case, phase)
+    for port in MPLS_PORTS:
+        add_policy_drops(case, phase, port, port + 4, before)
+    return case
+
+
 # update protocol and MDIO
 
 def case_protocol(name, variant, seed, offsets=(0,) + tuple(range(60, 420, 20)) + (600, 1000),
@@ -705,6 +907,79 @@ def case_protocol(name, variant, seed, offsets=(0,) + tuple(range(60, 420, 20)) 
     return case
 
 
+# resets raised at the host port and the pins, with an access at their end
+
+def sync_traffic(net, phase, frame_port, end, quiet_from):
+    """Traffic on the other ports until end, and on frame_port until
+    quiet_from, followed by one frame held for the reset end."""
+    rng = net.rng
+    traffic_until(net, phase, [p for p in range(8) if p != frame_port], end, gap=(100, 400))
+    longest = (400 + 400 + 24 + 12) * phase.byte_ns(frame_port)
+    while phase.stream_end(frame_port) + longest < quiet_from:
+        either(net, phase, frame_port, length=rng.randrange(60, 400), gap=rng.randrange(100, 400))
+    either(net, phase, frame_port, length=rng.randrange(60, 200), flags=("sync",))
+
+
+def case_reset_sync(name, variant, seed):
+    rng = random.Random(seed)
+    case = ResetCase(name, variant, "core, SRAM, register and port soft resets written to SOFT_RESET, "
+                     "RESET_N and a PLL lock loss, each in mid-traffic, with an SPI transaction and a "
+                     "frame started at the reset end", seed)
+    net = standard_net(case, rng)
+    net.setup(case.phase("setup"))
+    case.latency_ns = LATENCY_NS
+
+    request = 30000
+    for kind, port, frame_port in (("core", None, 1), ("sram", None, 5), ("reg", None, 2), ("port", 6, 6)):
+        phase = case.phase("soft_" + (kind if port is None else "port_%d" % port))
+        label = rng.choice(net.labels_to(CORE_PORTS if frame_port in MPLS_PORTS else MPLS_PORTS, pop=False))
+        route = LabelRoute(net.routes[label].next_hop, rng.getrandbits(20))
+        if kind == "sram":
+            # staged before the reset, commanded at its end
+            low, high = control.staged([route.word()])
+            phase.write(reg.TBL_ADDR, label, *low, high)
+        phase.wait(request - last_bit_ns(0) - phase.spi_end())
+        phase.soft_reset(kind, port)
+        phase.sync_spi(kind, port)
+        if kind == "sram":
+            effect = Effect(lambda state, a=label, w=route.word(): State(state.config, state.table.written(a, [w])),
+                            addresses=frozenset([label]))
+            command = phase.write(reg.TBL_CMD, reg.CMD_WRITE, effect=effect)
+            control.finish_command(phase, command)
+            control.read_back(phase, label, False, [[route.word()]])
+        elif kind == "reg":
+            control.write_label(phase, label, route)
+        elif kind == "core":
+            up = reg.STATUS_SRAM_UP | reg.STATUS_CORE_UP
+            phase.read(reg.STATUS, up, up)
+        else:
+            phase.read(reg.STATUS, 1 << (8 + port), 1 << (8 + port))
+        if kind in ("sram", "reg"):
+            net.routes[label] = route
+        sync_traffic(net, phase, frame_port, request + 60000, request - 1000)
+
+    # The configuration is back at its reset values, so the first transactions
+    # after the reset write it again.
+    for kind, frame_port in (("full", 0), ("pll", 7)):
+        phase = case.phase("pin_" + kind)
+        at = 30000
+        phase.wait(at - 2000)
+        phase.pin_reset(at, kind)
+        phase.sync_spi(kind)
+        control.set_port_macs(phase, net.port_mac)
+        control.set_tunnel(phase, net.tunnel_src, net.local_ip, net.tunnel_ttl)
+        control.enable(phase, True)
+        control.check_config(phase, net_config(net))
+        release = at + PIN_NS
+        sync_traffic(net, phase, frame_port, release + 200000, release + 120000)
+
+    phase = case.phase("after")
+    for port in range(8):
+        for _ in range(3):
+            intact(net, phase, port, gap=60)
+    return case
+
+
 CASES = []
 
 
@@ -725,6 +1000,8 @@ def register_cases():
             ("ci_clockloss_" + tag, lambda n, v=variant, s=seed: case_clock_loss(n, v, s + 10)),
             ("ci_latency_" + tag, lambda n, v=variant, s=seed: case_latency(n, v, s + 11)),
             ("ci_protocol_" + tag, lambda n, v=variant, s=seed: case_protocol(n, v, s + 12)),
+            ("ci_policydrop_" + tag, lambda n, v=variant, s=seed: case_policy_drop(n, v, s + 13)),
+            ("ci_resetsync_" + tag, lambda n, v=variant, s=seed: case_reset_sync(n, v, s + 13)),
             ("long_basic_" + tag, lambda n, v=variant, s=seed: case_basic(n, v, s + 51, 240)),
             ("long_lengths_full_" + tag, lambda n, v=variant, s=seed: case_lengths(n, v, s + 52, True)),
             ("long_rewrite_" + tag, lambda n, v=variant, s=seed: case_rewrite(n, v, s + 54, 10)),
@@ -732,6 +1009,12 @@ def register_cases():
             ("long_sramsweep_" + tag, lambda n, v=variant, s=seed:
                 case_sram_sweep(n, v, s + 57, list(range(0, 600, 3)))),
             ("long_drift_" + tag, lambda n, v=variant, s=seed: case_drift(n, v, s + 59, 2000000)),
+            ("long_rate64_" + tag, lambda n, v=variant, s=seed:
+                case_line_rate(n, v, s + 60, 60, RATE_DURATION_NS)),
+            ("long_rate1518_" + tag, lambda n, v=variant, s=seed:
+                case_line_rate(n, v, s + 61, 1514, RATE_DURATION_NS)),
+            ("long_rate2004_" + tag, lambda n, v=variant, s=seed:
+                case_line_rate(n, v, s + 62, 2000, RATE_DURATION_NS)),
         ])
 
 

@@ -52,10 +52,13 @@ def run_one(binary, path, log_dir, timeout, extra):
 
     verdict, reason, sim_ns = None, "", 0.0
     latency = ""
+    fold = None
     with open(log_path, errors="replace") as log:
         for line in log:
             if line.startswith("TBLATENCY case "):
                 latency = line[len("TBLATENCY case "):].strip()
+            if line.startswith("TBFOLD "):
+                fold = line[len("TBFOLD "):].strip()
             if line.startswith("TBRESULT PASS"):
                 verdict = True
             elif line.startswith("TBRESULT FAIL") and verdict is None:
@@ -67,9 +70,25 @@ def run_one(binary, path, log_dir, timeout, extra):
         return name, False, "no result, exit code %d (see %s)" % (code, log_path), wall, sim_ns
     if verdict and code != 0:
         return name, False, "exit code %d after a pass" % code, wall, sim_ns
+    # the counter fold check reports in every run, or says that it was not built
+    if verdict and fold is None:
+        return name, False, "no TBFOLD line, the counter fold check did not run", wall, sim_ns
     if verdict:
-        reason = latency
+        reason = latency + ("  fold " + fold if fold.startswith("not built") else "")
     return name, verdict, reason, wall, sim_ns
+
+
+def rate_lines(log_path):
+    """The testbench's TBRATE lines, one per rate record checked."""
+    if not os.path.exists(log_path):
+        return []
+    with open(log_path, errors="replace") as log:
+        return [line[len("TBRATE "):].strip() for line in log if line.startswith("TBRATE ")]
+
+
+def count_records(path, kind):
+    with open(path) as handle:
+        return sum(1 for line in handle if line.startswith(kind + " "))
 
 
 def select_cases(directory, pattern):
@@ -93,17 +112,26 @@ def command_run(args):
     passed = failed = 0
     failed += sum(1 for job in jobs if job is None)
     summary = []
+    rates = []
+    log_dirs = {case_name(job[1]): job[2] for job in jobs if job is not None}
+    rate_records = {case_name(job[1]): count_records(job[1], "rate") for job in jobs if job is not None}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_one, job[0], job[1], job[2], args.timeout, args.plusarg or [])
                    for job in jobs if job is not None]
         for future in futures:
             name, ok, reason, wall, sim_ns = future.result()
+            measured = rate_lines(os.path.join(log_dirs[name], name + ".log"))
+            if ok and len(measured) != rate_records[name]:
+                ok, reason = False, "%d rate records but %d TBRATE lines" % (rate_records[name], len(measured))
             if ok:
                 passed += 1
                 print("PASS %s" % name, flush=True)
             else:
                 failed += 1
                 print("FAIL %s %s" % (name, reason), flush=True)
+            for line in measured:
+                print("  rate %s" % line, flush=True)
+                rates.append("%-24s %s" % (name, line))
             cycles = sim_ns / 8.0
             summary.append("%-40s %-4s sim %10.1f us  wall %8.1f s  %9.0f core_clk cycles/s%s"
                            % (name, "PASS" if ok else "FAIL", sim_ns / 1000.0, wall,
@@ -112,6 +140,9 @@ def command_run(args):
     label = re.sub(r"[^A-Za-z0-9_]", "", args.pattern.replace(".case", "")) or "cases"
     with open(os.path.join(args.build, "logs", "summary_%s.txt" % label), "w") as handle:
         handle.write("\n".join(summary) + "\n")
+    if rates:
+        with open(os.path.join(args.build, "logs", "rates_%s.txt" % label), "w") as handle:
+            handle.write("\n".join(rates) + "\n")
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 and passed > 0 else 1
 
@@ -223,7 +254,15 @@ def command_selftest(args):
         else:
             print("PASS mutant %s (%s) fails: %s" % (name, what, reason))
             caught += 1
-    print("%d passed, %d failed" % (caught, len(mutations) - caught))
+    # a burst of receive events between two folds must trip the counter fold check
+    _, ok, reason, _, _ = run_one(binary, original, work, args.timeout, ["+fold_burst_ns=100000"])
+    if not ok and "wrapped" in reason:
+        print("PASS forced event burst (+fold_burst_ns) fails: %s" % reason)
+        caught += 1
+    else:
+        print("FAIL forced event burst (+fold_burst_ns) %s" % ("passed" if ok else "failed elsewhere: " + reason))
+        status = 1
+    print("%d passed, %d failed" % (caught, len(mutations) + 1 - caught))
     return status
 
 

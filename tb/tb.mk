@@ -6,13 +6,14 @@ TB_JOBS     ?= 4
 TB_PARALLEL ?= 2
 TB_TIMEOUT  ?= 900
 
-TB_SOURCES  := $(addprefix $(TB_REPO)/tb/,tb_pkg.sv tb_rgmii_phy.sv tb_sram.sv tb_mdio_phy.sv tb_spi_host.sv tb_top.sv)
+TB_SOURCES  := $(addprefix $(TB_REPO)/tb/,tb_pkg.sv tb_rgmii_phy.sv tb_sram.sv tb_mdio_phy.sv tb_spi_host.sv \
+                                  tb_reset_watch.sv tb_counter_fold.sv tb_top.sv)
 TB_RTL_DIRS := $(addprefix $(TB_REPO)/,rtl rtl/common rtl/core rtl/shell rtl/prim)
 TB_RTL      := $(wildcard $(addsuffix /*.v,$(TB_RTL_DIRS)))
 TB_RUN      := python3 $(TB_REPO)/scripts/run_cases.py
 
 # Lint belongs to its own target, so warnings do not stop the testbench build.
-TB_VFLAGS   := --binary --timing --top-module tb_top -DSIM -DTB_SOFT_RESET_FORCE --timescale 1ns/1ps \
+TB_VFLAGS   := --binary --timing --top-module tb_top -DSIM -DTB_SOFT_RESET_FORCE -DTB_RTL_PROBES --timescale 1ns/1ps \
                -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
                $(addprefix -y ,$(TB_RTL_DIRS)) -CFLAGS -O2 -j $(TB_JOBS)
 

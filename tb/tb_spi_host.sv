@@ -20,7 +20,9 @@ module tb_spi_host (
     // A transaction of B bytes starting at t drops CS_N at t, changes MOSI at
     // t + 100 i, raises SCK at t + 100 i + 50 and returns at t + 800 B + 250,
     // when the next one may start. MISO is taken just before each rising edge.
-    task automatic transfer(input bytes_t out, output bytes_t in);
+    // A transaction whose follower waits for a reset end leaves out the last
+    // 200 ns, so that the follower can start as soon as CS_N is high.
+    task automatic transfer(input bytes_t out, output bytes_t in, input bit short_tail = 0);
         bit [7:0] shift;
 
         busy = 1;
@@ -41,16 +43,16 @@ module tb_spi_host (
         cs_n = 1;
         mosi = 0;
         transactions++;
-        #200;
+        if (!short_tail) #200;
         busy = 0;
     endtask
 
-    task automatic write_words(bit [15:0] address, input bit [31:0] words[$]);
+    task automatic write_words(bit [15:0] address, input bit [31:0] words[$], input bit short_tail = 0);
         bytes_t out, in;
         out = {8'h02, address[15:8], address[7:0]};
         foreach (words[i])
             for (int k = 3; k >= 0; k--) out.push_back(words[i][8 * k +: 8]);
-        transfer(out, in);
+        transfer(out, in, short_tail);
     endtask
 
     task automatic read_words(bit [15:0] address, int count, output bit [31:0] words[$]);

@@ -79,8 +79,31 @@ module tb_top;
             .txc     (txc[p]),
             .tx_ctl  (tx_ctl[p]),
             .txd     (txd[4 * p +: 4]),
-            .reset_n (reset_n)
+            .reset_n (reset_n && !watch.pll_held)
         );
+    end
+
+    // Egress frame starts and lengths for the rate records. TX_CTL is sampled
+    // with the PHYs' transmit data, because the ODDR model can glitch it
+    // between the samples.
+    realtime egress_starts  [8][$];
+    longint  egress_lengths [8][$];
+
+    for (genvar p = 0; p < 8; p++) begin : egress_probe
+        bit     sending;
+        longint bytes;
+
+        always @(tx_rise) begin
+            if (tx_ctl[p] && !sending) begin
+                egress_starts[p].push_back($realtime - 2.0);
+                bytes = 0;
+            end
+            if (tx_ctl[p])
+                bytes++;
+            else if (sending)
+                egress_lengths[p].push_back(bytes - 8);
+            sending = tx_ctl[p];
+        end
     end
 
     // Transmit data leaves edge-aligned with TXC and the PHY delays TXC by
@@ -131,6 +154,13 @@ module tb_top;
         .cs_n (spi_cs_n),
         .mosi (spi_mosi),
         .miso (spi_miso)
+    );
+
+    // reset ends, and the stimuli held for them
+    tb_reset_watch watch (
+        .rxc      (rxc),
+        .rx_ctl   (rx_ctl),
+        .spi_cs_n (spi_cs_n)
     );
 
     // case file
@@ -215,6 +245,16 @@ module tb_top;
     endfunction
 
     // one phase
+    typedef struct {
+        int     line;
+        int     port;
+        longint from_ns;
+        longint to_ns;
+        longint low;
+        longint high;
+    } rate_t;
+
+    rate_t    rate_list[$];
     spi_rec   spi_list[$];
     event_rec event_list[$];
     count_rec count_list[$];
@@ -230,6 +270,8 @@ module tb_top;
         event_list.delete();
         count_list.delete();
         mdio_list.delete();
+        rate_list.delete();
+        watch.clear();
         latency_limit = -1;
         foreach (stream_bytes[p]) stream_bytes[p] = 0;
         stream_ns = 0;
@@ -244,6 +286,7 @@ module tb_top;
                 "frame": begin
                     send_rec rec = new;
                     int      port;
+                    bit      held = 0;
                     string   flags[$];
                     need(tokens, 5, line);
                     port      = port_number(tokens[1], line);
@@ -261,11 +304,13 @@ module tb_top;
                     end
                     foreach (flags[f]) begin
                         if (flags[f] == "badfcs") rec.badfcs = 1;
+                        else if (flags[f] == "sync") held = 1;
                         else if (flags[f].len() > 5 && flags[f].substr(0, 4) == "rxer=")
                             rec.rxer = int'(decimal(flags[f].substr(5, flags[f].len() - 1), line));
                         else fail($sformatf("line %0d: unknown frame flag '%s'", line, flags[f]));
                     end
-                    send_q[port].push_back(rec);
+                    if (held) watch.held[port].push_back(rec);
+                    else      send_q[port].push_back(rec);
                     stream_bytes[port] += 24 + rec.hex.len() / 2 + rec.gap;
                 end
 
@@ -321,6 +366,19 @@ module tb_top;
                             rec.wait_ns = decimal(tokens[2], line);
                             stream_ns += rec.wait_ns;
                         end
+                        "sync": begin
+                            if (!(tokens[2] inside {"core", "sram", "reg", "port", "full", "pll"}))
+                                fail($sformatf("line %0d: unknown reset '%s'", line, tokens[2]));
+                            if (watch.sync_kind != "")
+                                fail($sformatf("line %0d: second spi sync record in a phase", line));
+                            watch.sync_kind = tokens[2];
+                            watch.sync_line = line;
+                            if (tokens[2] == "port") begin
+                                need(tokens, 4, line);
+                                watch.sync_port = port_number(tokens[3], line);
+                            end
+                            stream_ns += 160000;
+                        end
                         default: fail($sformatf("line %0d: unknown spi record '%s'", line, tokens[1]));
                     endcase
                     spi_list.push_back(rec);
@@ -336,7 +394,7 @@ module tb_top;
                         if (tokens[3] == "port") begin
                             need(tokens, 5, line);
                             rec.port = port_number(tokens[4], line);
-                        end else if (!(tokens[3] inside {"full", "core", "sram", "reg"}))
+                        end else if (!(tokens[3] inside {"full", "pll", "core", "sram", "reg"}))
                             fail($sformatf("line %0d: unknown reset '%s'", line, tokens[3]));
                     end else if (tokens[2] == "clock") begin
                         need(tokens, 5, line);
@@ -344,6 +402,12 @@ module tb_top;
                         if (!(tokens[4] inside {"stop", "run"}))
                             fail($sformatf("line %0d: unknown clock event '%s'", line, tokens[4]));
                         rec.kind = {"clock ", tokens[4]};
+                    end else if (tokens[2] == "read") begin
+                        need(tokens, 5, line);
+                        rec.port = port_number(tokens[3], line);
+                        if (!(tokens[4] inside {"stop", "run"}))
+                            fail($sformatf("line %0d: unknown read event '%s'", line, tokens[4]));
+                        rec.kind = {"read ", tokens[4]};
                     end else begin
                         fail($sformatf("line %0d: unknown event '%s'", line, tokens[2]));
                     end
@@ -380,6 +444,20 @@ module tb_top;
                     rec.low     = decimal(tokens[2], line);
                     rec.high    = decimal(tokens[3], line);
                     count_list.push_back(rec);
+                end
+
+                "rate": begin
+                    rate_t rec;
+                    need(tokens, 6, line);
+                    rec.line    = line;
+                    rec.port    = port_number(tokens[1], line);
+                    rec.from_ns = decimal(tokens[2], line);
+                    rec.to_ns   = decimal(tokens[3], line);
+                    rec.low     = decimal(tokens[4], line);
+                    rec.high    = decimal(tokens[5], line);
+                    if (rec.from_ns < 0 || rec.to_ns <= rec.from_ns || rec.low > rec.high)
+                        fail($sformatf("line %0d: bad rate window or range", line));
+                    rate_list.push_back(rec);
                 end
 
                 "variant", "ppm":
@@ -422,9 +500,12 @@ module tb_top;
                 "wait":
                     #(rec.wait_ns);
 
+                "sync":
+                    watch.spi_sync(phase_start);
+
                 "w": begin
                     claim_spi();
-                    spi.write_words(rec.address, rec.words);
+                    spi.write_words(rec.address, rec.words, i + 1 < spi_list.size() && spi_list[i + 1].kind == "sync");
                     release_spi();
                 end
 
@@ -492,6 +573,27 @@ module tb_top;
 `endif
     endtask
 
+    // Read stalls
+    // Nothing at the pins stops the core reading a receive FIFO for long, so
+    // a read stop forces the context's rx_valid low and the FIFO fills behind
+    // it. Entries already popped are not touched.
+    bit [7:0] read_stop = '0;
+
+`ifdef TB_SOFT_RESET_FORCE
+    for (genvar p = 0; p < 4; p++) begin : read_hold
+        always @(read_stop[p])
+            if (read_stop[p]) force dut.core.pipe[p].pipeline.encap.receive.rx_valid = 1'b0;
+            else              release dut.core.pipe[p].pipeline.encap.receive.rx_valid;
+
+        always @(read_stop[p + 4])
+            if (read_stop[p + 4]) force dut.core.pipe[p].pipeline.decap.receive.rx_valid = 1'b0;
+            else                  release dut.core.pipe[p].pipeline.decap.receive.rx_valid;
+    end
+`else
+    always @(read_stop)
+        if (read_stop != 0) fail("read stall events need the RTL hierarchy");
+`endif
+
     task automatic run_events();
         event_rec ordered[$] = event_list;
         ordered.sort(rec) with (rec.at_ns * 1000000 + longint'(rec.line));
@@ -510,12 +612,18 @@ module tb_top;
                         end
                     join_none
                 end
+                "reset pll":
+                    fork
+                        watch.pll_loss(1000);
+                    join_none
                 "reset core": soft_reset(16'h0001);
                 "reset sram": soft_reset(16'h0002);
                 "reset reg":  soft_reset(16'h0004);
                 "reset port": soft_reset(16'h0100 << rec.port);
                 "clock stop": clock_run[rec.port] = 0;
                 "clock run":  clock_run[rec.port] = 1;
+                "read stop":  read_stop[rec.port] = 1;
+                "read run":   read_stop[rec.port] = 0;
             endcase
         end
     endtask
@@ -568,6 +676,46 @@ module tb_top;
         end
     endtask
 
+    // Frame rate from the first to the last frame start in the window, so a
+    // back-to-back stream measures exactly and the window edges add nothing.
+    task automatic check_rates();
+        foreach (rate_list[i]) begin
+            rate_t   rec = rate_list[i];
+            int      first = -1, last = -1;
+            longint  bytes = 0, occupied = 0;
+            realtime span;
+            real     pps;
+
+            for (int k = 0; k < egress_starts[rec.port].size(); k++) begin
+                realtime at = egress_starts[rec.port][k] - phase_start;
+                if (at >= real'(rec.from_ns) && at < real'(rec.to_ns)) begin
+                    if (first < 0) first = k;
+                    last = k;
+                end
+            end
+            if (first < 0 || last == first) begin
+                fail($sformatf("phase %s line %0d: fewer than two frames start on port %0d in the rate window",
+                               phase_name, rec.line, rec.port));
+                continue;
+            end
+
+            for (int k = first; k < last; k++) begin
+                bytes += egress_lengths[rec.port][k];
+                occupied += egress_lengths[rec.port][k] + 20;
+            end
+            span = egress_starts[rec.port][last] - egress_starts[rec.port][first];
+            pps  = real'(last - first) * 1.0e9 / span;
+            $display("TBRATE phase %s port %0d frames %0d pps %0.1f bytes_per_s %0.0f wire %0.6f range %0d %0d line %0d",
+                     phase_name, rec.port, last - first + 1, pps, real'(bytes) * 1.0e9 / span,
+                     real'(occupied) * 8.0 / span, rec.low, rec.high, rec.line);
+            if (pps < real'(rec.low) || pps > real'(rec.high))
+                fail($sformatf("phase %s line %0d: port %0d forwards %0.1f frames/s, expected %0d to %0d",
+                               phase_name, rec.line, rec.port, pps, rec.low, rec.high));
+            else
+                note($sformatf("rate line %0d ok", rec.line));
+        end
+    endtask
+
     // all port and context counters, on request
     task automatic show_counters();
         bit [31:0] words[$];
@@ -591,6 +739,10 @@ module tb_top;
         clear_lists();
         parse_phase();
         foreach (ingress_end[p]) ingress_end[p].delete();
+        foreach (egress_starts[p]) begin
+            egress_starts[p].delete();
+            egress_lengths[p].delete();
+        end
         clear_latency(phase_idle);
         clear_latency(phase_all);
         foreach (stream_bytes[p])
@@ -604,6 +756,7 @@ module tb_top;
         fork
             run_spi_stream();
             run_events();
+            watch.run_frames(phase_start);
         join
         while (!phys_idle()) begin
             #1000;
@@ -626,6 +779,7 @@ module tb_top;
         if ($test$plusargs("counters")) show_counters();
         check_lists_empty();
         read_counts();
+        check_rates();
         check_mdio();
         $display("TBLATENCY phase %s idle %s, all %s", name, latency_text(phase_idle), latency_text(phase_all));
         note($sformatf("phase %s ends, %0d frames matched so far", name, matched));

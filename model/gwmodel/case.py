@@ -20,10 +20,15 @@ LATE_NS = 2000.0
 # settle times after an event, before which frames may still be hit
 CORE_SETTLE_NS = 25000.0
 SRAM_SETTLE_NS = 5000.0
-PORT_SETTLE_NS = 25000.0
 RX_RESET_NS = 5000.0
+# A frame this far into the receive FIFO has reached its context, because
+# 32 entries hold about 1 us of line rate.
+RX_OPEN_NS = 4000.0
 CLOCK_DETECT_NS = 1000.0
 CLOCK_HOLD_NS = 16384 * 8.0 + 10000.0
+READ_DRAIN_NS = 5000.0
+# 32 in the receive FIFO's memory and one in its show-ahead output register
+RX_FIFO_ENTRIES = 33
 
 
 class TableView:
@@ -175,6 +180,10 @@ class Phase:
         self.latency_ns = None
         self.mdio_checks = []
         self.core_settle_ns = CORE_SETTLE_NS
+        self.rates = []
+        self.bounds = []
+        # egress ports that the phase loads beyond line rate on purpose
+        self.overloaded = set()
 
     # stimulus
     def spi_record(self, record):
@@ -216,6 +225,14 @@ class Phase:
 
     def mdio_check(self, side, phy, register, value):
         self.mdio_checks.append((side, phy, register, value))
+
+    def rate(self, port, start_ns, end_ns, low_pps, high_pps):
+        """Frame rate of an egress port over a window of the phase."""
+        self.rates.append((port, int(start_ns), int(end_ns), math.floor(low_pps), math.ceil(high_pps)))
+
+    def bound(self, address, low, high):
+        """A counter range of this phase that is tighter than the model's own."""
+        self.bounds.append((address, int(low), int(high)))
 
     # timing
     def byte_ns(self, port):
@@ -387,16 +404,30 @@ class Case:
         if spec.ctx != {reg.FORWARDED}:
             spec.tx_maybe.update(spec.egress)
 
-    def lost(self, spec, reasons, rx=(None, reg.RX_OVERFLOW)):
+    def lost(self, spec, reasons):
+        """A frame flushed from the receive FIFO, or never let in, is counted
+        by no port counter. Only the reasons given can take its context event."""
         spec.ctx |= set(reasons)
-        if spec.rx_status() == reg.RX_GOOD:
-            spec.rx |= set(rx)
+        spec.rx.add(None)
         spec.tx_maybe.update(spec.egress)
+
+    def cut(self, spec, ns):
+        """A frame on the wire from before a port reset until after the port
+        has rejoined. Its tail is not let in, so it is never sent and only
+        its context can count it."""
+        spec.rx = {None}
+        spec.ctx = {reg.RX_BAD} if spec.start + RX_OPEN_NS < ns else {reg.RX_BAD, None}
+        spec.egress = {}
+        spec.tx_maybe = set()
 
     def apply_events(self, phase):
         for ns, kind, arg in phase.events:
             if kind == "reset" and arg == "full":
                 raise ValueError("the model does not place frames around a full reset")
+            if kind == "read":
+                if arg[1] == "stop":
+                    self.apply_read_stop(phase, ns, arg[0])
+                continue
             for spec in phase.order:
                 if kind == "reset" and arg == "core":
                     latest = spec.end + COMMIT_NS + 3 * wire_ns(reg.MAX_FRAME)
@@ -409,13 +440,13 @@ class Case:
                             spec.ctx.add(reg.LOOKUP_ABORTED)
                             spec.tx_maybe.update(spec.egress)
                 elif kind == "reset" and isinstance(arg, tuple) and arg[0] == "port":
-                    port = arg[1]
-                    if spec.port == port and spec.start < ns + RX_RESET_NS and spec.end + COMMIT_NS > ns:
+                    # committed frames stay in the rings and are sent
+                    if spec.port != arg[1]:
+                        continue
+                    if spec.start < ns and spec.end > ns + RX_RESET_NS:
+                        self.cut(spec, ns)
+                    elif spec.start < ns + RX_RESET_NS and spec.end + COMMIT_NS > ns:
                         self.lost(spec, (None, reg.RX_BAD))
-                    if port in spec.egress:
-                        latest = spec.end + COMMIT_NS + 4 * wire_ns(reg.MAX_FRAME)
-                        if spec.start < ns + PORT_SETTLE_NS and latest > ns:
-                            spec.tx_maybe.add(port)
                 elif kind == "clock" and arg[1] == "stop":
                     port = arg[0]
                     runs = [e[0] for e in phase.events
@@ -424,6 +455,37 @@ class Case:
                     if (spec.port == port and spec.start < run + CLOCK_HOLD_NS
                             and spec.end + CLOCK_DETECT_NS > ns):
                         self.lost(spec, (None, reg.RX_BAD))
+
+    def apply_read_stop(self, phase, stop, port):
+        """Frames of a port whose receive FIFO the core does not read from
+        stop until the matching run. The FIFO is empty at the stop and fills
+        with data words, one status entry ending each whole frame. A frame that
+        finds the FIFO full, or starts while the status entry before it waits
+        for room, counts as an overflow."""
+        runs = [e[0] for e in phase.events if e[1] == "read" and e[2] == (port, "run") and e[0] > stop]
+        if not runs:
+            raise ValueError("read stop on port %d without a run" % port)
+        run = min(runs)
+        used, waiting = 0, False
+        for spec in phase.frames[port]:
+            if spec.end + COMMIT_NS <= stop or spec.start >= run + READ_DRAIN_NS:
+                continue
+            if spec.start < stop or spec.end > run or spec.rx_status() != reg.RX_GOOD:
+                raise ValueError("the model places only whole good frames inside a read stop")
+            words = math.ceil(len(spec.data) / 4)
+            if not waiting and used + words <= RX_FIFO_ENTRIES:
+                waiting = used + words == RX_FIFO_ENTRIES
+                used = min(used + words + 1, RX_FIFO_ENTRIES)
+                continue
+            if waiting or used == RX_FIFO_ENTRIES:
+                spec.ctx = {None}
+                spec.writes = {}
+            else:
+                spec.ctx = {reg.RX_BAD}
+            spec.rx = {reg.RX_OVERFLOW}
+            spec.egress = {}
+            spec.tx_maybe = set()
+            used, waiting = RX_FIFO_ENTRIES, True
 
     def apply_ring_bound(self, phase):
         for egress in range(8):
@@ -435,7 +497,10 @@ class Case:
                     writers.append(Writer(spec, spec.port % 4, spec.writes[egress], spec.start,
                                           spec.end, spec.end + COMMIT_NS,
                                           wire_ns(length) if served else 0.0, served))
-            for writer in ring_bound(writers):
+            # Every frame into an overloaded port may meet a full ring, and the
+            # bound would take quadratic time there.
+            full = writers if egress in phase.overloaded else ring_bound(writers)
+            for writer in full:
                 if writer.served:
                     writer.spec.ctx.add(reg.RING_FULL)
                     writer.spec.tx_maybe.add(egress)
@@ -489,6 +554,8 @@ class Case:
                 if kind == "reset":
                     what = "port %d" % arg[1] if isinstance(arg, tuple) else arg
                     lines.append("event %d reset %s" % (int(ns), what))
+                elif kind == "read":
+                    lines.append("event %d read %d %s" % (int(ns), arg[0], arg[1]))
                 else:
                     lines.append("event %d clock %d %s" % (int(ns), arg[0], arg[1]))
             for port in range(8):
@@ -501,6 +568,8 @@ class Case:
                 if last or self.reported.get(address, (0, 0)) != value:
                     lines.append("count %04x %d %d" % (address, value[0], value[1]))
                     self.reported[address] = value
+            lines += ["count %04x %d %d" % bound for bound in phase.bounds]
+            lines += ["rate %d %d %d %d %d" % rate for rate in phase.rates]
         return "\n".join(lines) + "\n"
 
     def egress_lines(self, phase):

@@ -22,6 +22,7 @@ class ParsedPhase:
     counts: list = field(default_factory=list)
     latency: int = None
     mdio: list = field(default_factory=list)
+    rates: list = field(default_factory=list)
 
 
 @dataclass
@@ -92,7 +93,7 @@ def parse(text):
                     raise FormatError("frame takes four fields")
                 flags = () if tokens[3] == "-" else tuple(tokens[3].split(","))
                 for flag in flags:
-                    if flag != "badfcs" and not re.match(r"^rxer=[0-9]+$", flag):
+                    if flag not in ("badfcs", "sync") and not re.match(r"^rxer=[0-9]+$", flag):
                         raise FormatError("bad flag %r" % flag)
                 gap = _int(tokens[2])
                 if gap < 0:
@@ -131,6 +132,13 @@ def parse(text):
                 if not 0 <= low <= high < 2 ** 32:
                     raise FormatError("bad range")
                 phase.counts.append((_hex(tokens[1], 4, "address"), low, high))
+            elif kind == "rate":
+                if len(tokens) != 6:
+                    raise FormatError("rate takes port, window start and end, and a range")
+                start, end, low, high = (_int(t) for t in tokens[2:])
+                if not 0 <= start < end or not 0 <= low <= high:
+                    raise FormatError("bad rate window or range")
+                phase.rates.append((_port(tokens[1]), start, end, low, high))
             else:
                 raise FormatError("unknown record %r" % kind)
         except FormatError as error:
@@ -170,6 +178,12 @@ def _spi(tokens):
         if len(tokens) != 3:
             raise FormatError("spi wait takes one number")
         return ("wait", _int(tokens[2]))
+    if op == "sync":
+        if len(tokens) == 3 and tokens[2] in ("full", "pll", "core", "sram", "reg"):
+            return ("sync", tokens[2])
+        if len(tokens) == 4 and tokens[2] == "port":
+            return ("sync", ("port", _port(tokens[3])))
+        raise FormatError("bad spi sync")
     raise FormatError("unknown spi operation %r" % op)
 
 
@@ -178,12 +192,14 @@ def _event(tokens):
         raise FormatError("short event")
     ns = _int(tokens[1])
     if tokens[2] == "reset":
-        if len(tokens) == 4 and tokens[3] in ("full", "core", "sram", "reg"):
+        if len(tokens) == 4 and tokens[3] in ("full", "pll", "core", "sram", "reg"):
             return (ns, "reset", tokens[3])
         if len(tokens) == 5 and tokens[3] == "port":
             return (ns, "reset", ("port", _port(tokens[4])))
     if tokens[2] == "clock" and len(tokens) == 5 and tokens[4] in ("stop", "run"):
         return (ns, "clock", (_port(tokens[3]), tokens[4]))
+    if tokens[2] == "read" and len(tokens) == 5 and tokens[4] in ("stop", "run"):
+        return (ns, "read", (_port(tokens[3]), tokens[4]))
     raise FormatError("bad event")
 
 

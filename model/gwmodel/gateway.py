@@ -8,10 +8,6 @@ from .frames import Entry, parse_stack, ethernet, ipv4_header, gre_header, udp_h
 from .tables import LabelRoute, NextHop
 
 
-class ModelGap(Exception):
-    """The specification does not fix the outcome of this input."""
-
-
 @dataclass
 class Config:
     variant: int
@@ -97,9 +93,11 @@ def tunnel_length(config, frame, offset):
     return 8 if flags & 0x2000 else 4
 
 
-def outer_fault(config, frame, ip_length, tunnel_offset, tunnel_len):
-    if frame[14] >> 4 != 4 or ip_length < 20:
+def outer_fault(config, frame, tunnel_offset, tunnel_len):
+    ihl = frame[14] & 0xF
+    if frame[14] >> 4 != 4 or ihl < 5:
         return True
+    ip_length = ihl * 4
     header = parse_ipv4(frame[14:14 + ip_length])
     if not header.checksum_good:
         return True
@@ -130,12 +128,12 @@ def decapsulate(config, port, frame, label_table, next_hop_table=None):
     if int.from_bytes(frame[12:14], "big") != reg.ETH_IPV4:
         return Result(reg.BAD_HEADER)
 
-    ip_length = (frame[14] & 0xF) * 4
-    tunnel_offset = 14 + ip_length
+    # an IHL below 5 still places the tunnel header 20 bytes in
+    tunnel_offset = 14 + max(frame[14] & 0xF, 5) * 4
     tunnel_len = tunnel_length(config, frame, tunnel_offset)
     if tunnel_len is None or len(frame) < tunnel_offset + tunnel_len + 4:
         return Result(reg.TOO_SHORT)
-    if outer_fault(config, frame, ip_length, tunnel_offset, tunnel_len):
+    if outer_fault(config, frame, tunnel_offset, tunnel_len):
         return Result(reg.BAD_HEADER)
 
     if not config.fwd_enable:
@@ -155,9 +153,7 @@ def decapsulate(config, port, frame, label_table, next_hop_table=None):
 
     ethertype = reg.ETH_MPLS
     if route.pop and top.s:
-        if inner + 4 >= min(end, len(frame)):
-            raise ModelGap("no payload byte after a popped bottom entry")
-        nibble = frame[inner + 4] >> 4
+        nibble = frame[inner + 4] >> 4 if inner + 4 < min(end, len(frame)) else None
         if nibble == 4:
             ethertype = reg.ETH_IPV4
         elif nibble == 6:

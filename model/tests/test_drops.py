@@ -3,7 +3,7 @@ import unittest
 import helpers as h
 from gwmodel import registers as reg
 from gwmodel.frames import ethernet, gre_header, ipv4_header, stack_bytes, udp_header
-from gwmodel.gateway import ModelGap, decapsulate, encapsulate, process
+from gwmodel.gateway import decapsulate, encapsulate, process
 
 
 class EncapsulatingDrops(unittest.TestCase):
@@ -179,10 +179,38 @@ class DecapsulatingDrops(unittest.TestCase):
         frame = self.frame(stack=h.entries((502, 0, 64)), payload=b"\x00" + bytes(40), total_delta=8)
         self.assertEqual(self.reason(frame), reg.POP_EMPTY)
 
-    def test_empty_payload_after_pop_is_a_gap(self):
-        frame = self.frame(stack=h.entries((502, 0, 64)), payload=bytes(20), total_length=20 + 8 + 4)
-        with self.assertRaises(ModelGap):
-            self.reason(frame)
+    def test_pop_without_payload_byte(self):
+        # the padding after the outer total length starts like an IPv4 header
+        for key in (True, False):
+            tunnel = 8 if key else 4
+            frame = self.frame(stack=h.entries((502, 0, 64)), payload=b"\x45" + bytes(30), key=key,
+                               total_length=20 + tunnel + 4)
+            self.assertEqual(self.reason(frame), reg.POP_EMPTY, key)
+        frame = self.frame(reg.UDP, stack=h.entries((502, 0, 64)), payload=b"\x60" + bytes(30),
+                           total_length=20 + 8 + 4)
+        self.assertEqual(self.reason(frame, reg.UDP), reg.POP_EMPTY)
+        # the frame ends after the entry, inside the outer total length
+        frame = self.frame(stack=h.entries((502, 0, 64)), payload=b"\x45" + bytes(30))
+        self.assertEqual(self.reason(frame[:14 + 20 + 8 + 4]), reg.POP_EMPTY)
+        self.assertEqual(self.reason(frame[:14 + 20 + 8 + 5]), reg.SHORT_FRAME)
+
+    def test_ihl_below_5_places_the_tunnel_at_20(self):
+        # The key bit at byte 20 of the outer header sets the tunnel to 8
+        # bytes, and the destination address at IHL x 4 = 16 does not have it.
+        for ihl in (0, 1, 4):
+            frame = self.frame(ihl=ihl, destination_ip=0xC0A80101)
+            self.assertEqual(self.reason(frame[:14 + 20 + 8 + 3]), reg.TOO_SHORT, ihl)
+            self.assertEqual(self.reason(frame[:14 + 20 + 8 + 4]), reg.BAD_HEADER, ihl)
+            frame = self.frame(ihl=ihl, key=False, destination_ip=0xC0A82101)
+            self.assertEqual(self.reason(frame[:14 + 20 + 4 + 3]), reg.TOO_SHORT, ihl)
+            self.assertEqual(self.reason(frame[:14 + 20 + 4 + 4]), reg.BAD_HEADER, ihl)
+            frame = self.frame(reg.UDP, ihl=ihl)
+            self.assertEqual(self.reason(frame[:14 + 20 + 8 + 3], reg.UDP), reg.TOO_SHORT, ihl)
+            self.assertEqual(self.reason(frame[:14 + 20 + 8 + 4], reg.UDP), reg.BAD_HEADER, ihl)
+        # no frame long enough to be received good can tell the two readings apart
+        frame = self.frame(ihl=4, payload=b"\x45" + bytes(13))
+        self.assertEqual(len(frame), 60)
+        self.assertEqual(self.reason(frame), reg.BAD_HEADER)
 
 
 if __name__ == "__main__":
