@@ -500,9 +500,12 @@ starts after the reset works.
 
 After any reset of a receive crossing the MAC writes nothing until RX_DV has
 been low and a new frame starts, so the core never takes the tail of a frame
-for a new one. A core soft reset waits for every TX MAC to finish its frame
-first, because the rings it clears are what the MACs are sending from. Only
-RESET_N and a PLL lock loss can cut a frame on the wire.
+for a new one. The MAC watches RX_DV during the reset, so a frame whose
+preamble starts on the first RXC edge after the receive side leaves reset is
+received normally, and a frame already under way at that edge is not received.
+A core soft reset waits for every TX MAC to finish its frame first, because
+the rings it clears are what the MACs are sending from. Only RESET_N and a PLL
+lock loss can cut a frame on the wire.
 
 After RESET_N or a PLL lock loss, ``CONTROL.0`` is clear and every frame that
 gets past the header checks is dropped as ``fwd_disabled``. No reset clears

@@ -138,6 +138,23 @@ class ResetCase(Case):
         return phase
 
     def apply_events(self, phase):
+        # A frame held for the end of a receive reset starts after the port
+        # has rejoined, so it keeps the outcome it has without the reset.
+        rejoining = [spec for spec in phase.order if self.rejoins(phase, spec)]
+        kept = [(set(spec.rx), set(spec.ctx), {p: list(f) for p, f in spec.egress.items()},
+                 set(spec.tx_maybe)) for spec in rejoining]
+        self.apply_reset_events(phase)
+        for spec, (rx, ctx, egress, tx_maybe) in zip(rejoining, kept):
+            spec.rx, spec.ctx, spec.egress, spec.tx_maybe = rx, ctx, egress, tx_maybe
+
+    @staticmethod
+    def rejoins(phase, spec):
+        if "sync" not in spec.flags or phase.sync is None:
+            return False
+        kind = phase.sync.reset
+        return kind in ("core", "full", "pll") or (kind == "port" and spec.port == phase.sync.port)
+
+    def apply_reset_events(self, phase):
         # A SOFT_RESET write acts as the event record of its reset at the
         # earliest and the latest time it can take effect.
         events = phase.events

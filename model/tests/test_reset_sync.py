@@ -50,8 +50,11 @@ class PinReset(unittest.TestCase):
         self.assertEqual(self.count(reg.port_counter(1, reg.RX_GOOD)), (0, 1))
 
     def test_held_frame_starts_when_the_port_rejoins(self):
+        # received normally, but the configuration is back at its reset values
         self.assertGreater(self.held.start, self.at + PIN_NS + 16384 * 8.0 - 1)
-        self.assertIn(None, self.held.ctx)
+        self.assertEqual(self.held.rx, {reg.RX_GOOD})
+        self.assertEqual(self.held.ctx, {reg.NOT_LOCAL})
+        self.assertEqual(self.count(reg.port_counter(2, reg.RX_GOOD)), (1, 1))
         self.assertIn("spi sync full", self.text)
         self.assertIn("event %d reset full" % self.at, self.text)
         self.assertIn("frame 2 0 sync ", self.text)
@@ -70,11 +73,40 @@ class SoftReset(unittest.TestCase):
         self.assertIn("spi w 000c 00004000", text)
         self.assertIn("spi sync port 6", text)
         self.assertNotIn("event", text.split("phase p")[1])
-        # the held frame comes after the request, so it is never cut
-        self.assertIn(reg.FORWARDED, held.ctx)
-        self.assertIn(None, held.ctx)
+        # the held frame starts after the port has rejoined
+        self.assertEqual(held.rx, {reg.RX_GOOD})
+        self.assertEqual(held.ctx, {reg.FORWARDED})
+        self.assertEqual(set(held.egress), {1})
+        self.assertEqual(held.tx_maybe, set())
         self.assertGreaterEqual(held.start, 30000)
         self.assertLess(held.start, 30000 + 1000 + SOFT_END_NS["port"])
+
+    def test_frame_held_for_a_core_reset_is_expected(self):
+        case, net = new_case()
+        phase = case.phase("p")
+        phase.wait(27550)
+        phase.soft_reset("core")
+        phase.sync_spi("core")
+        phase.read(reg.STATUS, 0, 0)
+        early = gencases.encap(net, phase, 2, egress=5, length=100, pop=False, depth=1)
+        held = gencases.encap(net, phase, 1, egress=4, length=100, pop=False, depth=1, flags=("sync",))
+        text = case.render()
+        self.assertIn(None, early.ctx)
+        self.assertEqual(held.rx, {reg.RX_GOOD})
+        self.assertEqual(held.ctx, {reg.FORWARDED})
+        self.assertEqual(held.tx_maybe, set())
+        self.assertIn("frame 1 0 sync ", text)
+
+    def test_frame_held_for_an_sram_reset_keeps_its_outcomes(self):
+        case, net = new_case()
+        phase = case.phase("p")
+        phase.wait(27550)
+        phase.soft_reset("sram")
+        phase.sync_spi("sram")
+        phase.read(reg.STATUS, 0, 0)
+        held = gencases.encap(net, phase, 1, egress=4, length=100, pop=False, depth=1, flags=("sync",))
+        case.render()
+        self.assertEqual(held.ctx, {reg.FORWARDED, reg.LOOKUP_ABORTED})
 
     def test_busy_port_at_the_reset_end_is_refused(self):
         case, net = new_case()

@@ -4,7 +4,8 @@
 // receive FIFO as they fill, and each frame ends with one status entry.
 // A frame that starts while the status entry before it still waits for room
 // writes no data, and only an overflow status entry of its own follows later.
-// After a reset of the crossing nothing is written until the next frame.
+// After a reset nothing is written until RX_DV has been low and a new frame
+// starts, and a frame is taken only if the crossing is ready at its SFD.
 module gw_rgmii_rx #(
     parameter MAX_BYTES = 2000
 ) (
@@ -90,9 +91,14 @@ module gw_rgmii_rx #(
     wire       out_valid  = delay_fill[2];
 
     // crossing guard
+    // RX_DV is followed through the reset, because RXC runs during it, so a
+    // frame that starts on the first edge after the release is taken. A frame
+    // already under way at the release stays blocked until RX_DV falls, so its
+    // tail is never taken for a new frame. The crossing itself is checked at
+    // the SFD, where start_ok drops the frame if the write side is not ready.
     always @(posedge clk)
-        if (rst | ~wr_ready) blocked <= 1'b1;
-        else if (~rx_dv)     blocked <= 1'b0;
+        if (rst)         blocked <= rx_dv;
+        else if (~rx_dv) blocked <= 1'b0;
 
     always @(posedge clk)
         if (rst) begin
