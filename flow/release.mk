@@ -2,7 +2,7 @@
 
 YOSYS_SHARE   := $(shell yosys-config --datdir 2>/dev/null)
 ECP5_MODELS   := $(YOSYS_SHARE)/ecp5/common_sim.vh $(YOSYS_SHARE)/ecp5/ccu2c_sim.vh
-RELEASE_CASE  ?= ci_basic_gre.case
+RELEASE_CASE  ?= ci_basic_*.case
 NETLIST_LIMIT ?= 1800
 COVERAGE_MIN  ?= 90
 
@@ -29,34 +29,39 @@ fourstate:
 	    test $$status -eq 0 && grep -q "^FOURSTATE PASS" $(FOURSTATE)/run$$variant.log || exit 1; \
 	done
 
-# Smoke test of the synthesized GRE netlist. The pad cells are renamed to our
-# own model, and the primitives that yosys installs only as black boxes
-# (DP16KD, EHXPLLL, IDDRX1F, ODDRX1F, DELAYG) come from tb/netlist.
+# Smoke test of the synthesized netlist of each image. The pad cells are
+# renamed to our own model, and the primitives that yosys installs only as
+# black boxes (DP16KD, EHXPLLL, IDDRX1F, ODDRX1F, DELAYG) come from tb/netlist.
 NETLIST := $(BUILD)/netlist
 
-$(NETLIST)/gw_top_gre.v: $(SYNTH)/gw_top_gre.json
+$(NETLIST)/gw_top_%.v: $(SYNTH)/gw_top_%.json
 	@mkdir -p $(@D)
-	yosys -q -l $(NETLIST)/write.log -p "read_json $<; delete t:\$$scopeinfo; \
-	    chtype -map TRELLIS_IO trellis_io_model t:TRELLIS_IO; rename gw_top gw_top_gre; \
+	yosys -q -l $(NETLIST)/write_$*.log -p "read_json $<; delete t:\$$scopeinfo; \
+	    chtype -map TRELLIS_IO trellis_io_model t:TRELLIS_IO; rename gw_top gw_top_$*; \
 	    write_verilog -noattr $@"
 
 NETLIST_VFLAGS := --binary --timing --top-module tb_top -DSIM -DNO_INCLUDES -DTB_SRAM_FLOAT=dut.sram_float \
                   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
                   --x-assign unique --x-initial unique --output-split 20000 -CFLAGS -O1 -j 2
 
-$(NETLIST)/tb/net0/Vtb_top: $(NETLIST)/gw_top_gre.v $(TB_SOURCES) $(wildcard tb/netlist/*.v)
+NETLIST_IMAGE_0 := gre
+NETLIST_IMAGE_1 := udp
+
+.SECONDEXPANSION:
+$(NETLIST)/tb/net%/Vtb_top: $(NETLIST)/gw_top_$$(NETLIST_IMAGE_$$*).v $(TB_SOURCES) $(wildcard tb/netlist/*.v)
 	@for model in $(ECP5_MODELS); do \
 	    test -f $$model || { echo "missing installed simulation model $$model (yosys-config --datdir)"; exit 1; }; \
 	done
 	@mkdir -p $(@D)
-	verilator $(NETLIST_VFLAGS) -GVARIANT=0 --Mdir $(@D) -o Vtb_top $(TB_SOURCES) $(wildcard tb/netlist/*.v) \
-	    $(NETLIST)/gw_top_gre.v $(ECP5_MODELS) > $(NETLIST)/build.log 2>&1 || { tail -40 $(NETLIST)/build.log; exit 1; }
+	verilator $(NETLIST_VFLAGS) -GVARIANT=$* -DNETLIST_TOP=$(basename $(notdir $<)) --Mdir $(@D) -o Vtb_top \
+	    $(TB_SOURCES) $(wildcard tb/netlist/*.v) $< $(ECP5_MODELS) > $(NETLIST)/build_$*.log 2>&1 \
+	    || { tail -40 $(NETLIST)/build_$*.log; exit 1; }
 
-netlist-build: $(NETLIST)/tb/net0/Vtb_top
+netlist-build: $(NETLIST)/tb/net0/Vtb_top $(NETLIST)/tb/net1/Vtb_top
 
-netlist-smoke: $(NETLIST)/tb/net0/Vtb_top
-	$(TB_RUN) run --build $(abspath $(NETLIST)/tb) --prefix net --cases tests/cases --pattern '$(RELEASE_CASE)' \
-	    --jobs 1 --timeout $(NETLIST_LIMIT)
+netlist-smoke: netlist-build
+	$(TB_RUN) run --build $(abspath $(NETLIST)/tb) --prefix net --cases tests/cases \
+	    --pattern '$(RELEASE_CASE)' --jobs 2 --timeout $(NETLIST_LIMIT)
 	@cat $(NETLIST)/tb/logs/summary_*.txt
 
 # line coverage of the CI cases on both variants, with its floor

@@ -1,5 +1,6 @@
-// Gateway top level for the netlist testbench: the synthesized GRE netlist
-// (module gw_top_gre) under the name and ports that the testbench expects
+// Gateway top level for the netlist testbench: the synthesized netlist of one
+// image (module NETLIST_TOP, gw_top_gre or gw_top_udp) under the name and ports
+// that the testbench expects
 module gw_top #(
     parameter VARIANT = 0
 ) (
@@ -49,7 +50,10 @@ module gw_top #(
     // tristate controls of the SRAM data pins, for the SRAM model's checks
     wire [35:0] sram_float = netlist.\shell.sram.pins.dq_tristate ;
 
-    gw_top_gre netlist (
+`ifndef NETLIST_TOP
+`define NETLIST_TOP gw_top_gre
+`endif
+    `NETLIST_TOP netlist (
         .clk25          (clk25),
         .reset_n        (reset_n),
         .mpls_rxc       (mpls_rxc),
