@@ -136,3 +136,42 @@ buffer alone exits 0, and 2 with `--require-met`.
   `gw_rgmii_rx` without the FIFO, `gw_spi_slave`, `gw_mdio` and
   `gw_reset_ctrl` apart from the host port, and the shell as a whole.
 - The RTL changes in the working tree at the time of the run were not timed.
+
+## After the restructuring
+
+The same target, `make -j2 ooc`, on the RTL of commit `e1c5a87` (the RTL
+of the release run), from a clean working tree. Every unit now meets its
+target, so the table script reports `18 clock figures, 0 short of target,
+0 errors`.
+
+| Unit | Clock | Target MHz | Before (`29d2ff7`) | After (`e1c5a87`) | Worst path after |
+|---|---|---|---|---|---|
+| mac_port | rx_clk | 166 | 227.7 | 178.4 | rx.missed[3] -> rx_fifo.storage.WRE |
+| mac_port | core_clk | 166 | 212.5 | 215.1 | tx.state -> tx.count.DI |
+| rgmii_tx | core_clk | 166 | 214.2 | 218.4 | state -> count.DI |
+| encap_gre | core_clk | 166 | 193.9 | 186.4 | delay.ram_out[31] -> delay.head.M |
+| encap_udp | core_clk | 166 | 189.9 | 173.5 | head[35] -> delay.mem.ADB12 |
+| decap_gre | core_clk | 166 | 189.7 | 194.0 | delay.ram_out[23] -> delay.head.M |
+| decap_udp | core_clk | 166 | 189.4 | 190.9 | delay.ram_out[30] -> delay.head.M |
+| lookup | core_clk | 166 | 245.8 | 242.8 | state[0] -> state[0].DI |
+| hash | core_clk | 166 | 313.1 | 329.1 | data[43] -> partial.DI |
+| fbuf | core_clk | 166 | **161.7** | 190.6 | bank[3].word[33] -> bank[3].word_q.M |
+| egress | core_clk | 166 | 263.9 | 263.9 | source -> rd_en.DI |
+| sram_arb | sram_clk | 200 | 245.8 | 245.8 | free[16] -> eligible.DI |
+| sram_ctrl | sram_clk | 200 | 285.0 | 285.0 | back[6] -> host_words.LSR |
+| host | reg_clk | 66 | 159.3 | 164.5 | bus_address[9] -> registers.local_read.LSR |
+| host | core_clk | 166 | 177.7 | 181.5 | counter_ram DOB -> total3.DI |
+| host | sram_clk | 200 | 810.4 | 851.8 | resets.sram_stable -> sram_soft_rst.DI |
+| reg_file | reg_clk | 66 | 238.1 | 194.2 | core_waiting -> write_low[3].M |
+| core_regs | core_clk | 166 | 186.0 | 185.8 | counter_ram DOB -> total3.DI |
+
+The frame buffer was restructured (a registered live flag, per-ring bank
+enables from a one-hot open ring, the room check registered in three cases)
+and is now at the block RAM floor. The receive MAC lost some margin to the
+new count of frames that start while a status entry waits (`missed`), which
+now heads its worst path at 178.4 MHz. The UDP encapsulating context's worst
+path moved from the block RAM output to the delay FIFO's address, five
+levels at 173.5 MHz, which is the thinnest margin in the table. The
+pipeline unit as a whole (`gw_pipeline`, not in the make target) was timed
+by hand on four seeds before and after the step-strobe change: worst 161.4
+and 161.1 MHz before, 177.2 and 176.6 MHz after (GRE and UDP).
