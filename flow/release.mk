@@ -53,7 +53,7 @@ $(NETLIST)/tb/net%/Vtb_top: $(NETLIST)/gw_top_$$(NETLIST_IMAGE_$$*).v $(TB_SOURC
 	    test -f $$model || { echo "missing installed simulation model $$model (yosys-config --datdir)"; exit 1; }; \
 	done
 	@mkdir -p $(@D)
-	verilator $(NETLIST_VFLAGS) -GVARIANT=$* -DNETLIST_TOP=$(basename $(notdir $<)) --Mdir $(@D) -o Vtb_top \
+	verilator $(NETLIST_VFLAGS) -GVARIANT=$* -DNETLIST_VARIANT=$* -DNETLIST_TOP=$(basename $(notdir $<)) --Mdir $(@D) -o Vtb_top \
 	    $(TB_SOURCES) $(wildcard tb/netlist/*.v) $< $(ECP5_MODELS) > $(NETLIST)/build_$*.log 2>&1 \
 	    || { tail -40 $(NETLIST)/build_$*.log; exit 1; }
 

@@ -40,11 +40,14 @@ module gw_top #(
     output         spi_miso,
     output         host_irq_n
 );
-    // Only the GRE image is synthesized for this test.
+    // the netlist must be the image that the case is written for
+`ifndef NETLIST_VARIANT
+`define NETLIST_VARIANT 0
+`endif
     initial
-        if (VARIANT != 0) begin
+        if (VARIANT != `NETLIST_VARIANT) begin
             $display("TBRESULT FAIL netlist of variant %0d is not built", VARIANT);
-            $fatal(1, "netlist testbench holds the GRE image only");
+            $fatal(1, "netlist testbench holds variant %0d only", `NETLIST_VARIANT);
         end
 
     // tristate controls of the SRAM data pins, for the SRAM model's checks
