@@ -50,11 +50,12 @@ clocks:
 # on four seeds with the shell comparison, bitstreams, the protocol models, the
 # long testbench cases, coverage, the netlist smoke test and the four-state run.
 # The simulations run beside place and route, which keeps eight cores busy.
+# -k lets every check finish and report when another one fails.
 full: tools
 	$(MAKE) synth
 	$(MAKE) clocks
 	$(MAKE) cases-long
-	$(MAKE) -j 12 pnr bitstreams model release-sim
+	$(MAKE) -k -j 12 pnr bitstreams model release-sim
 
 tools:
 	bash scripts/install_tools.sh

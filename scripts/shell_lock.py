@@ -273,7 +273,38 @@ def tie(ctx, pin_loads):
             ctx.disconnectPort(flop, "DI")
             ctx.connectPort(copy_name, flop, "DI")
             copies += 1
-    print(f"shell ties: {len(constants)} constants tied, {copies} LUTs copied for flops sharing one")
+    # A distributed RAM read port that drives a flop and other loads is paired with the flop in
+    # one image and not in the other, which moves the flop's D from M to DI. Such a flop reads
+    # the port through a buffer LUT of its own (INIT 0xAAAA, Z = A).
+    buffered = []
+    for name, cell in ctx.cells:
+        if not name.startswith("shell.") or cell.type != "TRELLIS_FF":
+            continue
+        for item in cell.ports:
+            net = item.second.net
+            if item.first != "DI" or net is None or net.driver.cell is None:
+                continue
+            if net.driver.cell.type != "TRELLIS_DPR16X4":
+                continue
+            loads = 0
+            for user in net.users:
+                loads += 1
+            if loads > 1:
+                buffered.append((name, net.name))
+    for flop, net in buffered:
+        buffer_name = f"{flop}$d_buf"
+        buffer = ctx.createCell(buffer_name, "LUT4")
+        for pin in ("A", "B", "C", "D"):
+            buffer.addInput(pin)
+        buffer.addOutput("Z")
+        buffer.setParam("INIT", "1010101010101010")
+        ctx.disconnectPort(flop, "DI")
+        ctx.connectPort(net, buffer_name, "A")
+        ctx.createNet(buffer_name)
+        ctx.connectPort(buffer_name, buffer_name, "Z")
+        ctx.connectPort(buffer_name, flop, "DI")
+    print(f"shell ties: {len(constants)} constants tied, {copies} LUTs copied for flops sharing one, "
+          f"{len(buffered)} flops buffered from a RAM read port")
 
 
 def pin_loads(shell_json):
