@@ -36,8 +36,8 @@ README.
        data pins.
      - Serious
      - Every SRAM pin register is in its I/O cell on sram_clk. Read data is
-       captured on the falling edge of sram_clk, and any phase goes on the
-       forwarded clock's ODDR from CLKOS3.
+       captured on an edge of sram_clk (the rising edge, chosen by the
+       budget), and the phase goes on the forwarded clock's ODDR from CLKOS3.
      - Pack of both images in CI with the SRAM registers in IOLOGIC, and the
        interface budget in ``doc/sram_timing.rst``.
    * - R3
@@ -161,3 +161,102 @@ README.
      - The model bounds the ring occupancy of every egress port and allows a
        ring-full drop only where the bound says the ring can be full.
      - Every case: ``ring_full`` counters have a maximum from the model.
+
+Findings during implementation
+------------------------------
+
+These faults were found after the review, by tests, by the full-size runs
+or by reading the design. They are kept here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - A frame whose start arrives while the status entry of the frame
+       before (cut by a receive FIFO overflow) still waits for room is
+       dropped with no status entry, so no counter sees it.
+     - Moderate
+     - The receive MAC counts such starts and writes a status-only overflow
+       entry for each once the waiting entry is written.
+     - ``ci_drops``, phase ``read_stall``: the core stops reading ports 0
+       and 4 for 7 us with their FIFOs full; the overflow counters must read
+       3 and 2 (they read 1 and 0 before the fix).
+   * - I2
+     - The register read multiplexer took a flop of the SRAM unit
+       combinationally, so synthesis named the read cone after the SRAM unit
+       and the floorplan put it at the top edge. reg_clk closed at 52 to
+       55 MHz for 50 MHz.
+     - Minor
+     - Every signal from the SRAM unit enters the register file through a
+       flop, read data is registered at its source, and a read takes one
+       more reg_clk cycle.
+     - The release run, reg_clk at 146.2 MHz or more on all eight runs. The
+       SPI read budget in ``doc/io_timing.rst``.
+   * - I3
+     - A context's step strobe fanned out to the whole context, and its
+       path through the delay-FIFO write and the parse control spread over
+       the die. core_clk missed on one GRE seed and two UDP seeds.
+     - Moderate
+     - A kept copy of the strobe per consumer group, and the strobes and
+       parse conditions registered in the cycle before the step.
+     - ``make ooc`` and the release run (core_clk met on all eight runs,
+       worst 134.5 MHz). A simulation check in each context compares every
+       registered strobe with the term it replaced in every CI case.
+   * - I4
+     - The shell lock bound single cells, but every shell carry chain
+       starts with a packer-made cell, so whole chains moved and 2,144
+       shell cells differed between the routed images.
+     - Serious
+     - Pre-pack ties make both images pack the shell alike, and the lock
+       binds every shell cluster whole. The comparison covers packer-made
+       cells. A flop reading a RAM port with other loads was later found
+       paired with the RAM in the UDP image only, which left one arc
+       unroutable (``runs/2026-12-21_full_size_3.md``); such flops now read
+       the port through a buffer of their own.
+     - The shell comparison of the release run (0 of 25,094 cells differ),
+       with its self-test that moves one named and one packer-made cell.
+   * - I5
+     - The counter block folds short flop counts into block RAM every 196
+       cycles. A count that wraps before its fold loses events silently.
+     - Minor
+     - None needed in the RTL. Each count folds at least every 198 cycles,
+       and the most events any count took between two folds in the CI cases
+       was 3 of 64 or 128, and 2,060 bytes of 16,384.
+     - ``tb/tb_counter_fold.sv`` in every case: it fails when a short count
+       takes 2^width events before its fold, and ``tb-selftest`` shows it
+       fail on a forced burst.
+   * - I6
+     - Under overload nearly every frame was a ``maybe``, so a wrong
+       policy-drop rate could pass.
+     - Minor
+     - A case whose overload is exact enough that the model predicts the
+       policy drops per egress port.
+     - ``ci_policydrop``: one MPLS port at line rate of minimum frames into
+       each core port, forwarded and ``ring_full`` counts within the model's
+       range. The line-rate runs (``long_rate*``) bound the same counts.
+   * - I7
+     - The reference model allowed more than the specification: a port soft
+       reset could lose committed frames, a frame near a receive-crossing
+       reset could count as an overflow, a pop with no payload byte raised an
+       error, and the GRE flags of a header with IHL below 5 were read at
+       IHL x 4.
+     - Minor
+     - The model follows the specification in all four places.
+     - Model unit tests ``test_resets`` and ``test_drops``, and the
+       ``port_reset_queued`` phase of ``ci_resets``.
+   * - I8
+     - A frame whose preamble started on the first RXC edge after a receive
+       reset ended was dropped whole, because the MAC waited for the
+       crossing to become ready before it looked for RX_DV low.
+     - Moderate
+     - The MAC follows RX_DV through the reset and blocks only a frame
+       already under way at the release.
+     - ``ci_resetsync``: every reset raised through SPI or the pin, with an
+       SPI transaction and a frame in the first cycle after it ends; the
+       frames after core, port, RESET_N and PLL resets must be forwarded.
