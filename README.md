@@ -52,8 +52,8 @@ images, checks the clock constraints, PLL outputs and synthesis settings
 against the clock table, packs both images for the device, checks that every
 RGMII and SRAM pin register sits in its I/O cell, and checks that every
 planted fault of `tests/planted/faults.tsv` is caught. It closes with one
-`N passed, N failed` line. On the build machine it took about 13 minutes
-from a clean clone with an empty HOME (145 checks, commit `bc852ad`).
+`N passed, N failed` line. On the build machine it took about 11 minutes
+from a clean clone with an empty HOME (147 checks, commit `ef2d728`).
 
 | Target | What it does |
 |---|---|
@@ -91,7 +91,7 @@ file has changed since.
 | Line coverage of the RTL at least 90% | met, 98.2% | release run |
 | Netlist smoke test of both images and the four-state run | pass | release run |
 | Update-protocol models | pass, broken configurations fail as they must | release run |
-| Planted faults caught | 7 active rows, all caught | CI of commit `bc852ad` |
+| Planted faults caught | all 6 active rows caught (a seventh row is listed as equivalent) | CI of commit `ef2d728` |
 | Interface timing budgets | written, on assumed figures | `doc/sram_timing.rst`, `doc/io_timing.rst` |
 | Equal-cost next-hop groups | not built | |
 
