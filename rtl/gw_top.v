@@ -47,6 +47,7 @@ module gw_top #(
     wire [4*25-1:0] lk_req_data;
     wire [4*43-1:0] lk_rsp_data;
     wire            cfg_fwd_enable;
+    wire [2:0]      cfg_groups;
     wire [8*48-1:0] cfg_port_mac;
     wire [31:0]     cfg_tunnel_src, cfg_local_ip;
     wire [7:0]      cfg_tunnel_ttl;
@@ -104,6 +105,7 @@ module gw_top #(
         .lk_rsp_pop     (lk_rsp_pop),
         .lk_up          (lk_up),
         .cfg_fwd_enable (cfg_fwd_enable),
+        .cfg_groups     (cfg_groups),
         .cfg_port_mac   (cfg_port_mac),
         .cfg_tunnel_src (cfg_tunnel_src),
         .cfg_tunnel_ttl (cfg_tunnel_ttl),
@@ -135,6 +137,7 @@ module gw_top #(
         .lk_rsp_pop     (lk_rsp_pop),
         .lk_up          (lk_up),
         .cfg_fwd_enable (cfg_fwd_enable),
+        .cfg_groups     (cfg_groups),
         .cfg_port_mac   (cfg_port_mac),
         .cfg_tunnel_src (cfg_tunnel_src),
         .cfg_tunnel_ttl (cfg_tunnel_ttl),

@@ -30,6 +30,7 @@ module gw_core #(
     input      [3:0]   lk_up,
 
     input              cfg_fwd_enable,
+    input      [2:0]   cfg_groups,
     input      [383:0] cfg_port_mac,
     input      [31:0]  cfg_tunnel_src,
     input      [7:0]   cfg_tunnel_ttl,
@@ -90,6 +91,7 @@ module gw_core #(
                 .rx_down        ({rx_down[p+4], rx_down[p]}),
                 .cfg_port_mac   (cfg_port_mac),
                 .cfg_fwd_enable (cfg_fwd_enable),
+                .cfg_groups     (cfg_groups),
                 .cfg_tunnel_src (cfg_tunnel_src),
                 .cfg_tunnel_ttl (cfg_tunnel_ttl),
                 .cfg_local_ip   (cfg_local_ip),

@@ -5,6 +5,9 @@
 // crossing, whose entries carry the context and an epoch. A context's request
 // is taken in the cycle after its step and its done pulse falls in its step
 // cycle, so a context that holds its outputs for two cycles is seen once.
+// With groups enabled, a label entry can name a group of next hops. The hash
+// byte of the context and the member count are taken as the entry returns,
+// and the member is formed in the next-address step with one adder.
 
 module gw_lookup (
     input              clk,
@@ -30,7 +33,10 @@ module gw_lookup (
     input              lk_rsp_valid,
     input      [42:0]  lk_rsp_data,
     output reg         lk_rsp_pop,
-    input              lk_up
+    input              lk_up,
+
+    // groups enable, then the byte swap of each context
+    input      [2:0]   groups
 );
 
     localparam [2:0] IDLE       = 3'd0,
@@ -48,6 +54,7 @@ module gw_lookup (
     reg  [13:0] hop_index [0:1];
     reg  [20:0] address [0:1];
     reg         hop_type_ok [0:1];
+    reg         group_read [0:1];
     reg  [19:0] label_out [0:1];
     reg  [2:0]  port_out [0:1];
     reg  [47:0] mac_out [0:1];
@@ -125,6 +132,65 @@ module gw_lookup (
     wire        rsp_last = rsp[38];
     wire [1:0]  rsp_index = rsp[37:36];
     wire [35:0] rsp_word = rsp[35:0];
+
+    // member selection
+    // One circuit serves both contexts, because their label responses never
+    // arrive in the same cycle and a response is taken at most every other
+    // cycle. The member of a group of c is (h x c) >> 8. We add to h a copy
+    // shifted right by two or three, inverted for a difference, which gives
+    // 3h / 4 for 3 and 6, 5h / 4 for 5 and 7h / 8 for 7, each rounded down.
+    // The member is a window of that sum, or of h for counts 1, 2, 4 and 8.
+    wire        byte_high = rsp_context ? groups[2] : !groups[1];
+    wire [15:0] context_hash = rsp_context ? hash_out[1][31:16] : hash_out[0][31:16];
+    wire [7:0]  h = byte_high ? context_hash[15:8] : context_hash[7:0];
+    wire [2:0]  count = rsp_word[2:0];
+    wire        group_now = groups[0] && rsp_word[13];
+
+    reg  [7:0] sel_hash;
+    reg        sel_three;
+    reg        sel_minus;
+    reg  [2:0] sel_count;
+    reg        sel_group;
+
+    always @(posedge clk) begin
+        sel_hash <= h;
+        sel_three <= count == 3'd6;
+        sel_minus <= count == 3'd2 || count == 3'd5 || count == 3'd6;
+        sel_count <= count;
+        sel_group <= group_now;
+    end
+
+    // h - ceil(h / 4) and h - ceil(h / 8) take the carry when the bits
+    // shifted out are all zero
+    wire [7:0] addend = {8{sel_minus}} ^ (sel_three ? {3'b000, sel_hash[7:3]} : {2'b00, sel_hash[7:2]});
+    wire       carry = sel_minus && sel_hash[1:0] == 2'b00 && !(sel_three && sel_hash[2]);
+    // the low bits of the sum only carry
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [8:0] scaled = {1'b0, sel_hash} + {1'b0, addend} + {8'd0, carry};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [2:0] member;
+
+    assign member[2] = sel_count[2] & (sel_count[1] ? (sel_count[0] ? sel_hash[7] : scaled[7])
+                                                    : (sel_count[0] ? scaled[7] : scaled[8]));
+    assign member[1] = sel_count[2] ? (sel_count[1] ? (sel_count[0] ? sel_hash[6] : scaled[6])
+                                                    : (sel_count[0] ? scaled[6] : scaled[7]))
+                                    : (sel_count[1] ? (sel_count[0] ? sel_hash[7] : scaled[7]) : 1'b0);
+    assign member[0] = sel_count[2] ? (sel_count[1] ? (sel_count[0] ? sel_hash[5] : scaled[5])
+                                                    : (sel_count[0] ? scaled[5] : scaled[6]))
+                                    : (sel_count[1] ? (sel_count[0] ? sel_hash[6] : scaled[6])
+                                                    : (sel_count[0] & sel_hash[7]));
+
+    wire [2:0] hop_low = sel_group ? member : sel_count;
+    wire       type_unicast = rsp_word[35:32] == 4'd1;
+    wire       type_member = rsp_word[35:32] == 4'd2;
+
+`ifdef SIM
+    // The hash takes four cycles and a label read takes far longer, so the
+    // hash byte is always in place when the label entry returns.
+    always @(posedge clk)
+        if (!rst && rsp_current && !rsp_kind && group_now && hash_wait[rsp_context])
+            $error("%m: label entry returned before the hash of its context");
+`endif
 
     // request arbitration
     wire [1:0] want;
@@ -219,17 +285,18 @@ module gw_lookup (
                 pop[k] <= rsp_word[34];
                 label_out[k] <= rsp_word[33:14];
                 hop_index[k] <= rsp_word[13:0];
+                group_read[k] <= group_now;
                 if (!rsp_word[35])
                     result[k] <= LABEL_INVALID;
             end
 
             if (state[k] == NEXT_ADDR)
-                address[k] <= {1'b1, 4'd0, hop_index[k], 2'd0};
+                address[k] <= {1'b1, 4'd0, hop_index[k][13:3], hop_low, 2'd0};
 
             if (state[k] == HOP_WAIT && rsp_current && rsp_context == k[0] && rsp_kind) begin
                 case (rsp_index)
                     2'd0: begin
-                        hop_type_ok[k] <= rsp_word[35:32] == 4'd1;
+                        hop_type_ok[k] <= group_read[k] ? type_member : type_unicast;
                         port_out[k] <= rsp_word[2:0];
                     end
                     2'd1: mac_out[k][47:16] <= rsp_word[31:0];
@@ -237,7 +304,7 @@ module gw_lookup (
                     default: ip_out[k] <= rsp_word[31:0];
                 endcase
                 if (rsp_last)
-                    result[k] <= (rsp_index == 2'd0 ? rsp_word[35:32] == 4'd1 : hop_type_ok[k]) ? OK : HOP_INVALID;
+                    result[k] <= (rsp_index == 2'd0 ? (group_read[k] ? type_member : type_unicast) : hop_type_ok[k]) ? OK : HOP_INVALID;
             end
 
             if (!lk_up && state[k] != IDLE && state[k] != FINISH)

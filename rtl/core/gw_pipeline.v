@@ -22,6 +22,7 @@ module gw_pipeline #(
 
     input      [383:0] cfg_port_mac,
     input              cfg_fwd_enable,
+    input      [2:0]   cfg_groups,
     input      [31:0]  cfg_tunnel_src,
     input      [7:0]   cfg_tunnel_ttl,
     input      [31:0]  cfg_local_ip,
@@ -57,6 +58,7 @@ module gw_pipeline #(
     reg [47:0]  encap_own_mac, decap_own_mac;
     reg [383:0] port_mac;
     reg         fwd_enable;
+    reg [2:0]   groups;
     reg [31:0]  tunnel_src, local_ip;
     reg [7:0]   tunnel_ttl;
 
@@ -65,6 +67,7 @@ module gw_pipeline #(
         decap_own_mac <= cfg_port_mac[48*(INDEX+4) +: 48];
         port_mac      <= cfg_port_mac;
         fwd_enable    <= cfg_fwd_enable;
+        groups        <= cfg_groups;
         tunnel_src    <= cfg_tunnel_src;
         tunnel_ttl    <= cfg_tunnel_ttl;
         local_ip      <= cfg_local_ip;
@@ -222,7 +225,8 @@ module gw_pipeline #(
         .lk_rsp_valid (lk_rsp_valid),
         .lk_rsp_data  (lk_rsp_data),
         .lk_rsp_pop   (lk_rsp_pop),
-        .lk_up        (lk_up)
+        .lk_up        (lk_up),
+        .groups       (groups)
     );
 
     // frame-buffer actions, registered on their way to the groups

@@ -21,6 +21,7 @@ module gw_core_regs (
     output reg [31:0]  bus_read_data,
 
     output reg         cfg_fwd_enable,
+    output reg [2:0]   cfg_groups,
     output     [383:0] cfg_port_mac,
     output reg [31:0]  cfg_tunnel_src,
     output reg [7:0]   cfg_tunnel_ttl,
@@ -57,13 +58,14 @@ module gw_core_regs (
     always @(posedge clk)
         if (full_rst) begin
             cfg_fwd_enable <= 1'b0;
+            cfg_groups     <= 3'd0;
             cfg_tunnel_src <= 32'd0;
             cfg_tunnel_ttl <= 8'd64;
             cfg_local_ip   <= 32'd0;
             for (p = 0; p < 8; p = p + 1)
                 port_mac[p] <= 48'd0;
         end else if (config_write) begin
-            if (word == 9'h002) cfg_fwd_enable <= bus_write_data[0];
+            if (word == 9'h002) {cfg_groups, cfg_fwd_enable} <= bus_write_data[3:0];
             if (word == 9'h008) cfg_tunnel_src <= bus_write_data;
             if (word == 9'h009) cfg_local_ip   <= bus_write_data;
             if (word == 9'h00A) cfg_tunnel_ttl <= bus_write_data[7:0];
@@ -94,7 +96,7 @@ module gw_core_regs (
     always @(*) begin
         config_data = 32'd0;
         case (word)
-            9'h002:  config_data = {31'd0, cfg_fwd_enable};
+            9'h002:  config_data = {28'd0, cfg_groups, cfg_fwd_enable};
             9'h004:  config_data = {14'd0, core_up, 1'b0, clk_present_seen, 8'd0};
             9'h008:  config_data = cfg_tunnel_src;
             9'h009:  config_data = cfg_local_ip;

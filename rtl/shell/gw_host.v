@@ -43,6 +43,7 @@ module gw_host (
     output         host_rsp_pop,
 
     output         cfg_fwd_enable,
+    output [2:0]   cfg_groups,
     output [383:0] cfg_port_mac,
     output [31:0]  cfg_tunnel_src,
     output [7:0]   cfg_tunnel_ttl,
@@ -214,6 +215,7 @@ module gw_host (
         .bus_acknowledge  (core_acknowledge),
         .bus_read_data    (core_read_data),
         .cfg_fwd_enable   (cfg_fwd_enable),
+        .cfg_groups       (cfg_groups),
         .cfg_port_mac     (cfg_port_mac),
         .cfg_tunnel_src   (cfg_tunnel_src),
         .cfg_tunnel_ttl   (cfg_tunnel_ttl),

@@ -63,6 +63,7 @@ module gw_shell (
     output [3:0]      lk_up,
 
     output            cfg_fwd_enable,
+    output [2:0]      cfg_groups,
     output [8*48-1:0] cfg_port_mac,
     output [31:0]     cfg_tunnel_src,
     output [7:0]      cfg_tunnel_ttl,
@@ -132,6 +133,7 @@ module gw_shell (
         .host_rsp         (host_rsp),
         .host_rsp_pop     (host_rsp_pop),
         .cfg_fwd_enable   (cfg_fwd_enable),
+        .cfg_groups       (cfg_groups),
         .cfg_port_mac     (cfg_port_mac),
         .cfg_tunnel_src   (cfg_tunnel_src),
         .cfg_tunnel_ttl   (cfg_tunnel_ttl),
