@@ -16,7 +16,7 @@ DEVICE := --85k --package CABGA381 --speed 8
 LPF    := constraints/gw_top.lpf
 SEEDS  := 1 2 3 4
 
-.PHONY: all ci lint pins clocks synth pack pnr full tools clean
+.PHONY: all ci lint pins clocks dsp synth pack pnr full tools clean
 all: ci
 
 include model/model.mk
@@ -45,6 +45,11 @@ CLOCK_LOGS := $(BUILD)/synth/gw_shell.log $(foreach v,$(VARIANTS),$(BUILD)/synth
 clocks:
 	$(PYTHON) scripts/check_clocks.py --netlist $(BUILD)/synth/gw_shell.json --logs $(CLOCK_LOGS)
 	$(PYTHON) scripts/check_clocks.py --selftest --netlist $(BUILD)/synth/gw_shell.json --logs $(BUILD)/synth/gw_shell.log
+
+# cell counts of both images, none of them a multiplier or other sysDSP cell
+dsp:
+	$(PYTHON) scripts/check_dsp.py $(foreach v,$(VARIANTS),$(BUILD)/synth/gw_top_$(v).json)
+	$(PYTHON) scripts/check_dsp.py --selftest
 
 # Full-size release run from a clean checkout: place and route of both images
 # on four seeds with the shell comparison, bitstreams, the protocol models, the

@@ -260,3 +260,93 @@ or by reading the design. They are kept here with the same columns.
      - ``ci_resetsync``: every reset raised through SPI or the pin, with an
        SPI transaction and a frame in the first cycle after it ends; the
        frames after core, port, RESET_N and PLL resets must be forwarded.
+
+Review of the equal-cost change
+-------------------------------
+
+The plan for equal-cost groups was reviewed in the same way, against the
+specification and interface description of release 1.0. The plan had
+already dropped its first idea, a group entry read between the label entry
+and the next hop. A context runs one lookup at a time, and that third
+dependent read (about 0.22 us without contention) would have made a lookup
+longer than a minimum frame (0.67 us), so the lookups would have fallen
+behind the wire. The label entry names the group instead, and a lookup
+still makes two reads.
+
+The index arithmetic, the member shares for every count, the hash being
+ready before the label entry returns, the SRAM load, label moves between
+groups, count changes, resets in mid-lookup and the legality of every group
+and count value were worked through without a finding. The tests in the last
+column are being added in the same change as the groups, so this table
+records no result for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A label entry of release 1.0 with next-hop index 9,005 reads as group
+       101 with six members once groups are decoded. The member rule then
+       sends 84 % of its flows to entries 9,000 to 9,004, which are valid
+       unicast next hops, so those frames leave with another next hop's
+       port, MAC and outer address and are counted nowhere.
+     - Serious
+     - Member slots have their own entry type 2. A read through a group
+       accepts only type 2 and a unicast read only type 1, and any other
+       type is ``nh_invalid``. Groups are decoded only while ``CONTROL.1`` is
+       set, and every full reset clears it.
+     - ``ci_ecmplegacy`` in both images: a release 1.0 table with unicast
+       indices above 8,192, forwarded as before with groups disabled, and
+       with groups enabled every such frame ``nh_invalid`` and counted, none
+       misforwarded. ``model/tests/test_groups.py``.
+   * - E2
+     - The CRC is linear, so a swap from label 1,000 to 2,000 changes the
+       hash of every flow by the same constant K. Gateway A sends the flows
+       whose hash bit 31 is 0 to gateway B through a two-member group. B
+       hashes the inner stack, gets the hash XOR K and, selecting on the same
+       byte, picks member K[31] for every flow. One of its two MPLS ports
+       carries everything and the other nothing.
+     - Serious
+     - The encapsulating context selects on hash bits 31:24 and the
+       decapsulating context on bits 23:16, both outside the bits 13:0 of
+       the UDP source port. ``CONTROL.2`` and ``CONTROL.3`` swap the byte of
+       each direction for longer chains.
+     - The two-gateways-in-series test of ``model/tests/test_groups.py``: A
+       encapsulating and B decapsulating, each through a group, with many
+       flows and every member of B within its binomial bound. The series
+       phase of ``ci_ecmp``, which feeds the encapsulated output back in as
+       core input.
+   * - E3
+     - The flow runs ``synth_ecp5`` without ``-nodsp``, so an 8 by 4 product
+       maps to a MULT18X18D, one per context and eight in the image, and
+       nothing reports it. Groups must use no multiplier block, and the LUT
+       growth would look smaller than it is. Two separate 8 by 4 products
+       in LUTs would take nearly the whole allowance of about 58 LUTs.
+     - Moderate
+     - The member is a window of h plus h shifted right by two or three
+       bits, inverted for a difference, formed by one 9-bit adder and one
+       selection circuit that the two contexts of a pipeline share.
+       ``make dsp`` (``scripts/check_dsp.py``, in CI) fails on any MULT18X18D
+       or ALU54B in either image.
+     - ``make dsp`` and its planted row P8, a netlist with a multiplier that
+       the check must reject. The lookup unit's LUT, flop, block RAM and
+       multiplier counts before and after the change in
+       ``runs/2026-12-21_ecmp_lookup.md``.
+   * - E4
+     - Rule 3 of the update rules lets a next hop in use change only after
+       every label has moved away and 10 us have passed. A failed member
+       cannot then be replaced in place, so a control processor that follows
+       the rules cannot fail over in one write.
+     - Minor
+     - Member slots are exempt (rule 7 of ``doc/interface.rst``), because
+       their outgoing label belongs to the group. The rules for writing
+       member slots before labels and for reusing slots are rules 5 and 6.
+     - ``ci_ecmprewrite`` in both images: a member slot rewritten in place
+       under traffic, every frame of that member's flows leaving with the
+       whole old or the whole new member, and labels moved between groups
+       under traffic.

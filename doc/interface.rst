@@ -242,8 +242,11 @@ Core configuration and counter events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The configuration registers of the core domain reach the core as registered
-levels: ``cfg_fwd_enable``, ``cfg_port_mac[8][47:0]``, ``cfg_tunnel_src[31:0]``,
-``cfg_tunnel_ttl[7:0]`` and ``cfg_local_ip[31:0]``. The core reports each
+levels: ``cfg_fwd_enable``, ``cfg_groups[2:0]`` (``CONTROL`` bits 3:1),
+``cfg_port_mac[8][47:0]``, ``cfg_tunnel_src[31:0]``, ``cfg_tunnel_ttl[7:0]``
+and ``cfg_local_ip[31:0]``. Each pipeline takes its own registered copy of
+them, one core cycle later, and its lookup unit samples the copy of
+``cfg_groups`` as each label entry returns. The core reports each
 frame's fate on ``ev_valid[ctx]`` with ``ev_reason[ctx][3:0]`` (one event per
 frame and context, ``ctx`` = 2 x pipeline + context) and the frame buffer
 reports ``fb_forwarded`` and ``fb_ring_full`` as reasons 0 and 8 on its own
@@ -268,20 +271,33 @@ Bits     Field
 13:0     next-hop index
 =======  ====================================================
 
-Next-hop entry (four words):
+``CONTROL.1`` (groups enable) sets how the next-hop index is read:
+
+=========  ============  ==================================================================
+CONTROL.1  Index bit 13  Next hop
+=========  ============  ==================================================================
+0          any           unicast entry n = index, 0 to 16,383
+1          0             unicast entry n = index bits 12:0, 0 to 8,191
+1          1             group g = index bits 12:3 (0 to 1,023) of c = index bits 2:0 plus
+                         one members, in entries 8,192 + 8g to 8,192 + 8g + c - 1
+=========  ============  ==================================================================
+
+Next-hop entry or member slot (four words):
 
 =====  =======  ===============================================
 Word   Bits     Field
 =====  =======  ===============================================
-0      35:32    entry type, 0 invalid, 1 unicast, 2 to 15 reserved
+0      35:32    entry type, 0 invalid, 1 unicast, 2 group member, 3 to 15 reserved
 0      2:0      egress port number, 0 to 7
 1      31:0     destination MAC bits 47:16
 2      15:0     destination MAC bits 15:0
 3      31:0     outer destination IPv4 address
 =====  =======  ===============================================
 
-Bits not listed are written as zero and ignored on read. A next hop with
-a reserved type is treated as invalid.
+Bits not listed are written as zero and ignored on read. A unicast read
+accepts only type 1 and a read through a group only type 2, and any other
+type makes the next hop invalid. Slots 8,192 + 8g + c to 8,192 + 8g + 7 of a
+group with c members are never read through it.
 
 Register map
 ------------
@@ -293,7 +309,7 @@ Address         Name                Access  Reset     Contents
 ==============  ==================  ======  ========  ==========================================
 0x000           ID                  RO      4D504C53  ASCII "MPLS"
 0x004           VARIANT             RO      0 or 1    0 GRE, 1 UDP
-0x008           CONTROL             RW      0         bit 0 forwarding enable
+0x008           CONTROL             RW      0         3:0 forwarding and group control, below
 0x00C           SOFT_RESET          WO      0         bit 0 core, 1 SRAM, 2 register domain, 15:8 port p
 0x010           STATUS              RO      \-        15:8 receive clock present, 16 SRAM crossing up, 17 core up, 18 table busy
 0x020           TUNNEL_SRC          RW      0         outer source IPv4 address
@@ -315,6 +331,20 @@ Address         Name                Access  Reset     Contents
 0x400 + 32p+4k  PORT_COUNTER        RO      0         port p counter k, below
 0x600 + 64c+4k  CONTEXT_COUNTER     RO      0         context c counter k, below
 ==============  ==================  ======  ========  ==========================================
+
+``CONTROL`` bits:
+
+=====  ==========================  ==============================================================
+Bit    Name                        When set
+=====  ==========================  ==============================================================
+0      forwarding enable           frames that pass their checks are forwarded
+1      groups enable               an index with bit 13 set names a group
+2      encapsulating byte swap     the encapsulating context selects on hash bits 23:16, not 31:24
+3      decapsulating byte swap     the decapsulating context selects on hash bits 31:24, not 23:16
+31:4   reserved                    read as zero
+=====  ==========================  ==============================================================
+
+RESET_N and a PLL lock loss clear every bit, and every soft reset keeps them.
 
 Port counters, k:
 
@@ -341,7 +371,7 @@ k      Name                 Counts
 2      reserved_label       top label 0 to 15
 3      label_invalid        label entry not valid
 4      ttl_expired          top entry TTL of 0 or 1
-5      nh_invalid           next-hop entry of type 0 or reserved
+5      nh_invalid           next-hop entry of a type that its read does not accept
 6      wrong_side           egress port on the side the frame came from
 7      pop_empty            encapsulating: pop of the bottom entry; decapsulating: payload after the pop is not IPv4 or IPv6
 8      ring_full            commit refused by the frame buffer (policy drop)
@@ -391,8 +421,9 @@ the arbiter executes it as one uninterrupted burst, so a lookup reads either
 every old word or every new word of the entry. ``busy`` rises at the command
 and falls when the burst has been written (``done``) or when the command was
 discarded by a reset of the SRAM crossing (``aborted``). Writing ``TBL_CMD``
-clears ``done`` and ``aborted``, and a command written while the host
-crossing is down ends ``aborted`` at once. A command whose crossing goes down
+clears ``done`` and ``aborted``. A command written while the host crossing is
+down (``STATUS`` bit 16 low) is not offered to the crossing, never sets
+``busy`` and reads ``aborted`` at once. A command whose crossing goes down
 after it was granted still completes on the SRAM bus, but its ``done`` is
 dropped, so it also ends ``aborted``. A clear writes zero to
 ``TBL_CLEAR_COUNT`` consecutive words from ``TBL_ADDR``, one word per burst,
@@ -400,16 +431,33 @@ and lookups are interleaved between its bursts.
 
 The control processor follows these rules:
 
-1. After power-up, RESET_N or PLL lock loss it keeps ``CONTROL.0`` clear,
+1. After power-up, RESET_N or PLL lock loss it keeps ``CONTROL`` clear,
    clears the whole label table with one clear command, writes its tables
-   and only then sets ``CONTROL.0``.
+   and only then sets ``CONTROL.0``, with ``CONTROL.1`` to ``CONTROL.3`` when
+   it uses groups.
 2. It writes a next-hop entry before any label entry that points to it.
 3. It reuses a next-hop index, or rewrites the next hop of a label in use, only
    by first pointing every label at another entry and then waiting 10 us, the
-   longest time a frame can hold a next-hop index between its two reads.
+   longest time a frame can hold a next-hop index between its two reads. Rule
+   7 exempts member slots.
 4. It waits for ``busy`` to fall before the next command, and rewrites an
    entry whose command ended ``aborted``, or that was in flight at an SRAM soft
    reset, a register soft reset or RESET_N.
+5. It writes member slots 0 to c - 1 of a group, with type 2, before any label
+   points at the group with count c. A label changes its count only by
+   pointing at a group with the new count.
+6. It reuses a member slot for another group only when no label has pointed
+   at the group with a count that covers the slot for the last 10 us.
+7. It may rewrite a member slot in place under traffic with one four-word
+   write, for example to replace a failed member by a copy of another member
+   of the same group. Only that member's flows move, and the surviving member
+   carries two shares until the group is rebuilt. Unicast entries keep rule 3,
+   because a member's outgoing label belongs to the group, whereas a unicast
+   entry's label belongs to one neighbor.
+
+A label that does not suit the current ``CONTROL.1`` drops its frames as
+``nh_invalid``. Unicast labels therefore use indices below 8,192 before groups
+are enabled, and no label names a group when they are disabled.
 
 Requests that meet
 ------------------
@@ -447,7 +495,22 @@ MDIO command and ``PHY_RESET``                    order free; a PHY held in rese
 configuration write and a frame in flight         the frame samples each register once at the point given in
                                                   ``doc/spec.rst``, so it can see old and new values of
                                                   different registers; rule: such writes only with
-                                                  ``CONTROL.0`` clear or the ports idle
+                                                  ``CONTROL.0`` clear or the ports idle, except
+                                                  ``CONTROL.1`` to ``CONTROL.3`` as below
+``CONTROL.1`` written with frames in flight       each frame takes the bit once, as its label entry returns,
+                                                  and is decoded wholly under the old or wholly under the
+                                                  new setting; the order in which frames in flight change
+                                                  over is free; a label that does not suit the new setting
+                                                  gives ``nh_invalid``
+``CONTROL.2`` or ``CONTROL.3`` changed with       each frame selects its member with the old or the new
+frames in flight                                  hash byte, never a mix, in free order; flows can move
+                                                  between members, so a flow's frames around the change can
+                                                  leave through two members
+member slot rewritten while a lookup reads it     whole old or whole new member, whichever burst the arbiter
+                                                  grants first
+label moved between groups during a lookup        the frame goes through the group and count of the label
+                                                  entry it read, old or new; rule 6 keeps the old group's
+                                                  slots in place until such frames have read them
 ``CONTROL.0`` cleared with frames in flight       frames whose stack is parsed after the write takes effect are
                                                   dropped ``fwd_disabled``; frames parsed before it are sent
 two ``SOFT_RESET`` bits in one write              each reset runs on its own; the order in which they take
@@ -475,19 +538,19 @@ other side asynchronously, and that side's flops cannot change until its own
 synchronized release, so its timing matters only for assertion; it is still
 held under one destination period.
 
-=================================  =======================  ==========================  ======================
-Crossing                           Synchronizer             Reset                       Bound class
-=================================  =======================  ==========================  ======================
-receive FIFO, rx_clk to core_clk   gray pointers, 2 flops   both sides, port or core    gray, held, reset
-clock-activity toggle              2 flops in core_clk      none needed                 sync
-lookup FIFOs, core_clk, sram_clk   gray pointers, 2 flops   both sides, core or SRAM    gray, held, reset
-host FIFOs, reg_clk, sram_clk      gray pointers, 2 flops   both sides, register or SRAM gray, held, reset
-register bus, reg_clk, core_clk    toggle handshake         both sides                  sync, held
-soft resets to each domain         toggle, 2 flops          \-                          sync
-spi_sck, spi_cs_n, spi_mosi        2 flops in reg_clk       \-                          asynchronous input
-mdio input                         2 flops in reg_clk       \-                          asynchronous input
-reset_n, PLL lock                  reset synchronizer       \-                          asynchronous input
-=================================  =======================  ==========================  ======================
+=================================  =======================  ============================  ======================
+Crossing                           Synchronizer             Reset                         Bound class
+=================================  =======================  ============================  ======================
+receive FIFO, rx_clk to core_clk   gray pointers, 2 flops   both sides, port or core      gray, held, reset
+clock-activity toggle              2 flops in core_clk      none needed                   sync
+lookup FIFOs, core_clk, sram_clk   gray pointers, 2 flops   both sides, core or SRAM      gray, held, reset
+host FIFOs, reg_clk, sram_clk      gray pointers, 2 flops   both sides, register or SRAM  gray, held, reset
+register bus, reg_clk, core_clk    toggle handshake         both sides                    sync, held
+soft resets to each domain         toggle, 2 flops          \-                            sync
+spi_sck, spi_cs_n, spi_mosi        2 flops in reg_clk       \-                            asynchronous input
+mdio input                         2 flops in reg_clk       \-                            asynchronous input
+reset_n, PLL lock                  reset synchronizer       \-                            asynchronous input
+=================================  =======================  ============================  ======================
 
 Every crossing FIFO is ``gw_async_fifo``. Each side holds its own pointers
 in reset while its own reset or the synchronized reset of the other side is

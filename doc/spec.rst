@@ -86,10 +86,10 @@ words. Each egress port reads one ring word every fourth cycle in a fixed
 slot of its own, which matches the byte per cycle that its TX MAC sends.
 
 Each frame costs one SRAM label read and one four-word next-hop read, five
-words. Eight ports of minimum frames need 11.9 Mpps x 5 = 59.5 M words a
-second, 40 % of the 150 MHz SRAM clock. The rest carries table writes (a
-clear writes at most one word every two SRAM cycles) and, later, the read of
-an equal-cost group (about 70 % in all).
+words, whether its label names a single next hop or an equal-cost group.
+Eight ports of minimum frames need 11.9 Mpps x 5 = 59.5 M words a second,
+40 % of the 150 MHz SRAM clock. The rest carries table writes (a clear
+writes at most one word every four SRAM cycles).
 
 ======================  =====================  ===============================  ===============================================
 Buffer                  Size                   One per                          Sized for
@@ -176,7 +176,8 @@ Checks, in order:
 5. ``ttl_expired``: the top entry's TTL is 0 or 1.
 6. ``lookup_aborted``, ``label_invalid``, ``nh_invalid``: the lookup was
    ended by a reset of its crossing, the label entry is not valid, or the
-   next-hop entry type is not 1 (unicast).
+   next-hop entry does not have the type that its read accepts (1 for a
+   unicast next hop, 2 for a group member).
 7. ``wrong_side``: the next hop's egress port is not a core port (4 to 7).
 8. ``pop_empty``: the operation is pop and the top entry has S set.
 
@@ -266,7 +267,7 @@ Case                               Toward the core                  Toward the M
 top label 0 to 15                  ``reserved_label``               ``reserved_label``
 top TTL 0 or 1                     ``ttl_expired``                  ``ttl_expired``
 label entry not valid (unknown)    ``label_invalid``                ``label_invalid``
-next-hop type not 1                ``nh_invalid``                   ``nh_invalid``
+next-hop type not accepted         ``nh_invalid``                   ``nh_invalid``
 next hop on the arrival side       ``wrong_side``                   ``wrong_side``
 pop, S clear                       forwarded, protocol MPLS         forwarded, ethertype 0x8847
 pop, S set                         ``pop_empty``                    0x0800 for nibble 4, 0x86DD for nibble 6,
@@ -290,6 +291,88 @@ present (the stack ended with S set before it) contributes 20 zero bits.
 TC, S and TTL are not hashed, so a flow keeps its hash as its TTL changes.
 The GRE image puts all 32 bits in the key and the UDP image bits 13:0 in the
 source port.
+
+Equal-cost groups
+-----------------
+
+A label entry can name a group of one to eight next hops instead of a single
+one. The lookup then picks one member with a byte of the frame's entropy
+hash, so the flows of one label spread over the members and every flow stays
+on its member. Groups are decoded only while ``CONTROL.1`` is set. With it
+clear, the 14-bit next-hop index of a label entry names one of 16,384
+unicast next hops exactly as in release 1.0. With it set, an index with bit
+13 clear names one of 8,192 unicast next hops (entries 0 to 8,191), and an
+index with bit 13 set names one of 1,024 groups and its member count. The
+group number g is index bits 12:3 and the count c is bits 2:0 plus one.
+Group g owns next-hop entries 8,192 + 8g to 8,192 + 8g + 7 (the last slot of
+group 1,023 is entry 16,383), and its members are the first c of them. The
+bit layout of both entries is in ``doc/interface.rst``.
+
+The lookup reads member
+
+    m = (h x c) >> 8
+
+which is next-hop entry 8,192 + 8g + m, as one four-word burst. Here h is one
+byte of the hash of the stack that the context parses, which is the received
+stack toward the core and the inner stack toward the MPLS side. The byte
+depends on the direction and on its swap bit:
+
+==========================================  =============  ===============  ===============
+Context                                     Swap bit       h, bit clear     h, bit set
+==========================================  =============  ===============  ===============
+encapsulating (MPLS port to core port, 0)   ``CONTROL.2``  hash bits 31:24  hash bits 23:16
+decapsulating (core port to MPLS port, 1)   ``CONTROL.3``  hash bits 23:16  hash bits 31:24
+==========================================  =============  ===============  ===============
+
+Each member gets 256/c of the byte values, rounded up or down (86, 85 and 85
+for three members, and 43, 43, 42, 43, 43 and 42 for six). A flow keeps its
+member as long as its group, its count and the swap bit of its direction stay
+the same. The member then passes the same checks as a unicast next hop, so a
+member on the arrival side counts ``wrong_side``.
+
+As an example, take a frame from an MPLS port whose label entry holds index
+9,005 (0x232D) while ``CONTROL.1`` is set and ``CONTROL.2`` is clear. Bit 13
+is set, so the index names group 101 (bits 12:3) with six members (bits 2:0
+are 5), in entries 9,000 to 9,005. If its stack hashes to 0xB74C912E, the
+encapsulating context takes h = 0xB7 = 183 and m = (183 x 6) >> 8 = 1,098 >> 8
+= 4. The lookup reads entry 9,004, at SRAM word 0x108CB0. A frame with the
+same stack arriving on a core port takes h = 0x4C = 76 and member
+456 >> 8 = 1, entry 9,001. With ``CONTROL.1`` clear, the same label entry
+names the unicast entry 9,005.
+
+The two directions take different bytes because of gateways in series. The
+CRC is linear, so a label swap changes the hash of every flow by the same
+constant. If the gateway at the far end of a tunnel selected on the byte that
+chose the tunnel, it would see the selecting bits equal in every flow it
+receives from that tunnel and send all of them to one of its own members.
+Neither byte overlaps the bits 13:0 that the UDP image sends as its source
+port. The swap bits set gateways apart in longer chains.
+
+A read through a group accepts only entry type 2 (group member), and a
+unicast read, with groups enabled or not, accepts only type 1. Any other type
+ends the lookup as ``nh_invalid``. A table written for release 1.0 has no
+type 2 entries, so with ``CONTROL.1`` set every frame whose label index has
+bit 13 set is dropped and counted as ``nh_invalid`` and is never sent to
+another next hop. In the same way, a label that names a group while
+``CONTROL.1`` is clear reads a member slot as a unicast entry and drops its
+frames.
+
+The lookup samples ``CONTROL.1`` to ``CONTROL.3`` once, from its pipeline's
+registered copy, in the cycle in which the label entry returns. Every frame
+is therefore decoded wholly under the old or wholly under the new setting. A
+frame whose lookup is in flight when ``CONTROL`` is written can take either,
+and the order in which frames in flight change over is free. A change of
+``CONTROL.2`` or ``CONTROL.3`` under traffic moves flows between members, so
+the frames of a flow around the change can leave through two members.
+
+The hash takes four core cycles and is always ready before the label entry
+returns. The lookup takes the hash byte and the count from the returning
+label entry, adds in a member step of one core cycle, and takes the member
+from the sum in the next-address cycle. Every lookup passes the member step,
+unicast or not, so each takes one core cycle (8 ns) more than in release 1.0.
+The latency figures below include it, and the SRAM load stays at five words a
+frame. The step was added because the add and the window in one cycle missed
+the unit's out-of-context target of 166 MHz (``runs/2026-12-21_ecmp_lookup.md``).
 
 Drops and counters
 ------------------
@@ -349,9 +432,10 @@ writes catch up with the receive side at two words per four cycles, and at
 1,518 bytes the latency is about 0.37 us. The figures below are counted from
 the pipeline stages of the RTL. The testbench measures every frame, and a
 ``latency`` record fails a phase on any frame over 2 us that found its egress
-port idle. Over all CI cases the worst such frame took 944 ns (a 64-byte
-frame toward the core in ``ci_latency``), and minimum frames at full rate on
-all eight ports took at most 880 ns toward the MPLS side.
+port idle.
+
+The table is for a frame whose own lookup meets the worst SRAM contention
+right after the context's previous lookup met it too.
 
 ===================================================  =============  ===============================================
 Contribution (64-byte MPLS frame, UDP, four labels)  Time           Count
@@ -360,34 +444,106 @@ stack parsed, lookup requested                       -0.09 us       fourth entry
                                                                     times before the end, then 5 rx_clk and 11
                                                                     core_clk cycles of MAC, crossing and parser
 label read, no contention                            0.19 us        3 core cycles, 14 SRAM cycles, 9 core cycles
+member step                                          0.01 us        one core cycle
 next-hop read, no contention                         0.25 us        14 SRAM cycles, 4 words at one per 2 cycles,
                                                                     result to the output side
-SRAM arbiter, other pipelines and host               0.58 us        43 SRAM cycles a read at most: the rest of a
-                                                                    burst, one entry of each other pipeline, a
-                                                                    host write with its idle cycles, and the other
-                                                                    context's entry ahead in the shared queue
-                                                                    followed by one more round
-shared response queue, other context                 0.13 us        up to 4 words ahead of each of the two reads
+SRAM arbiter, other pipelines and host               0.53 us        79 SRAM cycles for the two reads, 41 and 38
+request order of the two contexts                    0.02 us        one core cycle a read
+output side still on the previous frame              0.03 us        28 steps from its load against 26 steps
+                                                                    between the two loads
 ring writes and commit                               0.45 us        load, 10 header words, 12 body words, end,
                                                                     3 back-fills, commit: 28 steps
 commit to first preamble byte                        0.15 us        egress slot, ring read, two words in the TX
                                                                     FIFO, sequencer and ODDR: 18 cycles
-**total**                                            **1.66 us**    against 2 us, 0.34 us margin
+previous lookup still running                        0.30 us        0.93 us lookup and 5 core cycles to the next
+                                                                    request, less one frame time of 0.672 us
+**total**                                            **1.83 us**    against 2 us, 0.17 us margin
 ===================================================  =============  ===============================================
 
-Without contention the same frame takes 0.95 us. The worst frame toward the
-MPLS side is a minimum core frame whose four-entry stack ends in its last
-word, so its lookup starts 0.12 us after its end, and its ring writes take
-0.16 us. It comes to 1.58 us.
+Without contention the same frame takes 0.96 us, and with the worst
+contention on its own lookup alone 1.53 us. The worst frame toward the MPLS
+side is a minimum core frame whose four-entry stack ends in its last word, so
+its lookup starts 0.12 us after its end, and its ring writes take 0.16 us. It
+comes to 1.46 us alone and 1.75 us behind a slow previous lookup.
 
-The budget assumes that the context's previous lookup has finished when the
-stack is parsed. A context runs one lookup at a time, so that holds whenever
-lookups are shorter than a minimum frame (0.67 us), as they are without
-contention (0.44 us). A previous lookup that met the worst contention (1.15
-us) delays the next frame's lookup by up to 0.48 us, and if that frame met the
-worst contention as well it would leave after 2.14 us. We have not shown that
-two successive lookups of one context can both meet the worst case, and the
-full-rate phase of ``ci_latency`` did not produce it.
+The arbiter grants whole bursts in least-recently-granted order over the four
+pipeline queues and the host queue. The next grant can follow a grant after
+the cycles below, which include the lead cycle of a host burst and the idle
+edges that a write leaves before a read.
+
+==============================  ==========================
+Burst                           SRAM cycles to next grant
+==============================  ==========================
+label read, one word            1
+next-hop read, four words       4
+host clear, one word            4
+host write, four words          7
+==============================  ==========================
+
+A read that has become eligible first waits for the rest of the burst in
+progress (2 cycles, or 5 after a host write). Each requester that is ahead of
+its pipeline is then granted once, which is 12 cycles for the other three
+pipelines and 4 or 7 for the host. When the other context's entry is ahead in
+the shared request queue, it takes the pipeline's grant (4), and every other
+requester can be granted once more before our read. A clear keeps the host in
+every round, so a read waits at most 2 + 16 + 4 + 16 = 38 cycles. A four-word
+host write needs its own ``TBL_CMD``, and the register file takes one table
+command at a time. The ``TBL_CMD`` write alone takes 5.6 us on the 10 MHz SPI
+port, so one lookup meets at most one host write, and the read that meets it
+waits at most 41 cycles (a write in one round and a clear word in the other).
+The two reads of a lookup therefore wait at most 41 + 38 = 79 cycles
+(0.53 us).
+
+The response queue is shared by the two contexts as well. The core pops one
+word every two cycles, so the other context's four words take 64 ns to drain.
+When their burst was granted directly before ours, our first word comes 4 SRAM
+cycles (27 ns) behind theirs and waits at most 45 ns with the core's
+alignment. Every cycle of other grants between the two bursts takes 6.7 ns off
+that wait, so the second round and this wait together never exceed a full
+round (16 cycles, 107 ns), and the arbiter row covers it.
+
+A context runs one lookup at a time. Without contention the lookup unit holds
+it for 48 core cycles (0.38 us) from the request to the done, the shortest
+seen in simulation before the member step (47) and that step. With the worst
+contention it holds it for 0.38 + 0.53 + 0.02 = 0.93 us. A frame whose stack is
+parsed while that lookup runs is requested 5 core cycles after the done
+(``p_wait``, ``load``, ``p_valid``, handoff and ``lk_req``). Requests of two
+minimum frames in a row are at least 0.672 us apart, so the second one waits
+at most 0.93 + 0.04 - 0.672 = 0.30 us. Its output also waits for the previous
+frame's 28 steps to end, and because its own load follows the previous one by
+at least 52 core cycles (26 steps), that costs at most 0.03 us.
+
+A third frame in a row whose lookup met the worst contention as well would
+wait another 0.30 us and leave after 2.13 us. We have not shown that three
+successive lookups of one context can all meet the worst case, and arithmetic
+of this kind cannot rule it out. A context keeps up with minimum frames as
+long as its lookups average less than 0.672 - 0.04 = 0.63 us. At eight ports
+of minimum frames the other seven contexts read 35 words a frame time, which
+is 35 SRAM cycles (0.23 us). With the lookup's own 0.38 us and the rest of a
+burst in progress at each of its two reads (0.03 us) that is 0.65 us, and a
+running clear adds a word to every round. So if the other ports sent their
+frames in step with one context's delayed requests, every one of their reads
+could land in front of its reads frame after frame, and nothing in the
+arbiter's order would stop that context from falling behind. The 2 us limit is
+therefore shown for at most two successive worst lookups of one context. A
+bound for longer runs needs a change in the core, either a lookup that holds
+its context for well under 0.63 us less the other contexts' reads (for example
+by popping the response queue every cycle and requesting the next frame
+straight from the done) or a request that tells the arbiter that its lookup is
+late, so that the arbiter can put it first.
+
+``ci_contention`` and ``long_contention`` try to build this case. All eight
+ports send minimum frames of four entries back to back with ``CONTROL.1`` set.
+Every fifth frame of a port is forwarded through a group of two to eight
+members (type 2 slots, all on one egress port, so that egress stays idle), and
+the other frames name a group whose slots have type 1, so they are dropped as
+``nh_invalid`` after both reads. A clear of unused label entries and a
+four-word write run in every phase. The ports start within two byte times of
+each other, or in two halves a label read apart, or with all ports but one a
+byte time slower each frame, so that they slide past that one. In
+``ci_latency`` the worst idle-egress frame took 944 ns. In ``ci_contention``
+it took 1,048 ns (GRE) and 1,064 ns (UDP), and in ``long_contention`` (72
+phases, 30,240 forwarded frames an image) 1,080 ns and 1,104 ns.
 
 Table and configuration changes
 -------------------------------
@@ -395,10 +551,12 @@ Table and configuration changes
 A table command takes effect no earlier than the last bit of its ``TBL_CMD``
 write and no later than its ``done``. A command written while the host
 crossing is down (``STATUS`` bit 16 low) ends ``aborted`` at once. A lookup reads the label word and then
-the next-hop entry, each in one burst, so it sees each of them whole, old or
-new. A rewrite between the two reads can pair the old label entry with the new
-next-hop entry. The control-processor rules of ``doc/interface.rst`` keep
-every such pair valid.
+the next-hop entry or group member, each in one burst, so it sees each of them
+whole, old or new. A rewrite between the two reads can pair the old label
+entry with the new next-hop entry. The control-processor rules of
+``doc/interface.rst`` keep every such pair valid. They also allow a member
+slot to be rewritten in place under traffic, and every frame then leaves with
+the whole old or the whole new member.
 
 The ordering rules below come from the model checking in
 ``doc/update_protocol.rst`` and hold for every burst:
@@ -419,11 +577,13 @@ The ordering rules below come from the model checking in
 A configuration write takes effect in the core within 1 us of the last bit of
 its SPI word. A frame samples each register once: its own ``PORT_MAC`` as its
 first words arrive, ``LOCAL_IP`` during the outer header, ``CONTROL.0`` when
-its stack is parsed, and ``TUNNEL_SRC``, ``TUNNEL_TTL`` and the egress
-``PORT_MAC`` when its output starts. A write that falls inside a frame can
-therefore give it old and new values together. The control processor changes
-these registers only with ``CONTROL.0`` clear or with the affected ports
-idle.
+its stack is parsed, ``CONTROL.1`` to ``CONTROL.3`` when its label entry
+returns, and ``TUNNEL_SRC``, ``TUNNEL_TTL`` and the egress ``PORT_MAC`` when
+its output starts. A write that falls inside a frame can therefore give it
+old and new values together. The control processor changes these registers
+only with ``CONTROL.0`` clear or with the affected ports idle. The group bits
+are the exception, because each frame takes all three at one time, and their
+change under traffic is described under equal-cost groups.
 
 Resets
 ------
@@ -450,9 +610,9 @@ starts after the reset works.
      - At once in every domain. Frames on the wire are cut, and frames in the
        receive FIFOs, pipelines and rings are lost uncounted.
      - Lost. A command in flight may leave its entry partly written.
-     - Registers return to their reset values (``CONTROL.0`` clear,
-       ``TUNNEL_TTL`` 64, the rest zero). Counters are cleared. The SRAM
-       keeps its contents.
+     - Registers return to their reset values (``CONTROL`` zero, so
+       forwarding and groups are off, ``TUNNEL_TTL`` 64, the rest zero).
+       Counters are cleared. The SRAM keeps its contents.
      - Crossings within 1 us of the release (``STATUS`` bits 16 and 17). A
        receive port 131 us after its RXC runs. Forwarding once the control
        processor sets ``CONTROL.0``.
@@ -512,7 +672,7 @@ gets past the header checks is dropped as ``fwd_disabled``. No reset clears
 the SRAM, and at power-up its contents are random, so about half of the label
 words would have their valid bit set and point at random next hops. The
 control processor therefore clears the whole label table with one clear
-command (2^20 words at one word every two SRAM cycles, 14 ms), writes its
+command (2^20 words at one word every four SRAM cycles, 28 ms), writes its
 tables, rewrites every entry whose command it did not see ``done``, and only
 then sets ``CONTROL.0``. A table command ended by RESET_N, a PLL lock loss, an
 SRAM soft reset or a register soft reset counts as not done.
@@ -546,7 +706,12 @@ Limitations
 * The UDP image sends a zero UDP checksum, which IPv4 allows.
 * Under overload, frames are dropped by policy at the ring and counted
   ``ring_full``.
-* The next-hop table holds 16,384 entries. Equal-cost groups are reserved in
-  the entry type (types 2 to 15 read as ``nh_invalid``) but not built yet.
+* The next-hop table holds 16,384 entries. With groups enabled, half of them
+  are member slots, which leaves 8,192 unicast next hops and 1,024 groups of
+  at most eight members.
+* All members of a group send the one outgoing label of the label entry. The
+  members must therefore be parallel links to one neighbor, or tunnels to
+  far-end gateways that share a label space.
+* The members of a group have equal weights.
 * Ports run at 1 Gb/s only. At 10 or 100 Mb/s the receive clock counts as
   missing.

@@ -37,6 +37,12 @@ $(SYNTH)/gw_top_%.json: $(SYNTH)/gw_top_%.digest $(SYNTH)/gw_shell.json
 
 synth: $(foreach v,$(VARIANTS),$(SYNTH)/gw_top_$(v).json)
 
+# every pipeline owns its configuration copies and no other pipeline reads them
+.PHONY: copies
+copies: $(foreach v,$(VARIANTS),$(SYNTH)/gw_top_$(v).json)
+	$(PYTHON) scripts/check_copies.py $^
+	$(PYTHON) scripts/check_copies.py --selftest $^
+
 # pack only, as CI runs it
 $(PNR)/pack_%.log: $(SYNTH)/gw_top_%.json $(LPF) $(PNR)/shell_ties.py
 	@mkdir -p $(@D)
@@ -92,6 +98,10 @@ pnr: $(foreach v,$(VARIANTS),$(foreach s,$(SEEDS),$(PNR)/$(v)_s$(s)/done))
 	$(PYTHON) scripts/check_crossings.py --selftest $(PNR)/gre_s$(COMMITTED_SEED)/report.json
 	$(PYTHON) scripts/compare_shell.py $(PNR)/gre_s$(COMMITTED_SEED)/routed.json $(PNR)/udp_s$(COMMITTED_SEED)/routed.json
 	$(PYTHON) scripts/compare_shell.py --selftest $(PNR)/udp_s$(COMMITTED_SEED)/routed.json
+	status=0; for run in $(foreach v,$(VARIANTS),$(foreach s,$(SEEDS),$(v)_s$(s))); do \
+	    $(PYTHON) scripts/check_copies.py $(SYNTH)/gw_top_$${run%_s*}.json --routed $(PNR)/$$run/routed.json || status=1; \
+	done; exit $$status
+	$(PYTHON) scripts/check_copies.py --selftest $(SYNTH)/gw_top_udp.json --routed $(PNR)/udp_s$(COMMITTED_SEED)/routed.json
 
 $(PNR)/%.bit: $(PNR)/%/done
 	ecppack --compress $(PNR)/$*/gw_top.config $@

@@ -8,7 +8,7 @@ OOC_RTL  = $(sort $(wildcard $(OOC_SRC)/common/*.v $(OOC_SRC)/prim/*.v $(OOC_SRC
 # The targets are a third above the running clock: 166 MHz on core_clk and
 # rx_clk, 200 MHz on sram_clk and 66 MHz on reg_clk.
 OOC_UNITS := mac_port rgmii_tx encap_gre encap_udp decap_gre decap_udp lookup hash fbuf egress \
-             sram_arb sram_ctrl host reg_file core_regs
+             sram_arb sram_ctrl host reg_file core_regs pipeline_gre pipeline_udp sram_subsys
 
 ooc_top_mac_port     := gw_mac_port
 ooc_clocks_mac_port  := rxc:rx_clk:166+core_clk:core_clk:166
@@ -45,16 +45,27 @@ ooc_clocks_reg_file  := clk:reg_clk:66
 ooc_top_core_regs    := gw_core_regs
 ooc_clocks_core_regs := clk:core_clk:166
 
+# assemblies
+ooc_top_pipeline_gre     := gw_pipeline
+ooc_params_pipeline_gre  := VARIANT 0
+ooc_clocks_pipeline_gre  := clk:core_clk:166
+ooc_top_pipeline_udp     := gw_pipeline
+ooc_params_pipeline_udp  := VARIANT 1
+ooc_clocks_pipeline_udp  := clk:core_clk:166
+ooc_top_sram_subsys      := gw_sram_subsys
+ooc_clocks_sram_subsys   := sram_clk:sram_clk:200+core_clk:core_clk:166+reg_clk:reg_clk:66
+
 ooc_clock_list = $(subst +, ,$(ooc_clocks_$(1)))
 ooc_first_mhz  = $(word 3,$(subst :, ,$(firstword $(call ooc_clock_list,$(1)))))
 
 # An IDDR, ODDR or DELAYG can only sit next to a pad, which a unit alone does
 # not have, so these cells are cut out and their fabric side becomes ports.
 # The pad-side wires are deleted, otherwise a clock net takes the name of an
-# exposed SCLK port.
+# exposed SCLK port. The I/O registers of the SRAM pins stay in the fabric,
+# because the packer stops on a flop marked for an I/O cell that has no pad.
 OOC_CUT_IO := expose -evert t:IDDRX1F t:ODDRX1F t:DELAYG; \
     delete w:*.iddr.SCLK w:*.iddr.RST w:*.iddr.D w:*.oddr.SCLK w:*.oddr.RST w:*.delay.A w:*.delay.Z; \
-    opt_clean; check -assert;
+    setattr -unset syn_useioff; opt_clean; check -assert;
 
 .PHONY: ooc
 .SECONDARY: $(foreach u,$(OOC_UNITS),$(OOC)/$(u)/netlist.json $(OOC)/$(u)/clocks.py)

@@ -11,8 +11,11 @@ import os
 import re
 import sys
 
+from check_dsp import DSP_CELL
+
 FREQUENCY = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 IO_PORT = re.compile(r"\.(iddr|oddr)\.(Q0|Q1|D0|D1|Q)$")
+MULTIPLIERS = ("MULT18X18D", "ALU54B")
 GENERATED = re.compile(r"(_TRELLIS_|_LUT4|_CCU2|_PFUMX|_L6MUX|_DP16KD|\$)")
 
 
@@ -75,16 +78,20 @@ def worst_path(report, net):
 
 
 def netlist_notes(path):
-    """IOLOGIC cut out for the run, and output bits tied to a constant."""
+    """IOLOGIC cut out for the run, output bits tied to a constant, and the DSP cells by type."""
     notes = []
     try:
         with open(path) as handle:
             design = json.load(handle)
     except (OSError, ValueError):
-        return None
+        return None, None
     tops = [m for m in design["modules"].values() if m.get("attributes", {}).get("top")]
     if len(tops) != 1:
-        return None
+        return None, None
+    dsp = {}
+    for cell in tops[0].get("cells", {}).values():
+        if DSP_CELL.match(cell["type"]):
+            dsp[cell["type"]] = dsp.get(cell["type"], 0) + 1
     ports = tops[0]["ports"]
     cut = sum(1 for name in ports if IO_PORT.search(name))
     if cut:
@@ -93,7 +100,7 @@ def netlist_notes(path):
                for bit in port["bits"] if isinstance(bit, str))
     if tied:
         notes.append(f"{tied} output bits constant")
-    return notes
+    return notes, dsp
 
 
 def check_unit(directory, unit, clocks):
@@ -135,7 +142,8 @@ def check_unit(directory, unit, clocks):
 
     utilization = report.get("utilization", {})
     try:
-        resources = {kind: utilization[kind]["used"] for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD")}
+        resources = {kind: utilization[kind]["used"]
+                     for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD") + MULTIPLIERS}
     except KeyError as error:
         errors.append(f"{unit}: utilization has no {error}")
         resources = {}
@@ -158,9 +166,14 @@ def check_unit(directory, unit, clocks):
             continue
         rows.append({"unit": unit, "net": net, "domain": domain, "target": target, "fmax": achieved,
                      "met": achieved >= target, "path": path, **resources})
-    notes = netlist_notes(os.path.join(run, "netlist.json"))
+    notes, dsp = netlist_notes(os.path.join(run, "netlist.json"))
     if notes is None:
         errors.append(f"{unit}: netlist.json missing or without one top module")
+    elif resources:
+        # the packer may not drop a multiplier, nor keep one it was not given
+        placed = {kind: resources[kind] for kind in MULTIPLIERS if resources[kind]}
+        if dsp != placed:
+            errors.append(f"{unit}: DSP cells of the netlist {dsp or 'none'} differ from the report {placed or 'none'}")
     return rows, errors, notes
 
 
@@ -185,13 +198,14 @@ def main():
         errors += unit_errors
         notes[unit] = unit_notes or []
 
-    lines = ["| Unit | Clock | Target MHz | Fmax MHz | Result | LUT4 | FF | DP16KD | Worst path |",
-             "|---|---|---|---|---|---|---|---|---|"]
+    kinds = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD") + MULTIPLIERS
+    lines = ["| Unit | Clock | Target MHz | Fmax MHz | Result | LUT4 | FF | DP16KD | MULT18X18D | ALU54B "
+             "| Worst path |",
+             "|---|---|---|---|---|---|---|---|---|---|---|"]
     shown = set()
     for row in rows:
         clock = row["domain"] if row["net"] == row["domain"] else f"{row['domain']} ({row['net']})"
-        sizes = ["", "", ""] if row["unit"] in shown else \
-            [str(row.get(kind, "?")) for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD")]
+        sizes = [""] * len(kinds) if row["unit"] in shown else [str(row.get(kind, "?")) for kind in kinds]
         shown.add(row["unit"])
         path = row["path"]
         lines.append(f"| {row['unit']} | {clock} | {row['target']:g} | {row['fmax']:.1f} | "

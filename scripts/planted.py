@@ -15,7 +15,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "planted", "faults.tsv")
-WORK = os.path.join(ROOT, "build", "planted")
+WORK = os.environ.get("PLANTED_WORK") or os.path.join(ROOT, "build", "planted")
 COLUMNS = ["id", "status", "seed", "file", "occurrence", "operator", "check", "anchor", "mutated", "note"]
 STATUSES = ("active", "equivalent", "removed")
 REMOVED_REASONS = ("did not build", "logic deleted")
@@ -147,6 +147,8 @@ def language_of(path):
     return "make"
 
 
+# a wire declared with its driver is a continuous assignment, so it can be drawn
+NET_ASSIGNMENT = re.compile(r"^wire\b[^=;]*=(?!=)")
 VERILOG_SKIP = re.compile(r"^(input|output|inout|wire|reg|integer|genvar|localparam|parameter|real|module|"
                           r"function|task|for)\b|^\(\*|^`|\$(display|write|fatal|error|finish|info|warning)\b")
 
@@ -179,7 +181,7 @@ def code_lines(path, text):
                 in_block = True
                 continue
             code = code.strip()
-            if not code or VERILOG_SKIP.search(code):
+            if not code or (VERILOG_SKIP.search(code) and not NET_ASSIGNMENT.match(code)):
                 continue
         else:
             code, comment = split_comment(stripped, language)
@@ -333,6 +335,73 @@ def op_drop_sum_term(code, path):
     return sites
 
 
+def match_open(text, end):
+    pairs = {")": "(", "]": "[", "}": "{"}
+    closer, opener = text[end], pairs[text[end]]
+    depth = 0
+    for k in range(end, -1, -1):
+        if text[k] == closer:
+            depth += 1
+        elif text[k] == opener:
+            depth -= 1
+            if depth == 0:
+                return k
+    return None
+
+
+def operand_start(code, end):
+    """Start of the operand that ends at code[:end], or None."""
+    k = len(code[:end].rstrip())
+    while k > 0 and code[k - 1] == "]":
+        open_at = match_open(code, k - 1)
+        if open_at is None:
+            return None
+        k = len(code[:open_at].rstrip())
+    if k == 0:
+        return None
+    if code[k - 1] in ")}":
+        open_at = match_open(code, k - 1)
+        if open_at is None:
+            return None
+        name = re.search(r"[\w$]+$", code[:open_at]) if code[k - 1] == ")" else None
+        return name.start() if name else open_at
+    name = re.search(r"[\w$.']+$", code[:k])
+    return name.start() if name else None
+
+
+LITERAL = re.compile(r"\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+")
+
+
+def is_constant(operand):
+    """True when the operand names no signal, taking upper-case names as parameters and one letter as an index."""
+    names = re.findall(r"[A-Za-z_$][\w$]*", LITERAL.sub(" ", operand))
+    return not any(re.search(r"[a-z]", name) and len(name) > 1 for name in names)
+
+
+def op_sum_to_product(code, path):
+    depth = 0
+    for k, char in enumerate(code):
+        if char == "[":
+            depth += 1
+        elif char == "]":
+            depth -= 1
+        if char != "+" or depth or code[k - 1:k] == "+" or code[k + 1:k + 2] in ("+", ":", "="):
+            continue
+        start = operand_start(code, k)
+        end = operand_end(code, k + 1)
+        if start is None or end is None:
+            continue
+        before = code[:start].rstrip()
+        after = code[end:].lstrip()
+        if before.endswith(("*", "/", "%")) or after[:1] in ("*", "/", "%"):
+            continue
+        if is_constant(code[start:k]) or is_constant(code[k + 1:end]):
+            continue
+        # the first sum of signals only, one product is enough to show a DSP block
+        return [code[:k] + "*" + code[k + 1:]]
+    return []
+
+
 def op_io_type(code, path):
     match = re.search(r"IO_TYPE=(LVCMOS25|LVCMOS33)\b", code)
     if not match or not code.startswith("IOBUF"):
@@ -422,6 +491,7 @@ OPERATORS = {
     "constant_off_by_one": ("verilog", op_constant_off_by_one),
     "invert_nonblocking": ("verilog", op_invert_nonblocking),
     "drop_sum_term": ("verilog", op_drop_sum_term),
+    "sum_to_product": ("verilog", op_sum_to_product),
     "io_type": ("lpf", op_io_type),
     "locate_move": ("lpf", op_locate_move),
     "delete_frequency": ("lpf", op_delete_frequency),
@@ -434,7 +504,7 @@ OPERATORS = {
 CHECK_OF_OPERATOR = {
     "io_type": "pins", "locate_move": "pins", "delete_frequency": "clocks-lpf",
     "drop_synth_option": "clocks", "device_flag": "iologic/pack",
-    "region_edge": "iologic/pack", "owner_region": "iologic/pack",
+    "region_edge": "iologic/pack", "owner_region": "iologic/pack", "sum_to_product": "dsp",
 }
 
 
@@ -667,7 +737,7 @@ def case_variant(path):
 
 def check_family(check):
     """Checks that share build products in one tree."""
-    if check in ("synth", "iologic/pack", "clocks"):
+    if check in ("synth", "iologic/pack", "clocks", "dsp"):
         return "synth"
     if check in ("pins", "clocks-lpf"):
         return "pins"
@@ -699,6 +769,22 @@ def run_check(check, tree, log, build_jobs):
         if code and "check_clocks: FAIL" in text:
             return "fail", "clocks: " + text.rsplit("check_clocks: ", 1)[1].splitlines()[0]
         return "error", "check_clocks exit %s without a verdict" % code
+
+    if check == "dsp":
+        targets = ["build/synth/gw_top_gre.json", "build/synth/gw_top_udp.json"]
+        if run(["make", "-s", "-j%d" % max(build_jobs, 1)] + targets, tree, log, SYNTH_TIMEOUT) != 0:
+            return "error", "make %s failed" % " ".join(targets)
+        offset = os.path.getsize(log)
+        code = run(["make", "-s", "dsp"], tree, log, 600)
+        with open(log, errors="replace") as handle:
+            handle.seek(offset)
+            text = handle.read()
+        if code == 0 and "check_dsp: PASS" in text:
+            return "pass", "dsp"
+        found = [line for line in text.splitlines() if line.startswith("check_dsp: FAIL") and "DSP cells" in line]
+        if code and found:
+            return "fail", "dsp: " + found[0][len("check_dsp: FAIL "):]
+        return "error", "check_dsp exit %s without a DSP verdict" % code
 
     if check in ("synth", "iologic/pack"):
         target = "build/synth/gw_top_gre.json" if check == "synth" else "build/pnr/pack_gre.log"

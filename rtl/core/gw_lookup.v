@@ -45,7 +45,8 @@ module gw_lookup (
                      NEXT_ADDR  = 3'd3,
                      HOP_REQ    = 3'd4,
                      HOP_WAIT   = 3'd5,
-                     FINISH     = 3'd6;
+                     FINISH     = 3'd6,
+                     MEMBER     = 3'd7;
 
     localparam [1:0] OK = 2'd0, LABEL_INVALID = 2'd1, HOP_INVALID = 2'd2, ABORTED = 2'd3;
 
@@ -135,11 +136,11 @@ module gw_lookup (
 
     // member selection
     // One circuit serves both contexts, because their label responses never
-    // arrive in the same cycle and a response is taken at most every other
-    // cycle. The member of a group of c is (h x c) >> 8. We add to h a copy
-    // shifted right by two or three, inverted for a difference, which gives
-    // 3h / 4 for 3 and 6, 5h / 4 for 5 and 7h / 8 for 7, each rounded down.
-    // The member is a window of that sum, or of h for counts 1, 2, 4 and 8.
+    // arrive in the same cycle. The member of a group of c is (h x c) >> 8.
+    // We add to h a copy shifted right by two or three, inverted for a
+    // difference, which gives 3h / 4 for 3 and 6, 5h / 4 for 5 and 7h / 8 for
+    // 7, each rounded down. The add takes the member step and the window of
+    // the sum, or of h for counts 1, 2, 4 and 8, the next-address step.
     wire        byte_high = rsp_context ? groups[2] : !groups[1];
     wire [15:0] context_hash = rsp_context ? hash_out[1][31:16] : hash_out[0][31:16];
     wire [7:0]  h = byte_high ? context_hash[15:8] : context_hash[7:0];
@@ -166,30 +167,52 @@ module gw_lookup (
     wire       carry = sel_minus && sel_hash[1:0] == 2'b00 && !(sel_three && sel_hash[2]);
     // the low bits of the sum only carry
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [8:0] scaled = {1'b0, sel_hash} + {1'b0, addend} + {8'd0, carry};
+    wire [8:0] sum = {1'b0, sel_hash} + {1'b0, addend} + {8'd0, carry};
     /* verilator lint_on UNUSEDSIGNAL */
+    reg  [8:5] scaled;
+    reg  [7:5] member_hash;
+    reg  [2:0] member_count;
+    reg        member_group;
+
+    always @(posedge clk) begin
+        scaled <= sum[8:5];
+        member_hash <= sel_hash[7:5];
+        member_count <= sel_count;
+        member_group <= sel_group;
+    end
+
     wire [2:0] member;
 
-    assign member[2] = sel_count[2] & (sel_count[1] ? (sel_count[0] ? sel_hash[7] : scaled[7])
-                                                    : (sel_count[0] ? scaled[7] : scaled[8]));
-    assign member[1] = sel_count[2] ? (sel_count[1] ? (sel_count[0] ? sel_hash[6] : scaled[6])
-                                                    : (sel_count[0] ? scaled[6] : scaled[7]))
-                                    : (sel_count[1] ? (sel_count[0] ? sel_hash[7] : scaled[7]) : 1'b0);
-    assign member[0] = sel_count[2] ? (sel_count[1] ? (sel_count[0] ? sel_hash[5] : scaled[5])
-                                                    : (sel_count[0] ? scaled[5] : scaled[6]))
-                                    : (sel_count[1] ? (sel_count[0] ? sel_hash[6] : scaled[6])
-                                                    : (sel_count[0] & sel_hash[7]));
+    assign member[2] = member_count[2] & (member_count[1] ? (member_count[0] ? member_hash[7] : scaled[7])
+                                                    : (member_count[0] ? scaled[7] : scaled[8]));
+    assign member[1] = member_count[2] ? (member_count[1] ? (member_count[0] ? member_hash[6] : scaled[6])
+                                                    : (member_count[0] ? scaled[6] : scaled[7]))
+                                    : (member_count[1] ? (member_count[0] ? member_hash[7] : scaled[7]) : 1'b0);
+    assign member[0] = member_count[2] ? (member_count[1] ? (member_count[0] ? member_hash[5] : scaled[5])
+                                                    : (member_count[0] ? scaled[5] : scaled[6]))
+                                    : (member_count[1] ? (member_count[0] ? member_hash[6] : scaled[6])
+                                                    : (member_count[0] & member_hash[7]));
 
-    wire [2:0] hop_low = sel_group ? member : sel_count;
+    wire [2:0] hop_low = member_group ? member : member_count;
     wire       type_unicast = rsp_word[35:32] == 4'd1;
     wire       type_member = rsp_word[35:32] == 4'd2;
 
 `ifdef SIM
     // The hash takes four cycles and a label read takes far longer, so the
-    // hash byte is always in place when the label entry returns.
-    always @(posedge clk)
+    // hash byte is always in place when the label entry returns. The member
+    // stages follow the response of the context that reads them.
+    reg sel_context, member_context;
+
+    always @(posedge clk) begin
+        sel_context <= rsp_context;
+        member_context <= sel_context;
         if (!rst && rsp_current && !rsp_kind && group_now && hash_wait[rsp_context])
             $error("%m: label entry returned before the hash of its context");
+        if (!rst && state[0] == NEXT_ADDR && member_context != 1'b0)
+            $error("%m: member stage holds the other context at the next-address step");
+        if (!rst && state[1] == NEXT_ADDR && member_context != 1'b1)
+            $error("%m: member stage holds the other context at the next-address step");
+    end
 `endif
 
     // request arbitration
@@ -246,7 +269,9 @@ module gw_lookup (
                             state[c] <= LABEL_WAIT;
                     LABEL_WAIT:
                         if (rsp_current && rsp_context == c[0] && !rsp_kind)
-                            state[c] <= rsp_word[35] ? NEXT_ADDR : FINISH;
+                            state[c] <= rsp_word[35] ? MEMBER : FINISH;
+                    MEMBER:
+                        state[c] <= NEXT_ADDR;
                     NEXT_ADDR:
                         state[c] <= HOP_REQ;
                     HOP_REQ:

@@ -53,8 +53,10 @@ module gw_pipeline #(
 
     // configuration copies
     // The configuration registers sit with the host port at the bottom edge,
-    // so each pipeline takes its own registered copy. The values change only
+    // so each pipeline takes its own registered copy. Most values change only
     // while forwarding is off or the ports are idle, so the extra cycle is free.
+    // The group bits can change under traffic, and the lookup samples them
+    // once a frame, so a frame sees them one cycle later and still whole.
     reg [47:0]  encap_own_mac, decap_own_mac;
     reg [383:0] port_mac;
     reg         fwd_enable;
@@ -62,6 +64,10 @@ module gw_pipeline #(
     reg [31:0]  tunnel_src, local_ip;
     reg [7:0]   tunnel_ttl;
 
+    // The four pipelines' copies are identical flops, and synthesis merges
+    // them into one unless the flops themselves carry keep. A keep on the regs
+    // only keeps the net names, so it goes on the always block.
+    (* keep *)
     always @(posedge clk) begin
         encap_own_mac <= cfg_port_mac[48*INDEX +: 48];
         decap_own_mac <= cfg_port_mac[48*(INDEX+4) +: 48];
@@ -76,10 +82,11 @@ module gw_pipeline #(
 
     // step copies, one per group of each context: receive, delay FIFO, parse
     // and output. Each copy is its own toggle, so no single flip-flop drives a
-    // whole context. keep stops synthesis from merging them back into one.
+    // whole context. A toggle reads its own output, so synthesis has no two
+    // flops with the same input to merge.
     reg phase;
-    (* keep *) reg [3:0] encap_step;
-    (* keep *) reg [3:0] decap_step;
+    reg [3:0] encap_step;
+    reg [3:0] decap_step;
 
     always @(posedge clk)
         if (rst) begin

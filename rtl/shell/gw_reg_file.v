@@ -217,10 +217,13 @@ module gw_reg_file (
                 if (bus_write_data[2]) table_aborted <= 1'b0;
             end
 
+            // A command written while the crossing shows down is not offered
+            // at all. If the crossing came back on the next edge, the abort
+            // below would miss it and the command would run.
             if (command_go) begin
-                host_cmd_valid <= 1'b1;
+                host_cmd_valid <= host_up_seen;
                 table_done     <= 1'b0;
-                table_aborted  <= 1'b0;
+                table_aborted  <= ~host_up_seen;
             end else if (response_seen) begin
                 command_outstanding <= 1'b0;
                 table_done          <= response_done;

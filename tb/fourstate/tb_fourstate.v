@@ -174,6 +174,7 @@ module tb_fourstate;
             `CHECK(dut.lk_rsp_pop);
             `CHECK(dut.lk_up);
             `CHECK(dut.cfg_fwd_enable);
+            `CHECK(dut.cfg_groups);
             `CHECK(dut.ctx_ev_valid);
             `CHECK(dut.fb_forwarded);
             `CHECK(dut.fb_ring_full);
