@@ -53,14 +53,17 @@ dsp:
 
 # Full-size release run from a clean checkout: place and route of both images
 # on four seeds with the shell comparison, bitstreams, the protocol models, the
-# long testbench cases, coverage, the netlist smoke test and the four-state run.
-# The simulations run beside place and route, which keeps eight cores busy.
-# -k lets every check finish and report when another one fails.
+# long testbench cases, coverage, the netlist smoke test, the four-state run and
+# every unit out of context. The simulations run beside place and route, six
+# cases at a time, which keeps the build machine's cores busy. -k lets every
+# check finish and report when another one fails.
 full: tools
 	$(MAKE) synth
 	$(MAKE) clocks
+	$(MAKE) dsp
+	$(MAKE) copies
 	$(MAKE) cases-long
-	$(MAKE) -k -j 12 pnr bitstreams model release-sim
+	$(MAKE) -k -j 14 pnr bitstreams model release-sim ooc TB_PARALLEL=6
 
 tools:
 	bash scripts/install_tools.sh

@@ -22,7 +22,8 @@ $(SYNTH)/gw_shell.json: $(SYNTH)/gw_shell.digest
 # core of each image, with the shell netlist put back unchanged
 $(SYNTH)/gw_top_%.digest: FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/stamp.py $@ $(RTL_COMMON) $(RTL_CORE) rtl/gw_top.v rtl/shell/gw_shell.v flow/flow.mk -- $* "$(shell yosys -V)"
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_COMMON) $(RTL_CORE) rtl/gw_top.v rtl/shell/gw_shell.v flow/flow.mk \
+	    scripts/core_names.py -- $* "$(shell yosys -V)"
 
 $(SYNTH)/gw_top_%.json: $(SYNTH)/gw_top_%.digest $(SYNTH)/gw_shell.json
 	yosys -q -l $(SYNTH)/gw_top_$*.log -p "read_json $(SYNTH)/gw_shell.json; design -save shell; design -reset; \
@@ -33,9 +34,11 @@ $(SYNTH)/gw_top_%.json: $(SYNTH)/gw_top_%.digest $(SYNTH)/gw_shell.json
 	    design -copy-from shell -as gw_shell gw_shell; \
 	    hierarchy -top gw_top; flatten; opt_clean; \
 	    tee -o $(SYNTH)/gw_top_$*_stat.txt stat; \
-	    write_json $@"
+	    write_json $(SYNTH)/gw_top_$*_flat.json"
+	$(PYTHON) scripts/core_names.py $(SYNTH)/gw_top_$*_flat.json $@
 
 synth: $(foreach v,$(VARIANTS),$(SYNTH)/gw_top_$(v).json)
+	$(PYTHON) scripts/core_names.py --selftest
 
 # every pipeline owns its configuration copies and no other pipeline reads them
 .PHONY: copies

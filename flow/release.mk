@@ -64,6 +64,9 @@ netlist-smoke: netlist-build
 	    --pattern '$(RELEASE_CASE)' --jobs 2 --timeout $(NETLIST_LIMIT)
 	@cat $(NETLIST)/tb/logs/summary_*.txt
 
-# line coverage of the CI cases on both variants, with its floor
+# line coverage of the CI cases on both variants together and on each image
+# alone, each with its floor
 coverage: tb-coverage
 	$(PYTHON) scripts/coverage_summary.py --info $(TB_OUT)/coverage/merged.info --root . --minimum $(COVERAGE_MIN)
+	$(PYTHON) scripts/coverage_summary.py --info $(TB_OUT)/coverage/image0.info --root . --minimum $(COVERAGE_MIN)
+	$(PYTHON) scripts/coverage_summary.py --info $(TB_OUT)/coverage/image1.info --root . --minimum $(COVERAGE_MIN)

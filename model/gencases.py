@@ -13,7 +13,7 @@ from gwmodel import control  # noqa: E402
 from gwmodel import registers as reg  # noqa: E402
 from gwmodel.case import READ_DRAIN_NS, Case, last_bit_ns  # noqa: E402
 from gwmodel.gateway import Config  # noqa: E402
-from gwmodel.tables import LabelRoute, NextHop, next_hop_address  # noqa: E402
+from gwmodel.tables import MEMBER, LabelRoute, NextHop, group_slot, next_hop_address  # noqa: E402
 from gwmodel.frames import Entry, ethernet, stack_bytes  # noqa: E402
 from gwmodel.traffic import Net  # noqa: E402
 from gwmodel.resetsync import PIN_NS, ResetCase  # noqa: E402
@@ -980,6 +980,455 @@ def case_reset_sync(name, variant, seed):
     return case
 
 
+# equal-cost groups
+
+ENCAP_GROUP = 341
+DECAP_GROUP = 1023
+SHARE_SIGMAS = 4.5
+
+
+def group_net(case, rng, plain=True):
+    """With `plain`, one next hop and one route a port for traffic outside the groups."""
+    net = Net(case, rng)
+    for port in range(8 if plain else 0):
+        net.make_route(port, hop=net.make_hop(port))
+    net.special = {}
+    return net
+
+
+def add_group(net, group, ports, loopback=0, slots=8):
+    """Member slots of a group, member m on ports[m % len(ports)]. The first
+    `loopback` members are addressed to the gateway's own port and tunnel
+    address, so that their egress frames can be sent back in."""
+    members = []
+    for member in range(slots):
+        port = ports[member % len(ports)]
+        if member < loopback:
+            hop = NextHop(port, net.port_mac[port], net.local_ip, MEMBER)
+        else:
+            hop = NextHop(port, 0x0E0000000000 | net.rng.getrandbits(32) << 8 | member,
+                          0x0A400000 | net.rng.getrandbits(20), MEMBER)
+        net.next_hops[group_slot(group, member)] = hop
+        members.append(hop)
+    return members
+
+
+def group_route(net, group, count, out_label=None):
+    label = net.free_label()
+    if out_label is None:
+        out_label = net.rng.getrandbits(20)
+    net.routes[label] = LabelRoute.to_group(group, count, out_label)
+    return label
+
+
+def make_flows(net, label, count, ports):
+    """Flows of one label, each a stack of two to four entries on one port.
+    The stacks differ below the top, because a flow is its stack."""
+    return [(ports[k % len(ports)], [label] + [net.rng.getrandbits(20) for _ in range(net.rng.randrange(1, 4))])
+            for k in range(count)]
+
+
+def flow_frame(net, phase, flow, gap):
+    """A frame of the flow with its own TC, TTL and payload. A TTL of 3 or more
+    leaves at least 2 for a second gateway."""
+    rng = net.rng
+    port, labels = flow
+    entries = [Entry(label, rng.randrange(8), int(i == len(labels) - 1), rng.randrange(3, 256))
+               for i, label in enumerate(labels)]
+    if port in MPLS_PORTS:
+        frame = net.mpls_frame(port, entries, rng.randrange(60, 200))
+    else:
+        frame = net.core_frame(port, entries, rng.randrange(90, 220), rng.choice(["ipv4", "ipv6", "other"]))
+    return phase.frame(port, frame, gap)
+
+
+def send_flows(net, phase, flows, frames_per_flow=1, gap=(300, 700)):
+    """Frames of every flow in random order. Returns (flow, frame) pairs."""
+    order = [flow for flow in flows for _ in range(frames_per_flow)]
+    net.rng.shuffle(order)
+    return [(id(flow), flow_frame(net, phase, flow, net.rng.randrange(*gap))) for flow in order]
+
+
+def flows_until(net, phase, flows, end, gap=(300, 700)):
+    by_port = {}
+    for flow in flows:
+        by_port.setdefault(flow[0], []).append(flow)
+    sent = []
+    for port, port_flows in sorted(by_port.items()):
+        while phase.stream_end(port) < end:
+            flow = net.rng.choice(port_flows)
+            sent.append((id(flow), flow_frame(net, phase, flow, net.rng.randrange(*gap))))
+    return sent
+
+
+def egress_hops(spec):
+    """(port, destination MAC) of every alternative of a frame."""
+    return {(port, int.from_bytes(frame[0:6], "big")) for port, frames in spec.egress.items() for frame in frames}
+
+
+def member_of(spec, members):
+    if spec.ctx != {reg.FORWARDED} or len(spec.egress) != 1:
+        raise ValueError("frame of port %d has outcomes %s" % (spec.port, sorted(spec.ctx, key=str)))
+    (hop,) = egress_hops(spec)
+    return [(m.port, m.mac) for m in members].index(hop)
+
+
+def share_bound(flows, count, member):
+    """Flow counts of a member between the binomial quantiles at the tail that
+    a normal distribution leaves beyond SHARE_SIGMAS. Exact quantiles, because
+    the upper tail of a small share is much heavier than the normal one."""
+    share = sum(1 for byte in range(256) if byte * count >> 8 == member) / 256.0
+    tail = 0.5 * math.erfc(SHARE_SIGMAS / math.sqrt(2.0))
+    mass = [math.comb(flows, k) * share ** k * (1.0 - share) ** (flows - k) for k in range(flows + 1)]
+    low = next(k for k in range(flows + 1) if sum(mass[:k + 1]) > tail)
+    high = next(k for k in range(flows, -1, -1) if sum(mass[k:]) > tail)
+    return low, high
+
+
+def check_shares(what, sent, members, count):
+    """Every frame of a flow leaves through one member, every member carries
+    some flows, and each member's share lies within its binomial bound."""
+    chosen = {}
+    for flow, spec in sent:
+        member = member_of(spec, members[:count])
+        if chosen.setdefault(flow, member) != member:
+            raise ValueError("%s: a flow moved from member %d to %d" % (what, chosen[flow], member))
+    shares = [0] * count
+    for member in chosen.values():
+        shares[member] += 1
+    for member, share in enumerate(shares):
+        low, high = share_bound(len(chosen), count, member)
+        if share == 0 or not low <= share <= high:
+            raise ValueError("%s: member %d carries %d of %d flows, bound %d to %d"
+                             % (what, member, share, len(chosen), low, high))
+    return chosen
+
+
+def ecmp_groups(net, loopback=4):
+    """An encapsulating group whose members 0 to 3 loop back to the core ports
+    and a decapsulating group, each named by labels of every count."""
+    encap_members = add_group(net, ENCAP_GROUP, CORE_PORTS, loopback)
+    decap_members = add_group(net, DECAP_GROUP, MPLS_PORTS)
+    decap_labels = {count: group_route(net, DECAP_GROUP, count) for count in range(1, 9)}
+    # flows of counts 2 and 4 come back in through the decapsulating groups of 8 and 5
+    series = {2: 8, 4: 5}
+    encap_labels = {count: group_route(net, ENCAP_GROUP, count, decap_labels.get(series.get(count)))
+                    for count in range(1, 9)}
+    return encap_members, decap_members, encap_labels, decap_labels, series
+
+
+def groups_phase(case, name, swap_encap=False, swap_decap=False):
+    phase = case.phase(name)
+    value = control.set_control(phase, True, True, swap_encap, swap_decap)
+    phase.read(reg.CONTROL, value, 0xF)
+    return phase
+
+
+def case_ecmp(name, variant, seed, flows=6, series_flows=128, rewrite_rounds=0, gap=(150, 400)):
+    """`flows` is the number of flows a label has for each member of its count,
+    plus eight. Two frames a flow need a wider gap than one."""
+    rng = random.Random(seed)
+    case = Case(name, variant, "groups of every count in both directions on all ports, member shares "
+                "and flows kept, both byte swaps, encapsulated frames sent back in and decapsulated "
+                "through a group" + (", member failover and label moves" if rewrite_rounds else ""), seed)
+    net = group_net(case, rng, plain=False)
+    encap_members, decap_members, encap_labels, decap_labels, series = ecmp_groups(net)
+    rewrite = rewrite_groups(net) if rewrite_rounds else None
+    net.setup(case.phase("setup"))
+    case.latency_ns = LATENCY_NS
+
+    groups_phase(case, "groups_on")
+    traffic = {}
+    for count in range(1, 9):
+        label_flows = flows * count + 8
+        traffic[("encap", count)] = (make_flows(net, encap_labels[count], series_flows if count in series
+                                                else label_flows, MPLS_PORTS), encap_members)
+        traffic[("decap", count)] = (make_flows(net, decap_labels[count], label_flows, CORE_PORTS),
+                                     decap_members)
+
+    def run(phase_name, frames_per_flow):
+        wider = (gap[0] + 50, gap[1] + 100) if frames_per_flow > 1 else gap
+        phase = case.phase(phase_name)
+        sent = {key: send_flows(net, phase, key_flows, frames_per_flow, wider)
+                for key, (key_flows, _) in traffic.items()}
+        return phase, sent
+
+    default_phase, default_sent = run("ecmp", 2)
+    groups_phase(case, "swap_encap", True, False)
+    swapped_sent = {"encap": run("ecmp_swap_encap", 1)[1]}
+    groups_phase(case, "swap_decap", False, True)
+    swapped_sent["decap"] = run("ecmp_swap_decap", 1)[1]
+    groups_phase(case, "swap_off")
+
+    # series: the frames that left through a loopback member come back in on
+    # that port, and their new top label names a decapsulating group
+    evaluate_through(case, default_phase)
+    phase = case.phase("series")
+    series_sent = {}
+    for count, decap_count in sorted(series.items()):
+        seen = set()
+        for flow, spec in default_sent[("encap", count)]:
+            if flow in seen:
+                continue
+            seen.add(flow)
+            member = member_of(spec, encap_members[:count])
+            (port, (frame,)), = spec.egress.items()
+            if encap_members[member].mac != net.port_mac[port]:
+                continue
+            series_sent.setdefault((count, member), []).append(
+                (flow, phase.frame(port, frame, rng.randrange(100, 300))))
+    evaluate_through(case, phase)
+
+    # each swap moves flows of its own direction only
+    for (direction, count), (_, members) in traffic.items():
+        default = check_shares("%s count %d" % (direction, count), default_sent[(direction, count)], members, count)
+        for swapped, sent in swapped_sent.items():
+            moved = check_shares("%s count %d, %s swap" % (direction, count, swapped),
+                                 sent[(direction, count)], members, count)
+            if (moved != default) != (count > 1 and swapped == direction):
+                raise ValueError("%s count %d: the %s swap moved %s flows" % (direction, count, swapped,
+                                 "some" if moved != default else "no"))
+    for (count, member), sent in sorted(series_sent.items()):
+        check_shares("series count %d member %d" % (count, member), sent, decap_members, series[count])
+
+    if rewrite_rounds:
+        rewrite_phases(case, net, rewrite, rewrite_rounds, 8 * flows + 8)
+    return case
+
+
+# member failover and label moves
+
+def rewrite_groups(net):
+    """Groups A and C on the core side, B and D on the MPLS side. Members 1
+    and 2 of A share a port, those of B do not."""
+    groups = {"A": (17, add_group(net, 17, (4, 5, 5, 6))), "C": (18, add_group(net, 18, (7, 6, 5, 4))),
+              "B": (40, add_group(net, 40, MPLS_PORTS)), "D": (41, add_group(net, 41, (3, 2, 1, 0)))}
+    encap = group_route(net, groups["A"][0], 4)
+    decap = group_route(net, groups["B"][0], 3)
+    return {"groups": groups, "labels": {"encap": [encap, "A", 4], "decap": [decap, "B", 3]}}
+
+
+def rewrite_phases(case, net, rewrite, rounds, flows=40):
+    rng = net.rng
+    groups, labels = rewrite["groups"], rewrite["labels"]
+    flow_sets = {"encap": make_flows(net, labels["encap"][0], flows, MPLS_PORTS),
+                 "decap": make_flows(net, labels["decap"][0], flows, CORE_PORTS)}
+    moves = {"encap": (("C", 7), ("A", 4)), "decap": (("D", 8), ("B", 3))}
+    for round_index in range(rounds):
+        # a steady phase gives each flow its member before the failover
+        steady = case.phase("steady_%d" % round_index)
+        sent = {side: send_flows(net, steady, flow_sets[side]) for side in flow_sets}
+        evaluate_through(case, steady)
+        before = {}
+        for side, (label, key, count) in labels.items():
+            members = groups[key][1]
+            before[side] = check_shares("%s steady %d" % (side, round_index), sent[side], members, count)
+
+        # member 1 fails and takes a copy of member 2 in one write
+        phase = case.phase("failover_%d" % round_index)
+        failed = {}
+        for side, (label, key, count) in labels.items():
+            group, members = groups[key]
+            failed[side] = (members[1], members[2], key)
+            members[1] = members[2]
+            net.next_hops[group_slot(group, 1)] = members[2]
+            control.write_next_hop(phase, group_slot(group, 1), members[2])
+        end = phase.spi_end() + 20000
+        during = {side: flows_until(net, phase, flow_sets[side], end) for side in flow_sets}
+        evaluate_through(case, phase)
+        for side, sent_side in during.items():
+            old, new, _ = failed[side]
+            for flow, spec in sent_side:
+                hops = egress_hops(spec)
+                if spec.ctx != {reg.FORWARDED} or not hops:
+                    raise ValueError("failover: frame not forwarded")
+                if before[side][flow] == 1:
+                    if not hops <= {(old.port, old.mac), (new.port, new.mac)}:
+                        raise ValueError("failover: a flow of member 1 left elsewhere")
+                elif len(hops) != 1:
+                    raise ValueError("failover: a flow of another member has alternatives")
+        after = case.phase("failover_after_%d" % round_index)
+        sent = {side: send_flows(net, after, flow_sets[side]) for side in flow_sets}
+        evaluate_through(case, after)
+        for side, sent_side in sent.items():
+            for flow, spec in sent_side:
+                expected = 2 if before[side][flow] == 1 else before[side][flow]
+                members = groups[labels[side][1]][1]
+                if egress_hops(spec) != {(members[expected].port, members[expected].mac)}:
+                    raise ValueError("failover: flow not on its expected member")
+
+        # the labels move to a group with another count, under traffic
+        phase = case.phase("move_%d" % round_index)
+        allowed = {}
+        for side in labels:
+            old_key, old_count = labels[side][1:]
+            key, count = moves[side][round_index % 2]
+            labels[side][1:] = [key, count]
+            allowed[side] = {(m.port, m.mac) for m in groups[old_key][1][:old_count] + groups[key][1][:count]}
+            route = LabelRoute.to_group(groups[key][0], count, rng.getrandbits(20))
+            net.routes[labels[side][0]] = route
+            control.write_label(phase, labels[side][0], route)
+        end = phase.spi_end() + 20000
+        during = {side: flows_until(net, phase, flow_sets[side], end) for side in flow_sets}
+        evaluate_through(case, phase)
+        for side, sent_side in during.items():
+            for flow, spec in sent_side:
+                hops = egress_hops(spec)
+                if spec.ctx != {reg.FORWARDED} or not 1 <= len(hops) <= 2 or not hops <= allowed[side]:
+                    raise ValueError("label move: frame with outcomes %s" % spec.ctx)
+        after = case.phase("move_after_%d" % round_index)
+        sent = {side: send_flows(net, after, flow_sets[side]) for side in flow_sets}
+        evaluate_through(case, after)
+        for side, (label, key, count) in labels.items():
+            check_shares("%s moved %d" % (side, round_index), sent[side], groups[key][1], count)
+
+        # the failed member comes back before the next round
+        phase = case.phase("repair_%d" % round_index)
+        for side, (old, new, key) in failed.items():
+            group, members = groups[key]
+            members[1] = old
+            net.next_hops[group_slot(group, 1)] = members[1]
+            control.write_next_hop(phase, group_slot(group, 1), members[1])
+
+
+def case_ecmp_rewrite(name, variant, seed, rounds=1):
+    rng = random.Random(seed)
+    case = Case(name, variant, "a member slot rewritten in place under traffic with a copy of another "
+                "member, then labels moved to groups of other counts under traffic", seed)
+    net = group_net(case, rng, plain=False)
+    rewrite = rewrite_groups(net)
+    net.setup(case.phase("setup"))
+    case.latency_ns = LATENCY_NS
+    groups_phase(case, "groups_on")
+    rewrite_phases(case, net, rewrite, rounds)
+    return case
+
+
+# a release 1.0 table read with groups on
+
+def case_ecmp_legacy(name, variant, seed, frames_per_label=12):
+    rng = random.Random(seed)
+    case = Case(name, variant, "release 1.0 table with unicast next hops at and above 8192, forwarded "
+                "with groups off, every such frame nh_invalid with groups on", seed)
+    net = group_net(case, rng)
+    legacy = {}
+    # 9005 and 16383 name groups 101 and 1023 of six and eight members, whose
+    # slots hold the type 1 entries around them
+    routed = (9000, 9005, 8192, 8191, 16376, 16383)
+    for indices, ports in ((range(9000, 9006), CORE_PORTS), ((8192, 8191), CORE_PORTS),
+                           (range(16376, 16384), MPLS_PORTS)):
+        for k, index in enumerate(indices):
+            port = ports[k % 4]
+            net.next_hops[index] = NextHop(port, 0x0E0000000000 | rng.getrandbits(24) << 16 | index,
+                                           0x0A000000 | index)
+            if index in routed:
+                label = net.free_label()
+                net.routes[label] = LabelRoute(index, rng.getrandbits(20))
+                legacy[label] = (index, port)
+    # a group of type 2 members read with groups off, and a type 2 entry at a unicast index
+    members = add_group(net, 5, CORE_PORTS, slots=3)
+    grouped = group_route(net, 5, 3)
+    member_index = net.free_hop()
+    net.next_hops[member_index] = NextHop(4, 0x0E0000000000 | rng.getrandbits(32) << 8, 0x0A0000FF, MEMBER)
+    unicast_member = net.free_label()
+    net.routes[unicast_member] = LabelRoute(member_index, rng.getrandbits(20))
+    net.setup(case.phase("setup"))
+    case.latency_ns = LATENCY_NS
+
+    flows = []
+    for label, (index, port) in sorted(legacy.items()):
+        flows += make_flows(net, label, frames_per_label, MPLS_PORTS if port in CORE_PORTS else CORE_PORTS)
+    flows += make_flows(net, grouped, 24, MPLS_PORTS)
+    flows += make_flows(net, unicast_member, 4, MPLS_PORTS)
+    by_flow = {id(flow): flow for flow in flows}
+
+    def traffic(phase_name):
+        phase = case.phase(phase_name)
+        sent = send_flows(net, phase, flows, 1, gap=(100, 300))
+        for port in range(8):
+            for _ in range(3):
+                either(net, phase, port, gap=100, length=rng.randrange(64, 300), pop=False)
+        return phase, sent
+
+    phases = [traffic("release")]
+    groups_phase(case, "groups_on")
+    phases.append(traffic("groups"))
+    phase = case.phase("groups_off")
+    control.set_control(phase, True)
+    phase.read(reg.CONTROL, 1, 0xF)
+    phases.append(traffic("release_again"))
+
+    evaluate_through(case, phases[-1][0])
+    for (phase, sent), groups in zip(phases, (False, True, False)):
+        for flow, spec in sent:
+            label = by_flow[flow][1][0]
+            if label in legacy:
+                index, port = legacy[label]
+                hop = net.next_hops[index]
+                if groups and index >= 8192:
+                    if spec.ctx != {reg.NH_INVALID} or spec.egress:
+                        raise ValueError("index %d with groups on is not nh_invalid" % index)
+                elif egress_hops(spec) != {(hop.port, hop.mac)} or spec.ctx != {reg.FORWARDED}:
+                    raise ValueError("index %d not forwarded to its own entry" % index)
+            elif label == grouped:
+                if groups:
+                    member_of(spec, members[:3])
+                elif spec.ctx != {reg.NH_INVALID}:
+                    raise ValueError("a member slot read as unicast is not nh_invalid")
+            elif spec.ctx != {reg.NH_INVALID}:
+                raise ValueError("a type 2 entry read as unicast is not nh_invalid")
+    return case
+
+
+# soft resets with groups in use
+
+def case_ecmp_resets(name, variant, seed, flows=24):
+    rng = random.Random(seed)
+    case = Case(name, variant, "core and SRAM soft resets in mid-traffic with groups in use, a member "
+                "slot write in flight at the SRAM reset", seed)
+    net = group_net(case, rng, plain=False)
+    encap_members, decap_members, encap_labels, decap_labels, _ = ecmp_groups(net, loopback=0)
+    net.setup(case.phase("setup"))
+    case.latency_ns = LATENCY_NS
+    groups_phase(case, "groups_on")
+    flow_list = []
+    for count in (2, 5, 8):
+        flow_list += make_flows(net, encap_labels[count], flows, MPLS_PORTS)
+        flow_list += make_flows(net, decap_labels[count], flows, CORE_PORTS)
+
+    # core reset
+    phase = case.phase("core_reset")
+    at = 30000
+    phase.event(at, "reset", "core")
+    flows_until(net, phase, flow_list, at + 60000, gap=(200, 600))
+
+    # SRAM reset with a failover write of a member slot in flight
+    phase = case.phase("sram_reset")
+    slot = group_slot(ENCAP_GROUP, 3)
+    copy = encap_members[6]
+    command = control.stage_and_command(phase, next_hop_address(slot), copy.words(), optional=True)
+    phase.place_spi()
+    at = command_end(command) + 120
+    phase.event(at, "reset", "sram")
+    control.abandon_command(phase, command)
+    control.write_next_hop(phase, slot, copy)
+    control.read_back(phase, next_hop_address(slot), True, [copy.words()])
+    net.next_hops[slot] = copy
+    encap_members[3] = copy
+    flows_until(net, phase, flow_list, at + 60000, gap=(200, 600))
+
+    # both resets keep CONTROL, and every flow is on its member again
+    phase = case.phase("after")
+    phase.read(reg.CONTROL, 0x3, 0xF)
+    sent = send_flows(net, phase, flow_list, 1)
+    evaluate_through(case, phase)
+    for flow, spec in sent:
+        label = next(f for f in flow_list if id(f) == flow)[1][0]
+        count = next(c for c in (2, 5, 8) if label in (encap_labels[c], decap_labels[c]))
+        member_of(spec, (encap_members if label == encap_labels[count] else decap_members)[:count])
+    return case
+
+
 CASES = []
 
 
@@ -1002,6 +1451,10 @@ def register_cases():
             ("ci_protocol_" + tag, lambda n, v=variant, s=seed: case_protocol(n, v, s + 12)),
             ("ci_policydrop_" + tag, lambda n, v=variant, s=seed: case_policy_drop(n, v, s + 13)),
             ("ci_resetsync_" + tag, lambda n, v=variant, s=seed: case_reset_sync(n, v, s + 13)),
+            ("ci_ecmp_" + tag, lambda n, v=variant, s=seed: case_ecmp(n, v, s + 14)),
+            ("ci_ecmplegacy_" + tag, lambda n, v=variant, s=seed: case_ecmp_legacy(n, v, s + 15)),
+            ("ci_ecmprewrite_" + tag, lambda n, v=variant, s=seed: case_ecmp_rewrite(n, v, s + 16)),
+            ("ci_ecmpresets_" + tag, lambda n, v=variant, s=seed: case_ecmp_resets(n, v, s + 17)),
             ("long_basic_" + tag, lambda n, v=variant, s=seed: case_basic(n, v, s + 51, 240)),
             ("long_lengths_full_" + tag, lambda n, v=variant, s=seed: case_lengths(n, v, s + 52, True)),
             ("long_rewrite_" + tag, lambda n, v=variant, s=seed: case_rewrite(n, v, s + 54, 10)),
@@ -1015,7 +1468,13 @@ def register_cases():
                 case_line_rate(n, v, s + 61, 1514, RATE_DURATION_NS)),
             ("long_rate2004_" + tag, lambda n, v=variant, s=seed:
                 case_line_rate(n, v, s + 62, 2000, RATE_DURATION_NS)),
+            ("long_ecmp_" + tag, lambda n, v=variant, s=seed: case_ecmp(n, v, s + 64, 24, 480, 4, (300, 700))),
         ])
+
+    from genrates import rate_cases
+    CASES.extend(rate_cases(VARIANTS))
+    from gencontention import contention_cases
+    CASES.extend(contention_cases(VARIANTS))
 
 
 def main():

@@ -62,6 +62,10 @@ tb-coverage: $(TB_OUT)/cov0/Vtb_top $(TB_OUT)/cov1/Vtb_top
 	verilator_coverage --annotate $(TB_OUT)/coverage/annotated $(TB_OUT)/coverage/merged.dat \
 		> $(TB_OUT)/coverage/annotate.txt
 	verilator_coverage --write-info $(TB_OUT)/coverage/merged.info $(TB_OUT)/coverage/merged.dat
+	for variant in 0 1; do \
+		verilator_coverage --write $(TB_OUT)/coverage/image$$variant.dat $$(ls $(TB_OUT)/logs/cov$$variant/*.dat) && \
+		verilator_coverage --write-info $(TB_OUT)/coverage/image$$variant.info $(TB_OUT)/coverage/image$$variant.dat || exit 1; \
+	done
 	$(TB_RUN) coverage --info $(TB_OUT)/coverage/merged.info --root $(TB_REPO) > $(TB_OUT)/coverage/summary.txt; \
 		status=$$?; cat $(TB_OUT)/coverage/summary.txt; exit $$status
 

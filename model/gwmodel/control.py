@@ -129,9 +129,18 @@ def set_tunnel(phase, source, local, ttl):
 
 
 def enable(phase, on):
+    set_control(phase, on)
+
+
+def set_control(phase, on, groups=False, swap_encap=False, swap_decap=False):
     def change(config):
         config.fwd_enable = on
-    phase.write(reg.CONTROL, 1 if on else 0, effect=Effect(_config(change)))
+        config.groups = groups
+        config.swap_encap = swap_encap
+        config.swap_decap = swap_decap
+    value = int(on) | int(groups) << 1 | int(swap_encap) << 2 | int(swap_decap) << 3
+    phase.write(reg.CONTROL, value, effect=Effect(_config(change)))
+    return value
 
 
 def check_config(phase, config):

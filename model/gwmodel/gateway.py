@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 from . import registers as reg
 from .crc import label_hash
 from .frames import Entry, parse_stack, ethernet, ipv4_header, gre_header, udp_header, parse_ipv4, pad
-from .tables import LabelRoute, NextHop
+from .tables import MEMBER, UNICAST, LabelRoute, NextHop, group_slot
 
 
 @dataclass
@@ -16,10 +16,13 @@ class Config:
     local_ip: int = 0
     tunnel_ttl: int = reg.TUNNEL_TTL_RESET
     fwd_enable: bool = False
+    groups: bool = False
+    swap_encap: bool = False
+    swap_decap: bool = False
 
     def copy(self):
         return Config(self.variant, list(self.port_mac), self.tunnel_src, self.local_ip,
-                      self.tunnel_ttl, self.fwd_enable)
+                      self.tunnel_ttl, self.fwd_enable, self.groups, self.swap_encap, self.swap_decap)
 
 
 @dataclass(frozen=True)
@@ -30,12 +33,30 @@ class Result:
     hash: int = None
 
 
-def _lookup(label, label_table, next_hop_table):
+def selection_byte(config, entropy, decapsulating):
+    high = config.swap_decap if decapsulating else not config.swap_encap
+    return (entropy >> (24 if high else 16)) & 0xFF
+
+
+def member(byte, count):
+    return (byte * count) >> 8
+
+
+def next_hop_entry(config, index, entropy, decapsulating):
+    """Next-hop entry that a label's index names, and the entry type it must have."""
+    if not (config.groups and index & 0x2000):
+        return index, UNICAST
+    group, count = (index >> 3) & 0x3FF, (index & 7) + 1
+    return group_slot(group, member(selection_byte(config, entropy, decapsulating), count)), MEMBER
+
+
+def _lookup(config, label, label_table, next_hop_table, entropy, decapsulating):
     route = LabelRoute.decode(label_table.label_word(label))
     if not route.valid:
         return reg.LABEL_INVALID, route, None
-    hop = NextHop.decode(next_hop_table.next_hop_words(route.next_hop))
-    if hop.kind != 1:
+    entry, kind = next_hop_entry(config, route.next_hop, entropy, decapsulating)
+    hop = NextHop.decode(next_hop_table.next_hop_words(entry))
+    if hop.kind != kind:
         return reg.NH_INVALID, route, hop
     return reg.FORWARDED, route, hop
 
@@ -54,16 +75,15 @@ def encapsulate(config, port, frame, label_table, next_hop_table=None):
         return Result(reg.RESERVED_LABEL)
     if top.ttl <= 1:
         return Result(reg.TTL_EXPIRED)
-    status, route, hop = _lookup(top.label, label_table, next_hop_table)
+    received = parse_stack(frame[14:], limit=4)
+    entropy = label_hash([e.label for e in received])
+    status, route, hop = _lookup(config, top.label, label_table, next_hop_table, entropy, False)
     if status != reg.FORWARDED:
         return Result(status)
     if not reg.is_core(hop.port):
         return Result(reg.WRONG_SIDE)
     if route.pop and top.s:
         return Result(reg.POP_EMPTY)
-
-    received = parse_stack(frame[14:], limit=4)
-    entropy = label_hash([e.label for e in received])
     if route.pop:
         body = frame[18:]
     else:
@@ -121,6 +141,13 @@ def outer_fault(config, frame, tunnel_offset, tunnel_len):
     return False
 
 
+def inner_hash(frame, inner, end):
+    """Entropy hash of the inner stack. The top entry is always taken, the
+    ones below it only when they end inside the frame and the total length."""
+    entries = parse_stack(frame[inner:min(len(frame), max(end, inner + 4))], limit=4)
+    return label_hash([e.label for e in entries])
+
+
 def decapsulate(config, port, frame, label_table, next_hop_table=None):
     next_hop_table = next_hop_table or label_table
     if int.from_bytes(frame[0:6], "big") != config.port_mac[port]:
@@ -145,7 +172,8 @@ def decapsulate(config, port, frame, label_table, next_hop_table=None):
         return Result(reg.RESERVED_LABEL)
     if top.ttl <= 1:
         return Result(reg.TTL_EXPIRED)
-    status, route, hop = _lookup(top.label, label_table, next_hop_table)
+    status, route, hop = _lookup(config, top.label, label_table, next_hop_table,
+                                 inner_hash(frame, inner, end), True)
     if status != reg.FORWARDED:
         return Result(status)
     if reg.is_core(hop.port):

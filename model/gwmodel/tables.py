@@ -5,6 +5,13 @@ from dataclasses import dataclass
 from . import registers as reg
 
 
+UNICAST = 1
+MEMBER = 2
+# member slots of group g are next-hop entries GROUP_BASE + 8g to GROUP_BASE + 8g + 7
+GROUP_BASE = 8192
+GROUPS = 1024
+
+
 class UnknownWord(Exception):
     """A lookup read an SRAM word that no command has written or cleared."""
 
@@ -19,6 +26,10 @@ class LabelRoute:
     def word(self):
         return ((int(self.valid) << 35) | (int(self.pop) << 34)
                 | ((self.out_label & 0xFFFFF) << 14) | (self.next_hop & 0x3FFF))
+
+    @classmethod
+    def to_group(cls, group, count, out_label=0, pop=False, valid=True):
+        return cls(group_index(group, count), out_label, pop, valid)
 
     @classmethod
     def decode(cls, word):
@@ -45,6 +56,17 @@ class NextHop:
                    mac=((words[1] & 0xFFFFFFFF) << 16) | (words[2] & 0xFFFF),
                    ip=words[3] & 0xFFFFFFFF,
                    kind=(words[0] >> 32) & 0xF)
+
+
+def group_index(group, count):
+    """Next-hop index of a label entry that names a group, with groups enabled."""
+    if not (0 <= group < GROUPS and 1 <= count <= 8):
+        raise ValueError("group %d with %d members" % (group, count))
+    return 0x2000 | group << 3 | (count - 1)
+
+
+def group_slot(group, member):
+    return GROUP_BASE + 8 * group + member
 
 
 def next_hop_address(index):

@@ -92,7 +92,8 @@ class GeneratedCases(unittest.TestCase):
         self.assertEqual(build("ci_basic_udp").render(), build("ci_basic_udp").render())
 
     def test_every_case_parses_and_matches_itself(self):
-        for path in sorted(CASES.glob("*.case")):
+        # the long cases are written at run time and are not in the repository
+        for path in sorted(CASES.glob("ci_*.case")):
             parsed = parse(path.read_text())
             self.assertTrue(parsed.phases, path.name)
             for phase in parsed.phases:

@@ -1,0 +1,368 @@
+"""Line-rate cases of mixed sizes, pops, four-label stacks, equal-cost groups and fan-in."""
+
+import math
+
+import gencases as base
+from gwmodel import control
+from gwmodel import registers as reg
+from gwmodel.case import BYTE_NS, COMMIT_NS, wire_ns
+from gwmodel.tables import MEMBER, LabelRoute, NextHop, group_slot
+
+MPLS_PORTS = base.MPLS_PORTS
+CORE_PORTS = base.CORE_PORTS
+
+# IMIX-like share of 64, 570 and 1,518-byte frames, the rest random up to 2,004
+MIX_LENGTHS = (60,) * 7 + (566,) * 4 + (1514,)
+MIX_RANDOM = 0.25
+# ring words kept free by the mixed streams
+MIX_RING_SPARE = 8
+# edge frames of a mixed rate window must clear the window ends by this
+EDGE_MARGIN_NS = 200.0
+# smallest core frame that holds four entries and the payload tag
+CORE_STACK4_LENGTH = 65
+
+
+# streams
+
+def stream(net, phase, port, egress, duration_ns, length, depth, **options):
+    """Frames back to back from `port` until one ends at or after duration_ns.
+    length and depth are functions of the frame index."""
+    byte = phase.byte_ns(port)
+    end = 0.0
+    index = 0
+    while end < duration_ns:
+        spec = base.either(net, phase, port, egress=egress, length=length(index),
+                           depth=depth(index), gap=0, **options)
+        end += ((12 if index else 0) + 8 + len(spec.data) + 4) * byte
+        index += 1
+    if phase.stream_end(port) < duration_ns:
+        raise ValueError("stream of port %d ends early" % port)
+
+
+def mixed_length(rng):
+    if rng.random() < MIX_RANDOM:
+        return rng.randrange(reg.MIN_FRAME, reg.MAX_FRAME + 1)
+    return rng.choice(MIX_LENGTHS)
+
+
+def mixed_stream(net, phase, port, egress, duration_ns, filler):
+    """Mixed sizes at line rate. Encapsulation adds 28 bytes to every frame, so
+    the core wire cannot carry a whole stream. A frame that the model's ring
+    bound could not fit in behind the frames queued ahead of it therefore
+    carries the unknown label `filler` and is dropped by the lookup. The core
+    ports then run close to their wire limit, and no forwarded frame can meet
+    a full ring. Toward the MPLS side the same happens only after a run
+    of the largest frames."""
+    rng = net.rng
+    byte = phase.byte_ns(port)
+    added = 28 if port in MPLS_PORTS else -28
+    end = 0.0
+    free = 0.0
+    queue = []
+    index = 0
+    while end < duration_ns:
+        length = mixed_length(rng)
+        start = end + (12 if index else 0) * byte
+        end = start + (8 + length + 4) * byte
+        sent = max(length + added, reg.MIN_FRAME)
+        words = math.ceil(sent / 4)
+        queue = [writer for writer in queue if writer[0] > start]
+        held = sum(min(held_words, math.ceil((finish - start) / (4 * BYTE_NS)) + 1) for finish, held_words in queue)
+        label = None
+        if held + words > reg.RING_WORDS - MIX_RING_SPARE:
+            label = filler
+        else:
+            free = max(free, end + COMMIT_NS) + wire_ns(sent)
+            queue.append((free, words))
+        if port in MPLS_PORTS:
+            depth = rng.randrange(1, 5)
+        else:
+            depth = core_depth(length, rng)
+        spec = base.either(net, phase, port, egress=egress, length=length, depth=depth, pop=False, gap=0,
+                           label=label)
+        if len(spec.data) != length:
+            raise ValueError("frame of port %d is %d bytes, not %d" % (port, len(spec.data), length))
+        index += 1
+    if abs(phase.stream_end(port) - end) > 1.0:
+        raise ValueError("stream of port %d ends at %.1f ns, not %.1f ns" % (port, phase.stream_end(port), end))
+
+
+def core_depth(length, rng):
+    # a minimum core frame holds two entries behind its outer headers
+    return rng.randrange(1, 3 if length < CORE_STACK4_LENGTH else 5)
+
+
+# rate records
+
+def egress_starts(frames, egress, latency_ns):
+    """First preamble byte of each frame on its egress port when every frame
+    is ready latency_ns after its ingress end and otherwise waits for the one
+    before it. Starts move monotonically with the latencies, so the runs with
+    the shortest and the longest latency bound every real start."""
+    starts = []
+    free = 0.0
+    for spec in frames:
+        start = max(spec.end + latency_ns, free)
+        starts.append(start)
+        free = start + wire_ns(len(spec.egress[egress][0]))
+    return starts
+
+
+def window_edge(early, late, ns, step):
+    """Index of the first frame, walking by `step` from the frame at ns, whose
+    start is separated from the start of its neighbor behind it."""
+    index = next(i for i, start in enumerate(early) if start >= ns)
+    while 0 < index < len(early) - 1:
+        if step > 0 and early[index] - late[index - 1] >= 2 * EDGE_MARGIN_NS:
+            return index
+        if step < 0 and early[index + 1] - late[index] >= 2 * EDGE_MARGIN_NS:
+            return index
+        index += step
+    raise ValueError("no clear window edge near %.0f ns" % ns)
+
+
+def add_mixed_rate(phase, port, egress):
+    """Rate record of a stream of mixed sizes that its egress port carries
+    whole. The window ends lie in gaps between the possible starts of two
+    frames, so exactly the frames from `first` to `last` start inside it."""
+    frames = [spec for spec in phase.frames[port] if egress in spec.egress]
+    if any(egress in spec.tx_maybe or len(spec.egress[egress]) != 1 for spec in frames):
+        raise ValueError("stream of port %d is not sure to reach port %d" % (port, egress))
+    early = egress_starts(frames, egress, 0.0)
+    late = egress_starts(frames, egress, base.RATE_JITTER_NS)
+    first = window_edge(early, late, base.RATE_SETTLE_NS, 1)
+    last = window_edge(early, late, early[-1] - 20000.0, -1)
+    from_ns = math.ceil((late[first - 1] + early[first]) / 2)
+    to_ns = math.ceil((late[last] + early[last + 1]) / 2)
+    count = last - first
+    phase.rate(egress, from_ns, to_ns, count * 1e9 / (late[last] - early[first]),
+               count * 1e9 / (early[last] - late[first]))
+
+
+def add_wire_rate(phase, egress, length, end_ns):
+    """Rate record of an egress port that sends frames of `length` bytes back
+    to back at our exact core clock."""
+    rate = base.line_rate(length)
+    margin = base.RATE_JITTER_NS / (end_ns - base.RATE_SETTLE_NS)
+    phase.rate(egress, base.RATE_SETTLE_NS, end_ns, rate * (1.0 - margin), rate * (1.0 + margin))
+
+
+def add_fanin_drops(phase, sources, egress, before):
+    """Counter ranges of equal frames at line rate from several pipelines into
+    one egress port.
+
+    Every ring stays full, so the egress sends back to back and serves the
+    rings in turn, one frame each. A source therefore forwards what
+    add_policy_drops gives for an egress frame time of one turn of all
+    rings. The first commits of the sources lie within RATE_JITTER_NS of each
+    other, and a ring that commits early can take that many more frame times
+    before the others join."""
+    length = base.egress_length(phase.frames[sources[0]][0], egress)
+    words = math.ceil(stored_length(phase.frames[sources[0]][0], length) / 4)
+    slot = 1e9 / base.line_rate(length)
+    turn = slot * len(sources)
+    firsts = [phase.frames[port][0].end for port in sources]
+    extra = math.ceil((max(firsts) - min(firsts) + base.RATE_JITTER_NS) / slot) + 1
+    sent_low = sent_high = 0
+    for port in sources:
+        frames = phase.frames[port]
+        if base.egress_length(frames[0], egress) != length:
+            raise ValueError("sources into port %d leave with different lengths" % egress)
+        span = frames[-1].end - frames[0].end
+        low = math.floor((span - base.RATE_JITTER_NS) / turn + (reg.RING_WORDS - 2 * words) / words) - 1 - extra
+        high = math.ceil((span + base.RATE_JITTER_NS) / turn + reg.RING_WORDS / words) + 1 + extra
+        count = len(frames)
+        if high >= count:
+            raise ValueError("stream of port %d does not overload port %d" % (port, egress))
+        context = reg.context_index(port)
+        for address, add_low, add_high in ((reg.context_counter(context, reg.FORWARDED), low, high),
+                                           (reg.context_counter(context, reg.RING_FULL),
+                                            count - high, count - low)):
+            known(before, address, phase)
+            phase.bound(address, before.get(address, (0, 0))[0] + add_low,
+                        before.get(address, (0, 0))[0] + add_high)
+        sent_low += low
+        sent_high += high
+    address = reg.port_counter(egress, reg.TX_FRAMES)
+    known(before, address, phase)
+    base_count = before.get(address, (0, 0))[0]
+    phase.bound(address, base_count + sent_low, base_count + sent_high)
+
+
+def stored_length(spec, length):
+    """Bytes that a forwarded frame takes in its ring. The transmitter pads a
+    decapsulated frame, so the ring holds it unpadded."""
+    if spec.port in MPLS_PORTS:
+        return length
+    return len(spec.data) - 28
+
+
+def known(before, address, phase):
+    low, high = before.get(address, (0, 0))
+    if low != high:
+        raise ValueError("counter %04x is not known exactly before phase %s" % (address, phase.name))
+
+
+def add_equal_rates(case, phase, duration_ns):
+    """Rate and drop records of equal-frame streams between opposite ports.
+    The MPLS ports overload their core ports, the core ports' streams fit."""
+    before = base.evaluate_through(case, phase)
+    for port in range(8):
+        egress = opposite(port)
+        base.add_rate(case, phase, port, egress, duration_ns)
+        if port in MPLS_PORTS:
+            base.add_policy_drops(case, phase, port, egress, before)
+        else:
+            base.add_no_drops(case, phase, port, egress, before)
+
+
+def rate_case(name, variant, seed, description):
+    case, net, rng, _ = base.setup_case(name, variant, description, seed)
+    case.ppm = list(base.RATE_PPM)
+    return case, net, rng
+
+
+def opposite(port):
+    return (port + 4) % 8
+
+
+# cases
+
+def case_mixed(name, variant, seed, duration_ns):
+    case, net, rng = rate_case(name, variant, seed,
+                               "all eight ports at line rate in both directions with mixed sizes, "
+                               "unknown labels keeping every egress port just below its wire limit")
+    phase = case.phase("mixed")
+    filler = net.special["unknown"]
+    for port in range(8):
+        mixed_stream(net, phase, port, opposite(port), duration_ns, filler)
+
+    # frame outcomes for the rate records
+    base.evaluate_through(case, phase)
+    for port in range(8):
+        egress = opposite(port)
+        add_mixed_rate(phase, port, egress)
+        for spec in phase.frames[port]:
+            if spec.ctx not in ({reg.FORWARDED}, {reg.LABEL_INVALID}) or spec.tx_maybe:
+                raise ValueError("frame of port %d may be lost: %s" % (port, sorted(spec.ctx, key=str)))
+    return case
+
+
+def case_pop(name, variant, seed, duration_ns):
+    case, net, rng = rate_case(name, variant, seed,
+                               "all eight ports at line rate in both directions with minimum frames "
+                               "whose top label is popped")
+    phase = case.phase("pop_64")
+    phase.overloaded = set(CORE_PORTS)
+    for port in MPLS_PORTS:
+        # the MPLS side pops only above the bottom of the stack
+        stream(net, phase, port, opposite(port), duration_ns, lambda i: 60, lambda i: 2 + i % 3, pop=True)
+    for port in CORE_PORTS:
+        stream(net, phase, port, opposite(port), duration_ns, lambda i: 60, lambda i: 1 + i % 2, pop=True)
+    add_equal_rates(case, phase, duration_ns)
+    return case
+
+
+def case_stack4(name, variant, seed, duration_ns):
+    case, net, rng = rate_case(name, variant, seed,
+                               "all eight ports at line rate in both directions with four-entry stacks "
+                               "in the smallest frames that hold them")
+    phase = case.phase("stack4")
+    phase.overloaded = set(CORE_PORTS)
+    for port in MPLS_PORTS:
+        stream(net, phase, port, opposite(port), duration_ns, lambda i: 60, lambda i: 4, pop=False)
+    for port in CORE_PORTS:
+        stream(net, phase, port, opposite(port), duration_ns, lambda i: CORE_STACK4_LENGTH, lambda i: 4,
+               pop=False)
+    add_equal_rates(case, phase, duration_ns)
+    return case
+
+
+def case_groups(name, variant, seed, duration_ns):
+    def make_groups(net):
+        # two groups for each egress port, every count from 1 to 8 in each direction
+        labels = {port: [] for port in range(8)}
+        group = 0
+        for port in range(8):
+            for k in range(2):
+                count = (2 * port + k) % 8 + 1
+                for member in range(count):
+                    mac = 0x0E0000000000 | (net.rng.getrandbits(24) << 16) | (group << 3) | member
+                    net.next_hops[group_slot(group, member)] = NextHop(
+                        port, mac, 0x0A800000 | net.rng.getrandbits(20), MEMBER)
+                for _ in range(2):
+                    label = net.free_label()
+                    net.routes[label] = LabelRoute.to_group(group, count, out_label=net.rng.getrandbits(20))
+                    labels[port].append(label)
+                group += 1
+        return labels
+
+    case, net, rng, labels = base.setup_case(name, variant,
+                                             "all eight ports at line rate in both directions with minimum "
+                                             "frames, every label naming an equal-cost group", seed,
+                                             extra=make_groups)
+    case.ppm = list(base.RATE_PPM)
+    setup = case.phases[0]
+    control.set_control(setup, True, groups=True)
+    setup.read(reg.CONTROL, 0x3, 0xF)
+
+    phase = case.phase("groups_64")
+    phase.overloaded = set(CORE_PORTS)
+    for port in range(8):
+        egress = opposite(port)
+        depth = (lambda i: 1 + i % 4) if port in MPLS_PORTS else (lambda i: 1 + i % 2)
+        for index in range(stream_count(phase, port, 60, duration_ns)):
+            base.either(net, phase, port, egress=egress, length=60, depth=depth(index), pop=False, gap=0,
+                        label=rng.choice(labels[egress]))
+        if phase.stream_end(port) < duration_ns:
+            raise ValueError("stream of port %d ends early" % port)
+    add_equal_rates(case, phase, duration_ns)
+    return case
+
+
+def stream_count(phase, port, length, duration_ns):
+    return math.ceil(duration_ns / phase.byte_ns(port) / (length + 24)) + 1
+
+
+def case_fanin(name, variant, seed, duration_ns):
+    # The testbench tries an egress frame against the list of every source of
+    # its port in turn and searches a list of maybe records to its end, so
+    # this case runs in time with the square of its length, four times the
+    # others at 20 ms.
+    case, net, rng = rate_case(name, variant, seed,
+                               "minimum frames at line rate from all four MPLS ports into core port 5 "
+                               "and from core ports 4 to 6 into MPLS port 3, policy drops predicted per "
+                               "source, core port 7 alone into MPLS port 2")
+    phase = case.phase("fanin_64")
+    into_core, into_mpls = 5, 3
+    phase.overloaded = {into_core, into_mpls}
+    encap_sources = list(MPLS_PORTS)
+    decap_sources = [4, 5, 6]
+    for port in encap_sources:
+        stream(net, phase, port, into_core, duration_ns, lambda i: 60, lambda i: 1 + i % 4, pop=False)
+    for port in decap_sources:
+        stream(net, phase, port, into_mpls, duration_ns, lambda i: 60, lambda i: 1 + i % 2, pop=False)
+    stream(net, phase, 7, 2, duration_ns, lambda i: 60, lambda i: 1 + i % 2, pop=False)
+
+    before = base.evaluate_through(case, phase)
+    for sources, egress in ((encap_sources, into_core), (decap_sources, into_mpls)):
+        add_wire_rate(phase, egress, base.egress_length(phase.frames[sources[0]][0], egress), duration_ns)
+        add_fanin_drops(phase, sources, egress, before)
+    base.add_rate(case, phase, 7, 2, duration_ns)
+    base.add_no_drops(case, phase, 7, 2, before)
+    return case
+
+
+def rate_cases(variants):
+    cases = []
+    duration = base.RATE_DURATION_NS
+    for tag, variant in variants:
+        seed = 1000 + 100 * variant
+        cases += [
+            ("long_ratemixed_" + tag, lambda n, v=variant, s=seed: case_mixed(n, v, s + 70, duration)),
+            ("long_ratepop_" + tag, lambda n, v=variant, s=seed: case_pop(n, v, s + 71, duration)),
+            ("long_ratestack4_" + tag, lambda n, v=variant, s=seed: case_stack4(n, v, s + 72, duration)),
+            ("long_rategroups_" + tag, lambda n, v=variant, s=seed: case_groups(n, v, s + 73, duration)),
+            ("long_fanin_" + tag, lambda n, v=variant, s=seed: case_fanin(n, v, s + 74, duration)),
+        ]
+    return cases
