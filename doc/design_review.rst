@@ -260,6 +260,45 @@ or by reading the design. They are kept here with the same columns.
      - ``ci_resetsync``: every reset raised through SPI or the pin, with an
        SPI transaction and a frame in the first cycle after it ends; the
        frames after core, port, RESET_N and PLL resets must be forwarded.
+   * - I9
+     - A table command written in the last reg_clk cycle of a host crossing
+       fall (``STATUS`` bit 16 still low) ran and ended ``done``, because the
+       register file decided the abort one cycle after the write, when the
+       crossing was back up.
+     - Minor
+     - The register file decides at the write. A command written while bit
+       16 is low is not offered to the crossing and reads ``aborted`` at
+       once.
+     - ``make unit-host-abort``: an SRAM soft reset at every sram_clk offset
+       around a ``TBL_CMD`` write, both hand-over windows reached, the entry
+       whole old or whole new (3 offsets failed before the fix).
+   * - I10
+     - The registered configuration copies of the four pipelines were
+       identical flops and synthesis kept one, so pipelines read each
+       other's copies across the die (the worst core_clk path of UDP seed 3
+       in release 1.0, 134.5 MHz).
+     - Moderate
+     - ``keep`` on the flops of each pipeline's copy block.
+     - ``make copies`` (``scripts/check_copies.py``) on the synthesized
+       netlists in CI and on every routed netlist in ``make pnr``, with a
+       self-test that merges two pipelines' copies.
+   * - I11
+     - Three lookup LUTs of the GRE image were named after ``lk_req_ready``,
+       a net between shell and core, so the shell lock took them for shell
+       cells and stopped every UDP seed (found in a full-size run before
+       release 1.1).
+     - Moderate
+     - ``scripts/core_names.py`` gives the ``core.`` prefix to every cell of
+       an image that is neither a shell cell nor a pad cell.
+     - Its self-test in ``make synth``, the shell lock and ``compare_shell``
+       in the release run.
+   * - I12
+     - The member add and its window in one core cycle missed the lookup
+       unit's out-of-context target (162.4 MHz for 166 MHz).
+     - Minor
+     - A member step of one core cycle between the add and the window.
+     - ``make ooc``, the lookup unit at 263.4 MHz
+       (``runs/2026-12-21_ecmp_lookup.md``).
 
 Review of the equal-cost change
 -------------------------------
@@ -277,8 +316,9 @@ The index arithmetic, the member shares for every count, the hash being
 ready before the label entry returns, the SRAM load, label moves between
 groups, count changes, resets in mid-lookup and the legality of every group
 and count value were worked through without a finding. The tests in the last
-column are being added in the same change as the groups, so this table
-records no result for them.
+column were added with the groups. They pass in CI and in the release 1.1
+run (``runs/2026-12-21_release_1_1.md``), and planted row P8 is caught by
+``make dsp``.
 
 .. list-table::
    :header-rows: 1
