@@ -58,9 +58,8 @@ fails on any multiplier or other DSP cell, packs both images for the device,
 checks that every RGMII and SRAM pin register sits in its I/O cell, and
 checks that every planted fault of `tests/planted/faults.tsv` is caught. It
 closes with one `N passed, N failed` line. On the build machine it took
-about 12 minutes from a clean clone with an empty HOME (181 checks, commit
-`02cc878`, where one planted row could not run; its anchor was fixed in
-`b4e2736` and all 7 active rows were then caught).
+about 14 minutes from a clean clone with an empty HOME (181 checks, 0
+failed, commit `2a5b515`).
 
 | Target | What it does |
 |---|---|
@@ -103,7 +102,7 @@ changed since.
 | Line coverage of the RTL at least 90% per image | met, 97.8% GRE, 97.7% UDP, 98.3% together | release run |
 | Netlist smoke test of both images and the four-state run | pass | release run |
 | Update-protocol models | pass, broken configurations fail as they must | release run |
-| Planted faults caught | all 7 active rows caught (an eighth row is listed as equivalent) | CI of commit `b4e2736` (planted step) |
+| Planted faults caught | all 7 active rows caught (an eighth row is listed as equivalent) | CI of commit `2a5b515` |
 | Interface timing budgets | written, on assumed figures | `doc/sram_timing.rst`, `doc/io_timing.rst` |
 
 Seed 1 of the GRE image uses 35,434 TRELLIS_COMB (LUTs and carry halves),
