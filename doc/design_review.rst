@@ -390,3 +390,213 @@ run (``runs/2026-12-21_release_1_1.md``), and planted row P8 is caught by
        under traffic, every frame of that member's flows leaving with the
        whole old or the whole new member, and labels moved between groups
        under traffic.
+
+Review of the lookup-lag change
+-------------------------------
+
+Release 1.1 showed the 2 us latency limit for at most two successive lookups
+of one context that met the worst SRAM contention. The first plan to bound
+the lag of any run of lookups (lookup credits, a second frame slot, a shorter
+lookup and the host taken last, with a busy-period bound over the other
+contexts' load) was reviewed against the release 1.1 specification, the
+arbiter and the lookup unit (rows L1 to L5). Frame times, the SRAM cycles of
+a lookup, the host's share under the old arbiter order, the response pop
+every cycle against the show-ahead queue, host-last grants against the update
+rules and the power-up clear, the buffers, resets in a busy period and the
+member step were worked through without a finding.
+
+The written plan was then given to a reviewer who had not written it (rows L6
+to L10). Its findings broke the busy-period bound, so the design took the
+fallback: two lookups in flight for each context, in a label stage and a
+next-hop stage, and a bound built on the worst wait of one read at the
+arbiter and on every per-frame step being shorter than a frame time. The
+arbiter keeps its least-recently-granted order, because that order, not a
+reordering by age, sets the worst single wait the bound needs. The revised
+plan was reviewed once more (rows L11 to L16), and faults found in testing
+are rows L17 and L18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - UDP image, minimum frames with four labels, a context one frame
+       behind. The frame after next is handed to the lookup only when the
+       next one loads into the output side, which takes 28 steps
+       (0.448 us) a frame, so requests in a busy period are at least
+       0.448 us apart whatever the lookup itself takes.
+     - Serious
+     - A lookup queue of two frames and an output slot: a lookup ends only
+       when its frame can move to the output slot, and the next frame is
+       requested in the same step. The output side keeps up on its own (28
+       of 42 steps), and its wait is shown never to raise a frame's latency.
+     - ``make unit-lag``, which includes the output side; ``doc/spec.rst``
+       (Latency, two lookups in flight).
+   * - L2
+     - A frame of four labels followed by one of one label is parsed
+       0.576 us later, not 0.672 us, so another context can hold an
+       ungranted next-hop read and a parsed frame when our busy period
+       starts. Seven contexts bring 63 SRAM cycles rather than 35, and the
+       loop through their own lag was not closed.
+     - Serious
+     - The bound no longer uses the other contexts' load. It rests on the
+       worst wait of one read, which the arbiter's order sets whatever the
+       others carry, and the parse-time spread drops out because the
+       induction runs on frame ends.
+     - ``scripts/lag_bound.py`` and ``doc/spec.rst`` (Latency);
+       ``make unit-lag`` reports the worst lag against it.
+   * - L3
+     - A 22-byte runt with the gateway's MAC, a valid label and TTL is
+       looked up before its short end arrives, so a port of runts starts
+       about 1.5 lookups a frame time and raises the other contexts' load.
+       On the runts' own port good frames could leave about 2.3 us after
+       their end.
+     - Serious
+     - Lookup credits, one every 41 steps and at most one held. A frame
+       whose faulty end is in before its handoff is dropped in the parser
+       slot without a lookup. A good frame right behind a looked-up runt can
+       wait for the credit and leave up to 1.97 us after its end, within the
+       2 us limit and listed against the 1.9 us design target.
+     - Runts on the other contexts and on the target's own port in
+       ``make unit-lag``; ``ci_runts`` in both images.
+   * - L4
+     - The planned testbench drove bare lookup units with requests at the
+       done, so it had no output side (L1), ran the other contexts at one
+       lookup a frame time (L3) and judged the result against a bound built
+       on the same premises (L2).
+     - Serious
+     - Four ``gw_pipeline`` instances fed from receive FIFO entries against
+       the SRAM subsystem and model, runts, mixed stacks and mixed outer
+       headers on the other contexts, a check that some read reaches the
+       derived worst single wait, and runs on the release 1.1 RTL.
+     - The testbench's run records on release 1.1 and on the changed RTL.
+   * - L5
+     - The sibling context's costs in the core (the shared request port, its
+       words ahead in the shared response queue and the arbiter's two-cycle
+       mask after its label read) fell outside the terms of the condition.
+     - Moderate
+     - The sibling's reads are counted as reads ahead in the own queue and
+       its request-port cycles in each stage's worst time.
+     - ``doc/spec.rst`` (Latency), the per-read breakdown of
+       ``make unit-lag``.
+   * - L6
+     - A read behind the sibling's one-word label read in the same queue is
+       granted three SRAM cycles after it, not two, which raises the own
+       time per lookup of the first plan to 436.2 ns against an allowance
+       of 432.9 ns, so its busy-period bound did not close.
+     - Serious
+     - The fallback design, whose bound has no busy-period condition. The
+       mask is counted inside the 16 cycles of each read ahead, and the host
+       cannot use it (L11).
+     - ``doc/spec.rst`` (Latency); an arbiter trace of the mask.
+   * - L7
+     - With one credit held, a context that is behind and gets one fast
+       lookup waits up to 0.30 us for its next credit with a frame parsed,
+       which the first plan's bound left out (2.14 us by its own method).
+     - Serious
+     - In the fallback's induction a request that waits for a credit is at
+       most 656 ns after the previous request, which is less than a frame
+       time, so credit waits never add lateness.
+     - ``doc/spec.rst`` (Latency, the induction); pattern (c) of
+       ``make unit-lag``.
+   * - L8
+     - The first plan accepted 2.50 us for a good frame on a port that
+       carries runts.
+     - Serious
+     - The worst case is a good frame right behind a looked-up runt: its
+       request can be 0.10 us after its end, for 1.97 us. It is within the
+       2 us limit and listed against the design target.
+     - ``ci_runts`` in both images; pattern (b) of ``make unit-lag``.
+   * - L9
+     - ``scripts/lag_bound.py --limits`` wrote names and values that did
+       not match the testbench's limits file.
+     - Moderate
+     - The limits file is generated by the script, and ``make unit-lag``
+       fails when the committed file differs from the script's output.
+     - ``make unit-lag``.
+   * - L10
+     - A host four-word write costs a waiting read six SRAM cycles, not
+       five, and the decapsulating frame's margin under the encapsulating
+       one was overstated.
+     - Minor
+     - Seven cycles for a host write granted as the read becomes eligible,
+       and the decapsulating figures stated on their own (1,376 ns lag,
+       1.70 us latency).
+     - ``doc/spec.rst`` (Latency).
+   * - L11
+     - A frame that needs no lookup took one of the two lookup-queue
+       places: a 5-byte fragment behind a slowly looked-up frame held the
+       next good frame in the parser slot, 2.13 us after its end.
+     - Serious
+     - A frame that needs no lookup never enters the queue. It waits in the
+       parser slot for its end, and the parser takes its words back from the
+       delay FIFO and reports its drop with the same reason and counters.
+     - Pattern (a) of ``make unit-lag``; the drop reasons of every
+       top-level case.
+   * - L12
+     - The bound on a run of eligible lookup reads ignored the two idle
+       cycles after a label read of a queue that is eligible alone, so the
+       host could reach its wait limit in the middle of a read's wait and
+       take seven more cycles.
+     - Moderate
+     - The run is recounted with those cycles (390 SRAM cycles), the host
+       limit raised to 511 cycles, and the host is held off while any queue
+       holds an eligible read, also during the mask after a grant.
+     - ``doc/spec.rst`` (Latency), ``doc/interface.rst`` (table update
+       protocol).
+   * - L13
+     - The derivation script still computed the first plan and the limits
+       file held placeholders, so a design that met the plan would have
+       failed the testbench's lookup limit.
+     - Moderate
+     - The script computes the fallback's bound and writes the limits.
+     - ``make unit-lag``.
+   * - L14
+     - A run fed by frames may never line up the fifteen grants that the
+       worst single wait needs, so the check that some read reaches it may
+       never pass.
+     - Moderate
+     - The check stays, as the specification of the testbench asks. The
+       testbench reports how close its reads come, and a run that does not
+       reach the worst wait fails as too weak and is listed.
+     - ``make unit-lag`` and its run record.
+   * - L15
+     - The worst read wait is 66 SRAM cycles more than on an idle arbiter,
+       not 65.
+     - Minor
+     - 67 cycles from eligible to grant, 440 ns more than idle.
+     - ``scripts/lag_bound.py``.
+   * - L16
+     - The interface and the RTL disagreed on whether a parsed frame is
+       handed over in the step of a done when the queue is full, and the
+       table of requests that meet had no rows for the shared request port
+       or for a frame without a lookup meeting a full queue.
+     - Minor
+     - The text follows the RTL, and the rows were added.
+     - ``doc/interface.rst``.
+   * - L17
+     - With the host held off by any eligible read, a cycle in which the
+       host was the only candidate while a masked queue was still eligible
+       started a burst with no grant. The phantom read answered pipeline
+       0's queue and underflowed its credit count, which stopped a context
+       for 15 us in ``ci_contention``.
+     - Serious
+     - The host is a candidate only when it may win, so every cycle with a
+       candidate has a winner, and a simulation check fails on a candidate
+       without a winner.
+     - ``ci_contention`` in both images, and the check in every case.
+   * - L18
+     - The request pick waited for the crossing's ready flags and the
+       context's phase, and the next-hop address was formed on the way to the
+       request register, so the lookup unit missed its out-of-context
+       target inside a pipeline (142.5 MHz for 166 MHz).
+     - Moderate
+     - The pick ignores the ready flags, which gate only the grant, a request
+       is taken as it comes, and the next-hop address is offered from a
+       register, one core cycle later.
+     - ``make ooc``: the lookup unit and both pipeline assemblies.

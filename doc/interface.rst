@@ -136,10 +136,13 @@ Lookup request and response (context to lookup unit)
 ==============  ====  ===========================================================
 Signal          Dir   Meaning
 ==============  ====  ===========================================================
-lk_req          in    one-cycle request; a context has at most one in flight
+lk_req          in    one-cycle request while ``lk_ready``; at most two in flight a context
 lk_stack[79:0]  in    labels of received entries 0 to 3, entry 0 in 79:60, absent ones 0
 lk_depth[2:0]   in    entries received, 1 to 4, 4 also for deeper stacks
-lk_done         out   one-cycle, result fields valid in the same cycle
+lk_ready        out   the label stage can take a request two cycles on
+lk_accept       in    the context can move a looked-up frame to its output slot
+lk_done         out   one-cycle, only with ``lk_accept``, result fields valid in the same cycle
+lk_ending       out   high in the cycle before ``lk_done``
 lk_status[1:0]  out   0 ok, 1 label invalid, 2 next hop invalid, 3 aborted
 lk_pop          out   label operation is pop
 lk_label[19:0]  out   outgoing label for a swap
@@ -149,8 +152,51 @@ lk_ip[31:0]     out   outer destination IPv4 address, bits 31:24 are the first b
 lk_hash[31:0]   out   entropy hash of the received stack
 ==============  ====  ===========================================================
 
-The lookup unit serves both contexts. Each has its own request, done and
-result registers, and ``lk_done`` may come for either context in any order.
+The lookup unit serves both contexts. Each has its own label stage and
+next-hop stage, and ``lk_done`` may come for either context in any order.
+A context's lookups end in the order of their requests. The result fields
+hold from ``lk_done`` until the next lookup enters the next-hop stage, which
+is at the earliest at the end of the ``lk_done`` cycle, so the context takes
+them in that cycle.
+
+Frame slots and lookup credits (inside each context)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame passes four places in its context: the parser slot, the lookup
+queue of two frames, the output slot and the output side. The parser slot
+holds a frame from its start of frame until the frame is handed to the lookup
+queue, and the next start of frame waits for it. A frame that needs a lookup
+is handed over when it holds a credit, the queue has room and ``lk_ready`` is
+set, and is requested in the same step. The oldest frame of the queue moves
+to the output slot in the step of its ``lk_done``, taking the result from the
+lookup unit, and ``lk_accept`` tells the lookup unit when that move can
+happen. The output side loads the frame from the output slot when it has
+finished the previous one.
+
+A frame that needs no lookup never enters the queue. It stays in the parser
+slot until its end is in, and the parser then takes its words back from the
+delay FIFO and reports its event: ``rx_bad`` if its end has a receive fault,
+otherwise the first failed check before the lookup. These are exactly the
+reason and counters that the output side reports for the same frame, and the
+event goes out in the next step in which the output side reports none.
+
+=============================================  ====================================================
+Rule                                           Value
+=============================================  ====================================================
+credit period                                  41 steps (656 ns)
+credits held at most                           one
+credit taken by                                the handoff of a frame that needs a lookup
+handoff without a credit                       waits in the parser slot
+frame with a receive fault at its handoff      no lookup and no credit, dropped as ``rx_bad``
+credits after a reset of the context           one, the period starts again
+frames in the lookup queue                     at most two, ended in order
+=============================================  ====================================================
+
+A frame needs a lookup when none of the checks before the lookup fails.
+A frame whose end has already arrived with any receive fault bit set before
+its handoff fails a check of its own (``rx_bad``) and is not looked up. Its
+counters and event are exactly those of the same frame looked up and dropped
+at its end, so the rule changes timing only.
 
 Frame buffer write port (one per output group, one writer each)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,6 +251,11 @@ Bits    Meaning
 ``lk_req_valid``, ``lk_req_data`` and ``lk_req_ready`` form the request side,
 ``lk_rsp_valid``, ``lk_rsp_data`` and ``lk_rsp_pop`` the show-ahead response
 side, and ``lk_up`` is high while the crossing is out of reset on both sides.
+The lookup unit takes every response word in the cycle it shows, so
+``lk_rsp_pop`` equals ``lk_rsp_valid`` and the queue drains one word per
+core_clk cycle. A request is written two core_clk cycles after the context's
+step at the earliest, in the cycle after the lookup unit takes it. A pipeline
+has at most four reads in flight, one for each stage of its two contexts.
 The lookup unit adds one to its epoch whenever ``lk_up`` falls, ends each
 lookup in flight as ``aborted``, and discards any response whose epoch is not
 its own.
@@ -429,6 +480,14 @@ dropped, so it also ends ``aborted``. A clear writes zero to
 ``TBL_CLEAR_COUNT`` consecutive words from ``TBL_ADDR``, one word per burst,
 and lookups are interleaved between its bursts.
 
+The arbiter grants the four lookup queues in least-recently-granted order and
+the host queue last: a host burst is granted only in a cycle when no lookup
+queue holds an eligible read, or after the host has waited 511 SRAM cycles
+(3.4 us), when it goes first. A run of eligible lookup reads lasts at most 390
+cycles (``doc/spec.rst``, Latency), so the host waits at most 511 cycles plus
+the rest of the burst in progress, and a table command is never held back by
+more than 3.5 us of lookup traffic.
+
 The control processor follows these rules:
 
 1. After power-up, RESET_N or PLL lock loss it keeps ``CONTROL`` clear,
@@ -474,6 +533,19 @@ host write and a lookup of the same entry         whole old entry or whole new e
 label rewrite between a frame's two reads         the frame can pair the old label entry with the new next hop
                                                   (or the reverse); the update rules keep every such pair valid
 two pipelines reading the same entry              both read it, in either order
+host command and lookup read eligible together    the lookup read is granted first, unless the host has
+                                                  waited 511 SRAM cycles, when the host burst goes first
+context's ``lk_done`` and a parsed frame          the looked-up frame moves to the output slot, and the parsed
+                                                  frame is handed over in the same step
+two stages of a pipeline at the request port      next-hop reads before label reads, the contexts in turn
+frame with no lookup and a full lookup queue      the frame waits in the parser slot for its end and is dropped
+                                                  there, the queue is not involved
+parser drop and an output-side event in one step  the output side reports, the drop reports in the next free
+                                                  step
+credit arrival and a handoff in one step          the handoff takes the credit and the arrival refills it
+frame end with a fault and its handoff            a fault seen by the parser before the handoff step skips the
+                                                  lookup and drops the frame in the parser; a later one drops
+                                                  the frame at its end, after the lookup
 table clear and traffic                           lookups are interleaved between the clear's one-word bursts;
                                                   a lookup reads each word either before or after its clear,
                                                   and a cleared label word is not valid (``label_invalid``)

@@ -75,6 +75,67 @@ and N - F frames are dropped. For the 600 minimum frames of each MPLS port in
 ``ci_policydrop`` (w = 22, t = 896 ns) that is about 490 to 500 forwarded
 and 100 to 110 dropped, where the steady fraction alone would predict 150.
 
+Under overload the ring decides which frames are dropped. An MPLS frame
+carries no length, so the ring reserves nothing when a frame starts. The
+writer stores each word as it arrives if the ring has room for it, counting
+the committed words that the egress has not read yet and the frame's own
+words. The first word that finds all 1,024 words taken ends the frame's
+writing. The frame is rolled back at its end and counted ``ring_full``, and
+the next frame starts in whatever the egress has freed by then. The room
+flags are computed from the read pointer of the cycle before, so a word can be
+refused with 1,023 words taken.
+
+A drop therefore leaves the ring full, and the core wire can only go idle when
+the ring holds less than it takes the next frame to arrive and start. Say word
+j of a frame of L1 bytes is refused and the next frame, of L2 bytes, is
+committed. The ring still holds at least 1,023 - j words of committed frames.
+They are the tail of one frame and at least one whole frame, so they keep the
+wire busy for at least 4 (1,023 - j) + 40 byte times. The first frame has at
+most L1 + 28 - 4j bytes left after the refused word, FCS included. Gap and
+preamble take 20 byte times, the second frame L2 + 4, and the second frame
+starts on the wire at most 2 us after its last byte (see Latency). The wire is
+therefore idle for at most
+
+    (L1 + L2 - 4,080) x 8 ns + 2 us
+
+after the drop, whatever j was. A committed frame between the two adds 28 byte
+times more to the wire than to the ingress, so a later frame finds the wire
+busier still. Two frames of 2,000 bytes give the longest idle time, 1.36 us,
+and pairs of 3,830 bytes or less give none.
+
+The worst case of the mixed sizes of ``long_ratemixed`` repeats this as often
+as it can. After such an idle time the ring holds the second frame alone, and
+it must fill again before the next drop. The committed words must again cover
+4,088 byte times at the next refusal, starting from at most 2,052 byte times
+(one frame of 2,000 bytes) and the 250 byte times of the latency allowance.
+Each committed frame adds at most 28, so at least (4,088 - 2,052 - 250) / 28,
+that is 64 frames, come in between. The worst pattern is therefore 64 minimum
+frames and two frames of 2,000 bytes, over and over. It leaves the wire idle
+for 1.36 us in every 75.4 us, so the drop rule guarantees 98.2 % of the core
+wire for any sequence of these sizes. The random streams of
+``long_rateover`` come nowhere near that pattern, and the bound guarantees
+99.990 % or more on each of their core ports. The 2 us is also far from what
+long frames need. A frame of more than 1,830 bytes has caught up with its ring
+writes long before its end and starts on the wire about 0.37 us after it, as
+at 1,518 bytes (see Latency). With that figure the bound is negative for every
+pair of frames, so a core port that one source overloads sends back to back
+once its ring has been full.
+
+Before the first drop the ring is still filling, and a long frame behind short
+ones can leave the wire idle for most of its own length. A measurement of wire
+use therefore starts only when the ring has surely refused a word.
+
+A different drop rule would not hold the wire noticeably fuller with this
+ring. Ours keeps every committed frame and gives up only the words of the
+refused one, so the ring is as full as it can be at each drop, and the idle
+time that remains comes from the latency of the next frame and not from the
+rule. A rule that admitted a frame only if the largest
+frame (507 words) fit at its start would refuse frames while the ring held as
+few as 518 committed words. The wire would then also wait out the whole
+refused frame, and two frames of 2,000 bytes could leave it idle for about
+17 us per drop. The last 1.36 us could only be removed by 43 more words per
+ring (1,067) or by an egress that starts a frame before its commit.
+
 A pipeline moves one 32-bit word per core_clk cycle and gives its two
 contexts alternate cycles, so each context gets a step every 16 ns (2 Gbps)
 for its 1 Gbps port. A minimum frame lasts 672 ns, which is 42 steps. In that
@@ -430,120 +491,181 @@ more labels, because its lookup starts latest relative to its end and its
 ring writes cannot start before the lookup result. For longer frames the ring
 writes catch up with the receive side at two words per four cycles, and at
 1,518 bytes the latency is about 0.37 us. The figures below are counted from
-the pipeline stages of the RTL. The testbench measures every frame, and a
-``latency`` record fails a phase on any frame over 2 us that found its egress
-port idle.
-
-The table is for a frame whose own lookup meets the worst SRAM contention
-right after the context's previous lookup met it too.
+the pipeline stages of the RTL and bounded for any run of lookups under the
+worst SRAM contention. The testbench measures every frame, and a ``latency``
+record fails a phase on any frame over 2 us that found its egress port idle.
 
 ===================================================  =============  ===============================================
 Contribution (64-byte MPLS frame, UDP, four labels)  Time           Count
 ===================================================  =============  ===============================================
 stack parsed, lookup requested                       -0.09 us       fourth entry out of the FCS delay line 28 byte
-                                                                    times before the end, then 5 rx_clk and 11
+                                                                    times before the end, then 5 rx_clk and 10
                                                                     core_clk cycles of MAC, crossing and parser
-label read, no contention                            0.19 us        3 core cycles, 14 SRAM cycles, 9 core cycles
-member step                                          0.01 us        one core cycle
-next-hop read, no contention                         0.25 us        14 SRAM cycles, 4 words at one per 2 cycles,
-                                                                    result to the output side
-SRAM arbiter, other pipelines and host               0.53 us        79 SRAM cycles for the two reads, 41 and 38
-request order of the two contexts                    0.02 us        one core cycle a read
-output side still on the previous frame              0.03 us        28 steps from its load against 26 steps
-                                                                    between the two loads
-ring writes and commit                               0.45 us        load, 10 header words, 12 body words, end,
+label stage without contention                       0.16 us        20 core cycles: offer 1, label read 15,
+                                                                    capture, member and next-address steps 3,
+                                                                    hand-over 1
+next-hop stage without contention                    0.18 us        23 core cycles: offer 1, next-hop read 16,
+                                                                    last word, capture and done 6
+SRAM arbiter, both reads at their worst wait         0.91 us        66 SRAM cycles a read beyond the one of an
+                                                                    idle arbiter, and the shared request port
+result to the output side                            0.02 us        move to the output slot and load, 2 cycles
+ring writes and commit                               0.45 us        10 header words, 12 body words, end,
                                                                     3 back-fills, commit: 28 steps
-commit to first preamble byte                        0.15 us        egress slot, ring read, two words in the TX
+commit to first preamble byte                        0.14 us        egress slot, ring read, two words in the TX
                                                                     FIFO, sequencer and ODDR: 18 cycles
-previous lookup still running                        0.30 us        0.93 us lookup and 5 core cycles to the next
-                                                                    request, less one frame time of 0.672 us
-**total**                                            **1.83 us**    against 2 us, 0.17 us margin
+**total**                                            **1.78 us**    against 2 us, and the 1.9 us design target
 ===================================================  =============  ===============================================
 
-Without contention the same frame takes 0.96 us, and with the worst
-contention on its own lookup alone 1.53 us. The worst frame toward the MPLS
-side is a minimum core frame whose four-entry stack ends in its last word, so
-its lookup starts 0.12 us after its end, and its ring writes take 0.16 us. It
-comes to 1.46 us alone and 1.75 us behind a slow previous lookup.
+Without contention the same frame takes about 0.85 us. The worst frame toward
+the MPLS side is a minimum core frame whose four-entry stack ends in its last
+word, so its lookup starts 0.12 us after its end, and its ring writes take
+0.16 us, so it stays 0.08 us under the frame above (1.70 us).
 
-The arbiter grants whole bursts in least-recently-granted order over the four
-pipeline queues and the host queue. The next grant can follow a grant after
-the cycles below, which include the lead cycle of a host burst and the idle
-edges that a write leaves before a read.
+Two lookups in flight
+~~~~~~~~~~~~~~~~~~~~~
 
-==============================  ==========================
-Burst                           SRAM cycles to next grant
-==============================  ==========================
-label read, one word            1
-next-hop read, four words       4
-host clear, one word            4
-host write, four words          7
-==============================  ==========================
+Each context runs its lookups through two stages of the lookup unit. The label
+stage takes the request, reads the label entry and forms the next-hop address
+(with the member of a group). The next-hop stage reads the next-hop entry and
+ends the lookup. A lookup moves from the label stage to the next-hop stage as
+soon as the next-hop stage is free, and the label stage then takes the
+context's next request, so a context has at most two lookups in flight, one
+in each stage. Label responses go to the label stage and next-hop responses to
+the next-hop stage of their context, so the crossing entries need no new
+field. Lookups end in order.
 
-A read that has become eligible first waits for the rest of the burst in
-progress (2 cycles, or 5 after a host write). Each requester that is ahead of
-its pipeline is then granted once, which is 12 cycles for the other three
-pipelines and 4 or 7 for the host. When the other context's entry is ahead in
-the shared request queue, it takes the pipeline's grant (4), and every other
-requester can be granted once more before our read. A clear keeps the host in
-every round, so a read waits at most 2 + 16 + 4 + 16 = 38 cycles. A four-word
-host write needs its own ``TBL_CMD``, and the register file takes one table
-command at a time. The ``TBL_CMD`` write alone takes 5.6 us on the 10 MHz SPI
-port, so one lookup meets at most one host write, and the read that meets it
-waits at most 41 cycles (a write in one round and a clear word in the other).
-The two reads of a lookup therefore wait at most 41 + 38 = 79 cycles
-(0.53 us).
+A context holds its frames in order: one in the parser slot, up to two in its
+lookup queue, one in the output slot and one in the output side
+(``doc/interface.rst``). A lookup ends only when its frame can move to the
+output slot at once, so the result registers of the next-hop stage serve as
+the frame's result until the move. The output side needs 28 steps for this
+frame, well inside the 42 steps of a frame time. A frame that needs no lookup
+(not for us, a bad header, a reserved label or expired TTL, forwarding off, or
+a receive fault seen before its handoff) never enters the lookup queue. It
+stays in the parser slot until its end is in, and the parser then takes its
+words back from the delay FIFO and reports its drop, with the same reason and
+counters as the output side would have. The next frame cannot start on the
+wire before that end, so holding it costs nothing, and a stream of such frames
+can never hold back a looked-up frame behind a full queue.
 
-The response queue is shared by the two contexts as well. The core pops one
-word every two cycles, so the other context's four words take 64 ns to drain.
-When their burst was granted directly before ours, our first word comes 4 SRAM
-cycles (27 ns) behind theirs and waits at most 45 ns with the core's
-alignment. Every cycle of other grants between the two bursts takes 6.7 ns off
-that wait, so the second round and this wait together never exceed a full
-round (16 cycles, 107 ns), and the arbiter row covers it.
+The lookup unit offers the label read in the cycle that takes the request and
+the next-hop read in the cycle that the lookup enters the next-hop stage, from
+a register that the next-address step fills, and it takes every response word
+in the cycle it shows. The shared request port
+goes to a next-hop read before a label read, and between the two contexts in
+turn.
 
-A context runs one lookup at a time. Without contention the lookup unit holds
-it for 48 core cycles (0.38 us) from the request to the done, the shortest
-seen in simulation before the member step (47) and that step. With the worst
-contention it holds it for 0.38 + 0.53 + 0.02 = 0.93 us. A frame whose stack is
-parsed while that lookup runs is requested 5 core cycles after the done
-(``p_wait``, ``load``, ``p_valid``, handoff and ``lk_req``). Requests of two
-minimum frames in a row are at least 0.672 us apart, so the second one waits
-at most 0.93 + 0.04 - 0.672 = 0.30 us. Its output also waits for the previous
-frame's 28 steps to end, and because its own load follows the previous one by
-at least 52 core cycles (26 steps), that costs at most 0.03 us.
+Each context may start a lookup only with a credit. A credit comes every 41
+steps (656 ns), which is faster than minimum frames from a transmitter 100
+ppm fast seen by our clock 100 ppm slow (41.99 steps), and the context holds
+at most one. The credit bounds the SRAM load of a port that carries runts. A
+runt with the gateway's MAC and a valid label is parsed before its short end
+arrives, so it is looked up unless its end has come in before its handoff,
+and without credits such a port could start about 1.5 lookups a frame time.
+The bound below needs no credits, so they only cost time where shown.
 
-A third frame in a row whose lookup met the worst contention as well would
-wait another 0.30 us and leave after 2.13 us. We have not shown that three
-successive lookups of one context can all meet the worst case, and arithmetic
-of this kind cannot rule it out. A context keeps up with minimum frames as
-long as its lookups average less than 0.672 - 0.04 = 0.63 us. At eight ports
-of minimum frames the other seven contexts read 35 words a frame time, which
-is 35 SRAM cycles (0.23 us). With the lookup's own 0.38 us and the rest of a
-burst in progress at each of its two reads (0.03 us) that is 0.65 us, and a
-running clear adds a word to every round. So if the other ports sent their
-frames in step with one context's delayed requests, every one of their reads
-could land in front of its reads frame after frame, and nothing in the
-arbiter's order would stop that context from falling behind. The 2 us limit is
-therefore shown for at most two successive worst lookups of one context. A
-bound for longer runs needs a change in the core, either a lookup that holds
-its context for well under 0.63 us less the other contexts' reads (for example
-by popping the response queue every cycle and requesting the next frame
-straight from the done) or a request that tells the arbiter that its lookup is
-late, so that the arbiter can put it first.
+The arbiter takes the host last. A host burst is granted only when no lookup
+queue holds an eligible read, even in the two cycles that a queue is masked
+after its grant, or after the host has waited 511 SRAM cycles. Each context
+has at most two lookups in flight and one credit, the eight contexts together
+read at most 41% of the SRAM cycles beyond that, and a label read of a queue
+that is eligible alone leaves two idle cycles behind it. A run of eligible
+lookup reads therefore ends within (8 x 15 + 8 x 3 x 2) / 0.43 = 390 cycles,
+and the host never goes first while a lookup read waits.
 
-``ci_contention`` and ``long_contention`` try to build this case. All eight
-ports send minimum frames of four entries back to back with ``CONTROL.1`` set.
-Every fifth frame of a port is forwarded through a group of two to eight
-members (type 2 slots, all on one egress port, so that egress stays idle), and
-the other frames name a group whose slots have type 1, so they are dropped as
-``nh_invalid`` after both reads. A clear of unused label entries and a
-four-word write run in every phase. The ports start within two byte times of
-each other, or in two halves a label read apart, or with all ports but one a
-byte time slower each frame, so that they slide past that one. In
-``ci_latency`` the worst idle-egress frame took 944 ns. In ``ci_contention``
-it took 1,048 ns (GRE) and 1,064 ns (UDP), and in ``long_contention`` (72
-phases, 30,240 forwarded frames an image) 1,080 ns and 1,104 ns.
+Bound for any run of lookups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read waits longest at the arbiter when its own pipeline's queue holds three
+reads ahead of it: the sibling context's label and next-hop reads and the
+other stage of its own context. From the cycle it could be granted on an idle
+arbiter, it waits at most
+
+* 7 SRAM cycles for a host write granted just as the read became eligible
+  (lead cycle, four words and the turnaround), or less for any other burst,
+* 12 cycles for one next-hop read of each other pipeline, which are ahead of
+  ours in least-recently-granted order,
+* 16 cycles for each read ahead of it in its own queue: its burst of at most
+  4 cycles and one more next-hop read of each other pipeline. The two-cycle
+  mask after a grant of our queue lies under these, and the host cannot use
+  it because our queue still holds an eligible read,
+
+which is 7 + 12 + 3 x 16 = 67 cycles, 66 (440 ns) more than on an idle
+arbiter. This holds whatever the other contexts carry and however far behind
+they are, because the order, not their load, sets it.
+
+The worst times of the two stages follow. A label stage takes at most 20 core
+cycles, 3 cycles of the shared request port (both next-hop reads and the other
+context's label read ahead) and 66 SRAM cycles, 160 + 24 + 440 = 624 ns. A
+next-hop stage takes at most 23 core cycles, 1 cycle of the port and 66 SRAM
+cycles, 184 + 8 + 440 = 632 ns. One lookup therefore takes at most 1,256 ns
+from its request to its done.
+
+Each stage, the credit period and the output side are shorter than a frame
+time (671.9 ns with both clocks off by 100 ppm). Let frame n end at e(n), be
+requested at t(n) and done at D(n). Frames end at least a frame time apart,
+and the request of a looked-up frame comes at least 0.09 us before its end
+when nothing holds it back. Otherwise it waits for the label stage, which the
+previous lookup leaves at most 624 + 8 ns after its own request or one cycle
+after the done before it, or for a credit, which comes at most 656 ns after
+the previous request. Its done comes at most 1,256 ns after its request, or
+632 + 8 ns after the previous done. By induction over n, with
+D(n) - e(n) <= 1,166 ns and t(n) - e(n) <= -90 ns for every earlier frame:
+
+* the previous request plus 632 ns, or plus 656 ns for a credit, is at most
+  -90 + 656 - 671.9 < -90 ns from e(n),
+* the done two frames back plus 16 ns is at most 1,166 + 16 - 2 x 671.9 < -90
+  ns from e(n),
+* so t(n) - e(n) <= -90 ns, and D(n) - e(n) is at most -90 + 1,256 = 1,166 ns
+  or 1,166 + 640 - 671.9 < 1,166 ns.
+
+The lag from the end of a frame to its done is therefore at most 1,166 ns for
+any run of lookups, and the worst latency is 1,166 + 608 = 1,774 ns. Toward
+the MPLS side the request comes up to 0.12 us after the end, so the lag is up
+to 1,376 ns, but the shorter ring writes keep the latency at 1,696 ns. The
+smallest margin in the induction is the credit period, 15.8 ns under a frame
+time. A frame that waits for the output side is never later relative to its
+end than the frame before it less 14 steps, so that wait adds nothing.
+``scripts/lag_bound.py`` computes these figures from the terms above and
+writes the limits of the pipeline-level testbench.
+
+The bound rests on these assumptions, each from the RTL or the interface:
+every frame on the context's own port is at least 64 bytes long (runts on the
+same port are taken below); the clocks stay within 100 ppm; a host
+``TBL_CMD`` needs its own SPI transaction, so at most one host write is in
+progress when a read becomes eligible; the arbiter grants whole bursts in
+least-recently-granted order among the lookup queues and the host last; no
+lookup read waits for the host's 511-cycle limit.
+
+The buffers hold what the bound lets accumulate. While the lookup queue is
+full the parser slot holds one parsed frame and the next frame waits in the
+receive FIFO. Each lookup ends within 1.26 us of its request, so that frame's
+words wait at most 0.6 us (19 of the receive FIFO's 32 entries). The delay
+FIFO holds the words of at most five frames, about 80 of its 500 words at
+minimum frames, and a frame of 2,000 bytes is requested long before its end.
+Each pipeline has at most four reads in flight, four of the 16 request
+entries and ten of the 16 response words.
+
+A stream of runts on the context's own port can hold back a good frame by
+the credit that a runt took. The runt is handed over at most 0.12 us after
+its end, or its bad end would have been seen, the next credit comes at most
+656 ns later, and the good frame ends at least a frame time after the runt,
+so its request can come 0.10 us after its end instead of 0.09 us before. Such
+a frame can leave up to 1.97 us after its end, within the 2 us limit but over
+the 1.9 us design target.
+
+Testing the bound
+~~~~~~~~~~~~~~~~~
+
+``make unit-lag`` runs four ``gw_pipeline`` instances against the SRAM
+subsystem and the SRAM model, with one context carrying minimum frames at
+line rate and the seven others carrying runts, mixed stacks and mixed outer
+headers timed so that their reads land just ahead of its reads, a running
+clear and four-word table writes. It fails when the worst lag, the worst
+single lookup, the worst read wait or the latency they imply passes the
+figures above, and when no read waits the derived worst single wait. The
+top-level cases ``ci_contention``, ``long_contention`` and ``ci_runts``
+measure the latency of every idle-egress frame.
 
 Table and configuration changes
 -------------------------------

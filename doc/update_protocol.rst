@@ -132,7 +132,8 @@ lookups of two pipelines meet on one entry.
      - a version per word: 0 is type invalid, valid writes alternate 1 and
        2
    * - pipelines
-     - two, one lookup in flight each, symmetric (a scalarset)
+     - two, each with a label stage and a next-hop stage, so two lookups
+       in flight each, symmetric (a scalarset)
    * - lookup unit
      - label read, next-hop read from the label word, epoch check, abort on
        ``lk_up`` falling
@@ -350,6 +351,31 @@ Counterexample 2 is tested by both in the same way, the second pulsing
 ``core_rst`` at each offset of a next-hop read and then checking that the
 response FIFO takes exactly its depth plus its show-ahead word with pops
 held.
+
+Lookup timing and arbiter order
+-------------------------------
+
+Each context now runs its lookups through a label stage and a next-hop stage,
+so a pipeline can have two lookups in flight for each context. Label
+responses go to the label stage and next-hop responses to the next-hop stage,
+told apart by the kind bit the crossing entries already carry. The lookup unit
+pops its response queue in every cycle that shows a word, offers the label
+read in the cycle that takes a request and the next-hop read as the lookup
+enters the next-hop stage. The arbiter grants the host only when no lookup
+queue holds an eligible read, or after the host has waited 511 cycles.
+
+The message model was changed to match. Each pipeline has a label stage
+(idle, waiting for the label, holding a valid label) and a next-hop stage, a
+new lookup can start while the previous one reads its next hop, and a label
+word must find a label read in flight and a next-hop word a next-hop read in
+flight, or the model stops on an error. It passes at 2,669,184 states, up
+from 1,006,512 with one lookup in flight (``runs/``, release 1.2). The
+pipeline model already let lookup requests of either kind arrive and words be
+popped at any edge, so it covers the new order and timing unchanged. The
+host-last order is one of the orders both models allow, since any eligible
+requester may be granted. The faster pop only returns credits sooner, so the
+credit rule (a burst is granted only when its whole response fits) has more
+room, never less.
 
 What the models leave out
 -------------------------

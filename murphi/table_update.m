@@ -20,7 +20,10 @@ type
 
   Kind: enum { LabelKind, NextHopKind };
   Op: enum { LabelRead, NextHopRead, LabelWrite, NextHopWrite };
-  LookupState: enum { Idle, WaitLabel, HaveLabel, WaitNextHop };
+  -- each pipeline runs its lookups through a label stage and a next-hop
+  -- stage, so two can be in flight
+  LabelStage: enum { LabelIdle, WaitLabel, HaveLabel };
+  HopStage: enum { HopIdle, WaitNextHop };
 
   -- Epochs are kept relative to the lookup unit's own epoch, which is 0 in
   -- these terms. This drops the counter from the state and keeps every
@@ -79,8 +82,9 @@ var
 
   -- lookup units
   lookup: array [Pipe] of record
-    state: LookupState;
+    label: LabelStage;
     label_epoch: Epoch;
+    hop: HopStage;
     first: Version;
     mixed: boolean;
   end;
@@ -129,12 +133,23 @@ begin
   return burst.active & !burst.host & burst.pipe = p;
 end;
 
-procedure end_lookup(p: Pipe);
+procedure end_label(p: Pipe);
 begin
-  lookup[p].state := Idle;
+  lookup[p].label := LabelIdle;
   undefine lookup[p].label_epoch;
+end;
+
+procedure end_hop(p: Pipe);
+begin
+  lookup[p].hop := HopIdle;
   undefine lookup[p].first;
   undefine lookup[p].mixed;
+end;
+
+procedure end_lookups(p: Pipe);
+begin
+  end_label(p);
+  end_hop(p);
 end;
 
 procedure end_burst();
@@ -156,7 +171,7 @@ begin
     undefine request_fifo[p];
     response_count[p] := 0;
     undefine response_fifo[p];
-    end_lookup(p);
+    end_lookups(p);
 
     -- lookup epoch steps on, so older tags move one down
     if burst_for(p) then
@@ -264,7 +279,8 @@ begin
        & !sram_reset_request & !sram_in_reset & !core_in_reset & !reg_in_reset
        & host_up
        & (forall p: Pipe do
-            up[p] & lookup[p].state = Idle & request_count[p] = 0 & response_count[p] = 0
+            up[p] & lookup[p].label = LabelIdle & lookup[p].hop = HopIdle
+            & request_count[p] = 0 & response_count[p] = 0
           end);
 end;
 
@@ -284,7 +300,7 @@ begin
     undefine request_fifo[p];
     response_count[p] := 0;
     undefine response_fifo[p];
-    end_lookup(p);
+    end_lookups(p);
   end;
   host_up := true;
   host_credit := HOST_RESPONSE_DEPTH;
@@ -508,21 +524,22 @@ end;
 
 ruleset p: Pipe do
   rule "lookup starts"
-    !quiet & fwd_enable & lookup[p].state = Idle & up[p]
+    !quiet & fwd_enable & lookup[p].label = LabelIdle & up[p]
   ==>
   begin
     push_request(p, LabelKind);
-    lookup[p].state := WaitLabel;
+    lookup[p].label := WaitLabel;
   end;
 
+  -- the lookup moves on to the next-hop stage once that stage is free
   rule "lookup issues next hop"
-    lookup[p].state = HaveLabel
+    lookup[p].label = HaveLabel & lookup[p].hop = HopIdle
   ==>
   begin
     assert lookup[p].label_epoch = 0 "next-hop read from a label of another epoch";
     push_request(p, NextHopKind);
-    lookup[p].state := WaitNextHop;
-    undefine lookup[p].label_epoch;
+    lookup[p].hop := WaitNextHop;
+    end_label(p);
   end;
 
   rule "lookup takes response"
@@ -533,17 +550,17 @@ ruleset p: Pipe do
     alias l: lookup[p] do
       if r.epoch = 0 then
         assert !r.stale "stale response taken for a new request";
-        switch l.state
-        case WaitLabel:
-          assert r.kind = LabelKind "next-hop word while waiting for the label";
+        switch r.kind
+        case LabelKind:
+          assert l.label = WaitLabel "label word while no label read is in flight";
           if r.data = 1 then
-            l.state := HaveLabel;
+            l.label := HaveLabel;
             l.label_epoch := r.epoch;
           else
-            end_lookup(p);
+            end_label(p);
           end;
-        case WaitNextHop:
-          assert r.kind = NextHopKind "label word while waiting for the next hop";
+        case NextHopKind:
+          assert l.hop = WaitNextHop "next-hop word while no next-hop read is in flight";
           if r.index = 0 then
             assert isundefined(l.first) "next-hop word 0 twice";
             l.first := r.data;
@@ -557,10 +574,8 @@ ruleset p: Pipe do
           if r.index = WORDS-1 then
             assert !l.mixed "lookup returned a torn next-hop entry";
             assert l.first != 0 "valid label led to an invalid next hop";
-            end_lookup(p);
+            end_hop(p);
           end;
-        else
-          error "response while no lookup in flight";
         endswitch;
       end;
     end;

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+"""Lookup lag bound for any run of lookups (doc/spec.rst, Latency).
+
+Prints the figures that the specification quotes and, with --limits, writes
+the limits of the pipeline-level lag testbench (tb/unit/lag_limits.vh).
+Fails when a per-frame step is not shorter than a frame time or when the
+worst latency passes the design target.
+"""
+import argparse
+import math
+import sys
+
+CORE_NS = 8.0
+STEP_NS = 16.0
+SRAM_NS = 1000.0 / 150.0
+
+# clocks: far transmitters and our PLL within 100 ppm each
+PPM = 100e-6
+FRAME_NS = 672.0 * (1.0 - 2 * PPM)          # shortest minimum-frame time in our clock
+CREDIT_NS = 41 * STEP_NS * (1.0 + PPM)      # credit period, our clock at its slowest
+
+# lookup stages without contention, counted from the RTL
+LABEL_STAGE = 20         # offer 1, label read 15, capture, member and next-address steps 3, hand-over 1
+HOP_STAGE = 23           # offer 1, next-hop read 16, last words, capture and done 6
+HOP_TAIL = 3             # capture, done alignment and done register after the last word
+LABEL_PORT = 3           # core cycles a label read can wait at the shared request port
+HOP_PORT = 1             # and a next-hop read
+STAGE_HANDOVER = 1       # core cycle from a done or a hand-over to the next use of a stage
+
+# one read at the arbiter, SRAM cycles from eligible to grant
+HOST_WRITE_REST = 7      # a host write granted as the read becomes eligible: lead cycle, four words, turnaround
+OTHER_ROUND = 3 * 4      # one next-hop read of each other pipeline
+READS_AHEAD = 3          # sibling's two reads and the other stage of our own context
+PER_READ_AHEAD = 4 + OTHER_ROUND
+IDLE_WAIT = 1            # eligible to grant on an idle arbiter
+IDLE_PUSH_NS = 66.6      # request write to grant on an idle arbiter, seen in the lag testbench
+
+# fixed parts of the latency
+REQUEST_ENCAP_NS = -90.0     # 64-byte MPLS frame, four labels: request before the last FCS byte
+REQUEST_DECAP_NS = 120.0     # minimum core frame, stack ending in its last word: after the end
+AFTER_DONE_ENCAP_NS = 2 * CORE_NS + 28 * STEP_NS + 18 * CORE_NS   # load, ring writes, commit, preamble
+AFTER_DONE_DECAP_NS = 2 * CORE_NS + 160.0 + 18 * CORE_NS
+OUTPUT_NS = 28 * STEP_NS
+RUNT_HANDOFF_NS = 120.0      # a runt handed over before its bad end reaches the parser
+FRONT_NS = 44.0              # last FCS byte to the status entry in the receive FIFO
+BACK_NS = 18 * CORE_NS       # commit to the first preamble byte
+TARGET_NS = 1900.0
+LIMIT_NS = 2000.0
+
+
+def figures():
+    f = {}
+    wait = HOST_WRITE_REST + OTHER_ROUND + READS_AHEAD * PER_READ_AHEAD
+    extra = wait - IDLE_WAIT
+    f["read_wait_cycles"] = wait
+    f["read_extra_ns"] = extra * SRAM_NS
+    label = (LABEL_STAGE + LABEL_PORT) * CORE_NS + extra * SRAM_NS
+    hop = (HOP_STAGE + HOP_PORT) * CORE_NS + extra * SRAM_NS
+    f["label_ns"], f["hop_ns"] = label, hop
+    f["lookup_ns"] = label + hop
+    handover = STAGE_HANDOVER * CORE_NS
+
+    # every per-frame step must be shorter than a frame time
+    steps = {"label stage": label + handover, "next-hop stage": hop + handover,
+             "credit period": CREDIT_NS, "output side": OUTPUT_NS}
+    f["steps"] = steps
+    f["margin"] = min(FRAME_NS - v for v in steps.values())
+
+    # induction: a request no later than its own point, a done no later than
+    # the request plus one lookup
+    f["done_encap"] = REQUEST_ENCAP_NS + f["lookup_ns"]
+    f["done_decap"] = REQUEST_DECAP_NS + f["lookup_ns"]
+    f["two_back"] = f["done_encap"] + 2 * handover - 2 * FRAME_NS
+    f["latency_encap"] = f["done_encap"] + AFTER_DONE_ENCAP_NS
+    f["latency_decap"] = f["done_decap"] + AFTER_DONE_DECAP_NS
+    f["latency"] = max(f["latency_encap"], f["latency_decap"])
+
+    # a good frame behind a runt that took the credit on its own port
+    runt_late = RUNT_HANDOFF_NS + CREDIT_NS - FRAME_NS
+    f["runt_late"] = runt_late
+    f["latency_runt"] = f["latency_encap"] - REQUEST_ENCAP_NS + max(REQUEST_ENCAP_NS, runt_late)
+
+    # longest run of eligible lookup reads: each context two lookups in
+    # flight and one credit, then 41% of the cycles, and the two idle cycles
+    # after a label read of a queue that is alone eligible
+    share = 8 * 5 * SRAM_NS / CREDIT_NS
+    f["read_run"] = (8 * 15 + 8 * 3 * 2) / (1.0 - share - 8 * 2 * SRAM_NS / CREDIT_NS)
+    return f
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--limits", action="store_true", help="write the testbench limits")
+    args = parser.parse_args()
+    f = figures()
+    ok = f["margin"] > 0 and f["two_back"] <= REQUEST_ENCAP_NS and f["latency"] <= TARGET_NS
+    if args.limits:
+        print("// Limits of the pipeline-level lag testbench, written by scripts/lag_bound.py --limits")
+        print("`define LATENCY_MAX_NS %d" % math.ceil(f["latency"]))
+        print("`define LATENCY_RUNT_MAX_NS %d" % math.ceil(f["latency_runt"]))
+        print("`define LAG_MAX_ENC_NS %d" % math.ceil(f["done_encap"]))
+        print("`define LAG_MAX_DEC_NS %d" % math.ceil(f["done_decap"]))
+        print("`define LOOKUP_MAX_NS %d" % math.ceil(f["lookup_ns"] - HOP_TAIL * CORE_NS))
+        print("`define READ_WAIT_MAX_NS %d" % math.ceil(IDLE_PUSH_NS + f["read_extra_ns"]))
+        print("`define READ_WAIT_MIN_NS %d" % math.floor(IDLE_PUSH_NS + f["read_extra_ns"]))
+        print("`define FRONT_NS %d" % FRONT_NS)
+        print("`define BACK_NS %d" % BACK_NS)
+        return 0 if ok else 1
+    print("worst read wait        %d SRAM cycles from eligible to grant, %.0f ns more than idle"
+          % (f["read_wait_cycles"], f["read_extra_ns"]))
+    print("label stage            %.0f ns" % f["label_ns"])
+    print("next-hop stage         %.0f ns" % f["hop_ns"])
+    print("one lookup             %.0f ns" % f["lookup_ns"])
+    for name, value in f["steps"].items():
+        print("per frame: %-14s %.1f ns against %.1f ns" % (name, value, FRAME_NS))
+    print("smallest margin        %.1f ns" % f["margin"])
+    print("done after frame end   %.0f ns (encapsulating), %.0f ns (decapsulating)" % (f["done_encap"], f["done_decap"]))
+    print("done two frames back   %.0f ns from the end, at most %.0f" % (f["two_back"], REQUEST_ENCAP_NS))
+    print("worst latency          %.0f ns (encapsulating), %.0f ns (decapsulating), target %.0f"
+          % (f["latency_encap"], f["latency_decap"], TARGET_NS))
+    print("behind a runt          request %.0f ns after its point, latency %.0f ns, limit %.0f"
+          % (f["runt_late"] - REQUEST_ENCAP_NS, f["latency_runt"], LIMIT_NS))
+    print("longest read run       %.0f SRAM cycles (host wait 511)" % f["read_run"])
+    if not ok:
+        print("FAIL the bound does not close or misses the target")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
