@@ -101,8 +101,10 @@ module gw_async_fifo #(
         end
 
     // read side
-    reg  [ADDR_BITS:0] wr_gray_meta, wr_gray_sync, wr_ptr_seen;
-    wire               rd_empty = (rd_ptr == wr_ptr_seen);
+    // Empty is a compare of the two gray pointers, so an entry shows two
+    // read clocks after its write is seen, with no decode stage in between.
+    reg  [ADDR_BITS:0] wr_gray_meta, wr_gray_sync;
+    wire               rd_empty = (rd_ptr_gray == wr_gray_sync);
     wire               rd_load = rd_ready & ~rd_empty & (~rd_valid | rd_pop);
 
     always @(posedge rd_clk)
@@ -114,12 +116,10 @@ module gw_async_fifo #(
             rd_ptr_gray  <= 0;
             wr_gray_meta <= 0;
             wr_gray_sync <= 0;
-            wr_ptr_seen  <= 0;
             rd_valid     <= 1'b0;
         end else begin
             wr_gray_meta <= wr_ptr_gray;
             wr_gray_sync <= wr_gray_meta;
-            wr_ptr_seen  <= from_gray(wr_gray_sync);
             if (rd_load) begin
                 rd_ptr      <= rd_ptr + 1'b1;
                 rd_ptr_gray <= to_gray(rd_ptr + 1'b1);

@@ -1,5 +1,7 @@
 // Delay FIFO of one context, 512 x 36 in one block RAM, ample for the 40 or so
 // words that arrive during a 150-cycle lookup at one word per four cycles.
+// A frame that the parser drops whole is taken back by moving the write
+// pointer to the frame's first word.
 // Both sides move only in step cycles. The RAM is written in the cycle after a
 // step and only the read at the end of a step is used, so a used read never meets
 // a write. Its output is retimed into a fabric register before the next step,
@@ -10,6 +12,8 @@ module gw_ctx_fifo (
     input             step,
     input             wr,
     input      [35:0] wr_data,
+    input             new_frame,
+    input             discard,
     input             rd,
     output reg [35:0] head,
     output reg        head_valid,
@@ -49,10 +53,27 @@ module gw_ctx_fifo (
         if (!step)
             head <= ram_out;
 
+    // first word of the frame being written
+    reg       mark;
+    reg [9:0] frame_ptr;
+
+    always @(posedge clk) begin
+        if (wr_pending && mark) begin
+            frame_ptr <= wr_ptr;
+            mark <= 1'b0;
+        end
+        if (new_frame)
+            mark <= 1'b1;
+        if (rst)
+            mark <= 1'b0;
+    end
+
     // pointers
+    // A discard comes steps after the frame's end marker was written and
+    // before the next frame's first word, so it never meets a write.
     always @(posedge clk) begin
         wr_pending <= wr;
-        wr_ptr <= wr_ptr_after;
+        wr_ptr <= discard ? frame_ptr : wr_ptr_after;
         // the increment and both compares run from registers, so the pop
         // decision only selects between them
         if (step) begin
@@ -78,5 +99,11 @@ module gw_ctx_fifo (
             room        <= 1'b0;
         end
     end
+
+`ifdef SIM
+    always @(posedge clk)
+        if (!rst && discard && (wr_pending || wr || mark))
+            $error("%m: discard meets a write");
+`endif
 
 endmodule

@@ -4,7 +4,10 @@
 // known. The output side writes the ten header words once the result is back,
 // then streams the FIFO with the top entry swapped or popped. Total length,
 // header checksum and UDP length are back-filled from the frame's end before the
-// commit, so a frame is never held whole.
+// commit, so a frame is never held whole. Up to two frames wait for their
+// lookups in a queue, one in each stage of the lookup unit, and a looked-up
+// frame moves on to an output slot of its own. Lookups start at most at the
+// rate of the context's credits.
 module gw_encap #(
     parameter VARIANT = 0
 ) (
@@ -33,6 +36,9 @@ module gw_encap #(
     output reg [79:0]  lk_stack,
     output reg [2:0]   lk_depth,
     input              lk_done,
+    input              lk_ending,
+    input              lk_ready,
+    output             lk_accept,
     input      [1:0]   lk_status,
     input              lk_pop,
     input      [19:0]  lk_label,
@@ -140,6 +146,8 @@ module gw_encap #(
         .rst      (rst),
         .step     (step_fifo),
         .wr       (fifo_wr),
+        .new_frame (word_sof),
+        .discard  (discard),
         .wr_data  (in_end ? {1'b1, 34'd0, in_good} : {1'b0, in_eof, in_bytes, in_data}),
         .rd       (step_fifo & take),
         .head     (head),
@@ -224,9 +232,24 @@ module gw_encap #(
     // parse state; the descriptor stays busy from sof until handed over
     wire parse_end = word_parse & entry_last;
     reg  handoff;
+    reg  discard;
+    reg  f_ended;
+    reg  f_bad;
+    // the forwarding enable is sampled once a frame, when its stack is parsed
+    reg  f_forward;
+
+    // a frame whose bad end is in before its handoff needs no lookup
+    always @(posedge clk) begin
+        if (frame_end) begin
+            f_ended <= 1'b1;
+            f_bad   <= ~in_good;
+        end
+        if (word_sof || rst)
+            f_ended <= 1'b0;
+    end
 
     always @(posedge clk) begin
-        if (handoff) begin
+        if (handoff || discard) begin
             f_done <= 1'b0;
             f_busy <= 1'b0;
         end
@@ -237,6 +260,7 @@ module gw_encap #(
         if (parse_end || (frame_end && f_parsing)) begin
             f_parsing <= 1'b0;
             f_done    <= 1'b1;
+            f_forward <= fwd_enable;
         end
         if (rst) begin
             f_busy    <= 1'b0;
@@ -255,72 +279,152 @@ module gw_encap #(
             early_reason = R_BAD_HEADER;
         else if (!f_top_ok)
             early_reason = R_TOO_SHORT;
-        else if (!fwd_enable)
+        else if (!f_forward)
             early_reason = R_FWD_DISABLED;
         else if (f_reserved)
             early_reason = R_RESERVED_LABEL;
         else if (f_expired)
             early_reason = R_TTL_EXPIRED;
+        else if (f_ended && f_bad)
+            early_reason = R_RX_BAD;
         else
             early_reason = 4'd0;
     end
 
-    // pending frame and its lookup
+    // lookup credit
+    // A credit comes every 41 steps, a little faster than minimum frames at
+    // the fastest far clock, and only one is held. A looked-up frame takes it
+    // at its handoff, so a port of runts cannot take the other contexts'
+    // reads, and no context brings more than one lookup ahead of its rate
+    // into another context's busy period.
+    reg [5:0] credit_steps;
+    reg       credit;
+    wire      credit_gain = step_output && credit_steps == 6'd40;
+    wire      credit_use = handoff;
+
+    always @(posedge clk) begin
+        if (step_output)
+            credit_steps <= credit_gain ? 6'd0 : credit_steps + 6'd1;
+        if (credit_gain)
+            credit <= 1'b1;
+        else if (credit_use)
+            credit <= 1'b0;
+        if (rst) begin
+            credit_steps <= 6'd0;
+            credit       <= 1'b1;
+        end
+    end
+
+    // output states
+    localparam [1:0] B_IDLE    = 2'd0;
+    localparam [1:0] B_FORWARD = 2'd1;
+    localparam [1:0] B_DROP    = 2'd2;
+    localparam [1:0] B_FINISH  = 2'd3;
+
+    reg [1:0]  b_state;
+
+    // lookup queue and output slot
+    // The p_ slot is the oldest frame of the lookup queue and the s_ slot the
+    // next, one for each stage of the lookup unit. A lookup ends only when its
+    // frame can move to the q_ slot in that step, so the move copies the result
+    // from the lookup unit, which keeps it until then. The next frame is handed
+    // over in the same step. A frame that needs no lookup never enters the
+    // queue: it stays in the parser slot until its end is in, and is then
+    // dropped whole, so it cannot hold back a looked-up frame behind it.
     reg        p_valid;
-    reg        p_wait;
-    reg [3:0]  p_reason;
     reg [11:0] p_top;
-    reg [1:0]  p_status;
-    reg        p_pop;
-    reg [19:0] p_label;
-    reg [2:0]  p_port;
-    reg [47:0] p_mac;
-    reg [31:0] p_ip;
-    reg [31:0] p_hash;
+    reg        s_valid;
+    reg [11:0] s_top;
+    reg        q_valid;
+    reg [11:0] q_top;
+    reg [1:0]  q_status;
+    reg        q_pop;
+    reg [19:0] q_label;
+    reg [2:0]  q_port;
+    reg [47:0] q_mac;
+    reg [31:0] q_ip;
+    reg [31:0] q_hash;
+    reg        move;
     reg        load;
 
-    // handoff and load are registered in the cycle before the step, as the
-    // parse strobes are. The lookup's done pulse falls in a step cycle, so
-    // p_wait and the p_ fields behind load_reason also change only at steps.
+    // handoff, move and load are registered in the cycle before the step, as
+    // the parse strobes are. The lookup's done pulse falls in a step cycle and
+    // lk_ending shows it one cycle ahead.
+    wire b_free = b_state == B_IDLE;
+    wire q_open = ~q_valid | b_free;
+    wire move_next = p_valid & lk_ending;
+    wire head_after = move_next ? s_valid : p_valid;
+    reg  drop_pending;
+    reg  [3:0] drop_next;
+
+    assign lk_accept = p_valid & q_open;
+
     always @(posedge clk) begin
-        handoff <= ~step_output & f_done & ~p_valid;
-        if (rst)
+        move    <= ~step_output & move_next;
+        handoff <= ~step_output & f_done & early_reason == 4'd0 & credit & lk_ready & (~s_valid | move_next);
+        discard <= ~step_output & f_done & f_ended & early_reason != 4'd0 & ~drop_pending;
+        // the forwarding enable can change in any cycle, so the reason is
+        // taken with the strobe
+        drop_next <= f_bad ? R_RX_BAD : early_reason;
+        if (rst) begin
+            move    <= 1'b0;
             handoff <= 1'b0;
+            discard <= 1'b0;
+        end
     end
+
+    // the slot the next handoff fills, decided with the strobes
+    reg to_second;
+
+    always @(posedge clk)
+        to_second <= head_after;
 
     always @(posedge clk) begin
         if (handoff) begin
-            p_reason <= early_reason;
-            p_top    <= f_top;
             lk_stack <= f_stack;
             lk_depth <= f_depth;
         end
 
-        if (p_wait && lk_done) begin
-            p_status <= lk_status;
-            p_pop    <= lk_pop;
-            p_label  <= lk_label;
-            p_port   <= lk_port;
-            p_mac    <= lk_mac;
-            p_ip     <= lk_ip;
-            p_hash   <= lk_hash;
+        if (move)
+            p_top <= s_top;
+        if (handoff && !to_second)
+            p_top <= f_top;
+        if (handoff && to_second)
+            s_top <= f_top;
+
+        if (move) begin
+            q_top    <= p_top;
+            q_status <= lk_status;
+            q_pop    <= lk_pop;
+            q_label  <= lk_label;
+            q_port   <= lk_port;
+            q_mac    <= lk_mac;
+            q_ip     <= lk_ip;
+            q_hash   <= lk_hash;
         end
     end
 
     always @(posedge clk) begin
         lk_req <= 1'b0;
-        if (handoff) begin
-            p_valid <= 1'b1;
-            p_wait  <= early_reason == 4'd0;
-            lk_req  <= early_reason == 4'd0;
+        if (move) begin
+            p_valid <= s_valid;
+            s_valid <= 1'b0;
         end
-        if (p_wait && lk_done)
-            p_wait <= 1'b0;
+        if (handoff) begin
+            lk_req <= 1'b1;
+            if (to_second)
+                s_valid <= 1'b1;
+            else
+                p_valid <= 1'b1;
+        end
         if (load)
-            p_valid <= 1'b0;
+            q_valid <= 1'b0;
+        if (move)
+            q_valid <= 1'b1;
         if (rst) begin
             p_valid <= 1'b0;
-            p_wait  <= 1'b0;
+            s_valid <= 1'b0;
+            q_valid <= 1'b0;
             lk_req  <= 1'b0;
         end
     end
@@ -329,29 +433,21 @@ module gw_encap #(
     reg [3:0] late_reason;
 
     always @* begin
-        if (p_reason != 4'd0)
-            late_reason = p_reason;
-        else if (p_status == 2'd3)
+        if (q_status == 2'd3)
             late_reason = R_LOOKUP_ABORTED;
-        else if (p_status == 2'd1)
+        else if (q_status == 2'd1)
             late_reason = R_LABEL_INVALID;
-        else if (p_status == 2'd2)
+        else if (q_status == 2'd2)
             late_reason = R_NH_INVALID;
-        else if (!p_port[2])
+        else if (!q_port[2])
             late_reason = R_WRONG_SIDE;
-        else if (p_pop && p_top[8])
+        else if (q_pop && q_top[8])
             late_reason = R_POP_EMPTY;
         else
             late_reason = 4'd0;
     end
 
     // output side
-    localparam [1:0] B_IDLE    = 2'd0;
-    localparam [1:0] B_FORWARD = 2'd1;
-    localparam [1:0] B_DROP    = 2'd2;
-    localparam [1:0] B_FINISH  = 2'd3;
-
-    reg [1:0]  b_state;
     reg [3:0]  b_reason;
     reg [3:0]  b_head;
     reg [2:0]  b_skip;
@@ -376,7 +472,7 @@ module gw_encap #(
     reg [3:0] load_reason;
 
     always @(posedge clk) begin
-        load <= ~step_output & (b_state == B_IDLE) & p_valid & ~p_wait;
+        load <= ~step_output & b_free & q_valid;
         load_reason <= late_reason;
         if (rst)
             load <= 1'b0;
@@ -447,18 +543,18 @@ module gw_encap #(
     always @(posedge clk) begin
         if (load) begin
             b_reason <= load_reason;
-            b_dmac   <= p_mac;
-            b_smac   <= port_mac[48 * p_port +: 48];
-            b_dst    <= p_ip;
+            b_dmac   <= q_mac;
+            b_smac   <= port_mac[48 * q_port +: 48];
+            b_dst    <= q_ip;
             b_src    <= tunnel_src;
             b_ttl    <= tunnel_ttl;
-            b_key    <= p_hash;
-            b_entry  <= {p_label, p_top[11:8], p_top[7:0] - 8'd1};
-            b_swap   <= ~p_pop;
-            b_tos    <= {p_top[11:9], 5'd0};
-            b_skip   <= p_pop ? 3'd4 : 3'd3;
+            b_key    <= q_hash;
+            b_entry  <= {q_label, q_top[11:8], q_top[7:0] - 8'd1};
+            b_swap   <= ~q_pop;
+            b_tos    <= {q_top[11:9], 5'd0};
+            b_skip   <= q_pop ? 3'd4 : 3'd3;
             b_words  <= {5'd0, HEAD_WORDS};
-            fb_ring  <= p_port[1:0];
+            fb_ring  <= q_port[1:0];
         end
 
         if (step_output && b_state == B_FORWARD) begin
@@ -496,6 +592,12 @@ module gw_encap #(
             endcase
         end
     end
+
+    // A frame dropped by the parser reports in the next step in which the
+    // output side reports nothing.
+    reg [3:0] drop_reason;
+    wire      output_event = (b_state == B_DROP && head_end) ||
+                             (b_state == B_FORWARD && head_done && head_end && !(head[0] && b_last && !b_short));
 
     // output control
     always @(posedge clk) begin
@@ -568,9 +670,21 @@ module gw_encap #(
 
                 default: ;
             endcase
+
+            if (drop_pending && !output_event) begin
+                ev_valid     <= 1'b1;
+                ev_reason    <= drop_reason;
+                drop_pending <= 1'b0;
+            end
+        end
+
+        if (discard) begin
+            drop_pending <= 1'b1;
+            drop_reason  <= drop_next;
         end
 
         if (rst) begin
+            drop_pending <= 1'b0;
             b_state   <= B_IDLE;
             fb_wr     <= 1'b0;
             fb_start  <= 1'b0;
@@ -584,7 +698,15 @@ module gw_encap #(
 `ifdef SIM
     // registered strobes against the step-gated terms they replace
     reg strobe_check;
+    reg ready_seen;
     initial strobe_check = 1'b0;
+
+    reg [3:0] early_seen;
+
+    always @(posedge clk) begin
+        ready_seen <= lk_ready;
+        early_seen <= early_reason;
+    end
 
     always @(posedge clk) begin
         if (rst)
@@ -595,8 +717,12 @@ module gw_encap #(
                   word_sof   != (step_parse & in_valid & ~in_end & in_sof) ||
                   word_parse != (step_parse & in_valid & ~in_end & (in_sof | f_parsing)) ||
                   frame_end  != (step_parse & in_valid & in_end) ||
-                  handoff    != (step_output & f_done & ~p_valid) ||
-                  load       != (step_output & (b_state == B_IDLE) & p_valid & ~p_wait) ||
+                  move       != (step_output & p_valid & lk_done) ||
+                  handoff    != (step_output & f_done & early_seen == 4'd0 & credit & ready_seen &
+                                 (~s_valid | move)) ||
+                  discard    != (step_output & f_done & f_ended & early_seen != 4'd0 & ~drop_pending) ||
+                  (lk_done && !(move && q_open)) ||
+                  load       != (step_output & b_free & q_valid) ||
                   (load && load_reason != late_reason) ||
                   (word_parse && entry_take != (entry_here & entry_whole)) ||
                   (word_parse && entry_last != (in_eof | (entry_here & (~entry_whole | entry[8] |

@@ -1,13 +1,16 @@
 // Dependent lookup and entropy hash for the two contexts of one pipeline.
 //
-// Each context has its own state machine (label read, next-address step,
-// next-hop read), and both share the request and response FIFOs of the lookup
-// crossing, whose entries carry the context and an epoch. A context's request
-// is taken in the cycle after its step and its done pulse falls in its step
-// cycle, so a context that holds its outputs for two cycles is seen once.
-// With groups enabled, a label entry can name a group of next hops. The hash
-// byte of the context and the member count are taken as the entry returns,
-// and the member is formed in the next-address step with one adder.
+// Each context runs its lookups through two stages, so it can have two in
+// flight. The label stage takes the request, reads the label entry and forms
+// the next-hop address, and the next-hop stage reads the next-hop entry and
+// ends the lookup. Both contexts share the request and response FIFOs of the
+// lookup crossing, whose entries carry the context, the kind and an epoch, and
+// the kind tells the stage. A context's request is taken in the cycle after its
+// step and its done pulse falls in its step cycle, so a context that holds its
+// outputs for two cycles is seen once. With groups enabled, a label entry can
+// name a group of next hops. The hash byte of the context and the member count
+// are taken as the entry returns, and the member is formed in the
+// next-address step with one adder.
 
 module gw_lookup (
     input              clk,
@@ -18,6 +21,9 @@ module gw_lookup (
     input      [1:0]   req,
     input      [159:0] label_stack,
     output reg [1:0]   done,
+    output     [1:0]   ending,
+    output     [1:0]   ready,
+    input      [1:0]   accept,
     output     [3:0]   status,
     output reg [1:0]   pop,
     output     [39:0]  label,
@@ -32,28 +38,41 @@ module gw_lookup (
     input              lk_req_ready,
     input              lk_rsp_valid,
     input      [42:0]  lk_rsp_data,
-    output reg         lk_rsp_pop,
+    output             lk_rsp_pop,
     input              lk_up,
 
     // groups enable, then the byte swap of each context
     input      [2:0]   groups
 );
 
-    localparam [2:0] IDLE       = 3'd0,
-                     LABEL_REQ  = 3'd1,
-                     LABEL_WAIT = 3'd2,
-                     NEXT_ADDR  = 3'd3,
-                     HOP_REQ    = 3'd4,
-                     HOP_WAIT   = 3'd5,
-                     FINISH     = 3'd6,
-                     MEMBER     = 3'd7;
+    localparam [2:0] L_IDLE   = 3'd0,
+                     L_REQ    = 3'd1,
+                     L_WAIT   = 3'd2,
+                     L_MEMBER = 3'd3,
+                     L_ADDR   = 3'd4,
+                     L_HOLD   = 3'd5;
+
+    localparam [1:0] H_IDLE   = 2'd0,
+                     H_REQ    = 2'd1,
+                     H_WAIT   = 2'd2,
+                     H_FINISH = 2'd3;
 
     localparam [1:0] OK = 2'd0, LABEL_INVALID = 2'd1, HOP_INVALID = 2'd2, ABORTED = 2'd3;
 
-    reg  [2:0]  state [0:1];
+    // label stage
+    reg  [2:0]  l_state [0:1];
+    reg  [1:0]  l_result [0:1];
+    reg  [20:0] l_address [0:1];
+    reg  [13:0] l_hop_index [0:1];
+    reg         l_pop [0:1];
+    reg  [19:0] l_label [0:1];
+    reg         l_group [0:1];
+    reg  [31:0] l_hash [0:1];
+    reg  [1:0]  hash_wait;
+
+    // next-hop stage, whose registers are also the result
+    reg  [1:0]  h_state [0:1];
     reg  [1:0]  result [0:1];
-    reg  [13:0] hop_index [0:1];
-    reg  [20:0] address [0:1];
     reg         hop_type_ok [0:1];
     reg         group_read [0:1];
     reg  [19:0] label_out [0:1];
@@ -61,7 +80,6 @@ module gw_lookup (
     reg  [47:0] mac_out [0:1];
     reg  [31:0] ip_out [0:1];
     reg  [31:0] hash_out [0:1];
-    reg  [1:0]  hash_wait;
 
     // epoch
     // The core reset steps the epoch instead of clearing it, so a response
@@ -83,8 +101,16 @@ module gw_lookup (
     end
 
     // request taking and done placement
-    wire [1:0] take = req & {~phase, phase};
+    // A context's request is a one-cycle pulse in the cycle after its step,
+    // so it is taken as it comes, and phase stays off the request path.
+    wire [1:0] take = req;
     wire [1:0] deliver = {~phase, phase};
+
+`ifdef SIM
+    always @(posedge clk)
+        if (!rst && (req & {phase, ~phase}) != 2'b00)
+            $error("%m: request outside the cycle after its context's step");
+`endif
 
     // hash, shared because the two contexts are taken in different cycles
     wire        hash_valid;
@@ -103,18 +129,19 @@ module gw_lookup (
     );
 
     // response capture
+    // Every word is taken in the cycle it shows. The queue is show-ahead, so
+    // a pop tied to its own valid flag moves to the next word at once, and no
+    // logic of ours sits on that path.
     reg        rsp_valid;
     reg [40:0] rsp;
 
+    assign lk_rsp_pop = lk_rsp_valid;
+
     always @(posedge clk) begin
-        if (rst) begin
-            lk_rsp_pop <= 1'b0;
+        if (rst)
             rsp_valid <= 1'b0;
-        end else begin
-            // the entry still shows while our pop is applied, so skip that cycle
-            lk_rsp_pop <= lk_rsp_valid && !lk_rsp_pop;
-            rsp_valid <= lk_rsp_valid && !lk_rsp_pop;
-        end
+        else
+            rsp_valid <= lk_rsp_valid;
     end
 
     // the epoch is compared at capture, and lk_up again at decode, so an
@@ -122,7 +149,7 @@ module gw_lookup (
     reg        rsp_epoch_ok;
 
     always @(posedge clk)
-        if (lk_rsp_valid && !lk_rsp_pop) begin
+        if (lk_rsp_valid) begin
             rsp <= lk_rsp_data[40:0];
             rsp_epoch_ok <= lk_up && lk_rsp_data[42:41] == epoch;
         end
@@ -142,7 +169,7 @@ module gw_lookup (
     // 7, each rounded down. The add takes the member step and the window of
     // the sum, or of h for counts 1, 2, 4 and 8, the next-address step.
     wire        byte_high = rsp_context ? groups[2] : !groups[1];
-    wire [15:0] context_hash = rsp_context ? hash_out[1][31:16] : hash_out[0][31:16];
+    wire [15:0] context_hash = rsp_context ? l_hash[1][31:16] : l_hash[0][31:16];
     wire [7:0]  h = byte_high ? context_hash[15:8] : context_hash[7:0];
     wire [2:0]  count = rsp_word[2:0];
     wire        group_now = groups[0] && rsp_word[13];
@@ -208,22 +235,65 @@ module gw_lookup (
         member_context <= sel_context;
         if (!rst && rsp_current && !rsp_kind && group_now && hash_wait[rsp_context])
             $error("%m: label entry returned before the hash of its context");
-        if (!rst && state[0] == NEXT_ADDR && member_context != 1'b0)
+        if (!rst && l_state[0] == L_ADDR && member_context != 1'b0)
             $error("%m: member stage holds the other context at the next-address step");
-        if (!rst && state[1] == NEXT_ADDR && member_context != 1'b1)
+        if (!rst && l_state[1] == L_ADDR && member_context != 1'b1)
             $error("%m: member stage holds the other context at the next-address step");
+        if (!rst && ((take[0] && l_state[0] != L_IDLE) || (take[1] && l_state[1] != L_IDLE)))
+            $error("%m: request while the label stage is busy");
+        if (!rst && ((h_state[0] == H_REQ && l_state[0] == L_ADDR) || (h_state[1] == H_REQ && l_state[1] == L_ADDR)))
+            $error("%m: next-hop address overwritten before its read was granted");
+        if (!rst && done[0] && !accept[0])
+            $error("%m: lookup ended without the context's accept");
+        if (!rst && done[1] && !accept[1])
+            $error("%m: lookup ended without the context's accept");
     end
 `endif
 
-    // request arbitration
-    wire [1:0] want;
-    reg        favour;
-    wire [1:0] grant;
+    // stage hand-over
+    // A lookup leaves the label stage from the hold state, with its next-hop
+    // address in a register, as soon as the next-hop stage is free. The hash
+    // must be in, which matters only for a lookup aborted at its take.
+    wire [1:0] h_free;
+    wire [1:0] move;
 
-    assign want[0] = state[0] == LABEL_REQ || state[0] == HOP_REQ;
-    assign want[1] = state[1] == LABEL_REQ || state[1] == HOP_REQ;
-    assign grant[0] = lk_req_ready && lk_up && want[0] && (!want[1] || !favour);
-    assign grant[1] = lk_req_ready && lk_up && want[1] && (!want[0] || favour);
+    genvar r;
+    generate
+        for (r = 0; r < 2; r = r + 1) begin : hand_over
+            assign h_free[r] = h_state[r] == H_IDLE;
+            assign move[r] = h_free[r] && l_state[r] == L_HOLD && !hash_wait[r];
+            assign ready[r] = l_state[r] == L_IDLE || move[r];
+        end
+    endgenerate
+
+    // request arbitration
+    // A label read is offered in the cycle that takes the request and a
+    // next-hop read in the cycle that the lookup enters the next-hop stage.
+    // Next-hop reads go first, and the contexts take turns. The pick does not
+    // wait for the crossing's ready flags, which come from the far side of the
+    // die, so they only gate the grant and the request valid. A stage that
+    // loses the port keeps its address in a request state.
+    wire [1:0]  offer_label;
+    wire [1:0]  offer_hop;
+    reg         favour;
+    wire [1:0]  pick_label;
+    wire [1:0]  pick_hop;
+    wire        port_open = lk_req_ready && lk_up;
+    wire [1:0]  grant_label = pick_label & {2{port_open}};
+    wire [1:0]  grant_hop = pick_hop & {2{port_open}};
+    wire [1:0]  grant = grant_label | grant_hop;
+
+    generate
+        for (r = 0; r < 2; r = r + 1) begin : offer
+            assign offer_label[r] = (l_state[r] == L_IDLE && take[r]) || l_state[r] == L_REQ;
+            assign offer_hop[r] = h_state[r] == H_REQ || (move[r] && l_result[r] == OK);
+        end
+    endgenerate
+
+    assign pick_hop[0] = offer_hop[0] && (!offer_hop[1] || !favour);
+    assign pick_hop[1] = offer_hop[1] && (!offer_hop[0] || favour);
+    assign pick_label[0] = !(|offer_hop) && offer_label[0] && (!offer_label[1] || !favour);
+    assign pick_label[1] = !(|offer_hop) && offer_label[1] && (!offer_label[0] || favour);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -236,89 +306,142 @@ module gw_lookup (
         end
     end
 
-    always @(posedge clk)
-        if (grant[1])
-            lk_req_data <= {epoch, 1'b1, state[1] == HOP_REQ, address[1]};
-        else
-            lk_req_data <= {epoch, 1'b0, state[0] == HOP_REQ, address[0]};
+    // Both addresses come straight from registers. The context keeps the
+    // label stack until the label stage takes its next request, and the
+    // next-hop address stays in the label stage until the next lookup's
+    // next-address step, which is long after the next-hop read is granted.
+    wire        pick_context = pick_label[1] | pick_hop[1];
+    wire        pick_kind = |pick_hop;
 
-    // context state machines
+    always @(posedge clk)
+        lk_req_data <= {epoch, pick_context, pick_kind,
+                        pick_kind ? l_address[pick_context] : {1'b0, label_stack[80*pick_context+60 +: 20]}};
+
+    // done placement
+    // A lookup ends in its context's step cycle and only when the context can
+    // move its frame on, so the next-hop registers hold the result until then.
+    // ending is set in the cycle before, so the context can hand over its
+    // next frame with the done.
+    wire [1:0] hop_last;
+
+    generate
+        for (r = 0; r < 2; r = r + 1) begin : finish
+            assign hop_last[r] = rsp_current && rsp_context == r && rsp_kind && rsp_last;
+            assign ending[r] = deliver[r] && accept[r] &&
+                               (h_state[r] == H_FINISH || (h_state[r] == H_WAIT && hop_last[r]));
+        end
+    endgenerate
+
+    // stage state machines
     integer c;
 
     always @(posedge clk) begin
         if (rst) begin
-            for (c = 0; c < 2; c = c + 1)
-                state[c] <= IDLE;
+            for (c = 0; c < 2; c = c + 1) begin
+                l_state[c] <= L_IDLE;
+                h_state[c] <= H_IDLE;
+            end
             done <= 2'b00;
             hash_wait <= 2'b00;
         end else begin
             for (c = 0; c < 2; c = c + 1) begin
                 done[c] <= 1'b0;
 
-                if (take[c] && state[c] == IDLE)
+                if (take[c] && l_state[c] == L_IDLE)
                     hash_wait[c] <= 1'b1;
                 else if (hash_valid && hash_tag == c[0])
                     hash_wait[c] <= 1'b0;
 
-                case (state[c])
-                    IDLE:
+                case (l_state[c])
+                    L_IDLE:
                         if (take[c])
-                            state[c] <= lk_up ? LABEL_REQ : FINISH;
-                    LABEL_REQ:
-                        if (grant[c])
-                            state[c] <= LABEL_WAIT;
-                    LABEL_WAIT:
+                            l_state[c] <= !lk_up ? L_HOLD : grant_label[c] ? L_WAIT : L_REQ;
+                    L_REQ:
+                        if (grant_label[c])
+                            l_state[c] <= L_WAIT;
+                    L_WAIT:
                         if (rsp_current && rsp_context == c[0] && !rsp_kind)
-                            state[c] <= rsp_word[35] ? MEMBER : FINISH;
-                    MEMBER:
-                        state[c] <= NEXT_ADDR;
-                    NEXT_ADDR:
-                        state[c] <= HOP_REQ;
-                    HOP_REQ:
-                        if (grant[c])
-                            state[c] <= HOP_WAIT;
-                    HOP_WAIT:
-                        if (rsp_current && rsp_context == c[0] && rsp_kind && rsp_last)
-                            state[c] <= FINISH;
-                    FINISH:
-                        if (deliver[c] && !hash_wait[c]) begin
-                            done[c] <= 1'b1;
-                            state[c] <= IDLE;
-                        end
+                            l_state[c] <= rsp_word[35] ? L_MEMBER : L_HOLD;
+                    L_MEMBER:
+                        l_state[c] <= L_ADDR;
+                    L_ADDR:
+                        l_state[c] <= L_HOLD;
+                    L_HOLD:
+                        if (move[c])
+                            l_state[c] <= L_IDLE;
                     default:
-                        state[c] <= IDLE;
+                        l_state[c] <= L_IDLE;
                 endcase
 
-                // a falling crossing ends every lookup still waiting on it
-                if (!lk_up && state[c] != IDLE && state[c] != FINISH)
-                    state[c] <= FINISH;
+                case (h_state[c])
+                    H_IDLE:
+                        if (move[c])
+                            h_state[c] <= !lk_up || l_result[c] != OK ? H_FINISH :
+                                          grant_hop[c] ? H_WAIT : H_REQ;
+                    H_REQ:
+                        if (grant_hop[c])
+                            h_state[c] <= H_WAIT;
+                    H_WAIT:
+                        if (hop_last[c]) begin
+                            done[c] <= ending[c];
+                            h_state[c] <= ending[c] ? H_IDLE : H_FINISH;
+                        end
+                    default:
+                        if (ending[c]) begin
+                            done[c] <= 1'b1;
+                            h_state[c] <= H_IDLE;
+                        end
+                endcase
+
+                // a falling crossing ends every read still waiting on it
+                if (!lk_up) begin
+                    if (l_state[c] == L_REQ || l_state[c] == L_WAIT || l_state[c] == L_MEMBER)
+                        l_state[c] <= L_HOLD;
+                    if (h_state[c] == H_REQ || h_state[c] == H_WAIT)
+                        h_state[c] <= H_FINISH;
+                end
             end
         end
     end
 
-    // result fields
+    // stage fields
     integer k;
 
     always @(posedge clk) begin
         for (k = 0; k < 2; k = k + 1) begin
-            if (state[k] == IDLE && take[k]) begin
-                address[k] <= {1'b0, label_stack[80*k+60 +: 20]};
-                result[k] <= lk_up ? OK : ABORTED;
-            end
+            if (l_state[k] == L_IDLE && take[k])
+                l_result[k] <= lk_up ? OK : ABORTED;
 
-            if (state[k] == LABEL_WAIT && rsp_current && rsp_context == k[0] && !rsp_kind) begin
-                pop[k] <= rsp_word[34];
-                label_out[k] <= rsp_word[33:14];
-                hop_index[k] <= rsp_word[13:0];
-                group_read[k] <= group_now;
+            if (l_state[k] == L_WAIT && rsp_current && rsp_context == k[0] && !rsp_kind) begin
+                l_pop[k] <= rsp_word[34];
+                l_label[k] <= rsp_word[33:14];
+                l_hop_index[k] <= rsp_word[13:0];
+                l_group[k] <= group_now;
                 if (!rsp_word[35])
-                    result[k] <= LABEL_INVALID;
+                    l_result[k] <= LABEL_INVALID;
             end
 
-            if (state[k] == NEXT_ADDR)
-                address[k] <= {1'b1, 4'd0, hop_index[k][13:3], hop_low, 2'd0};
+            if (l_state[k] == L_ADDR)
+                l_address[k] <= {1'b1, 4'd0, l_hop_index[k][13:3], hop_low, 2'd0};
 
-            if (state[k] == HOP_WAIT && rsp_current && rsp_context == k[0] && rsp_kind) begin
+            // a held label of the old epoch must not lead to a next-hop read
+            if (!lk_up && (l_state[k] == L_REQ || l_state[k] == L_WAIT || l_state[k] == L_MEMBER ||
+                           l_state[k] == L_ADDR || (l_state[k] == L_HOLD && l_result[k] == OK)))
+                l_result[k] <= ABORTED;
+
+            if (hash_valid && hash_tag == k[0])
+                l_hash[k] <= hash_value;
+
+            // hand-over into the next-hop stage
+            if (move[k]) begin
+                result[k] <= !lk_up ? ABORTED : l_result[k];
+                pop[k] <= l_pop[k];
+                label_out[k] <= l_label[k];
+                group_read[k] <= l_group[k];
+                hash_out[k] <= l_hash[k];
+            end
+
+            if (h_state[k] == H_WAIT && rsp_current && rsp_context == k[0] && rsp_kind) begin
                 case (rsp_index)
                     2'd0: begin
                         hop_type_ok[k] <= group_read[k] ? type_member : type_unicast;
@@ -332,11 +455,8 @@ module gw_lookup (
                     result[k] <= (rsp_index == 2'd0 ? (group_read[k] ? type_member : type_unicast) : hop_type_ok[k]) ? OK : HOP_INVALID;
             end
 
-            if (!lk_up && state[k] != IDLE && state[k] != FINISH)
+            if (!lk_up && (h_state[k] == H_REQ || h_state[k] == H_WAIT))
                 result[k] <= ABORTED;
-
-            if (hash_valid && hash_tag == k[0])
-                hash_out[k] <= hash_value;
         end
     end
 

@@ -105,6 +105,9 @@ module gw_pipeline #(
     wire [1:0]   lk_req;
     wire [159:0] lk_stack;
     wire [1:0]   lk_done;
+    wire [1:0]   lk_ending;
+    wire [1:0]   lk_ready;
+    wire [1:0]   lk_accept;
     wire [3:0]   lk_status;
     wire [1:0]   lk_pop;
     wire [39:0]  lk_label;
@@ -151,6 +154,9 @@ module gw_pipeline #(
         .lk_stack     (lk_stack[79:0]),
         .lk_depth     (lk_depth[2:0]),
         .lk_done      (lk_done[0]),
+        .lk_ending    (lk_ending[0]),
+        .lk_ready     (lk_ready[0]),
+        .lk_accept    (lk_accept[0]),
         .lk_status    (lk_status[1:0]),
         .lk_pop       (lk_pop[0]),
         .lk_label     (lk_label[19:0]),
@@ -192,6 +198,9 @@ module gw_pipeline #(
         .lk_stack     (lk_stack[159:80]),
         .lk_depth     (lk_depth[5:3]),
         .lk_done      (lk_done[1]),
+        .lk_ending    (lk_ending[1]),
+        .lk_ready     (lk_ready[1]),
+        .lk_accept    (lk_accept[1]),
         .lk_status    (lk_status[3:2]),
         .lk_pop       (lk_pop[1]),
         .lk_label     (lk_label[39:20]),
@@ -219,6 +228,9 @@ module gw_pipeline #(
         .req          (lk_req),
         .label_stack  (lk_stack),
         .done         (lk_done),
+        .ending       (lk_ending),
+        .ready        (lk_ready),
+        .accept       (lk_accept),
         .status       (lk_status),
         .pop          (lk_pop),
         .label        (lk_label),

@@ -1,10 +1,13 @@
 // SRAM arbiter: least recently granted first over the four lookup request
-// queues and the host command queue, one whole entry per grant. A lookup is eligible only when its
+// queues, one whole entry per grant, and the host command queue only when no
+// lookup queue holds an eligible read or the host has waited HOST_WAIT cycles. A lookup is eligible only when its
 // response queue has room for every word of the entry on top of the words
 // already granted and not yet written back, so a reader that stops popping
 // only stops itself. Eligibility and the grant are both registered, and the
 // grant selects the queue heads that the controller loads in the next cycle.
-module gw_sram_arb (
+module gw_sram_arb #(
+    parameter HOST_WAIT = 511
+) (
     input              clk,
     input              rst,
     input              hold,
@@ -161,32 +164,63 @@ module gw_sram_arb (
     always @(posedge clk)
         short[4] <= 1'b0;
 
-    // Least recently granted first. ahead[i][j] (i < j) is set while i goes
-    // before j, and a grant moves its requester behind all others.
-    reg  [4:0] ahead [0:4];
+    // host age
+    // The host goes last, so that a lookup read never waits for a table
+    // write or a clear word. A queue masked after its grant still holds its
+    // eligible read, so the host cannot slip into the mask either. The host
+    // goes first once it has waited HOST_WAIT cycles, which is longer than any
+    // run of eligible lookup reads can last.
+    reg  [8:0] host_age;
+    reg        host_due;
+
+    always @(posedge clk)
+        if (rst) begin
+            host_age <= 9'd0;
+            host_due <= 1'b0;
+        end else begin
+            if (grant[4] || !eligible[4])
+                host_age <= 9'd0;
+            else if (!host_due)
+                host_age <= host_age + 9'd1;
+            host_due <= !grant[4] && eligible[4] && host_age >= HOST_WAIT - 1;
+        end
+
+    // Least recently granted first among the lookups. ahead[i][j] (i < j) is
+    // set while i goes before j, and a grant moves its requester behind all
+    // others.
+    reg  [3:0] ahead [0:3];
     // The pick is cut at a kept net, so the grant and the short flag of the
     // winner each take only a few LUT levels after it.
+    // The host is a candidate only when it may win, so that every cycle with
+    // a candidate has a winner and starts a burst.
     reg  [4:0] granted;
-    wire [4:0] candidate = eligible & ~grant & ~granted;
+    wire       host_gate = host_due | ~|eligible[3:0];
+    wire [4:0] candidate = eligible & ~grant & ~granted & {host_gate, 4'b1111};
     (* keep *)
-    reg  [4:0] unbeaten;
+    reg  [3:0] unbeaten;
     integer    m, n;
     always @(*)
-        for (m = 0; m < 5; m = m + 1) begin
-            unbeaten[m] = 1'b1;
-            for (n = 0; n < 5; n = n + 1)
+        for (m = 0; m < 4; m = m + 1) begin
+            unbeaten[m] = ~(host_due & candidate[4]);
+            for (n = 0; n < 4; n = n + 1)
                 if (n < m)
                     unbeaten[m] = unbeaten[m] & (~candidate[n] | ~ahead[n][m]);
                 else if (n > m)
                     unbeaten[m] = unbeaten[m] & (~candidate[n] | ahead[m][n]);
         end
 
-    wire [4:0] first = candidate & unbeaten;
+    wire [4:0] first = candidate & {1'b1, unbeaten};
+
+`ifdef SIM
+    always @(posedge clk)
+        if (!rst && candidate != 5'd0 && first == 5'd0)
+            $error("%m: a candidate without a winner");
+`endif
 
     genvar j;
     generate
-        for (i = 0; i < 5; i = i + 1) begin : order
-            for (j = 0; j < 5; j = j + 1) begin : pair
+        for (i = 0; i < 4; i = i + 1) begin : order
+            for (j = 0; j < 4; j = j + 1) begin : pair
                 if (j > i) begin : kept
                     always @(posedge clk)
                         if (rst)

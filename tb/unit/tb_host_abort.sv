@@ -269,7 +269,7 @@ module tb_host_abort;
     reg     done_seen = 0;
     reg     host_went_down = 0;
     reg     written_down = 0;
-    longint go_time = 0, reset_time = 0, grant_time = 0, abort_time = 0, abort_time_floor = 0;
+    longint go_time = 0, reset_time = 0, grant_time = 0, abort_time = 0, abort_time_floor = 0, applied_time = 0, handover_time = 0;
     integer busy_cycles = 0;
 
     // Sampled on the edge itself, because the crossing's ready falls
@@ -282,6 +282,7 @@ module tb_host_abort;
             end
             if (registers.host_cmd_valid && host_cmd_ready && !handover_seen) begin
                 handover_seen = 1;
+                handover_time = $time;
                 if (!dut.command.wr_ready) handover_dropped = 1;
                 else handover_next = 1;
             end
@@ -304,6 +305,7 @@ module tb_host_abort;
                 grant_time = $time;
             end
             if (dut.reply.wr_take) done_written = 1;
+            if (dut.control_rst && applied_time == 0) applied_time = $time;
         end
 
     // one command against a soft reset off sram_clk cycles after the launch edge
@@ -338,6 +340,8 @@ module tb_host_abort;
         written_down = 0;
         busy_cycles = 0;
         abort_time = 0;
+        applied_time = 0;
+        handover_time = 0;
         abort_time_floor = $time;
         done_after = -1;
 
@@ -403,6 +407,9 @@ module tb_host_abort;
             fail($sformatf("%s: entry changed without a grant", where));
         if (granted && abort_time != 0 && grant_time > abort_time)
             fail($sformatf("%s: burst granted %0d ps after TBL_STATUS showed aborted", where, grant_time - abort_time));
+        if (granted && applied_time != 0 && handover_time != 0 && handover_time < applied_time &&
+            grant_time > applied_time)
+            fail($sformatf("%s: burst granted %0d ps after the SRAM reset was applied", where, grant_time - applied_time));
         if (status[1] && !done_seen)
             fail($sformatf("%s: done with no response at the register file", where));
 

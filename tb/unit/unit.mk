@@ -70,5 +70,5 @@ unit-host-abort-selftest: $(UNIT_OUT)/abort/Vtb_host_abort
 	    && echo "unit-host-abort fails when the register file misses the crossing's fall, as it must"
 	grep -q "^FAIL .*: entry mixed" $(UNIT_OUT)/abort_tear.log \
 	    && echo "unit-host-abort fails on a torn entry, as it must"
-	grep -q "^FAIL .*: burst granted .* after TBL_STATUS showed aborted" $(UNIT_OUT)/abort_keep_command.log \
+	grep -Eq "^FAIL .*: burst granted .* after (TBL_STATUS showed aborted|the SRAM reset was applied)" $(UNIT_OUT)/abort_keep_command.log \
 	    && echo "unit-host-abort fails when an aborted command is still granted, as it must"
