@@ -1475,6 +1475,8 @@ def register_cases():
     CASES.extend(rate_cases(VARIANTS))
     from gencontention import contention_cases
     CASES.extend(contention_cases(VARIANTS))
+    from genrunts import runt_cases
+    CASES.extend(runt_cases(VARIANTS))
 
 
 def main():

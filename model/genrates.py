@@ -20,6 +20,15 @@ MIX_RING_SPARE = 8
 EDGE_MARGIN_NS = 200.0
 # smallest core frame that holds four entries and the payload tag
 CORE_STACK4_LENGTH = 65
+# ring words that the egress can have read ahead of its wire (TX FIFO and the
+# words in flight to it)
+TX_AHEAD_WORDS = 20
+# A ring left full by a refused word holds the tail of one frame and at least
+# one whole frame, so its words take this many wire bytes more than 4 a word.
+DROP_TAIL_BYTES = 16 + 24
+# Frames behind a refused one that can still find the wire idle. Each commit
+# adds 28 byte times to the wire, and seven of them outweigh the 2 us latency.
+IDLE_BEHIND = 10
 
 
 # streams
@@ -80,6 +89,25 @@ def mixed_stream(net, phase, port, egress, duration_ns, filler):
             depth = core_depth(length, rng)
         spec = base.either(net, phase, port, egress=egress, length=length, depth=depth, pop=False, gap=0,
                            label=label)
+        if len(spec.data) != length:
+            raise ValueError("frame of port %d is %d bytes, not %d" % (port, len(spec.data), length))
+        index += 1
+    if abs(phase.stream_end(port) - end) > 1.0:
+        raise ValueError("stream of port %d ends at %.1f ns, not %.1f ns" % (port, phase.stream_end(port), end))
+
+
+def overload_stream(net, phase, port, egress, duration_ns):
+    """Mixed sizes at line rate, every label routed to `egress`, so that the
+    ring alone chooses which frames are dropped."""
+    rng = net.rng
+    byte = phase.byte_ns(port)
+    end = 0.0
+    index = 0
+    while end < duration_ns:
+        length = mixed_length(rng)
+        end += ((12 if index else 0) + 8 + length + 4) * byte
+        spec = base.either(net, phase, port, egress=egress, length=length, depth=rng.randrange(1, 5), pop=False,
+                           gap=0)
         if len(spec.data) != length:
             raise ValueError("frame of port %d is %d bytes, not %d" % (port, len(spec.data), length))
         index += 1
@@ -189,6 +217,114 @@ def add_fanin_drops(phase, sources, egress, before):
     phase.bound(address, base_count + sent_low, base_count + sent_high)
 
 
+def first_refusal(frames, egress):
+    """Time by which the ring of a stream that overloads its egress port has
+    surely refused a word. Until the first refusal every frame is committed
+    within COMMIT_NS of its end, the egress wire cannot have sent more than a
+    wire that sends every frame from its end on, back to back, and the egress
+    reads at most TX_AHEAD_WORDS ahead of its wire. The first commit that would
+    leave more than a ring of unread words marks the time."""
+    schedule = []
+    free = 0.0
+    for spec in frames:
+        start = max(spec.end, free)
+        free = start + wire_ns(base.egress_length(spec, egress))
+        # the first word follows the 8-byte preamble
+        schedule.append((start + 8 * BYTE_NS, math.ceil(base.egress_length(spec, egress) / 4)))
+    committed = 0
+    whole = 0
+    done = 0
+    for spec in frames:
+        committed += math.ceil(base.egress_length(spec, egress) / 4)
+        at = spec.end + COMMIT_NS
+        while done < len(schedule) and schedule[done][0] + schedule[done][1] * 4 * BYTE_NS <= at:
+            whole += schedule[done][1]
+            done += 1
+        partial = 0
+        if done < len(schedule):
+            first, words = schedule[done]
+            partial = min(words, max(0, math.floor((at - first) / (4 * BYTE_NS))))
+        if committed - whole - partial - TX_AHEAD_WORDS > reg.RING_WORDS:
+            return at
+    raise ValueError("the stream of port %d never surely fills its ring" % frames[0].port)
+
+
+def drop_idle(frames, index, egress, byte, latency_ns):
+    """Longest idle time of the egress wire that a refused word of frame
+    `index` can leave before a later frame of the stream starts.
+
+    If the refused word is word j of the frame, the ring still holds 1,023 - j
+    words of committed frames, which keep the wire busy, and the ingress byte
+    that completed the word came 4 j - 16 byte times after the frame's first
+    preamble byte. A later frame k starts at most latency_ns after its end,
+    and every committed frame before it adds its own wire time. The bound is
+    linear in j, so its larger end is taken."""
+    dropped = frames[index]
+    words = math.ceil(base.egress_length(dropped, egress) / 4)
+    worst = 0.0
+    for j in (0, words - 1):
+        refused = dropped.start + (4 * j - 16) * byte
+        busy = refused + (4 * (reg.RING_WORDS - 1 - j) + DROP_TAIL_BYTES) * BYTE_NS
+        for later in frames[index + 1:index + 1 + IDLE_BEHIND]:
+            worst = max(worst, later.end + latency_ns - busy)
+            busy += wire_ns(base.egress_length(later, egress))
+    return worst
+
+
+def add_wire_floor(phase, port, egress, latency_ns):
+    """Wire record of an egress port that a stream of mixed sizes overloads.
+    The window starts when the ring has surely refused a word, and from then
+    on the wire idles only after a refused word, by at most drop_idle. The
+    record's floor charges every frame of the window with its drop_idle, and
+    the span between the first and last start in the window is at least the
+    window less one longest frame and one longest idle at each end."""
+    frames = phase.frames[port]
+    if any(len(spec.egress.get(egress, [])) != 1 for spec in frames):
+        raise ValueError("stream of port %d does not reach port %d alone" % (port, egress))
+    byte = phase.byte_ns(port)
+    from_ns = math.ceil(max(base.RATE_SETTLE_NS, first_refusal(frames, egress)))
+    to_ns = math.floor(frames[-1].end)
+    idles = [drop_idle(frames, index, egress, byte, latency_ns) for index in range(len(frames))]
+    charged = sum(idle for spec, idle in zip(frames, idles)
+                  if spec.end + latency_ns + IDLE_BEHIND * wire_ns(reg.MAX_FRAME) > from_ns and spec.start < to_ns)
+    span = to_ns - from_ns - 2 * (wire_ns(reg.MAX_FRAME + 28) + max(idles))
+    floor = 1.0 - charged / span
+    # one millionth either way for the rounding of the measured share
+    phase.wires.append((egress, from_ns, to_ns, math.floor(floor * 1e6) - 1, 1000001))
+    return floor, charged, sum(1 for idle in idles if idle > 0)
+
+
+def add_balances(phase, port, egress, before):
+    """Records that tie the counters of `port` and its single egress port to
+    the frames seen on the wire. The port's good frames equal the sum of its
+    context counters, and the context's forwarded count and the egress port's
+    frames sent each grow by exactly the frames that the egress sent."""
+    context = reg.context_index(port)
+    reasons = [reg.context_counter(context, k) for k in range(reg.TOO_SHORT + 1)]
+    phase.balances.append([reg.port_counter(port, reg.RX_GOOD)] + reasons)
+    for address in (reg.context_counter(context, reg.FORWARDED), reg.port_counter(egress, reg.TX_FRAMES)):
+        known(before, address, phase)
+        phase.sent.append((address, egress, before.get(address, (0, 0))[0]))
+
+
+def render_extra(case, phase):
+    """Render the case with the wire, balance and sent records of `phase`
+    at the end of that phase, which the case builder does not write itself."""
+    render = case.render
+
+    def rendered():
+        lines = render().splitlines()
+        extra = ["wire %d %d %d %d %d" % record for record in phase.wires]
+        extra += ["balance " + " ".join("%04x" % address for address in addresses) for addresses in phase.balances]
+        extra += ["sent %04x %d %d" % record for record in phase.sent]
+        at = lines.index("phase %s" % phase.name) + 1
+        while at < len(lines) and not lines[at].startswith("phase "):
+            at += 1
+        return "\n".join(lines[:at] + extra + lines[at:]) + "\n"
+
+    case.render = rendered
+
+
 def stored_length(spec, length):
     """Bytes that a forwarded frame takes in its ring. The transmitter pads a
     decapsulated frame, so the ring holds it unpadded."""
@@ -245,6 +381,32 @@ def case_mixed(name, variant, seed, duration_ns):
         for spec in phase.frames[port]:
             if spec.ctx not in ({reg.FORWARDED}, {reg.LABEL_INVALID}) or spec.tx_maybe:
                 raise ValueError("frame of port %d may be lost: %s" % (port, sorted(spec.ctx, key=str)))
+    return case
+
+
+def case_overload(name, variant, seed, duration_ns):
+    case, net, rng = rate_case(name, variant, seed,
+                               "all eight ports at line rate in both directions with mixed sizes, every "
+                               "MPLS frame routed, so the rings of the core ports choose the drops")
+    phase = case.phase("overload")
+    phase.overloaded = set(CORE_PORTS)
+    phase.wires, phase.balances, phase.sent = [], [], []
+    filler = net.special["unknown"]
+    for port in range(8):
+        if port in MPLS_PORTS:
+            overload_stream(net, phase, port, opposite(port), duration_ns)
+        else:
+            mixed_stream(net, phase, port, opposite(port), duration_ns, filler)
+
+    before = base.evaluate_through(case, phase)
+    for port in range(8):
+        egress = opposite(port)
+        if port in MPLS_PORTS:
+            add_wire_floor(phase, port, egress, base.LATENCY_NS)
+        else:
+            add_mixed_rate(phase, port, egress)
+        add_balances(phase, port, egress, before)
+    render_extra(case, phase)
     return case
 
 
@@ -364,5 +526,6 @@ def rate_cases(variants):
             ("long_ratestack4_" + tag, lambda n, v=variant, s=seed: case_stack4(n, v, s + 72, duration)),
             ("long_rategroups_" + tag, lambda n, v=variant, s=seed: case_groups(n, v, s + 73, duration)),
             ("long_fanin_" + tag, lambda n, v=variant, s=seed: case_fanin(n, v, s + 74, duration)),
+            ("long_rateover_" + tag, lambda n, v=variant, s=seed: case_overload(n, v, s + 75, duration)),
         ]
     return cases

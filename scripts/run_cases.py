@@ -78,12 +78,13 @@ def run_one(binary, path, log_dir, timeout, extra):
     return name, verdict, reason, wall, sim_ns
 
 
-def rate_lines(log_path):
-    """The testbench's TBRATE lines, one per rate record checked."""
+def rate_lines(log_path, kind="TBRATE"):
+    """The testbench's TBRATE lines, one per rate record checked, or its
+    TBWIRE lines, one per wire record."""
     if not os.path.exists(log_path):
         return []
     with open(log_path, errors="replace") as log:
-        return [line[len("TBRATE "):].strip() for line in log if line.startswith("TBRATE ")]
+        return [line[len(kind) + 1:].strip() for line in log if line.startswith(kind + " ")]
 
 
 def count_records(path, kind):
@@ -115,14 +116,19 @@ def command_run(args):
     rates = []
     log_dirs = {case_name(job[1]): job[2] for job in jobs if job is not None}
     rate_records = {case_name(job[1]): count_records(job[1], "rate") for job in jobs if job is not None}
+    wire_records = {case_name(job[1]): count_records(job[1], "wire") for job in jobs if job is not None}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_one, job[0], job[1], job[2], args.timeout, args.plusarg or [])
                    for job in jobs if job is not None]
         for future in futures:
             name, ok, reason, wall, sim_ns = future.result()
-            measured = rate_lines(os.path.join(log_dirs[name], name + ".log"))
+            log_path = os.path.join(log_dirs[name], name + ".log")
+            measured = rate_lines(log_path)
+            wires = rate_lines(log_path, "TBWIRE")
             if ok and len(measured) != rate_records[name]:
                 ok, reason = False, "%d rate records but %d TBRATE lines" % (rate_records[name], len(measured))
+            if ok and len(wires) != wire_records[name]:
+                ok, reason = False, "%d wire records but %d TBWIRE lines" % (wire_records[name], len(wires))
             if ok:
                 passed += 1
                 print("PASS %s" % name, flush=True)
@@ -132,6 +138,9 @@ def command_run(args):
             for line in measured:
                 print("  rate %s" % line, flush=True)
                 rates.append("%-24s %s" % (name, line))
+            for line in wires:
+                print("  wire %s" % line, flush=True)
+                rates.append("%-24s wire %s" % (name, line))
             cycles = sim_ns / 8.0
             summary.append("%-40s %-4s sim %10.1f us  wall %8.1f s  %9.0f core_clk cycles/s%s"
                            % (name, "PASS" if ok else "FAIL", sim_ns / 1000.0, wall,

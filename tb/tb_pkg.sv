@@ -53,6 +53,8 @@ package tb_pkg;
     realtime ingress_end [8][$];
     longint  latency_limit;
     int      latency_line;
+    // limits of single source ports from the latency record, -1 where latency_limit applies
+    longint  source_limit [8];
 
     typedef struct {
         longint  frames;
@@ -63,6 +65,9 @@ package tb_pkg;
     } latency_t;
 
     latency_t phase_idle, phase_all, case_idle, case_all;
+    latency_t source_idle [8];
+    latency_t source_case [8];
+    bit       source_used;
 
     function automatic void add_latency(ref latency_t stats, input realtime value, input int line,
                                         input int port, input int source);
@@ -90,6 +95,7 @@ package tb_pkg;
                                          realtime before_end);
         realtime arrival, value;
         bit      idle;
+        longint  limit;
         if (rec.index >= ingress_end[source].size()) begin
             fail($sformatf("phase %s port %0d: frame of line %0d left before frame %0d of port %0d ended",
                            phase_name, port, rec.line, rec.index, source));
@@ -104,9 +110,12 @@ package tb_pkg;
         if (!idle) return;
         add_latency(phase_idle, value, rec.line, port, source);
         add_latency(case_idle, value, rec.line, port, source);
-        if (latency_limit >= 0 && value > real'(latency_limit))
+        add_latency(source_idle[source], value, rec.line, port, source);
+        add_latency(source_case[source], value, rec.line, port, source);
+        limit = source_limit[source] >= 0 ? source_limit[source] : latency_limit;
+        if (limit >= 0 && value > real'(limit))
             fail($sformatf("phase %s port %0d src %0d: frame of line %0d left %0.1f ns after its ingress frame with the port idle, over the %0d ns of line %0d",
-                           phase_name, port, source, rec.line, value, latency_limit, latency_line));
+                           phase_name, port, source, rec.line, value, limit, latency_line));
     endfunction
 
     // host port and event records of a phase

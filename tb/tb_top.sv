@@ -254,7 +254,24 @@ module tb_top;
         longint high;
     } rate_t;
 
+    typedef struct {
+        int        line;
+        bit [15:0] total;
+        bit [15:0] parts[$];
+    } balance_t;
+
+    typedef struct {
+        int        line;
+        bit [15:0] address;
+        int        port;
+        longint    base;
+    } sent_t;
+
     rate_t    rate_list[$];
+    // a wire record has the fields of a rate record, its range in millionths of the wire
+    rate_t    wire_list[$];
+    balance_t balance_list[$];
+    sent_t    sent_list[$];
     spi_rec   spi_list[$];
     event_rec event_list[$];
     count_rec count_list[$];
@@ -271,8 +288,12 @@ module tb_top;
         count_list.delete();
         mdio_list.delete();
         rate_list.delete();
+        wire_list.delete();
+        balance_list.delete();
+        sent_list.delete();
         watch.clear();
         latency_limit = -1;
+        foreach (source_limit[p]) source_limit[p] = -1;
         foreach (stream_bytes[p]) stream_bytes[p] = 0;
         stream_ns = 0;
 
@@ -420,6 +441,21 @@ module tb_top;
                     if (latency_limit >= 0) fail($sformatf("line %0d: second latency record in a phase", line));
                     latency_limit = decimal(tokens[1], line);
                     latency_line  = line;
+                    if (latency_limit <= 0) fail($sformatf("line %0d: bad latency", line));
+                    // SRC=NS gives source port SRC a limit of its own
+                    for (int i = 2; i < tokens.size(); i++) begin
+                        int equals = -1;
+                        int source;
+                        for (int k = 0; k < tokens[i].len(); k++)
+                            if (tokens[i][k] == "=" && equals < 0) equals = k;
+                        if (equals < 1) fail($sformatf("line %0d: bad source latency '%s'", line, tokens[i]));
+                        source = port_number(tokens[i].substr(0, equals - 1), line);
+                        if (source_limit[source] >= 0)
+                            fail($sformatf("line %0d: second latency of source %0d", line, source));
+                        source_limit[source] = decimal(tokens[i].substr(equals + 1, tokens[i].len() - 1), line);
+                        if (source_limit[source] <= 0) fail($sformatf("line %0d: bad latency", line));
+                        source_used = 1;
+                    end
                 end
 
                 "mdio": begin
@@ -458,6 +494,40 @@ module tb_top;
                     if (rec.from_ns < 0 || rec.to_ns <= rec.from_ns || rec.low > rec.high)
                         fail($sformatf("line %0d: bad rate window or range", line));
                     rate_list.push_back(rec);
+                end
+
+                "wire": begin
+                    rate_t rec;
+                    need(tokens, 6, line);
+                    rec.line    = line;
+                    rec.port    = port_number(tokens[1], line);
+                    rec.from_ns = decimal(tokens[2], line);
+                    rec.to_ns   = decimal(tokens[3], line);
+                    rec.low     = decimal(tokens[4], line);
+                    rec.high    = decimal(tokens[5], line);
+                    if (rec.from_ns < 0 || rec.to_ns <= rec.from_ns || rec.low < 0 || rec.low > rec.high)
+                        fail($sformatf("line %0d: bad wire window or range", line));
+                    wire_list.push_back(rec);
+                end
+
+                "balance": begin
+                    balance_t rec;
+                    need(tokens, 3, line);
+                    rec.line  = line;
+                    rec.total = 16'(hexadecimal(tokens[1], line));
+                    for (int i = 2; i < tokens.size(); i++)
+                        rec.parts.push_back(16'(hexadecimal(tokens[i], line)));
+                    balance_list.push_back(rec);
+                end
+
+                "sent": begin
+                    sent_t rec;
+                    need(tokens, 4, line);
+                    rec.line    = line;
+                    rec.address = 16'(hexadecimal(tokens[1], line));
+                    rec.port    = port_number(tokens[2], line);
+                    rec.base    = decimal(tokens[3], line);
+                    sent_list.push_back(rec);
                 end
 
                 "variant", "ppm":
@@ -640,8 +710,20 @@ module tb_top;
         return 1;
     endfunction
 
+    // counters as read at the end of the phase
+    bit [31:0] counter_value [bit [15:0]];
+
+    task automatic read_counter(bit [15:0] address, output bit [31:0] value);
+        if (!counter_value.exists(address)) begin
+            read_register(address, value);
+            counter_value[address] = value;
+        end
+        value = counter_value[address];
+    endtask
+
     task automatic read_counts();
         count_rec ordered[$] = count_list;
+        counter_value.delete();
         ordered.sort(rec) with (rec.address);
         for (int i = 0; i < ordered.size();) begin
             int        run = 1;
@@ -653,6 +735,7 @@ module tb_top;
             release_spi();
             for (int k = 0; k < run; k++) begin
                 count_rec rec = ordered[i + k];
+                counter_value[rec.address] = words[k];
                 if (longint'(words[k]) < rec.low || longint'(words[k]) > rec.high)
                     fail($sformatf("phase %s line %0d: counter %04x reads %0d, expected %0d to %0d",
                                    phase_name, rec.line, rec.address, words[k], rec.low, rec.high));
@@ -676,43 +759,117 @@ module tb_top;
         end
     endtask
 
+    // First and last frame of PORT that start in the window, -1 when fewer than two do
+    function automatic void start_window(int port, longint from_ns, longint to_ns, output int first,
+                                         output int last);
+        first = -1;
+        last  = -1;
+        for (int k = 0; k < egress_starts[port].size(); k++) begin
+            realtime at = egress_starts[port][k] - phase_start;
+            if (at >= real'(from_ns) && at < real'(to_ns)) begin
+                if (first < 0) first = k;
+                last = k;
+            end
+        end
+        if (last == first) first = -1;
+    endfunction
+
+    // wire byte times of the frames from first up to last, preamble and gap included
+    function automatic longint occupied_bytes(int port, int first, int last);
+        longint bytes = 0;
+        for (int k = first; k < last; k++) bytes += egress_lengths[port][k] + 20;
+        return bytes;
+    endfunction
+
     // Frame rate from the first to the last frame start in the window, so a
     // back-to-back stream measures exactly and the window edges add nothing.
     task automatic check_rates();
         foreach (rate_list[i]) begin
             rate_t   rec = rate_list[i];
-            int      first = -1, last = -1;
-            longint  bytes = 0, occupied = 0;
+            int      first, last;
+            longint  bytes = 0;
             realtime span;
             real     pps;
 
-            for (int k = 0; k < egress_starts[rec.port].size(); k++) begin
-                realtime at = egress_starts[rec.port][k] - phase_start;
-                if (at >= real'(rec.from_ns) && at < real'(rec.to_ns)) begin
-                    if (first < 0) first = k;
-                    last = k;
-                end
-            end
-            if (first < 0 || last == first) begin
+            start_window(rec.port, rec.from_ns, rec.to_ns, first, last);
+            if (first < 0) begin
                 fail($sformatf("phase %s line %0d: fewer than two frames start on port %0d in the rate window",
                                phase_name, rec.line, rec.port));
                 continue;
             end
 
-            for (int k = first; k < last; k++) begin
-                bytes += egress_lengths[rec.port][k];
-                occupied += egress_lengths[rec.port][k] + 20;
-            end
+            for (int k = first; k < last; k++) bytes += egress_lengths[rec.port][k];
             span = egress_starts[rec.port][last] - egress_starts[rec.port][first];
             pps  = real'(last - first) * 1.0e9 / span;
             $display("TBRATE phase %s port %0d frames %0d pps %0.1f bytes_per_s %0.0f wire %0.6f range %0d %0d line %0d",
                      phase_name, rec.port, last - first + 1, pps, real'(bytes) * 1.0e9 / span,
-                     real'(occupied) * 8.0 / span, rec.low, rec.high, rec.line);
+                     real'(occupied_bytes(rec.port, first, last)) * 8.0 / span, rec.low, rec.high, rec.line);
             if (pps < real'(rec.low) || pps > real'(rec.high))
                 fail($sformatf("phase %s line %0d: port %0d forwards %0.1f frames/s, expected %0d to %0d",
                                phase_name, rec.line, rec.port, pps, rec.low, rec.high));
             else
                 note($sformatf("rate line %0d ok", rec.line));
+        end
+    endtask
+
+    // Share of the wire's byte times over the same span, in millionths. A
+    // back-to-back port reads exactly 1,000,000, and only idle time lowers it.
+    task automatic check_wires();
+        foreach (wire_list[i]) begin
+            rate_t   rec = wire_list[i];
+            int      first, last;
+            realtime span;
+            real     share;
+
+            start_window(rec.port, rec.from_ns, rec.to_ns, first, last);
+            if (first < 0) begin
+                fail($sformatf("phase %s line %0d: fewer than two frames start on port %0d in the wire window",
+                               phase_name, rec.line, rec.port));
+                continue;
+            end
+
+            span  = egress_starts[rec.port][last] - egress_starts[rec.port][first];
+            share = real'(occupied_bytes(rec.port, first, last)) * 8.0e6 / span;
+            $display("TBWIRE phase %s port %0d frames %0d span_ns %0.0f idle_ns %0.0f millionths %0.1f range %0d %0d line %0d",
+                     phase_name, rec.port, last - first + 1, span,
+                     span - real'(occupied_bytes(rec.port, first, last)) * 8.0, share, rec.low, rec.high, rec.line);
+            if (share < real'(rec.low) || share > real'(rec.high))
+                fail($sformatf("phase %s line %0d: port %0d uses %0.1f millionths of its wire, expected %0d to %0d",
+                               phase_name, rec.line, rec.port, share, rec.low, rec.high));
+            else
+                note($sformatf("wire line %0d ok", rec.line));
+        end
+    endtask
+
+    // Counter sums, and counters that follow the frames seen at an egress
+    // port, from the values read at the end of the phase
+    task automatic check_balances();
+        foreach (balance_list[i]) begin
+            balance_t  rec = balance_list[i];
+            bit [31:0] total, part, sum = 0;
+            read_counter(rec.total, total);
+            foreach (rec.parts[k]) begin
+                read_counter(rec.parts[k], part);
+                sum += part;
+            end
+            if (total != sum)
+                fail($sformatf("phase %s line %0d: counter %04x reads %0d, the sum of its %0d parts is %0d",
+                               phase_name, rec.line, rec.total, total, rec.parts.size(), sum));
+            else
+                note($sformatf("balance line %0d ok", rec.line));
+        end
+
+        foreach (sent_list[i]) begin
+            sent_t     rec = sent_list[i];
+            bit [31:0] value;
+            longint    want = rec.base + egress_starts[rec.port].size();
+            read_counter(rec.address, value);
+            if (longint'(value) != want)
+                fail($sformatf("phase %s line %0d: counter %04x reads %0d, but port %0d sent %0d frames over a base of %0d",
+                               phase_name, rec.line, rec.address, value, rec.port,
+                               egress_starts[rec.port].size(), rec.base));
+            else
+                note($sformatf("sent line %0d ok", rec.line));
         end
     endtask
 
@@ -745,6 +902,7 @@ module tb_top;
         end
         clear_latency(phase_idle);
         clear_latency(phase_all);
+        foreach (source_idle[p]) clear_latency(source_idle[p]);
         foreach (stream_bytes[p])
             if (stream_bytes[p] * 8 > longest) longest = stream_bytes[p] * 8;
         deadline = $realtime + real'(longest + stream_ns) * 1.001 + 5.0e6;
@@ -779,9 +937,15 @@ module tb_top;
         if ($test$plusargs("counters")) show_counters();
         check_lists_empty();
         read_counts();
+        check_balances();
         check_rates();
+        check_wires();
         check_mdio();
         $display("TBLATENCY phase %s idle %s, all %s", name, latency_text(phase_idle), latency_text(phase_all));
+        foreach (source_limit[p])
+            if (source_limit[p] >= 0 || (source_used && latency_limit >= 0))
+                $display("TBLATENCY phase %s source %0d limit %0d idle %s", name, p,
+                         source_limit[p] >= 0 ? source_limit[p] : latency_limit, latency_text(source_idle[p]));
         note($sformatf("phase %s ends, %0d frames matched so far", name, matched));
     endtask
 
@@ -863,6 +1027,9 @@ module tb_top;
             end
         end
 
+        // the case line comes last, because scripts/run_cases.py takes the last one
+        if (source_used)
+            foreach (source_case[p]) $display("TBLATENCY case source %0d idle %s", p, latency_text(source_case[p]));
         $display("TBLATENCY case idle %s, all %s", latency_text(case_idle), latency_text(case_all));
         $display("TBTIME %0d", longint'($realtime));
         if (!failed) $display("TBRESULT PASS at %0.3f us", $realtime / 1000.0);

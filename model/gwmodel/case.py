@@ -154,6 +154,27 @@ class FrameSpec:
             return reg.RX_OVERSIZE
         return reg.RX_GOOD
 
+    def rx_faults(self):
+        """Every bit that the MAC sets in the frame's status entry. The fault
+        bits are independent, so a runt with a bad FCS counts as both."""
+        faults = set()
+        if "badfcs" in self.flags:
+            faults.add(reg.RX_FCS)
+        if any(f.startswith("rxer=") for f in self.flags):
+            faults.add(reg.RX_ERROR)
+        if len(self.data) < reg.MIN_FRAME:
+            faults.add(reg.RX_RUNT)
+        if len(self.data) > reg.MAX_FRAME:
+            faults.add(reg.RX_OVERSIZE)
+        return faults or {reg.RX_GOOD}
+
+    def rx_counted(self):
+        """Port counters that each receive outcome adds to. An outcome of
+        None is a frame that no port counter sees."""
+        status = self.rx_status()
+        return [set() if outcome is None else self.rx_faults() if outcome == status else {outcome}
+                for outcome in self.rx]
+
     def text(self):
         flags = ",".join(self.flags) if self.flags else "-"
         return "frame %d %d %s %s" % (self.port, self.gap, flags, self.data.hex())
@@ -178,6 +199,8 @@ class Phase:
         self.effects = []
         self.order = []
         self.latency_ns = None
+        # limits of single source ports that replace latency_ns for their frames
+        self.latency_sources = {}
         self.mdio_checks = []
         self.core_settle_ns = CORE_SETTLE_NS
         self.rates = []
@@ -218,10 +241,16 @@ class Phase:
     def event(self, ns, kind, arg=None):
         self.events.append((float(ns), kind, arg))
 
-    def latency(self, ns):
+    def latency(self, ns, sources=None):
         """Longest time from a frame's last byte to its first egress byte
-        allowed for frames whose egress port is idle."""
+        allowed for frames whose egress port is idle, and for the source
+        ports in `sources` their own limits."""
         self.latency_ns = int(ns)
+        self.latency_sources = {port: int(limit) for port, limit in (sources or {}).items()}
+
+    def latency_text(self):
+        sources = "".join(" %d=%d" % item for item in sorted(self.latency_sources.items()))
+        return "latency %d%s" % (self.latency_ns, sources)
 
     def mdio_check(self, side, phy, register, value):
         self.mdio_checks.append((side, phy, register, value))
@@ -310,10 +339,12 @@ class Case:
         self.reported = {}
         self.sequence = 0
         self.latency_ns = None
+        self.latency_sources = {}
 
     def phase(self, name):
         phase = Phase(self, name)
         phase.latency_ns = self.latency_ns
+        phase.latency_sources = dict(self.latency_sources)
         self.phases.append(phase)
         return phase
 
@@ -511,8 +542,10 @@ class Case:
             context = reg.context_index(spec.port)
             for k in range(15):
                 self.bump(reg.context_counter(context, k), spec.ctx == {k}, k in spec.ctx)
+            counted = spec.rx_counted()
             for k in range(6):
-                self.bump(reg.port_counter(spec.port, k), spec.rx == {k}, k in spec.rx)
+                self.bump(reg.port_counter(spec.port, k), bool(counted) and all(k in bits for bits in counted),
+                          any(k in bits for bits in counted))
             for port, frames in spec.egress.items():
                 certain = port not in spec.tx_maybe
                 self.bump(reg.port_counter(port, reg.TX_FRAMES), certain, True)
@@ -548,7 +581,9 @@ class Case:
             self.add_counts(phase)
             lines.append("phase %s" % phase.name)
             if phase.latency_ns is not None:
-                lines.append("latency %d" % phase.latency_ns)
+                lines.append(phase.latency_text())
+            elif phase.latency_sources:
+                raise ValueError("phase %s has source latency limits without its own" % phase.name)
             lines += [record.text() for record in phase.spi]
             for ns, kind, arg in sorted(phase.events, key=lambda e: e[0]):
                 if kind == "reset":

@@ -21,8 +21,12 @@ class ParsedPhase:
     sources: list = field(default_factory=list)
     counts: list = field(default_factory=list)
     latency: int = None
+    latency_sources: dict = field(default_factory=dict)
     mdio: list = field(default_factory=list)
     rates: list = field(default_factory=list)
+    wires: list = field(default_factory=list)
+    balances: list = field(default_factory=list)
+    sent: list = field(default_factory=list)
 
 
 @dataclass
@@ -113,11 +117,17 @@ def parse(text):
                 phase.egress.append((kind, _port(tokens[1]), source, alternatives))
                 phase.sources.append(index)
             elif kind == "latency":
-                if len(tokens) != 2 or phase.latency is not None:
-                    raise FormatError("one latency record a phase, with one number")
+                if len(tokens) < 2 or phase.latency is not None:
+                    raise FormatError("one latency record a phase, with a number first")
                 phase.latency = _int(tokens[1])
                 if phase.latency <= 0:
                     raise FormatError("bad latency")
+                for token in tokens[2:]:
+                    source, _, limit = token.partition("=")
+                    port, limit = _port(source), _int(limit)
+                    if port in phase.latency_sources or limit <= 0:
+                        raise FormatError("bad source latency %r" % token)
+                    phase.latency_sources[port] = limit
             elif kind == "mdio":
                 if len(tokens) != 5:
                     raise FormatError("mdio takes side, PHY, register and data")
@@ -139,6 +149,21 @@ def parse(text):
                 if not 0 <= start < end or not 0 <= low <= high:
                     raise FormatError("bad rate window or range")
                 phase.rates.append((_port(tokens[1]), start, end, low, high))
+            elif kind == "wire":
+                if len(tokens) != 6:
+                    raise FormatError("wire takes port, window start and end, and a range")
+                start, end, low, high = (_int(t) for t in tokens[2:])
+                if not 0 <= start < end or not 0 <= low <= high:
+                    raise FormatError("bad wire window or range")
+                phase.wires.append((_port(tokens[1]), start, end, low, high))
+            elif kind == "balance":
+                if len(tokens) < 3:
+                    raise FormatError("balance takes at least two addresses")
+                phase.balances.append(tuple(_hex(t, 4, "address") for t in tokens[1:]))
+            elif kind == "sent":
+                if len(tokens) != 4:
+                    raise FormatError("sent takes an address, a port and a base")
+                phase.sent.append((_hex(tokens[1], 4, "address"), _port(tokens[2]), _int(tokens[3])))
             else:
                 raise FormatError("unknown record %r" % kind)
         except FormatError as error:
