@@ -297,7 +297,8 @@ levels: ``cfg_fwd_enable``, ``cfg_groups[2:0]`` (``CONTROL`` bits 3:1),
 ``cfg_port_mac[8][47:0]``, ``cfg_tunnel_src[31:0]``, ``cfg_tunnel_ttl[7:0]``
 and ``cfg_local_ip[31:0]``. Each pipeline takes its own registered copy of
 them, one core cycle later, and its lookup unit samples the copy of
-``cfg_groups`` as each label entry returns. The core reports each
+``cfg_groups`` once a lookup, as the lookup's hash is ready (four core
+cycles after the request). The core reports each
 frame's fate on ``ev_valid[ctx]`` with ``ev_reason[ctx][3:0]`` (one event per
 frame and context, ``ctx`` = 2 x pipeline + context) and the frame buffer
 reports ``fb_forwarded`` and ``fb_ring_full`` as reasons 0 and 8 on its own
@@ -569,7 +570,7 @@ configuration write and a frame in flight         the frame samples each registe
                                                   different registers; rule: such writes only with
                                                   ``CONTROL.0`` clear or the ports idle, except
                                                   ``CONTROL.1`` to ``CONTROL.3`` as below
-``CONTROL.1`` written with frames in flight       each frame takes the bit once, as its label entry returns,
+``CONTROL.1`` written with frames in flight       each frame takes the bit once, as its lookup's hash is ready,
                                                   and is decoded wholly under the old or wholly under the
                                                   new setting; the order in which frames in flight change
                                                   over is free; a label that does not suit the new setting

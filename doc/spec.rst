@@ -419,7 +419,8 @@ another next hop. In the same way, a label that names a group while
 frames.
 
 The lookup samples ``CONTROL.1`` to ``CONTROL.3`` once, from its pipeline's
-registered copy, in the cycle in which the label entry returns. Every frame
+registered copy, in the cycle in which its hash is ready, four core cycles
+after its request. Every frame
 is therefore decoded wholly under the old or wholly under the new setting. A
 frame whose lookup is in flight when ``CONTROL`` is written can take either,
 and the order in which frames in flight change over is free. A change of
@@ -699,8 +700,8 @@ The ordering rules below come from the model checking in
 A configuration write takes effect in the core within 1 us of the last bit of
 its SPI word. A frame samples each register once: its own ``PORT_MAC`` as its
 first words arrive, ``LOCAL_IP`` during the outer header, ``CONTROL.0`` when
-its stack is parsed, ``CONTROL.1`` to ``CONTROL.3`` when its label entry
-returns, and ``TUNNEL_SRC``, ``TUNNEL_TTL`` and the egress ``PORT_MAC`` when
+its stack is parsed, ``CONTROL.1`` to ``CONTROL.3`` when its lookup's hash
+is ready, and ``TUNNEL_SRC``, ``TUNNEL_TTL`` and the egress ``PORT_MAC`` when
 its output starts. A write that falls inside a frame can therefore give it
 old and new values together. The control processor changes these registers
 only with ``CONTROL.0`` clear or with the affected ports idle. The group bits

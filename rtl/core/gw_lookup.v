@@ -8,9 +8,9 @@
 // the kind tells the stage. A context's request is taken in the cycle after its
 // step and its done pulse falls in its step cycle, so a context that holds its
 // outputs for two cycles is seen once. With groups enabled, a label entry can
-// name a group of next hops. The hash byte of the context and the member count
-// are taken as the entry returns, and the member is formed in the
-// next-address step with one adder.
+// name a group of next hops. The group bits and the hash byte of the context
+// are taken as the hash is ready, the member count as the entry returns, and
+// the member is formed in the next-address step with one adder.
 
 module gw_lookup (
     input              clk,
@@ -68,6 +68,8 @@ module gw_lookup (
     reg  [19:0] l_label [0:1];
     reg         l_group [0:1];
     reg  [31:0] l_hash [0:1];
+    reg  [7:0]  l_byte [0:1];
+    reg  [1:0]  l_groups;
     reg  [1:0]  hash_wait;
 
     // next-hop stage, whose registers are also the result
@@ -128,6 +130,10 @@ module gw_lookup (
         .out_hash  (hash_value)
     );
 
+    // The group bits are taken with the hash, all three at one time, and the
+    // hash byte of the context is picked there.
+    wire [7:0] hash_byte = (hash_tag ? groups[2] : !groups[1]) ? hash_value[31:24] : hash_value[23:16];
+
     // response capture
     // Every word is taken in the cycle it shows. The queue is show-ahead, so
     // a pop tied to its own valid flag moves to the next word at once, and no
@@ -168,11 +174,9 @@ module gw_lookup (
     // difference, which gives 3h / 4 for 3 and 6, 5h / 4 for 5 and 7h / 8 for
     // 7, each rounded down. The add takes the member step and the window of
     // the sum, or of h for counts 1, 2, 4 and 8, the next-address step.
-    wire        byte_high = rsp_context ? groups[2] : !groups[1];
-    wire [15:0] context_hash = rsp_context ? l_hash[1][31:16] : l_hash[0][31:16];
-    wire [7:0]  h = byte_high ? context_hash[15:8] : context_hash[7:0];
+    wire [7:0]  h = rsp_context ? l_byte[1] : l_byte[0];
     wire [2:0]  count = rsp_word[2:0];
-    wire        group_now = groups[0] && rsp_word[13];
+    wire        group_now = l_groups[rsp_context] && rsp_word[13];
 
     reg  [7:0] sel_hash;
     reg        sel_three;
@@ -221,8 +225,8 @@ module gw_lookup (
                                                     : (member_count[0] & member_hash[7]));
 
     wire [2:0] hop_low = member_group ? member : member_count;
-    wire       type_unicast = rsp_word[35:32] == 4'd1;
-    wire       type_member = rsp_word[35:32] == 4'd2;
+    // a member slot has type 2 and any other next hop type 1
+    wire [1:0] type_ok = {rsp_word[35:32] == 4'd2, rsp_word[35:32] == 4'd1};
 
 `ifdef SIM
     // The hash takes four cycles and a label read takes far longer, so the
@@ -429,8 +433,11 @@ module gw_lookup (
                            l_state[k] == L_ADDR || (l_state[k] == L_HOLD && l_result[k] == OK)))
                 l_result[k] <= ABORTED;
 
-            if (hash_valid && hash_tag == k[0])
+            if (hash_valid && hash_tag == k[0]) begin
                 l_hash[k] <= hash_value;
+                l_byte[k] <= hash_byte;
+                l_groups[k] <= groups[0];
+            end
 
             // hand-over into the next-hop stage
             if (move[k]) begin
@@ -444,7 +451,7 @@ module gw_lookup (
             if (h_state[k] == H_WAIT && rsp_current && rsp_context == k[0] && rsp_kind) begin
                 case (rsp_index)
                     2'd0: begin
-                        hop_type_ok[k] <= group_read[k] ? type_member : type_unicast;
+                        hop_type_ok[k] <= type_ok[group_read[k]];
                         port_out[k] <= rsp_word[2:0];
                     end
                     2'd1: mac_out[k][47:16] <= rsp_word[31:0];
@@ -452,7 +459,7 @@ module gw_lookup (
                     default: ip_out[k] <= rsp_word[31:0];
                 endcase
                 if (rsp_last)
-                    result[k] <= (rsp_index == 2'd0 ? (group_read[k] ? type_member : type_unicast) : hop_type_ok[k]) ? OK : HOP_INVALID;
+                    result[k] <= (rsp_index == 2'd0 ? type_ok[group_read[k]] : hop_type_ok[k]) ? OK : HOP_INVALID;
             end
 
             if (!lk_up && (h_state[k] == H_REQ || h_state[k] == H_WAIT))
