@@ -7,7 +7,7 @@ OOC_RTL  = $(sort $(wildcard $(OOC_SRC)/common/*.v $(OOC_SRC)/prim/*.v $(OOC_SRC
 # Units, each with its top module, parameters and clocks (net:domain:MHz).
 # The targets are a third above the running clock: 166 MHz on core_clk and
 # rx_clk, 200 MHz on sram_clk and 66 MHz on reg_clk.
-OOC_UNITS := mac_port rgmii_tx encap_gre encap_udp decap_gre decap_udp lookup hash fbuf egress \
+OOC_UNITS := mac_port rgmii_tx encap_gre encap_udp decap_gre decap_udp lookup lookup_tied hash fbuf egress \
              sram_arb sram_ctrl host reg_file core_regs pipeline_gre pipeline_udp sram_subsys
 
 ooc_top_mac_port     := gw_mac_port
@@ -28,6 +28,10 @@ ooc_params_decap_udp := VARIANT 1
 ooc_clocks_decap_udp := clk:core_clk:166
 ooc_top_lookup       := gw_lookup
 ooc_clocks_lookup    := clk:core_clk:166
+# the lookup unit with its groups input tied off, for the cost of the groups
+ooc_top_lookup_tied    := gw_lookup_tied
+ooc_extra_lookup_tied  := flow/ooc_lookup_tied.v
+ooc_clocks_lookup_tied := clk:core_clk:166
 ooc_top_hash         := gw_hash
 ooc_clocks_hash      := clk:core_clk:166
 ooc_top_fbuf         := gw_fbuf
@@ -70,9 +74,9 @@ OOC_CUT_IO := expose -evert t:IDDRX1F t:ODDRX1F t:DELAYG; \
 .PHONY: ooc
 .SECONDARY: $(foreach u,$(OOC_UNITS),$(OOC)/$(u)/netlist.json $(OOC)/$(u)/clocks.py)
 
-$(OOC)/%/netlist.json: $(OOC_RTL) flow/ooc.mk
+$(OOC)/%/netlist.json: $(OOC_RTL) flow/ooc.mk flow/ooc_lookup_tied.v
 	@mkdir -p $(@D)
-	yosys -q -l $(@D)/synth.log -p "read_verilog -DSYNTH $(OOC_RTL); \
+	yosys -q -l $(@D)/synth.log -p "read_verilog -DSYNTH $(OOC_RTL) $(ooc_extra_$*); \
 	    $(if $(ooc_params_$*),chparam -set $(ooc_params_$*) $(ooc_top_$*); )synth_ecp5 -nowidelut -top $(ooc_top_$*); \
 	    $(OOC_CUT_IO) \
 	    write_json $@"
@@ -92,3 +96,10 @@ $(OOC)/%/done: $(OOC)/%/netlist.json $(OOC)/%/clocks.py
 
 ooc: $(foreach u,$(OOC_UNITS),$(OOC)/$(u)/done)
 	$(PYTHON) scripts/ooc_table.py --out $(OOC)/table.md $(OOC) $(foreach u,$(OOC_UNITS),$(u)=$(ooc_clocks_$(u)))
+
+# cost of the equal-cost groups: the lookup unit with its groups input live and tied off
+.PHONY: group-cost
+group-cost: $(OOC)/lookup/done $(OOC)/lookup_tied/done
+	set -o pipefail; $(PYTHON) scripts/group_cost.py $(OOC) | tee $(OOC)/group_cost.md
+	! $(PYTHON) scripts/group_cost.py $(OOC) --limit 0.0 > /dev/null
+	@echo "group_cost.py fails at a zero limit, as it must"

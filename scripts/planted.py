@@ -538,16 +538,31 @@ def command_draw(args):
     rng = random.Random(seed)
     candidates = []
     texts = {}
-    for path in draw_files(args):
+    files = draw_files(args)
+    window = None
+    if args.between:
+        path, first, last = args.between
+        path = os.path.relpath(os.path.join(ROOT, path), ROOT)
+        with open(os.path.join(ROOT, path)) as handle:
+            numbered = handle.read().splitlines()
+        start = next((k for k, line in enumerate(numbered, 1) if first in line), None)
+        end = next((k for k, line in enumerate(numbered, 1) if start and k > start and last in line), None)
+        if start is None or end is None:
+            print("draw: %s has no lines from '%s' to '%s'" % (path, first, last))
+            return 1
+        files, window = [path], (start, end)
+    for path in files:
         with open(os.path.join(ROOT, path)) as handle:
             texts[path] = handle.read()
         for number, code, comment in code_lines(path, texts[path]):
+            if window and not window[0] <= number <= window[1]:
+                continue
             operators = [op for op in OPERATORS if (not args.operator or op in args.operator)
                          and sites_of(op, path, code, texts[path])]
             if operators:
                 candidates.append((path, number, code, comment, operators))
     if not candidates:
-        print("draw: no line of %s takes an operator" % ", ".join(draw_files(args)))
+        print("draw: no line of %s takes an operator" % ", ".join(files))
         return 1
 
     path, number, code, comment, operators = rng.choice(candidates)
@@ -971,6 +986,8 @@ def main():
     draw = sub.add_parser("draw", help="draw one more row and add it to the table")
     draw.add_argument("--seed", type=int)
     draw.add_argument("--unit", action="append", choices=sorted(UNITS))
+    draw.add_argument("--between", nargs=3, metavar=("FILE", "FIRST", "LAST"),
+                      help="draw only from the lines of FILE from the first one holding FIRST to the next holding LAST")
     draw.add_argument("--constraints", action="store_true", help="draw from the constraints and flow settings")
     draw.add_argument("--operator", action="append", choices=sorted(OPERATORS),
                       help="draw only lines that take one of these operators")
