@@ -26,6 +26,7 @@ include flow/flow.mk
 include flow/ooc.mk
 include tests/planted/planted.mk
 include tb/unit/unit.mk
+include tb/unit/lag.mk
 -include flow/release.mk
 
 # everything CI runs, one PASS or FAIL line a step and a closing count
@@ -53,17 +54,17 @@ dsp:
 
 # Full-size release run from a clean checkout: place and route of both images
 # on four seeds with the shell comparison, bitstreams, the protocol models, the
-# long testbench cases, coverage, the netlist smoke test, the four-state run and
-# every unit out of context. The simulations run beside place and route, six
-# cases at a time, which keeps the build machine's cores busy. -k lets every
-# check finish and report when another one fails.
+# long testbench cases, the long lookup-lag runs, coverage, the netlist smoke
+# test, the four-state run and every unit out of context. The simulations run
+# beside place and route, six cases at a time, and the long cases are written
+# while the first seeds route, which keeps the build machine's cores busy. -k
+# lets every check finish and report when another one fails.
 full: tools
 	$(MAKE) synth
 	$(MAKE) clocks
 	$(MAKE) dsp
 	$(MAKE) copies
-	$(MAKE) cases-long
-	$(MAKE) -k -j 14 pnr bitstreams model release-sim ooc TB_PARALLEL=6
+	$(MAKE) -k -j 14 pnr bitstreams model release-sim ooc group-cost TB_PARALLEL=6
 
 tools:
 	bash scripts/install_tools.sh

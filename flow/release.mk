@@ -8,7 +8,13 @@ COVERAGE_MIN  ?= 90
 
 .PHONY: release-sim fourstate netlist-smoke netlist-build coverage
 
-release-sim: fourstate netlist-smoke coverage tb-long
+release-sim: fourstate netlist-smoke coverage long-cases unit-lag-long
+
+# the long cases are written first, then run
+.PHONY: long-cases
+long-cases:
+	$(MAKE) cases-long
+	$(MAKE) tb-long
 
 # four-state run in Icarus, first with a planted fault that must be caught
 FOURSTATE := $(BUILD)/fourstate

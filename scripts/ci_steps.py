@@ -31,6 +31,8 @@ LANES = [
      ("pack", "make -s -j 2 pack"),
      ("iologic", "scripts/check_iologic.py build/pnr/pack_gre.log build/pnr/pack_udp.log")],
     [("planted-faults", "make -s planted")],
+    [("unit-lag", "make -s unit-lag"),
+     ("unit-lag-selftest", "make -s unit-lag-selftest")],
 ]
 SUMMARY = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, \d+ skipped)?$")
 
