@@ -310,7 +310,8 @@ def selftest(synth_path, routed_path):
     source = module["netnames"]["core.cfg_fwd_enable"]["bits"][0]
     copy_bit = module["netnames"]["core.pipe[3].pipeline.fwd_enable"]["bits"][0]
     reader = next(cell for cell in module["cells"].values()
-                  if cell["type"] in COMBINATIONAL and copy_bit in sum(cell["connections"].values(), []))
+                  if (cell["type"] in COMBINATIONAL or cell["type"] == "TRELLIS_FF")
+                  and copy_bit in sum(cell["connections"].values(), []))
     for port, bits in reader["connections"].items():
         reader["connections"][port] = [source if bit == copy_bit else bit for bit in bits]
     expect("pipeline 3 reads cfg_fwd_enable directly", *run(synth_path, synth_module=module),
