@@ -413,7 +413,7 @@ arbiter and on every per-frame step being shorter than a frame time. The
 arbiter keeps its least-recently-granted order, because that order, not a
 reordering by age, sets the worst single wait the bound needs. The revised
 plan was reviewed once more (rows L11 to L16), and faults found in testing
-are rows L17 and L18.
+are rows L17 to L20.
 
 .. list-table::
    :header-rows: 1
@@ -600,3 +600,26 @@ are rows L17 and L18.
        is taken as it comes, and the next-hop address is offered from a
        register, one core cycle later.
      - ``make ooc``: the lookup unit and both pipeline assemblies.
+   * - L19
+     - The host cannot start a write while a lookup read is eligible, so a
+       waiting read meets at most 4 of a write's 7 cycles, and a one-word
+       read ahead in the own queue costs 13 cycles rather than 16. A read
+       waits at most 61 SRAM cycles, not 67, and the testbench's check that
+       some read reaches the derived worst can never pass.
+     - Moderate
+     - None in the bound, which stays conservative by six cycles a read.
+       The testbench's long runs keep the check and fail it; the figure
+       reached (29 cycles) is listed.
+     - ``make unit-lag-long``; README, known issues.
+   * - L20
+     - A runt on a busy port takes a credit from the credit grid, and each
+       frame after it comes back to its usual time by only 15.8 ns, the gap
+       between a frame time and a credit period. About a dozen frames behind
+       the first can then pass the 1.77 us bound that the specification gave
+       every frame but the first behind a runt.
+     - Moderate
+     - The specification states the chain (each frame at most 15.8 ns
+       earlier than the one before, from 1.97 us), and the testbench holds
+       each frame behind a runt to that figure.
+     - The runt pattern of ``make unit-lag``; ``ci_runts`` holds every frame
+       of its runt ports to 1.968 us.

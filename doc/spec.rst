@@ -653,7 +653,11 @@ its end, or its bad end would have been seen, the next credit comes at most
 656 ns later, and the good frame ends at least a frame time after the runt,
 so its request can come 0.10 us after its end instead of 0.09 us before. Such
 a frame can leave up to 1.97 us after its end, within the 2 us limit but over
-the 1.9 us design target.
+the 1.9 us design target. The credits behind it keep their grid, so each
+later frame of a busy port comes only 15.8 ns closer to its usual time (the
+gap between a frame time and a credit period), and about a dozen frames can
+leave later than the 1.77 us of other frames, each earlier than the one
+before.
 
 Testing the bound
 ~~~~~~~~~~~~~~~~~
@@ -664,9 +668,14 @@ line rate and the seven others carrying runts, mixed stacks and mixed outer
 headers timed so that their reads land just ahead of its reads, a running
 clear and four-word table writes. It fails when the worst lag, the worst
 single lookup, the worst read wait or the latency they imply passes the
-figures above, and when no read waits the derived worst single wait. The
-top-level cases ``ci_contention``, ``long_contention`` and ``ci_runts``
-measure the latency of every idle-egress frame.
+figures above, and in its long runs (``make unit-lag-long``) when no read
+waits the derived worst single wait. The short runs in CI report how close
+the worst read comes without failing on it. So far no run has come closer
+than 44% (``runs/2026-12-22_lookup_lag.md``). Three directed patterns put
+frames that need no lookup between the target's frames, runts on the
+target's port, and the target's requests on the credit grid. The top-level
+cases ``ci_contention``, ``long_contention`` and ``ci_runts`` measure the
+latency of every idle-egress frame.
 
 Table and configuration changes
 -------------------------------

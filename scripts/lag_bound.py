@@ -98,6 +98,7 @@ def main():
         print("// Limits of the pipeline-level lag testbench, written by scripts/lag_bound.py --limits")
         print("`define LATENCY_MAX_NS %d" % math.ceil(f["latency"]))
         print("`define LATENCY_RUNT_MAX_NS %d" % math.ceil(f["latency_runt"]))
+        print("`define RUNT_DECAY_NS %.1f" % (math.floor(10 * (FRAME_NS - CREDIT_NS)) / 10.0))
         print("`define LAG_MAX_ENC_NS %d" % math.ceil(f["done_encap"]))
         print("`define LAG_MAX_DEC_NS %d" % math.ceil(f["done_decap"]))
         print("`define LOOKUP_MAX_NS %d" % math.ceil(f["lookup_ns"] - HOP_TAIL * CORE_NS))
@@ -120,6 +121,7 @@ def main():
           % (f["latency_encap"], f["latency_decap"], TARGET_NS))
     print("behind a runt          request %.0f ns after its point, latency %.0f ns, limit %.0f"
           % (f["runt_late"] - REQUEST_ENCAP_NS, f["latency_runt"], LIMIT_NS))
+    print("frames after it        each %.1f ns closer to their usual time" % (FRAME_NS - CREDIT_NS))
     print("longest read run       %.0f SRAM cycles (host wait 511)" % f["read_run"])
     if not ok:
         print("FAIL the bound does not close or misses the target")

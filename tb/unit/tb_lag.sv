@@ -1804,7 +1804,10 @@ module tb_lag;
         if (f.calibration) return;
         latency = now - f.status_time + front_ns + back_ns;
         distance = runt_distance(f);
-        allowed = (distance == 1) ? latency_runt_max : latency_max;
+        // a frame further behind the runt has come closer by RUNT_DECAY_NS a frame
+        allowed = (distance == 0) ? latency_max :
+                  (latency_runt_max - `RUNT_DECAY_NS * (distance - 1) > latency_max) ?
+                  latency_runt_max - `RUNT_DECAY_NS * (distance - 1) : latency_max;
         if (!f.target) begin
             count_latency_others++;
             if (latency > worst_latency_others) worst_latency_others = latency;
