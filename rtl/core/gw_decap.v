@@ -140,6 +140,9 @@ module gw_decap #(
     wire        head_valid;
     reg         take;
 
+    // a frame that needs no lookup is taken back from it whole
+    reg         discard;
+
     gw_ctx_fifo delay (
         .clk      (clk),
         .rst      (rst),
@@ -344,7 +347,6 @@ module gw_decap #(
     // parse state; the descriptor stays busy from sof until handed over
     wire parse_end = word_parse & (entry_last | (entry_last_length & ~entry_in_length));
     reg  handoff;
-    reg  discard;
     reg  f_ended;
     reg  f_bad;
     // the forwarding enable is sampled once a frame, when its stack is parsed

@@ -141,6 +141,9 @@ module gw_encap #(
     wire        head_valid;
     reg         take;
 
+    // a frame that needs no lookup is taken back from it whole
+    reg         discard;
+
     gw_ctx_fifo delay (
         .clk      (clk),
         .rst      (rst),
@@ -232,7 +235,6 @@ module gw_encap #(
     // parse state; the descriptor stays busy from sof until handed over
     wire parse_end = word_parse & entry_last;
     reg  handoff;
-    reg  discard;
     reg  f_ended;
     reg  f_bad;
     // the forwarding enable is sampled once a frame, when its stack is parsed
