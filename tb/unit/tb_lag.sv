@@ -1805,9 +1805,14 @@ module tb_lag;
         latency = now - f.status_time + front_ns + back_ns;
         distance = runt_distance(f);
         // a frame further behind the runt has come closer by RUNT_DECAY_NS a frame
-        allowed = (distance == 0) ? latency_max :
-                  (latency_runt_max - `RUNT_DECAY_NS * (distance - 1) > latency_max) ?
-                  latency_runt_max - `RUNT_DECAY_NS * (distance - 1) : latency_max;
+        if (distance == 0)
+            allowed = latency_max;
+        else if (distance == 1)
+            allowed = latency_runt_max;
+        else if (latency_runt_max - `RUNT_DECAY_NS * (distance - 1) > latency_max)
+            allowed = latency_runt_max - `RUNT_DECAY_NS * (distance - 1);
+        else
+            allowed = latency_max;
         if (!f.target) begin
             count_latency_others++;
             if (latency > worst_latency_others) worst_latency_others = latency;
