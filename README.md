@@ -48,7 +48,9 @@ The test command, which CI runs, is:
 
 It lints the design, checks the pin plan against the package and the top
 level, runs the reference model's unit tests, runs both SRAM subsystem
-testbenches and the table-command abort test with their self-tests, builds
+testbenches and the table-command abort test with their self-tests, runs the
+pipeline-level lookup-lag testbench on both images against the limits that
+`scripts/lag_bound.py` derives, with its self-test, builds
 the top-level testbench in Verilator for both images and runs every
 `tests/cases/ci_*.case` against it, checks that the testbenches fail on
 corrupted input, synthesizes both images, checks that every pipeline reads
@@ -63,9 +65,11 @@ failed, commit `2a5b515`).
 
 | Target | What it does |
 |---|---|
-| `make full` | the release run: place and route of both images on four seeds with the shell lock and comparison, the timing, crossing and copy checks, bitstreams, the DSP check, `make model`, the long cases, coverage, the netlist smoke test of both images, the four-state run and `make ooc` |
+| `make full` | the release run: place and route of both images on four seeds with the shell lock and comparison, the timing, crossing and copy checks, bitstreams, the DSP check, `make model`, the long cases, the long lookup-lag runs, coverage, the netlist smoke test of both images, the four-state run, `make ooc` and `make group-cost` |
 | `make pnr` | place and route alone, with its checks |
 | `make ooc` | every unit and the pipeline and SRAM assemblies placed and routed alone, against a target a third above its clock |
+| `make group-cost` | the lookup unit out of context with its groups input live and tied off, and the cost of the groups against a tenth |
+| `make unit-lag`, `make unit-lag-long` | the pipeline-level lookup-lag testbench, short (CI) and long (release), with `make unit-lag-selftest` |
 | `make dsp`, `make copies` | cell counts with the DSP check, and the per-pipeline copy check, on the synthesized images |
 | `make model` | the Murphi models of the update protocol |
 | `make cases`, `make cases-long` | regenerate the test cases from the reference model |
@@ -76,41 +80,62 @@ content of its inputs changes, whatever their dates.
 
 ## Status
 
-Every figure below comes from the release 1.1 run of commit `02cc878`
-(`runs/2026-12-21_release_1_1.md`, `make full` from a clean checkout), whose
-RTL is that of `c54a181`, unless the row names another run. No RTL file has
-changed since.
+The figures below come from the release 1.2 run (`runs/2026-12-22_release_1_2.md`):
+`make full` from a clean checkout of `0544993`, and every step that depends
+on synthesis again from a clean checkout of `56907dc`, which moves two
+declarations for Icarus and is the RTL of this release. The Run column names
+the commit where it matters.
 
 | Target | Status | Run |
 |---|---|---|
-| Both images synthesize and pack, pin registers in I/O cells | met | release run, CI |
-| Clock constraints, PLL outputs and synthesis settings equal the clock table | met | release run, CI |
-| No multiplier or other DSP cell in either image | met, 0 in both | release run (`make dsp`), CI |
-| All clocks met, hold included, on the committed seed and at least one other | met on all four seeds of both images; worst core_clk 141.2 MHz (GRE) and 144.2 MHz (UDP), sram_clk 171.9 MHz, reg_clk 143.4 MHz, rx_clk 152.6 MHz; no hold violation | release run |
-| Every clock crossing within its bound after routing | met | release run |
-| Shell cells identical in both routed images | met, 0 of 25,088 differ | release run |
-| Every pipeline reads only its own configuration copies | met on the synthesized images and all eight routed runs | release run (`make copies`, routed check in `make pnr`), CI |
-| Bitstreams pack | met for seed 1 of both images | release run |
-| Every unit and assembly a third faster than its clock out of context | met, 23 of 23 clock figures | release run (`make ooc`) |
-| Equal-cost groups grow the lookup unit by less than a tenth, no RAM or multiplier added | met on the synthesized unit: 581 to 636 LUTs (+55, 9.5%), 0 block RAM, 0 multipliers; nextpnr's packed count grows by 60 (10.3%) | `runs/2026-12-21_ecmp_lookup.md` |
-| Top-level testbench, 19 cases per image | met, 38 of 38 | release run, CI |
+| Both images synthesize and pack, pin registers in I/O cells | met | `56907dc`, CI |
+| Clock constraints, PLL outputs and synthesis settings equal the clock table | met | `56907dc`, CI |
+| No multiplier or other DSP cell in either image | met, 0 in both | `56907dc` (`make dsp`), CI |
+| All clocks met, hold included, on the committed seed and at least one other | met on all four seeds of both images; worst core_clk 130.9 MHz (GRE seed 2) and 139.6 MHz (UDP seed 3), committed seeds 144.2 and 149.0 MHz, sram_clk 169.2 MHz, reg_clk 138.9 MHz, rx_clk 149.8 MHz; no hold violation | `56907dc` |
+| Every clock crossing within its bound after routing | met | `56907dc` |
+| Shell cells identical in both routed images | met, 0 of 24,943 differ | `56907dc` |
+| Every pipeline reads only its own configuration copies | met on the synthesized images and all eight routed runs | `56907dc`, CI |
+| Bitstreams pack | met for seed 1 of both images | `56907dc` |
+| Every unit and assembly a third faster than its clock out of context | met, 24 of 24 clock figures | `56907dc` (`make ooc`) |
+| Equal-cost groups grow the lookup unit by less than a tenth, no RAM or multiplier added | met: 48 synthesized LUTs (7.9% of the unit with its groups input tied off), 52 TRELLIS_COMB (8.6%), 0 block RAM, 0 multipliers | `56907dc` (`make group-cost`), `runs/2026-12-22_lookup_lag.md` |
+| Top-level testbench, 20 cases per image | met, 40 of 40 | `0544993`, CI |
 | Every reset raised through SPI or the pin, with an access in the first cycle after it | met | `ci_resetsync` |
 | Table command against a crossing fall at every offset, both abort windows reached | met | `make unit-host-abort`, CI |
-| Line rate on all eight ports in both directions: 64, 1,518 and 2,004 bytes, mixed sizes, pops, four-entry stacks, groups, fan-in | met, every loaded port within its rate range, drops only by policy and counted; the mixed-size case holds the core wire at 95% (known issues) | release run (`long_rate*`, `long_fanin`) |
-| Added latency at most 2 us with the egress idle | met in every case (worst 1,104 ns in `long_contention`); by arithmetic 1.83 us for up to two successive worst lookups, three or more not shown | release run, `doc/spec.rst` |
-| Long testbench cases | met, 32 of 32 | release run |
-| Line coverage of the RTL at least 90% per image | met, 97.8% GRE, 97.7% UDP, 98.3% together | release run |
-| Netlist smoke test of both images and the four-state run | pass | release run |
-| Update-protocol models | pass, broken configurations fail as they must | release run |
-| Planted faults caught | all 7 active rows caught (an eighth row is listed as equivalent) | CI of commit `2a5b515` |
+| Line rate on all eight ports in both directions: 64, 1,518 and 2,004 bytes, mixed sizes, pops, four-entry stacks, groups, fan-in | met, every loaded port within its rate range, drops only by policy and counted | `0544993` (`long_rate*`, `long_fanin`) |
+| Core wire oversubscribed with mixed sizes: every frame forwarded exactly or counted `ring_full`, wire use at the drop rule's bound | met, every core port at 1,000,000 millionths of its wire against floors of 999,904 to 999,959 | `0544993` (`long_rateover`), `runs/2026-12-22_rate_overload.md` |
+| Added latency at most 2 us with the egress idle, for any run of lookups | met by derivation: 1.774 us (1.968 us behind a looked-up runt on its own port); measured at most 1,162 ns in the lag testbench and 992 ns in `long_contention`; the testbench does not reach the derived worst read wait (known issues) | `doc/spec.rst` (Latency), `0544993` (`unit-lag-long`, long cases) |
+| Pipeline-level lag testbench | every limit met in 16 long runs; the 4 runs of the main pattern fail the too-weak check | `0544993` |
+| Long testbench cases | met, 34 of 34 | `0544993` |
+| Line coverage of the RTL at least 90% per image | met, 97.8% GRE, 97.8% UDP, 98.3% together | `0544993` |
+| Netlist smoke test of both images and the four-state run | pass (netlist smoke test 2 of 2; four-state run both images) | `56907dc` |
+| Update-protocol models | pass, broken configurations fail as they must | `0544993` |
+| Planted faults caught | all 8 active rows caught, P9 (lookup queue) new; a ninth row is listed as equivalent | CI of `56907dc` |
 | Interface timing budgets | written, on assumed figures | `doc/sram_timing.rst`, `doc/io_timing.rst` |
 
-Seed 1 of the GRE image uses 35,434 TRELLIS_COMB (LUTs and carry halves),
-27,694 flops and 73 block RAMs, the UDP image 35,166, 27,502 and 73. The
-requirements estimate 50,000 LUTs and 136 block RAMs per image. These are
+Seed 1 of the GRE image uses 35,812 TRELLIS_COMB (LUTs and carry halves),
+28,536 flops and 73 block RAMs, the UDP image 35,545, 28,208 and 73.
+The requirements estimate 50,000 LUTs and 136 block RAMs per image. These are
 estimates, and the design is neither padded nor cut toward them. The receive
 and transmit FIFOs, the lookup queues and the SRAM queues are small and sit
 in distributed RAM rather than block RAM.
+
+## Release 1.2
+
+Release 1.2 is commit `56907dc` and the records after it. It bounds the
+lookup lag for any run of lookups: each context runs its lookups through a
+label stage and a next-hop stage of the lookup unit, so two are in flight, a
+frame that needs no lookup is dropped whole in the parser slot, each context
+starts lookups at most at the rate of its credits, and the SRAM arbiter takes
+the host last. The specification derives the worst latency with the egress
+idle, 1.774 us, from the worst wait of one read at the arbiter
+(`doc/spec.rst`, Latency), the review rows L1 to L20 are in
+`doc/design_review.rst`, and the pipeline-level testbench `make unit-lag`
+runs in CI. The release adds `ci_runts` (runts between minimum frames on one
+MPLS and one core port), `long_rateover` (the core wire oversubscribed with
+mixed sizes) and planted row P9 in the lookup queue, and measures the cost of
+the equal-cost groups on the changed lookup unit anew (7.9%). Both images
+close again over one shell; the known issues below are open in this
+release.
 
 ## Release 1.1
 
@@ -136,24 +161,34 @@ Release 1.0 is commit `21b5394`, recorded in
 
 ## Known issues
 
-- **The latency limit is shown for up to two successive worst lookups.**
-  By the arithmetic in `doc/spec.rst` (Latency), a minimum frame whose
-  lookup meets the worst SRAM contention right after a previous lookup of
-  its context met it too leaves after 1.83 us. A third such lookup in a row
-  would make it 2.13 us, and the arithmetic cannot rule that out: under the
-  worst timing of the other seven ports and a running clear, a context's
-  lookups could average 0.65 us against the 0.63 us a minimum frame leaves
-  it. Two fixes are described there (a lookup that pops its responses every
-  cycle and requests the next frame from its done, or a late-request flag
-  that the arbiter serves first); neither is built. `ci_contention` and
-  `long_contention` tried to build the case with groups in use and saw at
-  most 1,104 ns; their longest single lookup was 0.63 us against 0.93 us
-  by the arithmetic, so they do not reach the worst case.
-- **The lookup unit's packed figure is above the growth target.** The
-  target is judged on the synthesized unit, which grows by 55 LUTs (9.5%).
-  nextpnr's packed count grows by 60 (10.3%), because the packer adds a
-  carry cell at each end of the member adder's chain and a second constant
-  driver (`runs/2026-12-21_ecmp_lookup.md`).
+- **The lag testbench does not reach the derived worst single read wait.**
+  The bound of `doc/spec.rst` (Latency) rests on a read waiting at most 67
+  SRAM cycles from eligible to grant. The pipeline-level testbench must show
+  at least one read at that wait, or its long runs fail as too weak. Its
+  adaptive traffic has reached 29 cycles (44%), because the worst case needs
+  three reads ahead in the target's own queue, a next-hop read of every
+  other pipeline in each of four rounds and a host write at the start, all
+  at once. The long runs of `make full` therefore fail that one check; the
+  short runs in CI report it without failing. Every other limit holds with
+  a wide margin (worst lag 57% of its bound, latency 1,120 ns against
+  1,774 ns), and the same traffic does not push the release 1.1 RTL past
+  them either, so the testbench cannot show the weakness that the change
+  removed (`runs/2026-12-22_lookup_lag.md`). The derived wait is also not
+  tight: the host cannot start a write while a lookup read is eligible, and
+  a one-word read ahead costs 13 cycles rather than 16, which caps a read's
+  wait at 61 cycles; the bound keeps 67 and is conservative by that much.
+- **A good frame right behind a looked-up runt can miss the 1.9 us design
+  target.** It can wait for the lookup credit that the runt took and leave
+  up to 1.97 us after its end by the derivation, within the 2 us limit but
+  over the 1.9 us that the design aims at. The frames after it on a busy
+  port come only 15.8 ns a frame closer to their usual time, so about a
+  dozen of them can also pass the 1.78 us that bounds every other frame.
+  `ci_runts` and the runt pattern of the lag testbench saw at most 1,162 ns
+  for such frames.
+- **The bound's stage times are counted, not measured at their worst.** The
+  20 and 23 core cycles of the two lookup stages without contention are
+  counted from the RTL. The testbench measures the stages under its traffic
+  (means of 190 and 176 ns) but does not isolate their uncontended maximum.
 - **Interface budgets rest on assumed figures.** `doc/sram_timing.rst` and
   `doc/io_timing.rst` close on assumed data-sheet figures for the SRAM, the
   PHYs, the control processor, the ECP5 I/O registers and the board. No
@@ -216,12 +251,11 @@ Release 1.0 is commit `21b5394`, recorded in
 - **All eight TX ports are sampled on the TXC edges of port 0** in the
   testbench, which checks that each port's own TXC is in phase while it
   sends.
-- **Line-rate shapes still left out.** `long_ratemixed` keeps the core
-  wire at 95% rather than at its limit, because the generator drops the
-  frames that the model's ring bound cannot place, so mixed sizes in an
-  overload are not rate-tested. Fan-in runs only with minimum frames, the
-  testbench core clock is exact, and the mixed case's rate records check
-  the rate that the ingress sets rather than the wire limit.
+- **Line-rate shapes still left out.** Fan-in runs only with minimum
+  frames, and the testbench core clock is exact. `long_rateover` checks the
+  core wire under overload with mixed sizes against the drop rule's bound,
+  which lies only a few millionths below the wire for its random streams, so
+  an idle time under about 1 us in 20 ms would still pass.
 - **The testbench matches fan-in frames slowly.** Every egress frame is
   tried against the list of every source, so `long_fanin` takes about four
   times as long as the other rate cases (32 minutes an image).
@@ -235,7 +269,5 @@ Release 1.0 is commit `21b5394`, recorded in
   model's unit test tells them apart.
 - **Out-of-context coverage.** `make ooc` runs one seed a unit, does not
   time paths from input ports and does not place the shell as a whole.
-- **`make full` writes the long cases before place and route starts**, which
-  adds about 30 minutes to the release run.
 - **The host unit is larger than its estimate** (about 4,800 LUTs against
   2,500), mostly the 192 counters.
