@@ -60,8 +60,8 @@ fails on any multiplier or other DSP cell, packs both images for the device,
 checks that every RGMII and SRAM pin register sits in its I/O cell, and
 checks that every planted fault of `tests/planted/faults.tsv` is caught. It
 closes with one `N passed, N failed` line. On the build machine it took
-about 14 minutes from a clean clone with an empty HOME (181 checks, 0
-failed, commit `2a5b515`).
+about 11 minutes from a clean clone with an empty HOME (197 checks, 0
+failed, commit `fba6e7b`).
 
 | Target | What it does |
 |---|---|
@@ -189,6 +189,17 @@ Release 1.0 is commit `21b5394`, recorded in
   20 and 23 core cycles of the two lookup stages without contention are
   counted from the RTL. The testbench measures the stages under its traffic
   (means of 190 and 176 ns) but does not isolate their uncontended maximum.
+- **The crossing status into the lookup is the worst core_clk path.**
+  `lk_up` from the SRAM unit crosses the die into the lookup's response
+  decode, and with the two-stage lookup it now also reaches a context's move
+  strobe. It sets core_clk at 130.9 MHz on GRE seed 2 (4.7% over 125 MHz);
+  the committed seeds reach 144.2 and 149.0 MHz.
+- **The release figures span two commits.** `make full` ran on `0544993`,
+  whose four-state build failed on a declaration order that Icarus rejects.
+  The fix (`56907dc`) changes the synthesized netlists by 18 and 16 LUT4, so
+  every step that depends on synthesis ran again on it, but the long
+  simulations, coverage and the protocol models are of `0544993`, which has
+  the same RTL apart from the two moved declarations.
 - **Interface budgets rest on assumed figures.** `doc/sram_timing.rst` and
   `doc/io_timing.rst` close on assumed data-sheet figures for the SRAM, the
   PHYs, the control processor, the ECP5 I/O registers and the board. No

@@ -158,7 +158,13 @@ check's self-test: the forwarding enable had become a flop input with no
 combinational reader to plant the fault on. The self-test was fixed in
 `0544993` and the first start of this run, which would have stopped at the
 same check, was stopped and started again. The four-state build failure and
-the too-weak check are described above.
+the too-weak check are described above. CI of `56907dc`
+then failed the lag testbench's self-test: the allowance for frames further
+behind a runt had also clamped the limit of the frame directly behind it, so
+a lowered runt limit no longer failed. `0ee1ee2` fixes the testbench; no
+design file changes, and the long lag runs of this record used the
+testbench before that allowance (`5cc7872`), which checked only the frame
+directly behind a runt against the runt limit.
 
 ## Not run or not checked here
 
