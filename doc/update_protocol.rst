@@ -401,3 +401,15 @@ cut for time. They leave out these on purpose:
   no lookup then reaches the torn entry,
 * the SRAM contents in the pipeline model, where a read's result is judged
   by the order of its address against earlier writes.
+
+Each lookup unit registers ``lk_up`` next to itself, because the status comes
+from the SRAM unit at the far edge of the die, and the request gating, the
+epoch step and the response decode all read that copy. The copy falls one
+core cycle after ``lk_up``, so the RTL sees a crossing go down over two
+cycles where the models take one step. The models still describe the RTL.
+Between the fall of the FIFO side and the fall of the copy, no response word
+can show, because the response FIFO's read side is in reset, and
+``lk_req_ready`` has already closed the request port. The epoch steps from
+the copy a few cycles later, before the crossing can come back up. We ran
+``make model``, ``make unit-host-abort``, ``make unit-sram-protocol``, the
+short top-level cases and ``make ooc`` on this change, and all of them pass.

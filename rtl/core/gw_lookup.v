@@ -83,6 +83,16 @@ module gw_lookup (
     reg  [31:0] ip_out [0:1];
     reg  [31:0] hash_out [0:1];
 
+    // crossing status
+    // lk_up comes from the SRAM unit at the far edge of the die, so we take a
+    // copy next to the lookup, and every use below reads the copy. Requests
+    // are closed by lk_req_ready one cycle after the crossing falls, and the
+    // epoch steps from the copy before it can rise again.
+    reg        up;
+
+    always @(posedge clk)
+        up <= !rst && lk_up;
+
     // epoch
     // The core reset steps the epoch instead of clearing it, so a response
     // still on its way from before the reset can never match a new request.
@@ -97,8 +107,8 @@ module gw_lookup (
 
     always @(posedge clk) begin
         rst_q <= rst;
-        up_q  <= !rst && lk_up;
-        if ((rst && !rst_q) || (!rst && up_q && !lk_up))
+        up_q  <= !rst && up;
+        if ((rst && !rst_q) || (!rst && up_q && !up))
             epoch <= epoch + 2'd1;
     end
 
@@ -150,17 +160,17 @@ module gw_lookup (
             rsp_valid <= lk_rsp_valid;
     end
 
-    // the epoch is compared at capture, and lk_up again at decode, so an
-    // answer captured just before the crossing fell is still dropped
+    // the epoch is compared at capture, and up again at decode, so an
+    // answer captured just before the copy fell is still dropped
     reg        rsp_epoch_ok;
 
     always @(posedge clk)
         if (lk_rsp_valid) begin
             rsp <= lk_rsp_data[40:0];
-            rsp_epoch_ok <= lk_up && lk_rsp_data[42:41] == epoch;
+            rsp_epoch_ok <= up && lk_rsp_data[42:41] == epoch;
         end
 
-    wire        rsp_current = rsp_valid && rsp_epoch_ok && lk_up;
+    wire        rsp_current = rsp_valid && rsp_epoch_ok && up;
     wire        rsp_context = rsp[40];
     wire        rsp_kind = rsp[39];
     wire        rsp_last = rsp[38];
@@ -282,7 +292,7 @@ module gw_lookup (
     reg         favour;
     wire [1:0]  pick_label;
     wire [1:0]  pick_hop;
-    wire        port_open = lk_req_ready && lk_up;
+    wire        port_open = lk_req_ready && up;
     wire [1:0]  grant_label = pick_label & {2{port_open}};
     wire [1:0]  grant_hop = pick_hop & {2{port_open}};
     wire [1:0]  grant = grant_label | grant_hop;
@@ -359,7 +369,7 @@ module gw_lookup (
                 case (l_state[c])
                     L_IDLE:
                         if (take[c])
-                            l_state[c] <= !lk_up ? L_HOLD : grant_label[c] ? L_WAIT : L_REQ;
+                            l_state[c] <= !up ? L_HOLD : grant_label[c] ? L_WAIT : L_REQ;
                     L_REQ:
                         if (grant_label[c])
                             l_state[c] <= L_WAIT;
@@ -380,7 +390,7 @@ module gw_lookup (
                 case (h_state[c])
                     H_IDLE:
                         if (move[c])
-                            h_state[c] <= !lk_up || l_result[c] != OK ? H_FINISH :
+                            h_state[c] <= !up || l_result[c] != OK ? H_FINISH :
                                           grant_hop[c] ? H_WAIT : H_REQ;
                     H_REQ:
                         if (grant_hop[c])
@@ -398,7 +408,7 @@ module gw_lookup (
                 endcase
 
                 // a falling crossing ends every read still waiting on it
-                if (!lk_up) begin
+                if (!up) begin
                     if (l_state[c] == L_REQ || l_state[c] == L_WAIT || l_state[c] == L_MEMBER)
                         l_state[c] <= L_HOLD;
                     if (h_state[c] == H_REQ || h_state[c] == H_WAIT)
@@ -414,7 +424,7 @@ module gw_lookup (
     always @(posedge clk) begin
         for (k = 0; k < 2; k = k + 1) begin
             if (l_state[k] == L_IDLE && take[k])
-                l_result[k] <= lk_up ? OK : ABORTED;
+                l_result[k] <= up ? OK : ABORTED;
 
             if (l_state[k] == L_WAIT && rsp_current && rsp_context == k[0] && !rsp_kind) begin
                 l_pop[k] <= rsp_word[34];
@@ -429,7 +439,7 @@ module gw_lookup (
                 l_address[k] <= {1'b1, 4'd0, l_hop_index[k][13:3], hop_low, 2'd0};
 
             // a held label of the old epoch must not lead to a next-hop read
-            if (!lk_up && (l_state[k] == L_REQ || l_state[k] == L_WAIT || l_state[k] == L_MEMBER ||
+            if (!up && (l_state[k] == L_REQ || l_state[k] == L_WAIT || l_state[k] == L_MEMBER ||
                            l_state[k] == L_ADDR || (l_state[k] == L_HOLD && l_result[k] == OK)))
                 l_result[k] <= ABORTED;
 
@@ -441,7 +451,7 @@ module gw_lookup (
 
             // hand-over into the next-hop stage
             if (move[k]) begin
-                result[k] <= !lk_up ? ABORTED : l_result[k];
+                result[k] <= !up ? ABORTED : l_result[k];
                 pop[k] <= l_pop[k];
                 label_out[k] <= l_label[k];
                 group_read[k] <= l_group[k];
@@ -462,7 +472,7 @@ module gw_lookup (
                     result[k] <= (rsp_index == 2'd0 ? type_ok[group_read[k]] : hop_type_ok[k]) ? OK : HOP_INVALID;
             end
 
-            if (!lk_up && (h_state[k] == H_REQ || h_state[k] == H_WAIT))
+            if (!up && (h_state[k] == H_REQ || h_state[k] == H_WAIT))
                 result[k] <= ABORTED;
         end
     end
