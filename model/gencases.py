@@ -17,7 +17,7 @@ from gwmodel.tables import MEMBER, LabelRoute, NextHop, group_slot, next_hop_add
 from gwmodel.frames import Entry, ethernet, stack_bytes  # noqa: E402
 from gwmodel.traffic import Net  # noqa: E402
 from gwmodel.resetsync import PIN_NS, ResetCase  # noqa: E402
-from gwmodel.case import Effect, State  # noqa: E402
+from gwmodel.case import CLOCK_HOLD_NS, Effect, State  # noqa: E402
 
 MPLS_PORTS = (0, 1, 2, 3)
 LATENCY_NS = 2000
@@ -1028,7 +1028,7 @@ def make_flows(net, label, count, ports):
             for k in range(count)]
 
 
-def flow_frame(net, phase, flow, gap):
+def flow_frame(net, phase, flow, gap, flags=()):
     """A frame of the flow with its own TC, TTL and payload. A TTL of 3 or more
     leaves at least 2 for a second gateway."""
     rng = net.rng
@@ -1039,7 +1039,7 @@ def flow_frame(net, phase, flow, gap):
         frame = net.mpls_frame(port, entries, rng.randrange(60, 200))
     else:
         frame = net.core_frame(port, entries, rng.randrange(90, 220), rng.choice(["ipv4", "ipv6", "other"]))
-    return phase.frame(port, frame, gap)
+    return phase.frame(port, frame, gap, flags)
 
 
 def send_flows(net, phase, flows, frames_per_flow=1, gap=(300, 700)):
@@ -1429,6 +1429,241 @@ def case_ecmp_resets(name, variant, seed, flows=24):
     return case
 
 
+# resets raised at the host port and the pins with groups in use
+
+def sync_flows(net, phase, flows, frame_port, end, quiet_from):
+    """Flows on the other ports until end, and on frame_port until quiet_from,
+    followed by one frame of its flows held for the reset end."""
+    rng = net.rng
+    sent = flows_until(net, phase, [flow for flow in flows if flow[0] != frame_port], end, gap=(200, 600))
+    own = [flow for flow in flows if flow[0] == frame_port]
+    longest = (220 + 600 + 24 + 12) * phase.byte_ns(frame_port)
+    while phase.stream_end(frame_port) + longest < quiet_from:
+        flow = rng.choice(own)
+        sent.append((id(flow), flow_frame(net, phase, flow, rng.randrange(200, 600))))
+    flow = rng.choice(own)
+    sent.append((id(flow), flow_frame(net, phase, flow, 0, ("sync",))))
+    return sent
+
+
+def check_hops(what, sent, allowed, after=None):
+    """Every frame that may be forwarded leaves only through the hops its flow
+    allows. Frames whose first byte comes at or after `after` must all be
+    forwarded. Returns the number of frames that surely are."""
+    sure = 0
+    for flow, spec in sent:
+        hops = egress_hops(spec)
+        if reg.FORWARDED in spec.ctx and not hops <= allowed[flow]:
+            raise ValueError("%s: a frame of port %d may leave through another member" % (what, spec.port))
+        if spec.ctx == {reg.FORWARDED} and not spec.tx_maybe:
+            sure += 1
+        elif after is not None and spec.start >= after:
+            raise ValueError("%s: a frame of port %d at %.0f ns is not surely forwarded"
+                             % (what, spec.port, spec.start))
+    return sure
+
+
+def case_ecmp_reset_sync(name, variant, seed, flows=6):
+    rng = random.Random(seed)
+    case = ResetCase(name, variant, "register soft reset written to SOFT_RESET with a member slot write "
+                     "before it, RESET_N and a PLL lock loss, each in mid-traffic with groups in use in both "
+                     "directions and both byte swaps set, an SPI transaction and a frame at each reset end, "
+                     "CONTROL kept or cleared, every flow on its member again after the restore", seed)
+    net = group_net(case, rng, plain=False)
+    encap_members, decap_members, encap_labels, decap_labels, _ = ecmp_groups(net, loopback=0)
+    net.setup(case.phase("setup"))
+    case.latency_ns = LATENCY_NS
+    groups = control.set_control(case.phases[-1], True, True, True, True)
+
+    traffic = {}
+    for count in (2, 5, 8):
+        traffic[("encap", count)] = (make_flows(net, encap_labels[count], flows * count + 8, MPLS_PORTS),
+                                     encap_members)
+        traffic[("decap", count)] = (make_flows(net, decap_labels[count], flows * count + 8, CORE_PORTS),
+                                     decap_members)
+    flow_list = [flow for key_flows, _ in traffic.values() for flow in key_flows]
+
+    # every flow once, for its member
+    phase = case.phase("steady")
+    phase.read(reg.CONTROL, groups, 0xF)
+    sent = send_flows(net, phase, flow_list, 1, gap=(200, 500))
+    evaluate_through(case, phase)
+    chosen = {}
+    for (direction, count), (key_flows, members) in traffic.items():
+        ids = {id(flow) for flow in key_flows}
+        chosen.update({flow: (direction, member) for flow, member in
+                       check_shares("%s count %d" % (direction, count), [item for item in sent if item[0] in ids],
+                                    members, count).items()})
+
+    def allowed_hops():
+        return {flow: {(hop.port, hop.mac)} for flow, hop in
+                ((flow, (encap_members if direction == "encap" else decap_members)[member])
+                 for flow, (direction, member) in chosen.items())}
+
+    # Register soft reset. The member write before it has completed when the
+    # reset lands, so its done is lost and the entry is written again.
+    phase = case.phase("soft_reg")
+    request = 40000
+    slot = group_slot(DECAP_GROUP, 4)
+    old = decap_members[4]
+    new = NextHop(old.port, 0x0E0000000000 | rng.getrandbits(32) << 8 | 0xF4,
+                  0x0A400000 | rng.getrandbits(20), MEMBER)
+    pause = phase.wait(0)
+    command = control.stage_and_command(phase, next_hop_address(slot), new.words(), optional=True)
+    pause.wait = request - last_bit_ns(0) - phase.spi_end()
+    phase.soft_reset("reg")
+    phase.sync_spi("reg")
+    phase.read(reg.CONTROL, groups, 0xF)
+    command.effect.closes = phase.read(reg.TBL_STATUS, 0, control.STATUS_BITS)
+    control.write_next_hop(phase, slot, new)
+    control.read_back(phase, next_hop_address(slot), True, [new.words()])
+    net.next_hops[slot] = new
+    allowed = allowed_hops()
+    decap_members[4] = new
+    for flow, hops in allowed_hops().items():
+        allowed[flow] |= hops
+    sent = sync_flows(net, phase, flow_list, 2, request + 60000, request - 1000)
+    evaluate_through(case, phase)
+    check_hops("register reset", sent, allowed, 0.0)
+
+    # RESET_N and lock loss clear CONTROL and the counters, and the control
+    # processor writes the configuration again at once
+    for kind, frame_port in (("full", 0), ("pll", 7)):
+        phase = case.phase("pin_" + kind)
+        at = 30000
+        phase.wait(at - 2000)
+        phase.pin_reset(at, kind)
+        phase.sync_spi(kind)
+        phase.read(reg.CONTROL, 0, 0xF)
+        phase.read(reg.context_counter(0, reg.FORWARDED), 0)
+        phase.read(reg.port_counter(4, reg.TX_FRAMES), 0)
+        phase.read(reg.TUNNEL_TTL, reg.TUNNEL_TTL_RESET, 0xFF)
+        phase.read(reg.LOCAL_IP, 0)
+        control.set_port_macs(phase, net.port_mac)
+        control.set_tunnel(phase, net.tunnel_src, net.local_ip, net.tunnel_ttl)
+        control.set_control(phase, True, True, True, True)
+        control.check_config(phase, net_config(net))
+        phase.read(reg.CONTROL, groups, 0xF)
+        release = at + PIN_NS
+        sent = sync_flows(net, phase, flow_list, frame_port, release + 240000, release + 120000)
+        evaluate_through(case, phase)
+        sure = check_hops(kind + " reset", sent, allowed_hops(), release + CLOCK_HOLD_NS + 30000)
+        if sure < 100:
+            raise ValueError("%s reset: only %d frames surely forwarded after the restore" % (kind, sure))
+
+    phase = case.phase("after")
+    phase.read(reg.CONTROL, groups, 0xF)
+    sent = send_flows(net, phase, flow_list, 1, gap=(200, 500))
+    evaluate_through(case, phase)
+    check_hops("after", sent, allowed_hops(), 0.0)
+    return case
+
+
+# pops through a group
+
+POP_ENCAP_GROUP = 77
+POP_DECAP_GROUP = 600
+SIDE_ENCAP_GROUP = 78
+SIDE_DECAP_GROUP = 601
+
+
+def emptied_frames(net, phase, label, ports, count):
+    """Frames whose stack is the label alone, so that the pop empties it."""
+    rng = net.rng
+    sent = []
+    for k in range(count):
+        port = ports[k % len(ports)]
+        entry = Entry(label, rng.randrange(8), 1, rng.randrange(3, 256))
+        if port in MPLS_PORTS:
+            frame = net.mpls_frame(port, [entry], rng.randrange(60, 200))
+        else:
+            frame = net.core_frame(port, [entry], rng.randrange(90, 220), ("ipv4", "ipv6", "other")[k % 3])
+        sent.append(phase.frame(port, frame, rng.randrange(150, 400)))
+    return sent
+
+
+def case_ecmp_pop(name, variant, seed, flows=6, emptied=6):
+    rng = random.Random(seed)
+    case = Case(name, variant, "labels that pop their top entry and name a group, in both directions, member "
+                "shares and flows kept under both byte swaps, stacks emptied by the pop, a member on the "
+                "arrival side", seed)
+    net = group_net(case, rng, plain=False)
+    encap_members = add_group(net, POP_ENCAP_GROUP, CORE_PORTS)
+    decap_members = add_group(net, POP_DECAP_GROUP, MPLS_PORTS)
+    # member 1 of these groups sits on the arrival side
+    side_encap = add_group(net, SIDE_ENCAP_GROUP, (4, 1, 6), slots=3)
+    side_decap = add_group(net, SIDE_DECAP_GROUP, (0, 5, 2), slots=3)
+    traffic = {}
+    for count in (2, 3, 6, 8):
+        label = net.free_label()
+        net.routes[label] = LabelRoute.to_group(POP_ENCAP_GROUP, count, rng.getrandbits(20), pop=True)
+        traffic[("encap", count)] = (label, make_flows(net, label, flows * count + 8, MPLS_PORTS), encap_members)
+        label = net.free_label()
+        net.routes[label] = LabelRoute.to_group(POP_DECAP_GROUP, count, rng.getrandbits(20), pop=True)
+        traffic[("decap", count)] = (label, make_flows(net, label, flows * count + 8, CORE_PORTS), decap_members)
+    side = {}
+    for direction, group, members, ports in (("encap", SIDE_ENCAP_GROUP, side_encap, MPLS_PORTS),
+                                             ("decap", SIDE_DECAP_GROUP, side_decap, CORE_PORTS)):
+        label = net.free_label()
+        net.routes[label] = LabelRoute.to_group(group, 3, rng.getrandbits(20), pop=True)
+        side[direction] = (make_flows(net, label, 40, ports), members)
+    net.setup(case.phase("setup"))
+    case.latency_ns = LATENCY_NS
+    groups_phase(case, "groups_on")
+
+    flow_list = [flow for _, key_flows, _ in traffic.values() for flow in key_flows]
+    flow_list += [flow for key_flows, _ in side.values() for flow in key_flows]
+
+    def run(phase_name, frames_per_flow):
+        phase = case.phase(phase_name)
+        sent = send_flows(net, phase, flow_list, frames_per_flow, (250, 500) if frames_per_flow > 1 else (150, 400))
+        singles = {key: emptied_frames(net, phase, label, MPLS_PORTS if key[0] == "encap" else CORE_PORTS, emptied)
+                   for key, (label, _, _) in traffic.items()}
+        evaluate_through(case, phase)
+        return sent, singles
+
+    pop_sent, pop_singles = run("pop", 2)
+    groups_phase(case, "swap_both", True, True)
+    swap_sent, swap_singles = run("pop_swap", 1)
+    groups_phase(case, "swap_off")
+
+    for (direction, count), (label, key_flows, members) in traffic.items():
+        ids = {id(flow) for flow in key_flows}
+        default = check_shares("pop %s count %d" % (direction, count),
+                               [item for item in pop_sent if item[0] in ids], members, count)
+        swapped = check_shares("pop %s count %d, swapped" % (direction, count),
+                               [item for item in swap_sent if item[0] in ids], members, count)
+        if (swapped != default) != (count > 1):
+            raise ValueError("pop %s count %d: the swap moved %s flows" % (direction, count,
+                             "some" if swapped != default else "no"))
+        # The pop toward the core needs an entry below the top. Toward the
+        # MPLS side an IPv4 or IPv6 payload takes its own ethertype.
+        for singles in (pop_singles[(direction, count)], swap_singles[(direction, count)]):
+            for k, spec in enumerate(singles):
+                if direction == "encap" or k % 3 == 2:
+                    if spec.ctx != {reg.POP_EMPTY} or spec.egress:
+                        raise ValueError("emptied %s stack not pop_empty" % direction)
+                    continue
+                member_of(spec, members[:count])
+                (frame,), = spec.egress.values()
+                if int.from_bytes(frame[12:14], "big") != (reg.ETH_IPV4, reg.ETH_IPV6)[k % 3]:
+                    raise ValueError("emptied decapsulated stack with the wrong ethertype")
+
+    for direction, (key_flows, members) in side.items():
+        ids = {id(flow) for flow in key_flows}
+        outcomes = set()
+        for flow, spec in pop_sent + swap_sent:
+            if flow not in ids:
+                continue
+            if spec.ctx == {reg.WRONG_SIDE} and not spec.egress:
+                outcomes.add(1)
+            else:
+                outcomes.add(member_of(spec, [members[0], members[2]]) * 2)
+        if outcomes != {0, 1, 2}:
+            raise ValueError("%s group with a member on the arrival side: outcomes %s" % (direction, outcomes))
+    return case
+
+
 CASES = []
 
 
@@ -1455,6 +1690,8 @@ def register_cases():
             ("ci_ecmplegacy_" + tag, lambda n, v=variant, s=seed: case_ecmp_legacy(n, v, s + 15)),
             ("ci_ecmprewrite_" + tag, lambda n, v=variant, s=seed: case_ecmp_rewrite(n, v, s + 16)),
             ("ci_ecmpresets_" + tag, lambda n, v=variant, s=seed: case_ecmp_resets(n, v, s + 17)),
+            ("ci_ecmpresetsync_" + tag, lambda n, v=variant, s=seed: case_ecmp_reset_sync(n, v, s + 18)),
+            ("ci_ecmppop_" + tag, lambda n, v=variant, s=seed: case_ecmp_pop(n, v, s + 19)),
             ("long_basic_" + tag, lambda n, v=variant, s=seed: case_basic(n, v, s + 51, 240)),
             ("long_lengths_full_" + tag, lambda n, v=variant, s=seed: case_lengths(n, v, s + 52, True)),
             ("long_rewrite_" + tag, lambda n, v=variant, s=seed: case_rewrite(n, v, s + 54, 10)),

@@ -515,6 +515,195 @@ def case_fanin(name, variant, seed, duration_ns):
     return case
 
 
+# fan-in of mixed sizes
+
+FANIN_CORE = 5
+FANIN_MPLS = 3
+FANIN_ENCAP = (0, 1, 2, 3)
+FANIN_DECAP = (4, 5, 6)
+# one frame size a source in the "sizes" shape
+FANIN_SIZES = {0: 60, 1: 566, 2: 1514, 3: 2000, 4: 90, 5: 600, 6: 1514}
+# The short case keeps the "mixed" shape toward the MPLS side, whose records
+# need no filled ring, because a ring of mixed sizes that fills by 28 bytes a
+# frame would take most of a millisecond to be surely full.
+FANIN_CI_NS = 1000000.0
+
+
+def fanin_stream(net, phase, port, egress, duration_ns):
+    """Mixed sizes at line rate, every label routed to `egress`."""
+    rng = net.rng
+    byte = phase.byte_ns(port)
+    end = 0.0
+    index = 0
+    while end < duration_ns:
+        length = mixed_length(rng)
+        end += ((12 if index else 0) + 8 + length + 4) * byte
+        depth = rng.randrange(1, 5) if port in MPLS_PORTS else core_depth(length, rng)
+        spec = base.either(net, phase, port, egress=egress, length=length, depth=depth, pop=False, gap=0)
+        if len(spec.data) != length:
+            raise ValueError("frame of port %d is %d bytes, not %d" % (port, len(spec.data), length))
+        index += 1
+
+
+def add_fanin_turns(phase, sources, egress, before):
+    """Counter and rate records of streams of one frame size a source, at line
+    rate from several pipelines into one egress port.
+
+    Every source alone delivers a frame faster than the egress takes one frame
+    of each source, so its ring is never without a committed frame when its
+    turn comes, the egress sends back to back and each turn takes exactly one
+    frame of every ring, whatever their sizes. A turn therefore lasts the sum
+    of the sources' egress frame times. Each source forwards one frame a turn
+    from the time the last source has joined until its own last frame, plus
+    what its ring holds then (1,024 - 2w to 1,024 words, as for a single
+    source). Before the last source joins, an early source can take at most
+    one frame per own egress frame time. The streams end up to one long frame
+    apart, and a ring that has run dry by then shortens the turn of the
+    others."""
+    slots, words = {}, {}
+    for port in sources:
+        frames = phase.frames[port]
+        length = base.egress_length(frames[0], egress)
+        if any(base.egress_length(spec, egress) != length for spec in frames):
+            raise ValueError("stream of port %d leaves with several sizes" % port)
+        slots[port] = wire_ns(length)
+        words[port] = math.ceil(stored_length(frames[0], length) / 4)
+    turn = sum(slots.values())
+    for port in sources:
+        frames = phase.frames[port]
+        if (frames[-1].end - frames[0].end) / (len(frames) - 1) >= turn:
+            raise ValueError("stream of port %d does not keep its ring backlogged" % port)
+    firsts = {port: phase.frames[port][0].end for port in sources}
+    ends = {port: phase.frames[port][-1].end for port in sources}
+    join = max(firsts.values()) + COMMIT_NS
+    late = math.ceil((max(ends.values()) - min(ends.values())) / (turn - max(slots.values()))) + 1
+    sent_low = sent_high = 0
+    for port in sources:
+        count = len(phase.frames[port])
+        w = words[port]
+        early = math.ceil((join - firsts[port]) / slots[port]) + 1
+        low = math.floor((ends[port] - join - base.RATE_JITTER_NS) / turn + (reg.RING_WORDS - 2 * w) / w) - 1
+        high = (math.ceil((ends[port] - firsts[port] + base.RATE_JITTER_NS) / turn + reg.RING_WORDS / w) + 1
+                + early + late)
+        if high >= count:
+            raise ValueError("stream of port %d does not overload port %d" % (port, egress))
+        context = reg.context_index(port)
+        for address, add_low, add_high in ((reg.context_counter(context, reg.FORWARDED), low, high),
+                                           (reg.context_counter(context, reg.RING_FULL),
+                                            count - high, count - low)):
+            known(before, address, phase)
+            phase.bound(address, before.get(address, (0, 0))[0] + add_low,
+                        before.get(address, (0, 0))[0] + add_high)
+        sent_low += low
+        sent_high += high
+    address = reg.port_counter(egress, reg.TX_FRAMES)
+    known(before, address, phase)
+    phase.bound(address, before.get(address, (0, 0))[0] + sent_low, before.get(address, (0, 0))[0] + sent_high)
+
+    # Starts in a window of W hold whole turns of len(sources) frames, less
+    # one turn at each end, and the first and last start lie within one frame
+    # of the window's ends.
+    from_ns = base.RATE_SETTLE_NS
+    to_ns = math.floor(min(ends.values()))
+    window = to_ns - from_ns
+    n = len(sources)
+    low = (n * (math.floor(window / turn) - 1) - 1) / window
+    high = n * (math.ceil(window / turn) + 1) / (window - 2 * max(slots.values()))
+    phase.rate(egress, from_ns, to_ns, low * 1e9, high * 1e9)
+    return turn
+
+
+def add_fanin_wire_floor(phase, sources, egress, latency_ns):
+    """Wire record of an egress port that several mixed streams overload,
+    each of which would overload it alone. The wire idles only when every
+    ring is empty, and a ring is empty after its first refusal only for the
+    drop_idle of one of its frames, because the egress reads it no faster
+    than when it is alone. The idle time is therefore at most the smallest
+    sum of drop_idle over the frames of one source in the window, which
+    starts when every ring has surely refused a word."""
+    from_ns = math.ceil(max([base.RATE_SETTLE_NS] + [first_refusal(phase.frames[port], egress)
+                                                    for port in sources]))
+    to_ns = math.floor(min(phase.frames[port][-1].end for port in sources))
+    charged = []
+    longest = 0.0
+    for port in sources:
+        frames = phase.frames[port]
+        if any(len(spec.egress.get(egress, [])) != 1 for spec in frames):
+            raise ValueError("stream of port %d does not reach port %d alone" % (port, egress))
+        byte = phase.byte_ns(port)
+        idles = [drop_idle(frames, index, egress, byte, latency_ns) for index in range(len(frames))]
+        longest = max(longest, max(idles))
+        charged.append(sum(idle for spec, idle in zip(frames, idles)
+                           if spec.end + latency_ns + IDLE_BEHIND * wire_ns(reg.MAX_FRAME) > from_ns
+                           and spec.start < to_ns))
+    span = to_ns - from_ns - 2 * (wire_ns(reg.MAX_FRAME + 28) + longest)
+    floor = 1.0 - min(charged) / span
+    phase.wires.append((egress, from_ns, to_ns, math.floor(floor * 1e6) - 1, 1000001))
+    return floor
+
+
+def add_fanin_balances(phase, sources, egress, before):
+    """Every frame of the sources is forwarded or counted: each port's good
+    frames equal the sum of its context counters, the egress port's frames
+    sent grow by exactly the frames seen on it, and they equal the sum of
+    the sources' forwarded counts, which no other frame has reached."""
+    forwarded = []
+    for port in sources:
+        context = reg.context_index(port)
+        phase.balances.append([reg.port_counter(port, reg.RX_GOOD)]
+                              + [reg.context_counter(context, k) for k in range(reg.TOO_SHORT + 1)])
+        forwarded.append(reg.context_counter(context, reg.FORWARDED))
+    address = reg.port_counter(egress, reg.TX_FRAMES)
+    for counter in forwarded + [address]:
+        known(before, counter, phase)
+    if before.get(address, (0, 0))[0] != sum(before.get(counter, (0, 0))[0] for counter in forwarded):
+        raise ValueError("port %d has sent other frames than its sources forwarded" % egress)
+    phase.balances.append([address] + forwarded)
+    phase.sent.append((address, egress, before.get(address, (0, 0))[0]))
+
+
+def case_fanin_mixed(name, variant, seed, duration_ns, encap_shape, decap_shape):
+    # "sizes" gives every source one frame size of its own, so the egress turn
+    # and each source's drops are known; "mixed" draws every frame's size, and
+    # the records tie the counters to the wire instead.
+    shapes = {"sizes": "one frame size a source", "mixed": "mixed sizes"}
+    case, net, rng = rate_case(name, variant, seed,
+                               "fan-in at line rate from all four MPLS ports into core port %d with %s and "
+                               "from core ports 4 to 6 into MPLS port %d with %s, core port 7 alone into "
+                               "MPLS port 2 with mixed sizes" % (FANIN_CORE, shapes[encap_shape], FANIN_MPLS,
+                                                                  shapes[decap_shape]))
+    phase = case.phase("fanin_%s_%s" % (encap_shape, decap_shape))
+    phase.overloaded = {FANIN_CORE, FANIN_MPLS}
+    phase.wires, phase.balances, phase.sent = [], [], []
+    for sources, egress, shape in ((FANIN_ENCAP, FANIN_CORE, encap_shape), (FANIN_DECAP, FANIN_MPLS, decap_shape)):
+        for port in sources:
+            if shape == "sizes":
+                depth = (lambda i: 1 + i % 4) if port in MPLS_PORTS else (
+                    lambda i, n=FANIN_SIZES[port]: 1 + i % (4 if n >= CORE_STACK4_LENGTH else 2))
+                stream(net, phase, port, egress, duration_ns, lambda i, n=FANIN_SIZES[port]: n, depth, pop=False)
+            else:
+                fanin_stream(net, phase, port, egress, duration_ns)
+    mixed_stream(net, phase, 7, 2, duration_ns, net.special["unknown"])
+
+    before = base.evaluate_through(case, phase)
+    for sources, egress, shape in ((FANIN_ENCAP, FANIN_CORE, encap_shape), (FANIN_DECAP, FANIN_MPLS, decap_shape)):
+        for port in sources:
+            if any(spec.ctx != {reg.FORWARDED, reg.RING_FULL} for spec in phase.frames[port]):
+                raise ValueError("a frame of port %d has other outcomes than forwarded or ring_full" % port)
+        if shape == "sizes":
+            add_fanin_turns(phase, sources, egress, before)
+        else:
+            add_fanin_balances(phase, sources, egress, before)
+            if egress in CORE_PORTS:
+                add_fanin_wire_floor(phase, sources, egress, base.LATENCY_NS)
+    add_mixed_rate(phase, 7, 2)
+    for spec in phase.frames[7]:
+        if spec.ctx not in ({reg.FORWARDED}, {reg.LABEL_INVALID}) or spec.tx_maybe:
+            raise ValueError("frame of port 7 may be lost: %s" % sorted(spec.ctx, key=str))
+    render_extra(case, phase)
+    return case
+
+
 def rate_cases(variants):
     cases = []
     duration = base.RATE_DURATION_NS
@@ -527,5 +716,11 @@ def rate_cases(variants):
             ("long_rategroups_" + tag, lambda n, v=variant, s=seed: case_groups(n, v, s + 73, duration)),
             ("long_fanin_" + tag, lambda n, v=variant, s=seed: case_fanin(n, v, s + 74, duration)),
             ("long_rateover_" + tag, lambda n, v=variant, s=seed: case_overload(n, v, s + 75, duration)),
+            ("long_faninmixed_" + tag, lambda n, v=variant, s=seed:
+                case_fanin_mixed(n, v, s + 76, duration, "mixed", "mixed")),
+            ("long_faninsizes_" + tag, lambda n, v=variant, s=seed:
+                case_fanin_mixed(n, v, s + 77, duration, "sizes", "sizes")),
+            ("ci_faninmixed_" + tag, lambda n, v=variant, s=seed:
+                case_fanin_mixed(n, v, s + 78, FANIN_CI_NS, "sizes", "mixed")),
         ]
     return cases

@@ -262,18 +262,14 @@ Release 1.0 is commit `21b5394`, recorded in
 - **All eight TX ports are sampled on the TXC edges of port 0** in the
   testbench, which checks that each port's own TXC is in phase while it
   sends.
-- **Line-rate shapes still left out.** Fan-in runs only with minimum
-  frames, and the testbench core clock is exact. `long_rateover` checks the
-  core wire under overload with mixed sizes against the drop rule's bound,
-  which lies only a few millionths below the wire for its random streams, so
-  an idle time under about 1 us in 20 ms would still pass.
+- **Line-rate shapes still left out.** The testbench core clock is exact.
+  `long_rateover` checks the core wire under overload with mixed sizes
+  against the drop rule's bound, which lies only a few millionths below the
+  wire for its random streams, so an idle time under about 1 us in 20 ms
+  would still pass.
 - **The testbench matches fan-in frames slowly.** Every egress frame is
   tried against the list of every source, so `long_fanin` takes about four
   times as long as the other rate cases (32 minutes an image).
-- **Group cases leave out some resets and pops.** `ci_ecmpresets` raises
-  core and SRAM soft resets with groups in use, but no case raises a
-  register soft reset, RESET_N or a PLL lock loss with groups on, and
-  `ci_ecmp` routes no pop through a group.
 - **IHL below 5 is not visible at the pins.** The model reads the tunnel at
   20 bytes for such headers, as the specification says, but every frame of
   60 bytes or more is then `bad_header` under either reading, so only the
