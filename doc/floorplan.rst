@@ -39,6 +39,25 @@ The host strip spans rows 80 to 92, which includes the block RAM row at 82 that
 the counter store needs (block RAM rows are 22, 46, 70 and 82). The MAC
 FIFOs are small and sit in distributed RAM inside their strips.
 
+nextpnr does not keep every constrained cell inside its region by itself.
+The refinement pass that ends each placer swaps a cell into a site of its
+own region and moves the cell it displaces to the first cell's old site, but
+it tests the region of the first cell only. A shell flop that is not packed
+with a lookup table can be pushed a tile or two out of its strip this way,
+as on GRE seeds 1, 3 and 4 of release 1.2. Every run therefore gives
+``constraints/region_repair.py`` to nextpnr with ``--pre-route``. It moves
+each constrained cell that lies outside its region to the nearest free site
+inside that passes nextpnr's own slice check (clock and set/reset shared by
+the tile, clock enable and M inputs by the slice), keeps the cell's binding
+strength and prints one line per moved cell and a count. A cell that cannot
+be moved fails the run, and so does a locked shell cell of the UDP image
+outside its region, because the GRE run it was copied from must be repaired
+instead. ``scripts/check_shell_members.py`` then checks every routed
+netlist. Note that the ``placed.svg`` of a run is written before the repair.
+With ``--selftest`` the script places a small design, moves the flops of one
+region out of it, and checks that they come back and that a region without
+room fails the run.
+
 Core
 ----
 

@@ -72,10 +72,15 @@ $(PNR)/shell_ties.py: $(SYNTH)/gw_shell.json scripts/shell_lock.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/shell_lock.py ties $< $@
 
-$(PNR)/gre_s%/done: $(SYNTH)/gw_top_gre.json $(LPF) constraints/floorplan.py $(PNR)/shell_ties.py
+# The placers' refinement pass can push a shell cell a tile or two out of its
+# region, so constraints/region_repair.py puts such cells back before routing.
+# In the UDP image the shell is locked, and a locked cell outside fails the run.
+$(PNR)/gre_s%/done: $(SYNTH)/gw_top_gre.json $(LPF) constraints/floorplan.py constraints/region_repair.py \
+	    $(PNR)/shell_ties.py
 	@mkdir -p $(@D)
+	$(PYTHON) constraints/region_repair.py --selftest
 	-nextpnr-ecp5 $(PNR_FLAGS) $(GRE_PLACER) --json $< --pre-pack $(PNR)/shell_ties.py \
-	    --pre-place constraints/floorplan.py --seed $* \
+	    --pre-place constraints/floorplan.py --pre-route constraints/region_repair.py --seed $* \
 	    --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/gw_top.config \
 	    --placed-svg $(@D)/placed.svg > $(@D)/nextpnr.log 2>&1; echo $$? > $(@D)/exit_code
 	@touch $@
@@ -86,10 +91,11 @@ $(PNR)/gre_s%/done: $(SYNTH)/gw_top_gre.json $(LPF) constraints/floorplan.py $(P
 $(PNR)/shell_lock.py: $(PNR)/gre_s$(COMMITTED_SEED)/done scripts/shell_lock.py constraints/floorplan.py
 	$(PYTHON) scripts/shell_lock.py lock $(PNR)/gre_s$(COMMITTED_SEED)/routed.json constraints/floorplan.py $@
 
-$(PNR)/udp_s%/done: $(SYNTH)/gw_top_udp.json $(LPF) $(PNR)/shell_ties.py $(PNR)/shell_lock.py
+$(PNR)/udp_s%/done: $(SYNTH)/gw_top_udp.json $(LPF) $(PNR)/shell_ties.py $(PNR)/shell_lock.py \
+	    constraints/region_repair.py
 	@mkdir -p $(@D)
 	-nextpnr-ecp5 $(PNR_FLAGS) $(UDP_PLACER) --json $< --pre-pack $(PNR)/shell_ties.py \
-	    --pre-place $(PNR)/shell_lock.py --seed $* \
+	    --pre-place $(PNR)/shell_lock.py --pre-route constraints/region_repair.py --seed $* \
 	    --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json --textcfg $(@D)/gw_top.config \
 	    --placed-svg $(@D)/placed.svg > $(@D)/nextpnr.log 2>&1; echo $$? > $(@D)/exit_code
 	@touch $@
@@ -105,6 +111,20 @@ pnr: $(foreach v,$(VARIANTS),$(foreach s,$(SEEDS),$(PNR)/$(v)_s$(s)/done))
 	    $(PYTHON) scripts/check_copies.py $(SYNTH)/gw_top_$${run%_s*}.json --routed $(PNR)/$$run/routed.json || status=1; \
 	done; exit $$status
 	$(PYTHON) scripts/check_copies.py --selftest $(SYNTH)/gw_top_udp.json --routed $(PNR)/udp_s$(COMMITTED_SEED)/routed.json
+	$(PYTHON) scripts/check_shell_members.py $(SYNTH)/gw_shell.json constraints/floorplan.py \
+	    $(foreach v,$(VARIANTS),$(foreach s,$(SEEDS),$(PNR)/$(v)_s$(s)/routed.json))
+	$(PYTHON) scripts/check_shell_members.py --selftest $(SYNTH)/gw_shell.json constraints/floorplan.py \
+	    $(PNR)/udp_s$(COMMITTED_SEED)/routed.json
+
+# the shell membership check on its small routed fixture, which needs no place and route
+SHELL_MEMBERS := tests/cases/shell_members
+
+.PHONY: shell-members-selftest
+shell-members-selftest:
+	$(PYTHON) scripts/check_shell_members.py $(SHELL_MEMBERS)/gw_shell.json constraints/floorplan.py \
+	    $(SHELL_MEMBERS)/routed.json
+	$(PYTHON) scripts/check_shell_members.py --selftest $(SHELL_MEMBERS)/gw_shell.json constraints/floorplan.py \
+	    $(SHELL_MEMBERS)/routed.json
 
 $(PNR)/%.bit: $(PNR)/%/done
 	ecppack --compress $(PNR)/$*/gw_top.config $@
