@@ -19,17 +19,25 @@ long-cases:
 # four-state run in Icarus, first with a planted fault that must be caught
 FOURSTATE := $(BUILD)/fourstate
 
-fourstate:
+# CI compiles all three benches without running them, so an error that only
+# Icarus reports stops CI rather than the release run.
+.PHONY: fourstate-build
+fourstate-build:
 	@mkdir -p $(FOURSTATE)
 	iverilog -g2012 -DSIM -DFOURSTATE_PLANT -o $(FOURSTATE)/plant.vvp tb/fourstate/tb_fourstate.v $(RTL_ALL) \
 	    > $(FOURSTATE)/plant_build.log 2>&1 || { cat $(FOURSTATE)/plant_build.log; exit 1; }
+	for variant in 0 1; do \
+	    iverilog -g2012 -DSIM -Ptb_fourstate.VARIANT=$$variant -o $(FOURSTATE)/tb$$variant.vvp tb/fourstate/tb_fourstate.v \
+	        $(RTL_ALL) > $(FOURSTATE)/build$$variant.log 2>&1 || { cat $(FOURSTATE)/build$$variant.log; exit 1; }; \
+	done
+	@echo "fourstate-build: plant, VARIANT 0 and VARIANT 1 compiled"
+
+fourstate: fourstate-build
 	timeout 600 vvp -n $(FOURSTATE)/plant.vvp > $(FOURSTATE)/plant.log 2>&1; \
 	    if grep -q "^FOURSTATE FAIL" $(FOURSTATE)/plant.log && grep -q "unknown dut.shell.mdio_oe" $(FOURSTATE)/plant.log; \
 	    then echo "planted fault caught: $$(grep '^FOURSTATE FAIL' $(FOURSTATE)/plant.log)"; \
 	    else tail -20 $(FOURSTATE)/plant.log; echo "FOURSTATE FAIL the planted fault was not caught"; exit 1; fi
 	for variant in 0 1; do \
-	    iverilog -g2012 -DSIM -Ptb_fourstate.VARIANT=$$variant -o $(FOURSTATE)/tb$$variant.vvp tb/fourstate/tb_fourstate.v \
-	        $(RTL_ALL) > $(FOURSTATE)/build$$variant.log 2>&1 || { cat $(FOURSTATE)/build$$variant.log; exit 1; }; \
 	    timeout 600 vvp -n $(FOURSTATE)/tb$$variant.vvp > $(FOURSTATE)/run$$variant.log 2>&1; status=$$?; \
 	    grep "^FOURSTATE" $(FOURSTATE)/run$$variant.log | sed "s/^/VARIANT $$variant /"; \
 	    test $$status -eq 0 && grep -q "^FOURSTATE PASS" $(FOURSTATE)/run$$variant.log || exit 1; \

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Every tool CI needs, with the version it was written against
 status=0
-for tool in yosys nextpnr-ecp5 ecppack verilator python3 make g++; do
+for tool in yosys nextpnr-ecp5 ecppack verilator iverilog vvp python3 make g++; do
     if ! command -v "$tool" > /dev/null; then
         echo "missing: $tool"
         status=1

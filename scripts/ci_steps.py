@@ -15,6 +15,8 @@ LANES = [
      ("pins", "make -s pins"),
      ("pins-selftest", "scripts/selftest_pins.sh"),
      ("lint", "make -s lint"),
+     ("fourstate-build", "make -s fourstate-build"),
+     ("shell-members-selftest", "make -s shell-members-selftest"),
      ("model-test", "make -s model-test"),
      ("unit-sram", "make -s unit-sram"),
      ("unit-sram-selftest", "make -s unit-sram-selftest"),
