@@ -677,6 +677,109 @@ target's port, and the target's requests on the credit grid. The top-level
 cases ``ci_contention``, ``long_contention`` and ``ci_runts`` measure the
 latency of every idle-egress frame.
 
+The limits come from ``tb/unit/lag_limits.vh``, which
+``scripts/lag_bound.py --limits`` writes, and the testbench fails when the
+committed file differs from what the script writes now. All figures of the
+log are in ns of simulated time, except the stage times, which are in core
+cycles.
+
+=================  ==========================================================  ==========================
+Figure             Measured from and to                                        Limit
+=================  ==========================================================  ==========================
+Frame end e        status entry written into the receive FIFO, less            none
+                   ``FRONT_NS`` (the last FCS byte on the wire)
+Lag                ``lk_done`` of the frame's lookup, less e                   ``LAG_MAX_ENC_NS`` or
+                                                                               ``LAG_MAX_DEC_NS``
+Lookup time        ``lk_req`` to the last next-hop word of that lookup shown   ``LOOKUP_MAX_NS``
+                   at the pipeline
+Read wait          request write to grant, for every lookup read               ``READ_WAIT_MAX_NS``
+Implied latency    commit less the status write, plus ``FRONT_NS`` and         ``LATENCY_MAX_NS`` or
+                   ``BACK_NS``                                                 ``LATENCY_RUNT_MAX_NS``
+Label stage        take of the lookup to the hand-over of its next-hop read    ``LABEL_STAGE_CYCLES``
+                                                                               (own cycles)
+Next-hop stage     hand-over to ``done``                                       ``HOP_STAGE_CYCLES``
+                                                                               (own cycles)
+=================  ==========================================================  ==========================
+
+The lag is taken for the good frames of the target port, except a good
+frame directly behind a looked-up runt on its port, whose implied latency
+is held to ``LATENCY_RUNT_MAX_NS`` instead. A context has up to two lookups
+in flight, so requests, last words and dones are matched in order per
+context. The main pattern is too weak, and fails, unless some target read
+waits ``READ_WAIT_MIN_NS`` or more.
+
+For every read the log also splits the wait into the crossing (from the
+write to the cycle the read is eligible), the grants of other pipelines
+and of the host while it is eligible, a burst in progress at that time, the
+grants of its own queue, and the number of reads ahead of it in its own
+queue.
+
+Stage times
+^^^^^^^^^^^
+
+The latency bound adds the worst read waits to the counted stage times of
+20 core cycles for the label stage and 23 for the next-hop stage, so both
+sides are checked in every run of ``make unit-lag`` and ``make
+unit-lag-long`` and in every top-level case. A checker
+(``tb/tb_lookup_watch.sv``, one instance for each pipeline) follows each
+lookup from its take through its two reads to its ``done`` and works out
+the stage's own cycles, which are its cycles less the time it spent
+waiting on others:
+
+* the port wait, from the take (or hand-over) to the request write,
+* the wait for the next stage (label stage) or for the context's accept
+  (next-hop stage, two cycles for each refused chance),
+* the wait of its last word behind other reads' words in the response queue,
+* the core cycles by which the read's arbiter wait over an idle arbiter
+  made that word show later.
+
+For the last item the checker models the response crossing. A word written
+at an SRAM edge shows at the pipeline three core edges after the first core
+edge that follows it, and one word shows a cycle at most. A lookup whose
+word shows off this model is counted as unmodelled, and a run with any
+unmodelled word fails. A lookup is measured only when the lookup crossing
+was up for 8 core cycles before its take, and a run in which lookups were
+taken and none of either stage could be measured fails. A stage whose own
+cycles pass ``LABEL_STAGE_CYCLES`` or ``HOP_STAGE_CYCLES`` fails the run.
+The top-level testbench prints one ``TBSTAGE`` line for each pipeline with
+the largest own cycles seen, the number of lookups measured and the largest
+waits that were taken off. Uncontended lookups give the plain stage times,
+which are also listed there.
+
+Read environment of the proof
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The proof of the read wait assumes some behaviour of the pipelines and of
+the host port. The same checker asserts each such assumption where it is
+produced, in the lag testbench and in every top-level case:
+
+====================  ===================================================================
+Rule                  Asserted
+====================  ===================================================================
+A1 reads in flight    a context writes a label or next-hop read only when its read of
+                      that kind has shown its last word
+A2 read lengths       a four-word read is written only by a next-hop stage that waits
+                      for its read, and a label read is answered by exactly one word
+                      and a next-hop read by four
+A3 entries visible    the synchronized write pointer of a request queue moves by at
+                      most one entry in an SRAM cycle while the crossing is up
+A5 host commands      the host port takes a command only after the reply of the one
+                      before was popped
+A6 response pops      every response word is popped in the core cycle it shows
+Credit bucket         a context starts a lookup only with a credit, one held at most
+Credit period         two credits of a context are at least 41 steps (82 core cycles)
+                      apart
+====================  ===================================================================
+
+Reads, words and credits are not followed across a reset or a fall of the
+crossing, because those flush the queues unevenly, and the checks that tie
+the core side to the SRAM side start 10 us after such an event. ``make
+unit-watch-selftest`` drives the checker through real crossing FIFOs with
+good lookups and then with one bad input for each rule and each stage
+limit, and fails unless every good phase passes and every bad one fails
+its own rule. ``make unit-lag-selftest`` lowers each stage limit below what
+the run reaches and expects the failure.
+
 Table and configuration changes
 -------------------------------
 

@@ -34,7 +34,8 @@ LANES = [
      ("iologic", "scripts/check_iologic.py build/pnr/pack_gre.log build/pnr/pack_udp.log")],
     [("planted-faults", "make -s planted")],
     [("unit-lag", "make -s unit-lag"),
-     ("unit-lag-selftest", "make -s unit-lag-selftest")],
+     ("unit-lag-selftest", "make -s unit-lag-selftest"),
+     ("unit-watch-selftest", "make -s unit-watch-selftest")],
 ]
 SUMMARY = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, \d+ skipped)?$")
 

@@ -27,11 +27,17 @@ LABEL_PORT = 3           # core cycles a label read can wait at the shared reque
 HOP_PORT = 1             # and a next-hop read
 STAGE_HANDOVER = 1       # core cycle from a done or a hand-over to the next use of a stage
 
-# one read at the arbiter, SRAM cycles from eligible to grant
+# One read at the arbiter, SRAM cycles from the cycle it would be eligible in
+# an empty queue to its grant, worst case by kind. The host write that may be
+# in progress and the reads ahead in the read's own queue are inside them.
+# Both kinds take the hand count below, which no proof has confirmed yet.
 HOST_WRITE_REST = 7      # a host write granted as the read becomes eligible: lead cycle, four words, turnaround
 OTHER_ROUND = 3 * 4      # one next-hop read of each other pipeline
 READS_AHEAD = 3          # sibling's two reads and the other stage of our own context
 PER_READ_AHEAD = 4 + OTHER_ROUND
+HAND_COUNT = HOST_WRITE_REST + OTHER_ROUND + READS_AHEAD * PER_READ_AHEAD
+LABEL_WAIT = HAND_COUNT
+HOP_WAIT = HAND_COUNT
 IDLE_WAIT = 1            # eligible to grant on an idle arbiter
 IDLE_PUSH_NS = 66.6      # request write to grant on an idle arbiter, seen in the lag testbench
 
@@ -50,12 +56,10 @@ LIMIT_NS = 2000.0
 
 def figures():
     f = {}
-    wait = HOST_WRITE_REST + OTHER_ROUND + READS_AHEAD * PER_READ_AHEAD
-    extra = wait - IDLE_WAIT
-    f["read_wait_cycles"] = wait
-    f["read_extra_ns"] = extra * SRAM_NS
-    label = (LABEL_STAGE + LABEL_PORT) * CORE_NS + extra * SRAM_NS
-    hop = (HOP_STAGE + HOP_PORT) * CORE_NS + extra * SRAM_NS
+    f["label_extra_ns"] = (LABEL_WAIT - IDLE_WAIT) * SRAM_NS
+    f["hop_extra_ns"] = (HOP_WAIT - IDLE_WAIT) * SRAM_NS
+    label = (LABEL_STAGE + LABEL_PORT) * CORE_NS + f["label_extra_ns"]
+    hop = (HOP_STAGE + HOP_PORT) * CORE_NS + f["hop_extra_ns"]
     f["label_ns"], f["hop_ns"] = label, hop
     f["lookup_ns"] = label + hop
     handover = STAGE_HANDOVER * CORE_NS
@@ -102,13 +106,21 @@ def main():
         print("`define LAG_MAX_ENC_NS %d" % math.ceil(f["done_encap"]))
         print("`define LAG_MAX_DEC_NS %d" % math.ceil(f["done_decap"]))
         print("`define LOOKUP_MAX_NS %d" % math.ceil(f["lookup_ns"] - HOP_TAIL * CORE_NS))
-        print("`define READ_WAIT_MAX_NS %d" % math.ceil(IDLE_PUSH_NS + f["read_extra_ns"]))
-        print("`define READ_WAIT_MIN_NS %d" % math.floor(IDLE_PUSH_NS + f["read_extra_ns"]))
+        extra = max(f["label_extra_ns"], f["hop_extra_ns"])
+        print("`define READ_WAIT_MAX_NS %d" % math.ceil(IDLE_PUSH_NS + extra))
+        print("`define READ_WAIT_MIN_NS %d" % math.floor(IDLE_PUSH_NS + extra))
+        for kind in ("label", "hop"):
+            print("`define %s_WAIT_MAX_NS %d" % (kind.upper(), math.ceil(IDLE_PUSH_NS + f[kind + "_extra_ns"])))
+            print("`define %s_WAIT_MIN_NS %d" % (kind.upper(), math.floor(IDLE_PUSH_NS + f[kind + "_extra_ns"])))
+        print("`define LABEL_WAIT_CYCLES %d" % LABEL_WAIT)
+        print("`define HOP_WAIT_CYCLES %d" % HOP_WAIT)
+        print("`define LABEL_STAGE_CYCLES %d" % LABEL_STAGE)
+        print("`define HOP_STAGE_CYCLES %d" % HOP_STAGE)
         print("`define FRONT_NS %d" % FRONT_NS)
         print("`define BACK_NS %d" % BACK_NS)
         return 0 if ok else 1
-    print("worst read wait        %d SRAM cycles from eligible to grant, %.0f ns more than idle"
-          % (f["read_wait_cycles"], f["read_extra_ns"]))
+    print("worst label read wait  %d SRAM cycles, %.0f ns more than idle" % (LABEL_WAIT, f["label_extra_ns"]))
+    print("worst next-hop wait    %d SRAM cycles, %.0f ns more than idle" % (HOP_WAIT, f["hop_extra_ns"]))
     print("label stage            %.0f ns" % f["label_ns"])
     print("next-hop stage         %.0f ns" % f["hop_ns"])
     print("one lookup             %.0f ns" % f["lookup_ns"])

@@ -136,6 +136,13 @@ module tb_top;
         .fpga_float (sram_float)
     );
 
+`ifdef TB_RTL_PROBES
+    // lookup stage times and the read environment of the read-wait proof
+    for (genvar p = 0; p < 4; p++) begin : lookup_watch
+        `LOOKUP_WATCH(check, dut.core.pipe[p].pipeline, dut.shell.sram, p, 1);
+    end
+`endif
+
     // management side of the PHYs, four on each MDIO bus
     tb_mdio_phy #(.SIDE(0)) mpls_phys (
         .mdc   (mpls_mdc),
@@ -1026,6 +1033,19 @@ module tb_top;
                 run_phase(tokens[1]);
             end
         end
+
+`ifdef TB_RTL_PROBES
+        lookup_watch[0].check.close();
+        lookup_watch[1].check.close();
+        lookup_watch[2].check.close();
+        lookup_watch[3].check.close();
+        $display("TBSTAGE %s", lookup_watch[0].check.summary());
+        $display("TBSTAGE %s", lookup_watch[1].check.summary());
+        $display("TBSTAGE %s", lookup_watch[2].check.summary());
+        $display("TBSTAGE %s", lookup_watch[3].check.summary());
+`else
+        $display("TBSTAGE not built, the lookup watch needs the RTL top level");
+`endif
 
         // the case line comes last, because scripts/run_cases.py takes the last one
         if (source_used)

@@ -32,9 +32,9 @@ module gw_encap #(
     input      [31:0]  local_ip,
     /* verilator lint_on UNUSEDSIGNAL */
 
-    output reg         lk_req,
-    output reg [79:0]  lk_stack,
-    output reg [2:0]   lk_depth,
+    output             lk_req,
+    output     [79:0]  lk_stack,
+    output     [2:0]   lk_depth,
     input              lk_done,
     input              lk_ending,
     input              lk_ready,
@@ -234,7 +234,7 @@ module gw_encap #(
 
     // parse state; the descriptor stays busy from sof until handed over
     wire parse_end = word_parse & entry_last;
-    reg  handoff;
+    wire handoff;
     reg  f_ended;
     reg  f_bad;
     // the forwarding enable is sampled once a frame, when its stack is parsed
@@ -293,30 +293,6 @@ module gw_encap #(
             early_reason = 4'd0;
     end
 
-    // lookup credit
-    // A credit comes every 41 steps, a little faster than minimum frames at
-    // the fastest far clock, and only one is held. A looked-up frame takes it
-    // at its handoff, so a port of runts cannot take the other contexts'
-    // reads, and no context brings more than one lookup ahead of its rate
-    // into another context's busy period.
-    reg [5:0] credit_steps;
-    reg       credit;
-    wire      credit_gain = step_output && credit_steps == 6'd40;
-    wire      credit_use = handoff;
-
-    always @(posedge clk) begin
-        if (step_output)
-            credit_steps <= credit_gain ? 6'd0 : credit_steps + 6'd1;
-        if (credit_gain)
-            credit <= 1'b1;
-        else if (credit_use)
-            credit <= 1'b0;
-        if (rst) begin
-            credit_steps <= 6'd0;
-            credit       <= 1'b1;
-        end
-    end
-
     // output states
     localparam [1:0] B_IDLE    = 2'd0;
     localparam [1:0] B_FORWARD = 2'd1;
@@ -326,109 +302,58 @@ module gw_encap #(
     reg [1:0]  b_state;
 
     // lookup queue and output slot
-    // The p_ slot is the oldest frame of the lookup queue and the s_ slot the
-    // next, one for each stage of the lookup unit. A lookup ends only when its
-    // frame can move to the q_ slot in that step, so the move copies the result
-    // from the lookup unit, which keeps it until then. The next frame is handed
-    // over in the same step. A frame that needs no lookup never enters the
-    // queue: it stays in the parser slot until its end is in, and is then
-    // dropped whole, so it cannot hold back a looked-up frame behind it.
-    reg        p_valid;
-    reg [11:0] p_top;
-    reg        s_valid;
-    reg [11:0] s_top;
-    reg        q_valid;
-    reg [11:0] q_top;
-    reg [1:0]  q_status;
-    reg        q_pop;
-    reg [19:0] q_label;
-    reg [2:0]  q_port;
-    reg [47:0] q_mac;
-    reg [31:0] q_ip;
-    reg [31:0] q_hash;
-    reg        move;
-    reg        load;
+    wire        b_free = b_state == B_IDLE;
+    wire        load;
+    wire [11:0] q_top;
+    wire [1:0]  q_status;
+    wire        q_pop;
+    wire [19:0] q_label;
+    wire [2:0]  q_port;
+    wire [47:0] q_mac;
+    wire [31:0] q_ip;
+    wire [31:0] q_hash;
 
-    // handoff, move and load are registered in the cycle before the step, as
-    // the parse strobes are. The lookup's done pulse falls in a step cycle and
-    // lk_ending shows it one cycle ahead.
-    wire b_free = b_state == B_IDLE;
-    wire q_open = ~q_valid | b_free;
-    wire move_next = p_valid & lk_ending;
-    wire head_after = move_next ? s_valid : p_valid;
-    reg  drop_pending;
+    gw_lookup_queue #(
+        .FRAME_WIDTH  (12),
+        .RESULT_WIDTH (138)
+    ) lookup_queue (
+        .clk          (clk),
+        .rst          (rst),
+        .step         (step_output),
+        .frame_parsed (f_done),
+        .frame_passed (early_reason == 4'd0),
+        .frame_stack  (f_stack),
+        .frame_depth  (f_depth),
+        .frame_data   (f_top),
+        .handoff      (handoff),
+        .lk_req       (lk_req),
+        .lk_stack     (lk_stack),
+        .lk_depth     (lk_depth),
+        .lk_done      (lk_done),
+        .lk_ending    (lk_ending),
+        .lk_ready     (lk_ready),
+        .lk_accept    (lk_accept),
+        .lk_result    ({lk_status, lk_pop, lk_label, lk_port, lk_mac, lk_ip, lk_hash}),
+        .output_free  (b_free),
+        .load         (load),
+        .q_data       (q_top),
+        .q_result     ({q_status, q_pop, q_label, q_port, q_mac, q_ip, q_hash})
+    );
+
+    // A frame that needs no lookup never enters the queue. It stays in the
+    // parser slot until its end is in and is then dropped whole, so it cannot
+    // hold back a looked-up frame behind it. The strobe is registered in the
+    // cycle before the step, as the parse strobes are.
+    reg        drop_pending;
     reg  [3:0] drop_next;
 
-    assign lk_accept = p_valid & q_open;
-
     always @(posedge clk) begin
-        move    <= ~step_output & move_next;
-        handoff <= ~step_output & f_done & early_reason == 4'd0 & credit & lk_ready & (~s_valid | move_next);
         discard <= ~step_output & f_done & f_ended & early_reason != 4'd0 & ~drop_pending;
         // the forwarding enable can change in any cycle, so the reason is
         // taken with the strobe
         drop_next <= f_bad ? R_RX_BAD : early_reason;
-        if (rst) begin
-            move    <= 1'b0;
-            handoff <= 1'b0;
+        if (rst)
             discard <= 1'b0;
-        end
-    end
-
-    // the slot the next handoff fills, decided with the strobes
-    reg to_second;
-
-    always @(posedge clk)
-        to_second <= head_after;
-
-    always @(posedge clk) begin
-        if (handoff) begin
-            lk_stack <= f_stack;
-            lk_depth <= f_depth;
-        end
-
-        if (move)
-            p_top <= s_top;
-        if (handoff && !to_second)
-            p_top <= f_top;
-        if (handoff && to_second)
-            s_top <= f_top;
-
-        if (move) begin
-            q_top    <= p_top;
-            q_status <= lk_status;
-            q_pop    <= lk_pop;
-            q_label  <= lk_label;
-            q_port   <= lk_port;
-            q_mac    <= lk_mac;
-            q_ip     <= lk_ip;
-            q_hash   <= lk_hash;
-        end
-    end
-
-    always @(posedge clk) begin
-        lk_req <= 1'b0;
-        if (move) begin
-            p_valid <= s_valid;
-            s_valid <= 1'b0;
-        end
-        if (handoff) begin
-            lk_req <= 1'b1;
-            if (to_second)
-                s_valid <= 1'b1;
-            else
-                p_valid <= 1'b1;
-        end
-        if (load)
-            q_valid <= 1'b0;
-        if (move)
-            q_valid <= 1'b1;
-        if (rst) begin
-            p_valid <= 1'b0;
-            s_valid <= 1'b0;
-            q_valid <= 1'b0;
-            lk_req  <= 1'b0;
-        end
     end
 
     // checks after the lookup
@@ -473,12 +398,8 @@ module gw_encap #(
 
     reg [3:0] load_reason;
 
-    always @(posedge clk) begin
-        load <= ~step_output & b_free & q_valid;
+    always @(posedge clk)
         load_reason <= late_reason;
-        if (rst)
-            load <= 1'b0;
-    end
 
     wire head_data = head_valid & ~head[35];
     wire head_end  = head_valid & head[35];
@@ -700,15 +621,12 @@ module gw_encap #(
 `ifdef SIM
     // registered strobes against the step-gated terms they replace
     reg strobe_check;
-    reg ready_seen;
     initial strobe_check = 1'b0;
 
     reg [3:0] early_seen;
 
-    always @(posedge clk) begin
-        ready_seen <= lk_ready;
+    always @(posedge clk)
         early_seen <= early_reason;
-    end
 
     always @(posedge clk) begin
         if (rst)
@@ -719,12 +637,7 @@ module gw_encap #(
                   word_sof   != (step_parse & in_valid & ~in_end & in_sof) ||
                   word_parse != (step_parse & in_valid & ~in_end & (in_sof | f_parsing)) ||
                   frame_end  != (step_parse & in_valid & in_end) ||
-                  move       != (step_output & p_valid & lk_done) ||
-                  handoff    != (step_output & f_done & early_seen == 4'd0 & credit & ready_seen &
-                                 (~s_valid | move)) ||
                   discard    != (step_output & f_done & f_ended & early_seen != 4'd0 & ~drop_pending) ||
-                  (lk_done && !(move && q_open)) ||
-                  load       != (step_output & b_free & q_valid) ||
                   (load && load_reason != late_reason) ||
                   (word_parse && entry_take != (entry_here & entry_whole)) ||
                   (word_parse && entry_last != (in_eof | (entry_here & (~entry_whole | entry[8] |

@@ -12,11 +12,11 @@ LAG_BOUND        ?= scripts/lag_bound.py
 LAG_LIMITS       ?= tb/unit/lag_limits.vh
 
 LAG_TB        := tb/unit/tb_lag.sv
-LAG_SOURCES   := tb/tb_pkg.sv tb/tb_sram.sv $(LAG_TB)
+LAG_SOURCES   := tb/tb_pkg.sv tb/tb_sram.sv tb/tb_lookup_watch.sv $(LAG_TB)
 LAG_RTL_FILES  = $(wildcard $(addprefix $(LAG_RTL)/,core/*.v shell/*.v common/*.v prim/*.v))
 # Trees with lookup credits get the credit probes, which the credit-phase
-# patterns need.
-LAG_DEFINES    = $(if $(shell grep -ls credit_gain $(LAG_RTL)/core/gw_encap.v),-DLAG_CREDITS)
+# patterns need (watch_flags in tb/tb.mk).
+LAG_DEFINES    = $(call watch_flags,$(LAG_RTL))
 LAG_VFLAGS    := --binary --timing --top-module tb_lag -DSIM --timescale 1ns/1ps \
                  -Wno-fatal -Wno-lint -Wno-style -Itb/unit -CFLAGS -O2 -j $(LAG_JOBS)
 
@@ -33,7 +33,7 @@ unit-lag-limits:
 
 unit-lag-build: $(addprefix $(LAG_OUT)/v,$(addsuffix /Vtb_lag,$(LAG_IMAGES)))
 
-$(LAG_OUT)/v%/Vtb_lag: $(LAG_SOURCES) tb/unit/lag_limits.vh $(LAG_RTL_FILES) | unit-lag-limits
+$(LAG_OUT)/v%/Vtb_lag: $(LAG_SOURCES) tb/unit/lag_limits.vh $(LAG_BOUND) $(LAG_RTL_FILES) | unit-lag-limits
 	@mkdir -p $(LAG_OUT)
 	verilator $(LAG_VFLAGS) $(LAG_DEFINES) -GVARIANT=$* $(addprefix -y $(LAG_RTL)/,core shell common prim) \
 	    --Mdir $(LAG_OUT)/v$* -o Vtb_lag $(LAG_SOURCES) \
@@ -80,8 +80,12 @@ unit-lag-long: unit-lag-build
 # write, a bound script that fails its own closure, each limit lowered below
 # what the run reaches, a run without the other contexts' traffic (too weak
 # to reach the derived worst single wait), a target receive FIFO whose read
-# side stops for 3 us and a spoiled expected frame.
-LAG_SELFTEST_RUN = timeout $(LAG_TIMEOUT) $(LAG_OUT)/v0/Vtb_lag +target=enc0 +frames=600 +lookups=500
+# side stops for 3 us and a spoiled expected frame. The stage limits are
+# lowered by one cycle below the counts, and the next-hop one by two, because
+# no run has shown a next-hop stage over 22 own cycles.
+LAG_SELFTEST_RUN  = timeout $(LAG_TIMEOUT) $(LAG_OUT)/v0/Vtb_lag +target=enc0 +frames=600 +lookups=500
+LAG_LABEL_LOWERED = 19
+LAG_HOP_LOWERED   = 21
 
 define lag_selftest_check
 	@if grep -q "^$(2)" $(LAG_OUT)/selftest_$(1).log && ! grep -qx "PASS.*" $(LAG_OUT)/selftest_$(1).log; then \
@@ -107,6 +111,8 @@ unit-lag-selftest: $(LAG_OUT)/v0/Vtb_lag
 	$(LAG_SELFTEST_RUN) +others=off > $(LAG_OUT)/selftest_quiet.log 2>&1 & \
 	$(LAG_SELFTEST_RUN) +stall_ns=3000 > $(LAG_OUT)/selftest_fifo.log 2>&1 & \
 	$(LAG_SELFTEST_RUN) +bad_expect > $(LAG_OUT)/selftest_expect.log 2>&1 & \
+	$(LAG_SELFTEST_RUN) +label_stage_max=$(LAG_LABEL_LOWERED) > $(LAG_OUT)/selftest_label_stage.log 2>&1 & \
+	$(LAG_SELFTEST_RUN) +hop_stage_max=$(LAG_HOP_LOWERED) > $(LAG_OUT)/selftest_hop_stage.log 2>&1 & \
 	wait
 	$(call lag_selftest_check,stale,FAIL limits: .* differs from)
 	$(call lag_selftest_check,script,FAIL limits: .* --limits failed)
@@ -118,4 +124,24 @@ unit-lag-selftest: $(LAG_OUT)/v0/Vtb_lag
 	$(call lag_selftest_check,quiet,FAIL weak run: )
 	$(call lag_selftest_check,fifo,FAIL overflow: )
 	$(call lag_selftest_check,expect,FAIL context .* byte 20 is)
+	$(call lag_selftest_check,label_stage,FAIL lookup watch .* label stage: .* over $(LAG_LABEL_LOWERED))
+	$(call lag_selftest_check,hop_stage,FAIL lookup watch .* next-hop stage: .* over $(LAG_HOP_LOWERED))
 	@if [ -s $(LAG_OUT)/selftest.failed ]; then echo "FAIL selftest: $$(cat $(LAG_OUT)/selftest.failed | tr '\n' ' ')"; exit 1; fi
+
+# The lookup watch alone, driven with hand-made lookups through real crossing
+# FIFOs: good ones, and one bad input for each of its rules.
+WATCH_OUT     ?= $(BUILD)/watch
+WATCH_SOURCES := tb/tb_pkg.sv tb/tb_lookup_watch.sv rtl/common/gw_async_fifo.v tb/unit/tb_watch_selftest.sv
+
+.PHONY: unit-watch-selftest
+
+$(WATCH_OUT)/Vtb_watch_selftest: $(WATCH_SOURCES) tb/unit/lag_limits.vh $(LAG_BOUND)
+	@mkdir -p $(WATCH_OUT)
+	verilator --binary --timing --top-module tb_watch_selftest -DSIM --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	    -Wno-style $(call watch_flags,rtl) -CFLAGS -O1 -j 2 --Mdir $(WATCH_OUT) -o Vtb_watch_selftest \
+	    $(WATCH_SOURCES) > $(WATCH_OUT)/build.log 2>&1 || { tail -30 $(WATCH_OUT)/build.log; exit 1; }
+
+unit-watch-selftest: $(WATCH_OUT)/Vtb_watch_selftest
+	@timeout 300 $< > $(WATCH_OUT)/selftest.log 2>&1; \
+	    grep -E "^((PASS|FAIL) selftest|[0-9]+ passed)" $(WATCH_OUT)/selftest.log; \
+	    grep -qx PASS $(WATCH_OUT)/selftest.log && ! grep -q "^FAIL selftest" $(WATCH_OUT)/selftest.log

@@ -1,20 +1,4 @@
 // Lookup lag of one context under adversarial SRAM contention, four pipelines against the SRAM subsystem
-//
-// Figures of the log, in ns of simulated time:
-//   frame end e      status entry write into the receive FIFO - FRONT_NS (the last FCS byte on the wire)
-//   lag              lk_done of the frame's lookup - e, limit LAG_MAX_ENC_NS or LAG_MAX_DEC_NS by the
-//                    target's side; good frames of the target port, except those behind a looked-up runt
-//   lookup time      lk_req -> the last next-hop word of that lookup shown at the pipeline (lk_rsp_valid,
-//                    context bit, kind 1, last), limit LOOKUP_MAX_NS. A context has up to two lookups in
-//                    flight, so requests, last words and dones are matched in order per context.
-//   read wait        grant - request write, limit READ_WAIT_MAX_NS for every lookup read. The main pattern
-//                    is too weak, and fails, unless a target read waits READ_WAIT_MIN_NS or more.
-//   implied latency  commit - status write + FRONT_NS + BACK_NS, limit LATENCY_MAX_NS, or
-//                    LATENCY_RUNT_MAX_NS for a good frame directly behind a looked-up runt on its port
-//   label stage      lk_req -> the lookup's next-hop read request write (the hand-over)
-//   next-hop stage   hand-over -> last next-hop word
-//   per read         crossing c (write to eligible), grants of other pipelines I, host h, burst in
-//                    progress b and own-queue grants q while eligible, reads ahead in its own queue
 `timescale 1ns / 1fs
 `include "lag_limits.vh"
 
@@ -670,20 +654,11 @@ module tb_lag;
             assign probe_done[2*g + 1]    = pipeline.decap.lk_done;
             assign probe_parsed[2*g]      = pipeline.encap.f_done;
             assign probe_parsed[2*g + 1]  = pipeline.decap.f_done;
-`ifdef LAG_CREDITS
-            assign probe_credit[2*g]      = pipeline.encap.credit_gain;
-            assign probe_credit[2*g + 1]  = pipeline.decap.credit_gain;
-`else
-            assign probe_credit[2*g +: 2] = 2'b00;
-`endif
+            assign probe_credit[2*g +: 2] = `WATCH_CREDITS(pipeline);
         end
     endgenerate
 
-`ifdef LAG_CREDITS
-    localparam bit CREDITS = 1;
-`else
-    localparam bit CREDITS = 0;
-`endif
+    localparam bit CREDITS = `WATCH_HAS_CREDITS;
 
     reg          host_cmd_valid = 0;
     reg  [188:0] host_cmd = 0;
@@ -736,6 +711,13 @@ module tb_lag;
         .ce_n       (sram_ce_n),
         .fpga_float (sram_float)
     );
+
+    // stage times and the read environment of the proof, one checker a pipeline
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : lookup_watch
+            `LOOKUP_WATCH(check, pipe[g].pipeline, subsys, g, 0);
+        end
+    endgenerate
 
     wire [4:0] arbiter_grant    = subsys.arbiter.grant;
     wire [4:0] arbiter_eligible = subsys.arbiter.eligible;
@@ -2100,6 +2082,8 @@ module tb_lag;
 
     // run
     int host_setup = 0;
+    int  watch_failures = 0;
+    real watch_worst [2];
 
     initial begin
         int timeout_us;
@@ -2328,7 +2312,34 @@ module tb_lag;
                     $display("note: weak-run check not applied, worst target read wait %0.1f ns under %0.1f ns",
                              worst_wait, read_wait_min);
         endcase
+
+        // stage times and the proof's read environment, all four pipelines
+        checks++;
+        lookup_watch[0].check.close();
+        lookup_watch[1].check.close();
+        lookup_watch[2].check.close();
+        lookup_watch[3].check.close();
+        $display("watch %s", lookup_watch[0].check.summary());
+        $display("watch %s", lookup_watch[1].check.summary());
+        $display("watch %s", lookup_watch[2].check.summary());
+        $display("watch %s", lookup_watch[3].check.summary());
+        watch_failures = lookup_watch[0].check.failures() + lookup_watch[1].check.failures() +
+                         lookup_watch[2].check.failures() + lookup_watch[3].check.failures();
+        for (int s = 0; s < 2; s++) begin
+            real worst [4];
+            worst[0] = lookup_watch[0].check.worst_own[s];
+            worst[1] = lookup_watch[1].check.worst_own[s];
+            worst[2] = lookup_watch[2].check.worst_own[s];
+            worst[3] = lookup_watch[3].check.worst_own[s];
+            watch_worst[s] = 0;
+            foreach (worst[p])
+                if (worst[p] > watch_worst[s]) watch_worst[s] = worst[p];
+        end
+        $display("stages own worst: label %0.2f, next hop %0.2f core cycles, limits %0.0f and %0.0f",
+                 watch_worst[0], watch_worst[1], lookup_watch[0].check.label_max, lookup_watch[0].check.hop_max);
+        if (watch_failures != 0)
+            check_fail($sformatf("lookup watch: %0d failures, the first ones above", watch_failures));
         $display("checks %0d, failures %0d", checks, failures);
-        if (failures == 0 && checks == 11) $display("PASS");
+        if (failures == 0 && checks == 12) $display("PASS");
     endfunction
 endmodule
