@@ -1,0 +1,664 @@
+// Read-wait harness: arbiter, controller and the SRAM-side FIFO ends on sram_clk
+module read_wait (
+    input          clk,
+
+    // lookup requests, one entry per queue and cycle at most
+    input  [3:0]   write,
+    input  [3:0]   write_context,
+    input  [3:0]   write_kind,
+
+    // core pops, each within POP_DELAY cycles of the word showing
+    input  [3:0]   pop_now,
+
+    // host command port and register-side reply pops
+    input          host_write,
+    input  [188:0] host_data,
+    input          reply_pop,
+
+    // the tracked read
+    input          track_now,
+    input  [1:0]   track_queue,
+
+    input  [35:0]  io_rdata
+);
+    localparam POP_DELAY = 3;
+    localparam HOST_WAIT = 511;
+    // request write to the cycle its entry is eligible in an empty queue
+    localparam LOAD = 5;
+
+    // reset in the first cycle only
+    reg start = 1'b1;
+    always @(posedge clk)
+        start <= 1'b0;
+
+    wire         control_rst;
+    wire         crossing_rst;
+    wire         hold;
+    wire         ready;
+
+    wire [3:0]   req_valid;
+    wire [99:0]  req_data;
+    wire [3:0]   req_pop;
+    wire [19:0]  rsp_free;
+    wire [3:0]   rsp_write;
+    wire [3:0]   rsp_return;
+    wire [42:0]  rsp_data;
+    wire [3:0]   rsp_valid;
+    wire [171:0] rsp_word;
+    wire [3:0]   rsp_pop = rsp_valid & pop_now;
+
+    wire         cmd_valid;
+    wire [188:0] cmd_data;
+    wire         cmd_pop;
+    wire [1:0]   host_rsp_free;
+    wire         host_rsp_write;
+    wire         host_rsp_return;
+    wire [144:0] host_rsp_data;
+
+    wire [3:0]   req_wr_ready;
+    wire [3:0]   req_wr_full;
+    wire [3:0]   rsp_wr_ready;
+    wire         cmd_wr_ready, cmd_wr_full, reply_wr_ready;
+
+    // lookup crossings, both clocks on sram_clk
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : lookup
+            gw_async_fifo #(.WIDTH(25), .ADDR_BITS(4)) request (
+                .wr_clk(clk), .wr_rst(start),
+                .wr_en(write[i]), .wr_data({2'b00, write_context[i], write_kind[i], 21'd0}),
+                .wr_ready(req_wr_ready[i]), .wr_full(req_wr_full[i]), .wr_free(),
+                .rd_clk(clk), .rd_rst(crossing_rst),
+                .rd_pop(req_pop[i]), .rd_data(req_data[25*i +: 25]),
+                .rd_valid(req_valid[i]), .rd_ready());
+
+            gw_async_fifo #(.WIDTH(43), .ADDR_BITS(4)) response (
+                .wr_clk(clk), .wr_rst(crossing_rst),
+                .wr_en(rsp_write[i]), .wr_data(rsp_data),
+                .wr_ready(rsp_wr_ready[i]), .wr_full(), .wr_free(rsp_free[5*i +: 5]),
+                .rd_clk(clk), .rd_rst(start),
+                .rd_pop(rsp_pop[i]), .rd_data(rsp_word[43*i +: 43]),
+                .rd_valid(rsp_valid[i]), .rd_ready());
+        end
+    endgenerate
+
+    // host crossings
+    gw_async_fifo #(.WIDTH(189), .ADDR_BITS(1)) command (
+        .wr_clk(clk), .wr_rst(start),
+        .wr_en(host_write), .wr_data(host_data),
+        .wr_ready(cmd_wr_ready), .wr_full(cmd_wr_full), .wr_free(),
+        .rd_clk(clk), .rd_rst(crossing_rst),
+        .rd_pop(cmd_pop), .rd_data(cmd_data),
+        .rd_valid(cmd_valid), .rd_ready());
+
+    gw_async_fifo #(.WIDTH(145), .ADDR_BITS(1)) reply (
+        .wr_clk(clk), .wr_rst(crossing_rst),
+        .wr_en(host_rsp_write), .wr_data(host_rsp_data),
+        .wr_ready(reply_wr_ready), .wr_full(), .wr_free(host_rsp_free),
+        .rd_clk(clk), .rd_rst(start),
+        .rd_pop(reply_pop), .rd_data(),
+        .rd_valid(), .rd_ready());
+
+    wire         burst_start;
+    wire [20:0]  burst_addr;
+    wire [2:0]   burst_len;
+    wire         burst_write;
+    wire [143:0] burst_wdata;
+    wire [2:0]   burst_source;
+    wire [3:0]   burst_tag;
+    wire         burst_respond;
+
+    gw_sram_arb arbiter (
+        .clk(clk), .rst(control_rst), .hold(hold), .ready(ready),
+        .req_valid(req_valid), .req_data(req_data), .req_pop(req_pop),
+        .rsp_free(rsp_free), .rsp_return(rsp_return),
+        .host_valid(cmd_valid), .host_cmd(cmd_data), .host_pop(cmd_pop),
+        .host_rsp_free(host_rsp_free), .host_rsp_return(host_rsp_return),
+        .burst_start(burst_start), .burst_addr(burst_addr), .burst_len(burst_len),
+        .burst_write(burst_write), .burst_wdata(burst_wdata), .burst_source(burst_source),
+        .burst_tag(burst_tag), .burst_respond(burst_respond));
+
+    wire [4:0] crossing_up = {reply_wr_ready, rsp_wr_ready};
+
+    gw_sram_ctrl controller (
+        .clk(clk), .full_rst(start), .soft_rst(1'b0),
+        .rst_out(control_rst), .crossing_rst(crossing_rst), .busy(), .hold(hold),
+        .burst_start(burst_start), .burst_addr(burst_addr), .burst_len(burst_len),
+        .burst_write(burst_write), .burst_wdata(burst_wdata), .burst_source(burst_source),
+        .burst_tag(burst_tag), .burst_respond(burst_respond), .ready(ready),
+        .crossing_up(crossing_up),
+        .lk_rsp_write(rsp_write), .lk_rsp_return(rsp_return), .lk_rsp_data(rsp_data),
+        .host_rsp_write(host_rsp_write), .host_rsp_return(host_rsp_return), .host_rsp_data(host_rsp_data),
+        .io_addr(), .io_we_n(), .io_ce_n(),
+        .io_wdata(), .io_float(), .io_rdata(io_rdata));
+
+    // crossings up
+    // Every write waits until all crossings are up, and none falls again.
+    wire up = &req_wr_ready & &crossing_up & cmd_wr_ready;
+    reg  was_up = 1'b0;
+    always @(posedge clk)
+        if (up)
+            was_up <= 1'b1;
+
+    // reads in flight
+    // One read per pipeline, context and kind, from its request write to the
+    // pop of its last response word. queued: written and not granted.
+    // words: response words still to pop after the grant.
+    reg  [3:0] queued [0:3];
+    reg  [2:0] words [0:3][0:3];
+    reg  [3:0] hold_count [0:3];
+
+    wire [1:0] write_slot [0:3];
+    wire [1:0] head_slot [0:3];
+    wire [1:0] pop_slot [0:3];
+    wire [3:0] pop_last;
+    wire [3:0] busy [0:3];
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : slots
+            assign write_slot[i] = {write_context[i], write_kind[i]};
+            assign head_slot[i]  = req_data[25*i+21 +: 2];
+            assign pop_slot[i]   = rsp_word[43*i+39 +: 2];
+            assign pop_last[i]   = rsp_word[43*i+38];
+
+            genvar s;
+            for (s = 0; s < 4; s = s + 1) begin : slot
+                assign busy[i][s] = queued[i][s] | (words[i][s] != 3'd0);
+
+                always @(posedge clk)
+                    if (start) begin
+                        queued[i][s] <= 1'b0;
+                        words[i][s]  <= 3'd0;
+                    end else begin
+                        if (write[i] && write_slot[i] == s)
+                            queued[i][s] <= 1'b1;
+                        else if (arbiter.grant[i] && head_slot[i] == s)
+                            queued[i][s] <= 1'b0;
+
+                        if (arbiter.grant[i] && head_slot[i] == s)
+                            words[i][s] <= s[0] ? 3'd4 : 3'd1;
+                        else if (rsp_pop[i] && pop_slot[i] == s)
+                            words[i][s] <= words[i][s] - 3'd1;
+                    end
+            end
+
+            always @(posedge clk)
+                if (start || !rsp_valid[i] || rsp_pop[i])
+                    hold_count[i] <= 4'd0;
+                else
+                    hold_count[i] <= hold_count[i] + 4'd1;
+
+            // environment of each queue
+            always @(*) begin
+                if (write[i]) begin
+                    line_194: assume (was_up && up);
+                    line_195: assume (!busy[i][write_slot[i]]);
+                end
+                if (rsp_valid[i] && hold_count[i] == POP_DELAY)
+                    line_199: assume (pop_now[i]);
+            end
+        end
+    endgenerate
+
+    // host: one command from its write to its reply
+    reg host_busy;
+    always @(posedge clk)
+        if (start)
+            host_busy <= 1'b0;
+        else if (host_write)
+            host_busy <= 1'b1;
+        else if (host_rsp_return)
+            host_busy <= 1'b0;
+
+    always @(*)
+        if (host_write)
+            line_216: assume (was_up && up && !host_busy);
+
+    // tracked read
+    reg        tracked = 1'b0;
+    reg        tracked_done;
+    reg  [1:0] tracked_queue;
+    reg  [1:0] tracked_slot;
+    reg  [4:0] tracked_ptr;
+    reg  [7:0] age;
+
+    wire       track = !tracked && track_now && write[track_queue];
+    wire [4:0] queue_wr_ptr [0:3];
+    wire [4:0] queue_rd_ptr [0:3];
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : pointers
+            assign queue_wr_ptr[i] = lookup[i].request.wr_ptr;
+            assign queue_rd_ptr[i] = lookup[i].request.rd_ptr;
+        end
+    endgenerate
+
+    wire pending = tracked && !tracked_done;
+    wire at_head = req_valid[tracked_queue] && queue_rd_ptr[tracked_queue] == tracked_ptr + 5'd1;
+    wire granted = pending && arbiter.grant[tracked_queue] && at_head;
+
+    always @(posedge clk) begin
+        if (start) begin
+            tracked      <= 1'b0;
+            tracked_done <= 1'b0;
+            age          <= 8'd0;
+        end else if (track) begin
+            tracked       <= 1'b1;
+            tracked_queue <= track_queue;
+            tracked_slot  <= write_slot[track_queue];
+            tracked_ptr   <= queue_wr_ptr[track_queue];
+            age           <= 8'd1;
+        end else if (pending) begin
+            if (granted)
+                tracked_done <= 1'b1;
+            if (age != 8'hff)
+                age <= age + 8'd1;
+        end
+    end
+
+    wire [7:0] wait_cycles = age - LOAD;
+    wire       hop = tracked_slot[0];
+
+    // host wait, cycles with the host eligible and not granted
+    reg  [9:0] host_wait;
+    always @(posedge clk)
+        if (start || !arbiter.eligible[4] || arbiter.grant[4])
+            host_wait <= 10'd0;
+        else if (host_wait != 10'h3ff)
+            host_wait <= host_wait + 10'd1;
+
+    // kept for the trace summary
+    wire [1:0] grant_queue = arbiter.grant[3] ? 2'd3 : arbiter.grant[2] ? 2'd2 : arbiter.grant[1] ? 2'd1 : 2'd0;
+    (* keep *) wire [4:0] trace_grant  = arbiter.grant;
+    (* keep *) wire [1:0] trace_slot   = head_slot[grant_queue];
+    (* keep *) wire [2:0] trace_length = burst_len;
+    (* keep *) wire       trace_write  = burst_write;
+    (* keep *) wire       trace_track  = track;
+    (* keep *) wire [1:0] trace_queue  = track_queue;
+    (* keep *) wire       trace_done   = granted;
+    (* keep *) wire [7:0] trace_wait   = wait_cycles;
+
+    // properties
+    always @(*)
+        if (!start) begin
+`ifdef WAIT_LABEL
+            if (pending && !hop)
+                line_286: assert ({1'b0, age} <= `WAIT_LABEL + LOAD);
+`endif
+`ifdef WAIT_HOP
+            if (pending && hop)
+                line_290: assert ({1'b0, age} <= `WAIT_HOP + LOAD);
+`endif
+`ifdef ORDER
+            if (!control_rst)
+                line_294: assert (arbiter.candidate == 5'd0 || arbiter.first != 5'd0);
+            line_295: assert (host_wait <= HOST_WAIT + `HOST_GRACE);
+`endif
+        end
+
+`ifdef INVARIANTS
+    // Invariants for the induction. The wait runs take them as assumptions
+    // once the invariant run has proved them.
+`ifdef ASSUME_INVARIANTS
+    `define INVARIANT assume
+`else
+    `define INVARIANT assert
+`endif
+    function [4:0] binary5(input [4:0] gray);
+        binary5 = {gray[4], gray[4] ^ gray[3], ^gray[4:2], ^gray[4:1], ^gray[4:0]};
+    endfunction
+    function [1:0] binary2(input [1:0] gray);
+        binary2 = {gray[1], ^gray};
+    endfunction
+
+    // pointer chains of the lookup FIFOs
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : fifo_check
+            wire [4:0] req_used = lookup[i].request.wr_ptr - lookup[i].request.rd_ptr;
+            wire [4:0] rsp_used = lookup[i].response.wr_ptr - lookup[i].response.rd_ptr;
+            wire [4:0] req_sync = binary5(lookup[i].request.wr_gray_sync);
+            wire [4:0] rsp_sync = binary5(lookup[i].response.wr_gray_sync);
+
+            always @(*)
+                if (!start) begin
+                    line_324: `INVARIANT (lookup[i].request.wr_ptr_gray == (lookup[i].request.wr_ptr ^ (lookup[i].request.wr_ptr >> 1)));
+                    line_325: `INVARIANT (lookup[i].request.rd_ptr_gray == (lookup[i].request.rd_ptr ^ (lookup[i].request.rd_ptr >> 1)));
+                    line_326: `INVARIANT (lookup[i].response.wr_ptr_gray == (lookup[i].response.wr_ptr ^ (lookup[i].response.wr_ptr >> 1)));
+                    line_327: `INVARIANT (lookup[i].response.rd_ptr_gray == (lookup[i].response.rd_ptr ^ (lookup[i].response.rd_ptr >> 1)));
+
+                    line_329: `INVARIANT (lookup[i].request.wr_ptr - binary5(lookup[i].request.wr_gray_meta) <= 5'd1);
+                    line_330: `INVARIANT (binary5(lookup[i].request.wr_gray_meta) - req_sync <= 5'd1);
+                    line_331: `INVARIANT (req_sync - lookup[i].request.rd_ptr <= req_used);
+                    line_332: `INVARIANT (lookup[i].request.rd_ptr - binary5(lookup[i].request.rd_gray_meta) <= 5'd1);
+                    line_333: `INVARIANT (binary5(lookup[i].request.rd_gray_meta) - binary5(lookup[i].request.rd_gray_sync) <= 5'd1);
+                    line_334: `INVARIANT (binary5(lookup[i].request.rd_gray_sync) - lookup[i].request.rd_ptr_seen <= 5'd1);
+                    line_335: `INVARIANT (req_used <= 5'd4);
+
+                    line_337: `INVARIANT (lookup[i].response.wr_ptr - binary5(lookup[i].response.wr_gray_meta) <= 5'd1);
+                    line_338: `INVARIANT (binary5(lookup[i].response.wr_gray_meta) - rsp_sync <= 5'd1);
+                    line_339: `INVARIANT (rsp_sync - lookup[i].response.rd_ptr <= rsp_used);
+                    line_340: `INVARIANT (lookup[i].response.rd_ptr - binary5(lookup[i].response.rd_gray_meta) <= 5'd1);
+                    line_341: `INVARIANT (binary5(lookup[i].response.rd_gray_meta) - binary5(lookup[i].response.rd_gray_sync) <= 5'd1);
+                    line_342: `INVARIANT (binary5(lookup[i].response.rd_gray_sync) - lookup[i].response.rd_ptr_seen <= 5'd1);
+                    line_343: `INVARIANT (rsp_used <= 5'd10);
+                end
+        end
+    endgenerate
+
+    always @(*)
+        if (!start) begin
+            line_350: `INVARIANT (command.wr_ptr_gray == (command.wr_ptr ^ (command.wr_ptr >> 1)));
+            line_351: `INVARIANT (command.rd_ptr_gray == (command.rd_ptr ^ (command.rd_ptr >> 1)));
+            line_352: `INVARIANT (command.wr_ptr - binary2(command.wr_gray_meta) <= 2'd1);
+            line_353: `INVARIANT (binary2(command.wr_gray_meta) - binary2(command.wr_gray_sync) <= 2'd1);
+            line_354: `INVARIANT (binary2(command.wr_gray_sync) - command.rd_ptr <= command.wr_ptr - command.rd_ptr);
+            line_355: `INVARIANT (command.rd_ptr - binary2(command.rd_gray_meta) <= 2'd1);
+            line_356: `INVARIANT (binary2(command.rd_gray_meta) - binary2(command.rd_gray_sync) <= 2'd1);
+            line_357: `INVARIANT (binary2(command.rd_gray_sync) - command.rd_ptr_seen <= 2'd1);
+            line_358: `INVARIANT (command.wr_ptr - command.rd_ptr <= 2'd1);
+
+            line_360: `INVARIANT (reply.wr_ptr_gray == (reply.wr_ptr ^ (reply.wr_ptr >> 1)));
+            line_361: `INVARIANT (reply.rd_ptr_gray == (reply.rd_ptr ^ (reply.rd_ptr >> 1)));
+            line_362: `INVARIANT (reply.wr_ptr - binary2(reply.wr_gray_meta) <= 2'd1);
+            line_363: `INVARIANT (binary2(reply.wr_gray_meta) - binary2(reply.wr_gray_sync) <= 2'd1);
+            line_364: `INVARIANT (binary2(reply.wr_gray_sync) - reply.rd_ptr <= reply.wr_ptr - reply.rd_ptr);
+            line_365: `INVARIANT (reply.rd_ptr - binary2(reply.rd_gray_meta) <= 2'd1);
+            line_366: `INVARIANT (binary2(reply.rd_gray_meta) - binary2(reply.rd_gray_sync) <= 2'd1);
+            line_367: `INVARIANT (binary2(reply.rd_gray_sync) - reply.rd_ptr_seen <= 2'd1);
+            line_368: `INVARIANT (reply.wr_ptr - reply.rd_ptr_seen <= 2'd2);
+            line_369: `INVARIANT (reply.wr_ptr - reply.rd_ptr <= reply.wr_ptr - reply.rd_ptr_seen);
+        end
+
+    // start-up over, crossings stay up, and nothing moves before
+    wire rd_up = lookup[0].request.rd_ready & lookup[1].request.rd_ready
+               & lookup[2].request.rd_ready & lookup[3].request.rd_ready
+               & lookup[0].response.rd_ready & lookup[1].response.rd_ready
+               & lookup[2].response.rd_ready & lookup[3].response.rd_ready
+               & command.rd_ready & reply.rd_ready;
+
+    always @(*)
+        if (was_up) begin
+            line_up: `INVARIANT (up && rd_up);
+            line_control: `INVARIANT (!control_rst && !crossing_rst && !controller.pending);
+        end else if (!start) begin
+            line_idle_env: `INVARIANT (!host_busy && !tracked && !arbiter.host_pending);
+            line_idle_queue: `INVARIANT (queued[0] == 4'd0 && queued[1] == 4'd0 && queued[2] == 4'd0 && queued[3] == 4'd0);
+            line_idle_words: `INVARIANT (words[0][0] == 3'd0 && words[0][1] == 3'd0 && words[0][2] == 3'd0 && words[0][3] == 3'd0
+                             && words[1][0] == 3'd0 && words[1][1] == 3'd0 && words[1][2] == 3'd0 && words[1][3] == 3'd0
+                             && words[2][0] == 3'd0 && words[2][1] == 3'd0 && words[2][2] == 3'd0 && words[2][3] == 3'd0
+                             && words[3][0] == 3'd0 && words[3][1] == 3'd0 && words[3][2] == 3'd0 && words[3][3] == 3'd0);
+            line_idle_control: `INVARIANT (controller.remaining == 3'd0 && !controller.word_valid
+                               && controller.pipe_valid == 6'd0 && arbiter.grant == 5'd0
+                               && !controller.host_read_last && !controller.host_rsp_return);
+        end
+
+    // queue contents against the reads in flight
+    function [2:0] count4(input [3:0] bits);
+        count4 = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
+    endfunction
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : queue_check
+            wire [4:0] rd_ptr = lookup[i].request.rd_ptr;
+            wire [4:0] used   = lookup[i].request.wr_ptr - rd_ptr;
+            wire [5:0] outstanding = words[i][0] + words[i][1] + words[i][2] + words[i][3];
+            wire [4:0] rsp_count = lookup[i].response.wr_ptr - lookup[i].response.rd_ptr
+                                 + {4'd0, rsp_valid[i]};
+
+            genvar s, k;
+            for (s = 0; s < 4; s = s + 1) begin : slot
+                wire [15:0] match;
+                for (k = 0; k < 16; k = k + 1) begin : entry
+                    wire [3:0] offset = k[3:0] - rd_ptr[3:0];
+                    assign match[k] = ({1'b0, offset} < used)
+                                    && lookup[i].request.storage[k][22:21] == s;
+                end
+
+                always @(*)
+                    if (!start) begin
+                        line_405: `INVARIANT ((match == 16'd0 ? 1'b0 : 1'b1) + (req_valid[i] && head_slot[i] == s)
+                                == {1'b0, queued[i][s]});
+                        line_407: `INVARIANT ((match & (match - 16'd1)) == 16'd0);
+                        line_408: `INVARIANT (!(queued[i][s] && words[i][s] != 3'd0));
+                        line_409: `INVARIANT (words[i][s] <= (s[0] ? 3'd4 : 3'd1));
+                    end
+            end
+
+            // words of each slot on their way back, oldest first: the FIFO
+            // head, the FIFO entries, pipe stages 6 to 1, the word stage and
+            // the burst still being issued
+            localparam CHAIN = 1 + 16 + 6 + 1;
+            wire [CHAIN-1:0] chain_valid;
+            wire [1:0]       chain_slot [0:CHAIN-1];
+            wire [CHAIN-1:0] chain_last;
+            wire [4:0]       rsp_rd_ptr = lookup[i].response.rd_ptr;
+            wire [4:0]       rsp_used   = lookup[i].response.wr_ptr - rsp_rd_ptr;
+
+            assign chain_valid[0] = rsp_valid[i];
+            assign chain_slot[0]  = pop_slot[i];
+            assign chain_last[0]  = pop_last[i];
+            for (k = 0; k < 16; k = k + 1) begin : stored
+                wire [3:0] position = rsp_rd_ptr[3:0] + k[3:0];
+                assign chain_valid[1 + k] = k < rsp_used;
+                assign chain_slot[1 + k]  = lookup[i].response.storage[position][40:39];
+                assign chain_last[1 + k]  = lookup[i].response.storage[position][38];
+            end
+            for (k = 0; k < 6; k = k + 1) begin : piped
+                wire [12:0] tag = controller.pipe_tag[6 - k];
+                assign chain_valid[17 + k] = controller.pipe_valid[6 - k] && tag[12] && tag[10:8] == i;
+                assign chain_slot[17 + k]  = tag[2:1];
+                assign chain_last[17 + k]  = tag[5];
+            end
+            assign chain_valid[23] = controller.word_valid && controller.word_tag[12]
+                                  && controller.word_tag[10:8] == i;
+            assign chain_slot[23]  = controller.word_tag[2:1];
+            assign chain_last[23]  = controller.word_tag[5];
+
+            wire issuing = controller.remaining != 3'd0 && controller.source == i;
+
+            for (s = 0; s < 4; s = s + 1) begin : returning
+                reg [4:0] count;
+                reg       seen_last;
+                reg       after_last;
+                integer   n;
+                always @(*) begin
+                    count = 5'd0;
+                    seen_last = 1'b0;
+                    after_last = 1'b0;
+                    for (n = 0; n < CHAIN; n = n + 1)
+                        if (chain_valid[n] && chain_slot[n] == s) begin
+                            after_last = after_last | seen_last;
+                            seen_last = seen_last | chain_last[n];
+                            count = count + 5'd1;
+                        end
+                end
+
+                wire own_burst = issuing && controller.tag[1:0] == s;
+
+                always @(*)
+                    if (!start) begin
+                        line_chain_count: `INVARIANT ({2'd0, words[i][s]} == count + (own_burst ? {2'd0, controller.remaining} : 5'd0));
+                        line_chain_order: `INVARIANT (!after_last && !(seen_last && own_burst));
+                        if (words[i][s] != 3'd0)
+                            line_chain_last: `INVARIANT (seen_last != own_burst);
+                    end
+            end
+
+            always @(*)
+                if (!start) begin
+                    if (issuing)
+                        line_chain_read: `INVARIANT (controller.access && !controller.write && !controller.lead);
+                    line_415: `INVARIANT ({2'd0, used} + req_valid[i] == {3'd0, count4(queued[i])});
+                    line_416: `INVARIANT (arbiter.credit[i].inflight_four == {1'b0, arbiter.credit[i].inflight} + 6'd4);
+                    line_417: `INVARIANT ({1'b0, arbiter.credit[i].inflight} + {1'b0, rsp_count}
+                            == outstanding + {5'd0, arbiter.returned[i]});
+                end
+        end
+    endgenerate
+
+    // least-recently-granted order stays a total order
+    function first_of(input [1:0] a, input [1:0] b);
+        first_of = a < b ? arbiter.ahead[a][b] : !arbiter.ahead[b][a];
+    endfunction
+
+    integer a, b, c;
+    always @(*)
+        if (!start)
+            for (a = 0; a < 4; a = a + 1)
+                for (b = 0; b < 4; b = b + 1)
+                    for (c = 0; c < 4; c = c + 1)
+                        if (a != b && b != c && a != c && first_of(a, b) && first_of(b, c))
+                            `INVARIANT (first_of(a, c));
+
+    // The host reply token runs from the controller's burst registers down the
+    // tag pipeline to host_rsp_return.
+    function token(input [12:0] tag, input read_only);
+        token = tag[10:8] == 3'd4 && tag[5] && tag[0] && (!read_only || tag[12]);
+    endfunction
+
+    wire [2:0] host_tokens =
+        {2'd0, controller.remaining != 3'd0 && controller.source == 3'd4 && controller.respond}
+      + {2'd0, controller.word_valid && token(controller.word_tag, 1'b0)}
+      + {2'd0, controller.pipe_valid[1] && token(controller.pipe_tag[1], 1'b0)}
+      + {2'd0, controller.pipe_valid[2] && token(controller.pipe_tag[2], 1'b0)}
+      + {2'd0, controller.pipe_valid[3] && token(controller.pipe_tag[3], 1'b0)}
+      + {2'd0, controller.pipe_valid[4] && token(controller.pipe_tag[4], 1'b0)}
+      + {2'd0, controller.pipe_valid[5] && token(controller.pipe_tag[5], 1'b1)}
+      + {2'd0, controller.host_read_last}
+      + {2'd0, controller.host_rsp_return};
+
+    // one grant at a time, and a burst with it
+    always @(*)
+        if (!start) begin
+            line_grant: `INVARIANT ((arbiter.grant & (arbiter.grant - 5'd1)) == 5'd0);
+            line_granted: `INVARIANT ((arbiter.granted & (arbiter.granted - 5'd1)) == 5'd0);
+            line_burst: `INVARIANT (burst_start == (arbiter.grant != 5'd0));
+            line_remaining: `INVARIANT (controller.remaining <= 3'd4);
+            if (controller.remaining != 3'd0 || controller.lead)
+                line_source: `INVARIANT (controller.source <= 3'd4);
+            if (controller.lead || (controller.remaining != 3'd0 && controller.write))
+                line_host_only: `INVARIANT (controller.source == 3'd4);
+        end
+
+    // word index against the burst length of a lookup read
+    function tag_consistent(input [12:0] tag);
+        tag_consistent = !tag[12] || tag[10:8] > 3'd3
+                      || (tag[1] ? tag[5] == (tag[7:6] == 2'd3) : tag[5] && tag[7:6] == 2'd0);
+    endfunction
+
+    always @(*)
+        if (!start) begin
+            if (controller.remaining != 3'd0 && controller.source <= 3'd3)
+                line_index: `INVARIANT (controller.tag[0] ? {1'b0, controller.index} + controller.remaining == 3'd4
+                                                         : controller.remaining == 3'd1 && controller.index == 2'd0);
+            if (controller.word_valid)
+                line_word_index: `INVARIANT (tag_consistent(controller.word_tag));
+            for (a = 1; a <= 6; a = a + 1)
+                if (controller.pipe_valid[a])
+                    `INVARIANT (tag_consistent(controller.pipe_tag[a]));
+        end
+
+    // no burst is ever killed
+    always @(*)
+        if (was_up) begin
+            if (controller.remaining != 3'd0)
+                line_kill: `INVARIANT (!controller.kill);
+            if (controller.word_valid)
+                line_word_kill: `INVARIANT (!controller.word_kill);
+            line_pipe_kill: `INVARIANT ((controller.pipe_kill & controller.pipe_valid) == 6'd0);
+        end
+
+    // host command
+    wire [1:0] command_count = command.wr_ptr - command.rd_ptr + {1'b0, cmd_valid};
+    always @(*)
+        if (!start) begin
+            line_442: `INVARIANT (host_busy == (command_count != 2'd0 || arbiter.host_pending));
+            line_443b: `INVARIANT ({1'b0, host_tokens} == {2'd0, arbiter.host_pending});
+            line_443: `INVARIANT (command_count <= 2'd1);
+            if (arbiter.host_pending)
+                line_444: `INVARIANT (command_count == 2'd0 || arbiter.pop_host);
+            if (arbiter.pop_host)
+                line_444b: `INVARIANT (arbiter.host_pending && command_count == 2'd1);
+            if (controller.source == 3'd4 && (controller.remaining != 3'd0 || controller.lead))
+                line_host_burst: `INVARIANT (arbiter.host_age <= 9'd7 && !arbiter.host_due);
+            if (arbiter.host_due)
+                line_445: `INVARIANT (arbiter.host_age == 9'd511 && host_wait >= 10'd511);
+            else
+                line_447: `INVARIANT (host_wait == {1'b0, arbiter.host_age});
+        end
+
+    // the tracked read in its queue
+    wire [4:0] tracked_wr_ptr = queue_wr_ptr[tracked_queue];
+    wire [4:0] tracked_rd_ptr = queue_rd_ptr[tracked_queue];
+    wire [4:0] tracked_meta   = binary5(pointers_meta(tracked_queue));
+    wire [4:0] tracked_sync   = binary5(pointers_sync(tracked_queue));
+
+    function [4:0] pointers_meta(input [1:0] q);
+        case (q)
+            2'd0: pointers_meta = lookup[0].request.wr_gray_meta;
+            2'd1: pointers_meta = lookup[1].request.wr_gray_meta;
+            2'd2: pointers_meta = lookup[2].request.wr_gray_meta;
+            default: pointers_meta = lookup[3].request.wr_gray_meta;
+        endcase
+    endfunction
+    function [4:0] pointers_sync(input [1:0] q);
+        case (q)
+            2'd0: pointers_sync = lookup[0].request.wr_gray_sync;
+            2'd1: pointers_sync = lookup[1].request.wr_gray_sync;
+            2'd2: pointers_sync = lookup[2].request.wr_gray_sync;
+            default: pointers_sync = lookup[3].request.wr_gray_sync;
+        endcase
+    endfunction
+    function [1:0] stored_slot(input [1:0] q, input [3:0] position);
+        case (q)
+            2'd0: stored_slot = lookup[0].request.storage[position][22:21];
+            2'd1: stored_slot = lookup[1].request.storage[position][22:21];
+            2'd2: stored_slot = lookup[2].request.storage[position][22:21];
+            default: stored_slot = lookup[3].request.storage[position][22:21];
+        endcase
+    endfunction
+
+    wire passed_wr   = tracked_wr_ptr - tracked_ptr - 5'd1 < 5'd16;
+    wire passed_meta = tracked_meta - tracked_ptr - 5'd1 < 5'd16;
+    wire passed_sync = tracked_sync - tracked_ptr - 5'd1 < 5'd16;
+    wire loaded      = tracked_rd_ptr - tracked_ptr - 5'd1 < 5'd16;
+
+    always @(*)
+        if (!start && pending) begin
+            line_488: `INVARIANT (age != 8'd0);
+            line_489: `INVARIANT (queued[tracked_queue][tracked_slot]);
+            line_490: `INVARIANT (passed_wr);
+            line_491: `INVARIANT (age != 8'd1 || !passed_meta);
+            line_492: `INVARIANT (age == 8'd1 || passed_meta);
+            line_493: `INVARIANT (age > 8'd2 || !passed_sync);
+            line_494: `INVARIANT (age <= 8'd2 || passed_sync);
+            if (loaded)
+                line_496: `INVARIANT (at_head && head_slot[tracked_queue] == tracked_slot);
+            else
+                line_498: `INVARIANT (stored_slot(tracked_queue, tracked_ptr[3:0]) == tracked_slot);
+        end
+`endif
+
+`ifdef COVER_LABEL
+    always @(*)
+        if (!start)
+            cover (granted && !hop && wait_cycles == `COVER_LABEL);
+`endif
+`ifdef COVER_HOP
+    always @(*)
+        if (!start)
+            cover (granted && hop && wait_cycles == `COVER_HOP);
+`endif
+`ifdef COVER_SWEEP
+    // every wait from 40 up, to find the longest one within the depth
+    genvar w;
+    generate
+        for (w = 40; w <= 72; w = w + 1) begin : sweep
+            always @(*)
+                if (!start) begin
+                    cover (granted && !hop && wait_cycles == w);
+                    cover (granted && hop && wait_cycles == w);
+                end
+        end
+    endgenerate
+`endif
+endmodule
