@@ -623,3 +623,75 @@ are rows L17 to L20.
        each frame behind a runt to that figure.
      - The runt pattern of ``make unit-lag``; ``ci_runts`` holds every frame
        of its runt ports to 1.968 us.
+
+Proof of the read wait
+----------------------
+
+Replacing the hand count of the worst read wait by a proof on the RTL was
+planned and reviewed before the harness was written (rows W1 to W5). The
+harness in ``formal/`` follows every fix below, but the proof has not closed
+(``runs/2026-12-22_read_wait_proof.md``), so the rows that depend on it are
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - With only four reads in flight per pipeline assumed, three four-word
+       reads can sit ahead of a read in its own queue, although a pipeline
+       has two next-hop stages, and reads can stay eligible for 511 cycles
+       so that the host limit grants a write at its full 7 cycles. The
+       prover then returns the old 67, from a trace no pipeline can make.
+     - High
+     - The harness allows one read in flight per context and stage, four
+       words only for next-hop reads and one host command at a time, and
+       lets the host limit fire. Credits are not modelled.
+     - The lookup watch asserts each of these rules in the lag testbench
+       and every top-level case, and ``make unit-watch-selftest`` fails
+       each on its bad input. The proof is open.
+   * - W2
+     - The count of 61 cycles is too low. A one-word read ahead costs 13
+       cycles only when the other queues are already eligible at its grant,
+       and an arrangement of 63 exists for a label read. At 63 the frame
+       behind a looked-up runt leaves at 1,914.9 ns, over the 1.9 us design
+       target.
+     - High
+     - ``scripts/lag_bound.py`` takes a wait per read kind and keeps the
+       hand count of 67 for both until a proven figure replaces it. The
+       runt case stays listed against 1.9 us.
+     - Open: the proof per read kind. A cover reached 46 and 45 cycles.
+   * - W3
+     - ``ready`` and ``hold`` come from the SRAM controller. Left free, a
+       ``ready`` held low makes every read wait forever, and the response
+       space depends on the response FIFO and the core's pops.
+     - High
+     - The controller, the response FIFOs' write side and the host FIFOs
+       are inside the harness, the SRAM soft reset is tied low and every
+       word is popped within 3 cycles of showing.
+     - Open: the proof and its planted row in the arbiter order.
+   * - W4
+     - Measured from the arbiter's eligible flag, which belongs to the queue
+       head, the wait leaves out the cycles a read spends behind others in
+       its own queue.
+     - Moderate
+     - The wait starts when the read would be eligible in an empty queue,
+       5 cycles after its request write, with the queue's read side and its
+       synchronized write pointer in the harness.
+     - The harness's tracked read, and the lag testbench's per-read wait,
+       which starts at the request write.
+   * - W5
+     - A proof of the stage times on the lookup unit alone cannot fail,
+       because 15 of the label stage's 20 core cycles and 16 of the
+       next-hop stage's 23 lie in the shell.
+     - Moderate
+     - The stage times are asserted in every run instead, each stage's own
+       cycles less its port and arbiter waits.
+     - The lookup watch in ``make unit-lag``, ``make unit-lag-long`` and
+       every top-level case; ``make unit-lag-selftest`` lowers each limit
+       and expects the failure.

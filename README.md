@@ -34,6 +34,7 @@ shell's pin-side strips.
 | `tests/cases/FORMAT.rst` | the test-case format that the model writes and the testbench reads |
 | `tests/planted/README.rst` | the planted-fault check |
 | `runs/` | records of the runs that decided something |
+| `formal/` | the SymbiYosys harness of the read wait at the SRAM arbiter (not closed, see known issues) |
 
 ## Build and test
 
@@ -50,7 +51,10 @@ It lints the design, checks the pin plan against the package and the top
 level, runs the reference model's unit tests, runs both SRAM subsystem
 testbenches and the table-command abort test with their self-tests, runs the
 pipeline-level lookup-lag testbench on both images against the limits that
-`scripts/lag_bound.py` derives, with its self-test, builds
+`scripts/lag_bound.py` derives, with its self-test, runs the self-test of
+the lookup watch that checks stage times and the read environment in every
+lag and top-level run, compiles the four-state benches of both images in
+Icarus, runs the self-test of the shell-membership check on its fixture, builds
 the top-level testbench in Verilator for both images and runs every
 `tests/cases/ci_*.case` against it, checks that the testbenches fail on
 corrupted input, synthesizes both images, checks that every pipeline reads
@@ -84,7 +88,12 @@ The figures below come from the release 1.2 run (`runs/2026-12-22_release_1_2.md
 `make full` from a clean checkout of `0544993`, and every step that depends
 on synthesis again from a clean checkout of `56907dc`, which moves two
 declarations for Icarus and is the RTL of this release. The Run column names
-the commit where it matters.
+the commit where it matters. Since then the lookup takes a registered copy
+of the crossing status, the two contexts share one lookup-queue module, and
+every run checks the lookup stage times and the proof's read environment.
+For that RTL (`27441c9`) the table gives the short cases, the lookup watch
+and a trial of `make pnr` (`runs/2026-12-22_crossing_copy_pnr.md`), but no
+release run yet.
 
 | Target | Status | Run |
 |---|---|---|
@@ -92,6 +101,8 @@ the commit where it matters.
 | Clock constraints, PLL outputs and synthesis settings equal the clock table | met | `56907dc`, CI |
 | No multiplier or other DSP cell in either image | met, 0 in both | `56907dc` (`make dsp`), CI |
 | All clocks met, hold included, on the committed seed and at least one other | met on all four seeds of both images; worst core_clk 130.9 MHz (GRE seed 2) and 139.6 MHz (UDP seed 3), committed seeds 144.2 and 149.0 MHz, sram_clk 169.2 MHz, reg_clk 138.9 MHz, rx_clk 149.8 MHz; no hold violation | `56907dc` |
+| The same with the registered crossing status | met on all four seeds of both images; worst core_clk 148.2 MHz (GRE seed 1) and 140.4 MHz (UDP seed 3), committed seeds 148.2 and 149.8 MHz; no hold violation | `27441c9`, trial of `make pnr` (`runs/2026-12-22_crossing_copy_pnr.md`) |
+| Shell cells are exactly those of the shell netlist, each inside its own region | met on all eight routed runs, 3 cells moved back by the region repair on GRE seed 2 | `27441c9`, trial of `make pnr` |
 | Every clock crossing within its bound after routing | met | `56907dc` |
 | Shell cells identical in both routed images | met, 0 of 24,943 differ | `56907dc` |
 | Every pipeline reads only its own configuration copies | met on the synthesized images and all eight routed runs | `56907dc`, CI |
@@ -99,6 +110,9 @@ the commit where it matters.
 | Every unit and assembly a third faster than its clock out of context | met, 24 of 24 clock figures | `56907dc` (`make ooc`) |
 | Equal-cost groups grow the lookup unit by less than a tenth, no RAM or multiplier added | met: 48 synthesized LUTs (7.9% of the unit with its groups input tied off), 52 TRELLIS_COMB (8.6%), 0 block RAM, 0 multipliers | `56907dc` (`make group-cost`), `runs/2026-12-22_lookup_lag.md` |
 | Top-level testbench, 20 cases per image | met, 40 of 40 | `0544993`, CI |
+| Top-level testbench, 23 cases per image, with the lookup watch | met, 46 of 46 | `27441c9`, CI |
+| Lookup stage times within 20 and 23 own core cycles, the proof's read environment asserted, in every lag and top-level run | met in CI; each rule and each lowered limit fails on its bad input | `27441c9`, CI (`unit-watch-selftest`, `unit-lag-selftest`) |
+| Worst read wait at the arbiter proven per read kind | open, the proof did not close (known issues) | `runs/2026-12-22_read_wait_proof.md` |
 | Every reset raised through SPI or the pin, with an access in the first cycle after it | met | `ci_resetsync` |
 | Table command against a crossing fall at every offset, both abort windows reached | met | `make unit-host-abort`, CI |
 | Line rate on all eight ports in both directions: 64, 1,518 and 2,004 bytes, mixed sizes, pops, four-entry stacks, groups, fan-in | met, every loaded port within its rate range, drops only by policy and counted | `0544993` (`long_rate*`, `long_fanin`) |
@@ -185,15 +199,31 @@ Release 1.0 is commit `21b5394`, recorded in
   dozen of them can also pass the 1.78 us that bounds every other frame.
   `ci_runts` and the runt pattern of the lag testbench saw at most 1,162 ns
   for such frames.
-- **The bound's stage times are counted, not measured at their worst.** The
-  20 and 23 core cycles of the two lookup stages without contention are
-  counted from the RTL. The testbench measures the stages under its traffic
-  (means of 190 and 176 ns) but does not isolate their uncontended maximum.
-- **The crossing status into the lookup is the worst core_clk path.**
-  `lk_up` from the SRAM unit crosses the die into the lookup's response
-  decode, and with the two-stage lookup it now also reaches a context's move
-  strobe. It sets core_clk at 130.9 MHz on GRE seed 2 (4.7% over 125 MHz);
-  the committed seeds reach 144.2 and 149.0 MHz.
+- **The read wait at the arbiter is not proven.** The harness in `formal/`
+  did not close: the k-induction of its invariants fails at depth 2 on a
+  count of response words and stays undecided at depth 6 after two and a
+  half hours, and PDR on the wait properties stays undecided after more
+  than two hours. A cover reaches waits of 46 (label) and 45 (next hop) and
+  was limited by its depth. The latency derivation therefore still uses the
+  hand count of 67 for both read kinds, `make formal` and its planted row do
+  not exist yet, and the lag testbench has no directed pattern from a cover
+  trace (`runs/2026-12-22_read_wait_proof.md`).
+- **The bound's stage times are checked only where the traffic takes them.**
+  Every lag and top-level run asserts the 20 and 23 own core cycles of the
+  two lookup stages, but no proof covers the whole round trip with the
+  arbiter idle, and the runs hold the largest stage time only as far as
+  their traffic reaches it.
+- **The worst core_clk path lies between a block RAM and its register.**
+  With the registered crossing status the worst core_clk of the trial
+  `make pnr` (`runs/2026-12-22_crossing_copy_pnr.md`) is 140.4 MHz on UDP
+  seed 3, 0.6 MHz short of release 1.1's 141. The path is the read port of
+  a frame-buffer block RAM in the RAM row at Y22 and its output register 23
+  rows away, 3.03 ns of routing with no logic.
+- **Release 1.3 has not run.** The registered crossing status, the shared
+  lookup-queue module, the region repair and the new cases passed CI and the
+  trial `make pnr`, but `make full` (long cases, long lag runs, coverage,
+  netlist smoke test, four-state run, bitstreams, `make ooc`, `make
+  group-cost`) has not run on them from a clean checkout.
 - **The release figures span two commits.** `make full` ran on `0544993`,
   whose four-state build failed on a declaration order that Icarus rejects.
   The fix (`56907dc`) changes the synthesized netlists by 18 and 16 LUT4, so
