@@ -64,8 +64,8 @@ fails on any multiplier or other DSP cell, packs both images for the device,
 checks that every RGMII and SRAM pin register sits in its I/O cell, and
 checks that every planted fault of `tests/planted/faults.tsv` is caught. It
 closes with one `N passed, N failed` line. On the build machine it took
-about 11 minutes from a clean clone with an empty HOME (197 checks, 0
-failed, commit `fba6e7b`).
+about 7 minutes from a clean clone with an empty HOME (217 checks, 0
+failed, commit `27441c9`).
 
 | Target | What it does |
 |---|---|
@@ -212,7 +212,8 @@ Release 1.0 is commit `21b5394`, recorded in
   Every lag and top-level run asserts the 20 and 23 own core cycles of the
   two lookup stages, but no proof covers the whole round trip with the
   arbiter idle, and the runs hold the largest stage time only as far as
-  their traffic reaches it.
+  their traffic reaches it. In the CI of `27441c9` the label stage reached
+  its 20 own cycles and the next-hop stage 22 of its 23 in every case.
 - **The worst core_clk path lies between a block RAM and its register.**
   With the registered crossing status the worst core_clk of the trial
   `make pnr` (`runs/2026-12-22_crossing_copy_pnr.md`) is 140.4 MHz on UDP
