@@ -220,6 +220,11 @@ Release 1.0 is commit `21b5394`, recorded in
   seed 3, 0.6 MHz short of release 1.1's 141. The path is the read port of
   a frame-buffer block RAM in the RAM row at Y22 and its output register 23
   rows away, 3.03 ns of routing with no logic.
+- **The lookup watch loses one word in the long runt runs.** In `make
+  full` of `abcdbed` (`runs/2026-12-22_full_abcdbed.md`) three long runs of
+  the lag testbench's runt pattern failed the watch's tracking rule, each
+  with one response word in about 30 ms that showed off its model of the
+  response crossing. The cause is not analysed, and `unit-lag-long` fails.
 - **Release 1.3 has not run.** The registered crossing status, the shared
   lookup-queue module, the region repair and the new cases passed CI and the
   trial `make pnr`, but `make full` (long cases, long lag runs, coverage,
