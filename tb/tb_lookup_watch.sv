@@ -59,6 +59,18 @@
         .host_rsp_valid (sram_path.host_rsp_valid), \
         .host_rsp_pop   (sram_path.host_rsp_pop))
 
+// Edge times in femtoseconds. $realtime in nanoseconds is a double whose
+// resolution is a few fs after 20 ms, and the drifting clocks of the lag
+// testbench bring an SRAM edge within 1 fs of a core edge.
+package tb_lookup_watch_time;
+    timeunit 1fs;
+    timeprecision 1fs;
+
+    function automatic longint now();
+        return longint'($time);
+    endfunction
+endpackage
+
 class watch_read;
     int        ctx;
     int        kind;
@@ -184,10 +196,10 @@ module tb_lookup_watch #(
         return total;
     endfunction
 
-    // clocks
+    // clocks, edge times and periods in fs
     longint  core_cycle = 0, sram_cycle = 0;
-    realtime core_last = 0, sram_last = 0;
-    real     core_period = 8.0, sram_period = 20.0 / 3.0;
+    longint  core_last = 0, sram_last = 0;
+    longint  core_period = 8000000, sram_period = 6666667;
     realtime disturbed_at = -1.0e12;
 
     // Flops are random until the first core reset, and nothing is checked before it.
@@ -197,9 +209,13 @@ module tb_lookup_watch #(
         return armed && $realtime - disturbed_at > SETTLE_NS;
     endfunction
 
-    // index of the first core edge after time at
-    function automatic longint core_edge_after(realtime at);
-        return core_cycle + longint'($floor((at - core_last) / core_period + 1.0e-6)) + 1;
+    // Index of the first core edge strictly after time at, from the last core
+    // edge and period. An SRAM edge in the same time step as a core edge is
+    // seen at the core edge after it.
+    function automatic longint core_edge_after(longint at);
+        longint since = at - core_last;
+        longint edges = since >= 0 ? since / core_period : -((core_period - 1 - since) / core_period);
+        return core_cycle + edges + 1;
     endfunction
 
     function automatic bit [4:0] from_gray(bit [4:0] value);
@@ -219,8 +235,10 @@ module tb_lookup_watch #(
     always @(posedge sram_clk) begin
         bit [4:0]  count;
         watch_read r;
-        if (sram_last > 0) sram_period = $realtime - sram_last;
-        sram_last = $realtime;
+        longint    now;
+        now = tb_lookup_watch_time::now();
+        if (sram_last > 0) sram_period = now - sram_last;
+        sram_last = now;
         sram_cycle++;
         count = from_gray(queue_sync);
 
@@ -278,7 +296,7 @@ module tb_lookup_watch #(
         // they would also have been granted extra cycles earlier.
         if (rsp_write && armed && queue_up && answer_up) begin
             longint at, alone, idle;
-            at = core_edge_after($realtime) + SHOW_EDGES;
+            at = core_edge_after(now) + SHOW_EDGES;
             if (at <= stream_last) at = stream_last + 1;
             stream_last = at;
             r = null;
@@ -291,8 +309,8 @@ module tb_lookup_watch #(
                     (r.kind == 0 && rsp_word[37:36] != 2'd0))
                     fail(R_WORDS, $sformatf("%s read answered with word %0d%s", kind_name(r.kind),
                                             rsp_word[37:36], rsp_word[38] ? " as its last" : " not last"));
-                alone = core_edge_after($realtime) + SHOW_EDGES;
-                idle = core_edge_after($realtime - r.extra * sram_period) + SHOW_EDGES;
+                alone = core_edge_after(now) + SHOW_EDGES;
+                idle = core_edge_after(now - r.extra * sram_period) + SHOW_EDGES;
                 if (rsp_word[37:36] != 2'd0 && alone <= r.alone_last) alone = r.alone_last + 1;
                 if (rsp_word[37:36] != 2'd0 && idle <= r.idle_last) idle = r.idle_last + 1;
                 r.alone_last = alone;
@@ -363,7 +381,7 @@ module tb_lookup_watch #(
         longint cost = r.shown_alone - r.shown_idle;
         int     own = int'(cycles - port - held - queued - cost);
         real    limit = stage ? hop_max : label_max;
-        real    excess = cost - r.extra * sram_period / core_period;
+        real    excess = cost - r.extra * real'(sram_period) / real'(core_period);
         string  text;
         text = $sformatf("context %0d: %0d cycles, port wait %0d, %s %0d, response queue %0d, arbiter %0d SRAM cycles over idle costing %0d core cycles, own %0d cycles",
                          2 * INDEX + ctx, cycles, port, wait_name(stage), held, queued,
@@ -399,8 +417,10 @@ module tb_lookup_watch #(
 
     always @(posedge core_clk) begin
         bit [1:0] deliver;
-        if (core_last > 0) core_period = $realtime - core_last;
-        core_last = $realtime;
+        longint   now;
+        now = tb_lookup_watch_time::now();
+        if (core_last > 0) core_period = now - core_last;
+        core_last = now;
         core_cycle++;
         deliver = {~phase, phase};
 

@@ -1,5 +1,5 @@
 // Lookup watch against hand-made lookups, each rule once with a bad input
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 
 module tb_watch_selftest;
     // clocks, the SRAM clock off the core edges
@@ -7,9 +7,24 @@ module tb_watch_selftest;
 
     always #4 core_clk = ~core_clk;
 
+    // While near_delay is set, the SRAM clock runs at twice the core rate
+    // and rises near_delay after every core edge, so half of its rising
+    // edges come within a few fs of a core rising edge, or on it.
+    real near_delay = 0.0;
+
     initial begin
         #0.3;
-        forever #(10.0 / 3.0) sram_clk = ~sram_clk;
+        forever
+            if (near_delay > 0.0) begin
+                @(core_clk);
+                #(near_delay) sram_clk = 1;
+                while (near_delay > 0.0) begin
+                    #2.0 sram_clk = 0;
+                    #2.0 sram_clk = 1;
+                end
+            end else begin
+                #3.333 sram_clk = ~sram_clk;
+            end
     end
 
     always #10 reg_clk = ~reg_clk;
@@ -55,6 +70,7 @@ module tb_watch_selftest;
     reg       spoil_pop = 0;
     reg       spoil_sync = 0;
     reg       spoil_words = 0;
+    reg       spoil_stray = 0;
     reg       host_valid = 0, host_ready = 0, host_reply = 0;
 
     function automatic bit [4:0] from_gray(bit [4:0] value);
@@ -80,9 +96,9 @@ module tb_watch_selftest;
         .accept         (accept),
         .lk_req_valid   (req_write),
         .lk_req_data    (req_data),
-        .lk_rsp_valid   (rsp_valid),
-        .lk_rsp_data    (rsp_data),
-        .lk_rsp_pop     (rsp_valid & ~spoil_pop),
+        .lk_rsp_valid   (rsp_valid | spoil_stray),
+        .lk_rsp_data    (spoil_stray ? {2'b00, 1'b0, 1'b1, 1'b1, 2'd3, 1'b1, 35'd0} : rsp_data),
+        .lk_rsp_pop     ((rsp_valid | spoil_stray) & ~spoil_pop),
         .lk_up          (up),
         .credit_gain    (gain),
         .sram_clk       (sram_clk),
@@ -277,9 +293,70 @@ module tb_watch_selftest;
     int passed = 0, failed = 0;
     int baseline [10];
 
+    longint measured_before [2], unmodelled_before [2];
+
     task automatic mark();
         foreach (baseline[r]) baseline[r] = watch.fail_count[r];
+        foreach (measured_before[s]) begin
+            measured_before[s] = watch.measured[s];
+            unmodelled_before[s] = watch.unmodelled[s];
+        end
     endtask
+
+    // Good lookups must also have every stage measured, because a word off
+    // the crossing model fails only at the end of a run.
+    task automatic expect_measured(string name, int lookups);
+        longint label_count = watch.measured[0] - measured_before[0];
+        longint hop_count = watch.measured[1] - measured_before[1];
+        longint off = watch.unmodelled[0] + watch.unmodelled[1] - unmodelled_before[0] - unmodelled_before[1];
+        if (label_count == lookups && hop_count == lookups && off == 0) begin
+            passed++;
+            $display("PASS selftest %s: %0d lookups measured", name, lookups);
+        end else begin
+            failed++;
+            $display("FAIL selftest %s: %0d and %0d of %0d stages measured, %0d words off the crossing model",
+                     name, label_count, hop_count, lookups, off);
+        end
+    endtask
+
+    // SRAM clock delays of the near phases
+    real   near_delays [3] = '{3.999998, 4.0, 0.000002};
+    string near_names [3] = '{"SRAM edges just before core edges", "SRAM edges on core edges",
+                              "SRAM edges just after core edges"};
+
+    // Lookups of both contexts with arbiter waits of either parity. The two
+    // cycles at the end let the SRAM clock leave its near mode before the
+    // next phase sets another delay.
+    task automatic near_lookups(real delay);
+        near_delay = delay;
+        restart();
+        mark();
+        for (int n = 0; n < 4; n++) begin
+            extra = '{n, n + 1};
+            credit();
+            lookup(0);
+            lookup(1);
+            settle();
+        end
+        extra = '{0, 0};
+        near_delay = 0.0;
+        repeat (2) step();
+    endtask
+
+    // While stray_armed is set, a last next-hop word of context 0 is shown
+    // to the watch where no word crossed, three cycles into the context's
+    // next-hop stage and so long before its own words.
+    bit stray_armed = 0;
+
+    initial
+        forever begin
+            wait (stray_armed && hop_busy[0]);
+            to_cycle(cycle + 3);
+            spoil_stray = 1;
+            step();
+            spoil_stray = 0;
+            stray_armed = 0;
+        end
 
     // A phase passes when its rule failed and no other did (tracking may
     // follow a second read in flight).
@@ -410,6 +487,13 @@ module tb_watch_selftest;
         @(posedge reg_clk) host_reply <= 0;
         expect_rule("two host commands", 4);
 
+        // response words written 2 fs before, on and 2 fs after core edges
+        foreach (near_delays[n]) begin
+            near_lookups(near_delays[n]);
+            expect_rule(near_names[n], -1);
+            expect_measured(near_names[n], 8);
+        end
+
         // a response word shown and not popped
         restart();
         mark();
@@ -446,8 +530,23 @@ module tb_watch_selftest;
         repeat (200) step();
         expect_rule("credits too close", 7);
 
+        // The end of the run reports words off the crossing model, so this
+        // phase comes last.
+        restart();
+        mark();
+        stray_armed = 1;
+        lookup(0);
+        settle();
+        watch.close();
+        expect_rule("stray next-hop word", 8);
+        if (watch.unmodelled[0] != unmodelled_before[0] || watch.unmodelled[1] != unmodelled_before[1] + 1) begin
+            failed++;
+            $display("FAIL selftest stray next-hop word: %0d label and %0d next-hop words off the crossing model in this phase",
+                     watch.unmodelled[0] - unmodelled_before[0], watch.unmodelled[1] - unmodelled_before[1]);
+        end
+
         $display("%0d passed, %0d failed", passed, failed);
-        if (failed == 0 && passed == 12) $display("PASS");
+        if (failed == 0 && passed == 19) $display("PASS");
         $finish;
     end
 
