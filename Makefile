@@ -24,6 +24,7 @@ include tb/tb.mk
 include murphi/model.mk
 include flow/flow.mk
 include flow/ooc.mk
+include formal/formal.mk
 include tests/planted/planted.mk
 include tb/unit/unit.mk
 include tb/unit/lag.mk
@@ -64,7 +65,7 @@ full: tools
 	$(MAKE) clocks
 	$(MAKE) dsp
 	$(MAKE) copies
-	$(MAKE) -k -j 14 pnr bitstreams model release-sim ooc group-cost TB_PARALLEL=6
+	$(MAKE) -k -j 14 pnr bitstreams model release-sim ooc group-cost formal TB_PARALLEL=6
 
 tools:
 	bash scripts/install_tools.sh

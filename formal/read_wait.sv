@@ -145,13 +145,12 @@ module read_wait (
     // pop of its last response word. queued: written and not granted.
     // words: response words still to pop after the grant.
     reg  [3:0] queued [0:3];
-    reg  [2:0] words [0:3][0:3];
+    wire [2:0] words [0:3][0:3];
     reg  [3:0] hold_count [0:3];
 
     wire [1:0] write_slot [0:3];
     wire [1:0] head_slot [0:3];
     wire [1:0] pop_slot [0:3];
-    wire [3:0] pop_last;
     wire [3:0] busy [0:3];
 
     generate
@@ -159,16 +158,20 @@ module read_wait (
             assign write_slot[i] = {write_context[i], write_kind[i]};
             assign head_slot[i]  = req_data[25*i+21 +: 2];
             assign pop_slot[i]   = rsp_word[43*i+39 +: 2];
-            assign pop_last[i]   = rsp_word[43*i+38];
 
+            // Response words still to pop for each slot. The count never
+            // goes below zero, so a pop that no read is waiting for would
+            // only free its slot early and widen the environment.
             genvar s;
             for (s = 0; s < 4; s = s + 1) begin : slot
-                assign busy[i][s] = queued[i][s] | (words[i][s] != 3'd0);
+                reg [2:0] count;
+                assign words[i][s] = count;
+                assign busy[i][s]  = queued[i][s] | (count != 3'd0);
 
                 always @(posedge clk)
                     if (start) begin
                         queued[i][s] <= 1'b0;
-                        words[i][s]  <= 3'd0;
+                        count        <= 3'd0;
                     end else begin
                         if (write[i] && write_slot[i] == s)
                             queued[i][s] <= 1'b1;
@@ -176,9 +179,9 @@ module read_wait (
                             queued[i][s] <= 1'b0;
 
                         if (arbiter.grant[i] && head_slot[i] == s)
-                            words[i][s] <= s[0] ? 3'd4 : 3'd1;
-                        else if (rsp_pop[i] && pop_slot[i] == s)
-                            words[i][s] <= words[i][s] - 3'd1;
+                            count <= s[0] ? 3'd4 : 3'd1;
+                        else if (rsp_pop[i] && pop_slot[i] == s && count != 3'd0)
+                            count <= count - 3'd1;
                     end
             end
 
@@ -212,7 +215,7 @@ module read_wait (
 
     always @(*)
         if (host_write)
-            line_216: assume (was_up && up && !host_busy);
+            line_216: assume (was_up && up && !host_busy && !cmd_wr_full);
 
     // tracked read
     reg        tracked = 1'b0;
@@ -298,10 +301,38 @@ module read_wait (
 `ifdef INVARIANTS
     // Invariants for the induction. The wait runs take them as assumptions
     // once the invariant run has proved them.
+    // The words group can be split by response queue, each proved alone.
+`ifdef WORDS_QUEUE_ONLY
+    localparam integer WORDS_QUEUE = `WORDS_QUEUE_ONLY;
+`else
+    localparam integer WORDS_QUEUE = -1;
+`endif
+
+    // cycles since the first one, saturating
+    reg [3:0] since = 4'd0;
+    always @(posedge clk)
+        if (since != 4'hf)
+            since <= since + 4'd1;
+
+    // The invariants come in groups, each proved with only the groups before
+    // it assumed: the pointer, controller, order and host group on its own,
+    // then the request queue contents, then the response words in flight.
 `ifdef ASSUME_INVARIANTS
     `define INVARIANT assume
+    `define INVARIANT_QUEUE assume
+    `define INVARIANT_WORDS assume
+`elsif REQUEST_GROUP
+    `define INVARIANT assume
+    `define INVARIANT_QUEUE assert
+    `define INVARIANT_WORDS if (1'b0) assert
+`elsif WORDS_GROUP
+    `define INVARIANT assume
+    `define INVARIANT_QUEUE assume
+    `define INVARIANT_WORDS if (WORDS_HERE) assert
 `else
     `define INVARIANT assert
+    `define INVARIANT_QUEUE assert
+    `define INVARIANT_WORDS assert
 `endif
     function [4:0] binary5(input [4:0] gray);
         binary5 = {gray[4], gray[4] ^ gray[3], ^gray[4:2], ^gray[4:1], ^gray[4:0]};
@@ -313,6 +344,7 @@ module read_wait (
     // pointer chains of the lookup FIFOs
     generate
         for (i = 0; i < 4; i = i + 1) begin : fifo_check
+            localparam WORDS_HERE = WORDS_QUEUE < 0 || WORDS_QUEUE == i;
             wire [4:0] req_used = lookup[i].request.wr_ptr - lookup[i].request.rd_ptr;
             wire [4:0] rsp_used = lookup[i].response.wr_ptr - lookup[i].response.rd_ptr;
             wire [4:0] req_sync = binary5(lookup[i].request.wr_gray_sync);
@@ -328,18 +360,36 @@ module read_wait (
                     line_329: `INVARIANT (lookup[i].request.wr_ptr - binary5(lookup[i].request.wr_gray_meta) <= 5'd1);
                     line_330: `INVARIANT (binary5(lookup[i].request.wr_gray_meta) - req_sync <= 5'd1);
                     line_331: `INVARIANT (req_sync - lookup[i].request.rd_ptr <= req_used);
+                    line_req_depth: `INVARIANT (req_used <= 5'd16 && lookup[i].request.wr_ptr - lookup[i].request.rd_ptr_seen <= 5'd16
+                                              && lookup[i].request.rd_ptr - lookup[i].request.rd_ptr_seen <= 5'd3);
+                    line_rsp_depth: `INVARIANT (rsp_used <= 5'd16 && lookup[i].response.wr_ptr - lookup[i].response.rd_ptr_seen <= 5'd16
+                                              && lookup[i].response.rd_ptr - lookup[i].response.rd_ptr_seen <= 5'd3);
                     line_332: `INVARIANT (lookup[i].request.rd_ptr - binary5(lookup[i].request.rd_gray_meta) <= 5'd1);
                     line_333: `INVARIANT (binary5(lookup[i].request.rd_gray_meta) - binary5(lookup[i].request.rd_gray_sync) <= 5'd1);
                     line_334: `INVARIANT (binary5(lookup[i].request.rd_gray_sync) - lookup[i].request.rd_ptr_seen <= 5'd1);
-                    line_335: `INVARIANT (req_used <= 5'd4);
+`ifndef FIRST_GROUP
+                    line_335: `INVARIANT_QUEUE (req_used <= 5'd4);
+`endif
+                    if (!was_up)
+                        line_fifo_idle: `INVARIANT (lookup[i].request.wr_ptr == 5'd0 && lookup[i].request.rd_ptr == 5'd0
+                                                  && lookup[i].request.wr_ptr_gray == 5'd0 && lookup[i].request.rd_ptr_gray == 5'd0
+                                                  && lookup[i].request.wr_gray_meta == 5'd0 && lookup[i].request.wr_gray_sync == 5'd0
+                                                  && lookup[i].request.rd_gray_meta == 5'd0 && lookup[i].request.rd_gray_sync == 5'd0
+                                                  && lookup[i].request.rd_ptr_seen == 5'd0 && !req_valid[i]
+                                                  && lookup[i].response.wr_ptr == 5'd0 && lookup[i].response.rd_ptr == 5'd0
+                                                  && lookup[i].response.wr_ptr_gray == 5'd0 && lookup[i].response.rd_ptr_gray == 5'd0
+                                                  && lookup[i].response.wr_gray_meta == 5'd0 && lookup[i].response.wr_gray_sync == 5'd0
+                                                  && lookup[i].response.rd_gray_meta == 5'd0 && lookup[i].response.rd_gray_sync == 5'd0
+                                                  && lookup[i].response.rd_ptr_seen == 5'd0 && !rsp_valid[i]);
 
+                    if (since >= 4'd2)
+                        line_free: `INVARIANT ({1'b0, arbiter.free[5*i +: 5]} + 6'd1 >= {1'b0, rsp_free[5*i +: 5]});
                     line_337: `INVARIANT (lookup[i].response.wr_ptr - binary5(lookup[i].response.wr_gray_meta) <= 5'd1);
                     line_338: `INVARIANT (binary5(lookup[i].response.wr_gray_meta) - rsp_sync <= 5'd1);
                     line_339: `INVARIANT (rsp_sync - lookup[i].response.rd_ptr <= rsp_used);
                     line_340: `INVARIANT (lookup[i].response.rd_ptr - binary5(lookup[i].response.rd_gray_meta) <= 5'd1);
                     line_341: `INVARIANT (binary5(lookup[i].response.rd_gray_meta) - binary5(lookup[i].response.rd_gray_sync) <= 5'd1);
                     line_342: `INVARIANT (binary5(lookup[i].response.rd_gray_sync) - lookup[i].response.rd_ptr_seen <= 5'd1);
-                    line_343: `INVARIANT (rsp_used <= 5'd10);
                 end
         end
     endgenerate
@@ -368,6 +418,32 @@ module read_wait (
             line_369: `INVARIANT (reply.wr_ptr - reply.rd_ptr <= reply.wr_ptr - reply.rd_ptr_seen);
         end
 
+    // Start-up runs the same in every trace, so each crossing's reset and
+    // peer flags are a function of the cycles since the first one.
+
+    wire [1:0] rst_pipe_now = since <= 4'd2 ? 2'b11 : since == 4'd3 ? 2'b10 : 2'b00;
+    wire [1:0] peer_up_now  = since <= 4'd4 ? 2'b00 : since == 4'd5 ? 2'b01 : 2'b11;
+
+    `define STARTUP(f) \
+        `INVARIANT (f.wr_rst_pipe == rst_pipe_now && f.rd_rst_pipe == rst_pipe_now); \
+        `INVARIANT (f.wr_peer_up == peer_up_now && f.rd_peer_up == peer_up_now);
+
+    always @(*) begin
+        line_since: `INVARIANT (start == (since == 4'd0) && was_up == (since >= 4'd7)
+                              && (start || controller.crossing_rst == (since == 4'd1))
+                              && (start || controller.apply_count == 3'd0 && !controller.pending));
+        `STARTUP(command)
+        `STARTUP(reply)
+        `STARTUP(lookup[0].request)
+        `STARTUP(lookup[1].request)
+        `STARTUP(lookup[2].request)
+        `STARTUP(lookup[3].request)
+        `STARTUP(lookup[0].response)
+        `STARTUP(lookup[1].response)
+        `STARTUP(lookup[2].response)
+        `STARTUP(lookup[3].response)
+    end
+
     // start-up over, crossings stay up, and nothing moves before
     wire rd_up = lookup[0].request.rd_ready & lookup[1].request.rd_ready
                & lookup[2].request.rd_ready & lookup[3].request.rd_ready
@@ -382,10 +458,6 @@ module read_wait (
         end else if (!start) begin
             line_idle_env: `INVARIANT (!host_busy && !tracked && !arbiter.host_pending);
             line_idle_queue: `INVARIANT (queued[0] == 4'd0 && queued[1] == 4'd0 && queued[2] == 4'd0 && queued[3] == 4'd0);
-            line_idle_words: `INVARIANT (words[0][0] == 3'd0 && words[0][1] == 3'd0 && words[0][2] == 3'd0 && words[0][3] == 3'd0
-                             && words[1][0] == 3'd0 && words[1][1] == 3'd0 && words[1][2] == 3'd0 && words[1][3] == 3'd0
-                             && words[2][0] == 3'd0 && words[2][1] == 3'd0 && words[2][2] == 3'd0 && words[2][3] == 3'd0
-                             && words[3][0] == 3'd0 && words[3][1] == 3'd0 && words[3][2] == 3'd0 && words[3][3] == 3'd0);
             line_idle_control: `INVARIANT (controller.remaining == 3'd0 && !controller.word_valid
                                && controller.pipe_valid == 6'd0 && arbiter.grant == 5'd0
                                && !controller.host_read_last && !controller.host_rsp_return);
@@ -396,8 +468,26 @@ module read_wait (
         count4 = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
     endfunction
 
+    // queue heads against the arbiter's registered view of them
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : head_check
+            always @(*)
+                if (!start) begin
+                    if (arbiter.grant[i])
+                        line_grant_valid: `INVARIANT (req_valid[i]);
+                    if (arbiter.eligible[i] && !arbiter.granted[i] && !arbiter.grant[i])
+                        line_short: `INVARIANT (arbiter.short[i] == !req_data[25*i+21]);
+                    line_hold: `INVARIANT (hold_count[i] <= POP_DELAY);
+                    if (arbiter.eligible[i] && !arbiter.granted[i])
+                        line_eligible: `INVARIANT (req_valid[i]);
+                end
+        end
+    endgenerate
+
+`ifndef FIRST_GROUP
     generate
         for (i = 0; i < 4; i = i + 1) begin : queue_check
+            localparam WORDS_HERE = WORDS_QUEUE < 0 || WORDS_QUEUE == i;
             wire [4:0] rd_ptr = lookup[i].request.rd_ptr;
             wire [4:0] used   = lookup[i].request.wr_ptr - rd_ptr;
             wire [5:0] outstanding = words[i][0] + words[i][1] + words[i][2] + words[i][3];
@@ -415,85 +505,24 @@ module read_wait (
 
                 always @(*)
                     if (!start) begin
-                        line_405: `INVARIANT ((match == 16'd0 ? 1'b0 : 1'b1) + (req_valid[i] && head_slot[i] == s)
+                        line_405: `INVARIANT_QUEUE ((match == 16'd0 ? 1'b0 : 1'b1) + (req_valid[i] && head_slot[i] == s)
                                 == {1'b0, queued[i][s]});
-                        line_407: `INVARIANT ((match & (match - 16'd1)) == 16'd0);
-                        line_408: `INVARIANT (!(queued[i][s] && words[i][s] != 3'd0));
-                        line_409: `INVARIANT (words[i][s] <= (s[0] ? 3'd4 : 3'd1));
-                    end
-            end
-
-            // words of each slot on their way back, oldest first: the FIFO
-            // head, the FIFO entries, pipe stages 6 to 1, the word stage and
-            // the burst still being issued
-            localparam CHAIN = 1 + 16 + 6 + 1;
-            wire [CHAIN-1:0] chain_valid;
-            wire [1:0]       chain_slot [0:CHAIN-1];
-            wire [CHAIN-1:0] chain_last;
-            wire [4:0]       rsp_rd_ptr = lookup[i].response.rd_ptr;
-            wire [4:0]       rsp_used   = lookup[i].response.wr_ptr - rsp_rd_ptr;
-
-            assign chain_valid[0] = rsp_valid[i];
-            assign chain_slot[0]  = pop_slot[i];
-            assign chain_last[0]  = pop_last[i];
-            for (k = 0; k < 16; k = k + 1) begin : stored
-                wire [3:0] position = rsp_rd_ptr[3:0] + k[3:0];
-                assign chain_valid[1 + k] = k < rsp_used;
-                assign chain_slot[1 + k]  = lookup[i].response.storage[position][40:39];
-                assign chain_last[1 + k]  = lookup[i].response.storage[position][38];
-            end
-            for (k = 0; k < 6; k = k + 1) begin : piped
-                wire [12:0] tag = controller.pipe_tag[6 - k];
-                assign chain_valid[17 + k] = controller.pipe_valid[6 - k] && tag[12] && tag[10:8] == i;
-                assign chain_slot[17 + k]  = tag[2:1];
-                assign chain_last[17 + k]  = tag[5];
-            end
-            assign chain_valid[23] = controller.word_valid && controller.word_tag[12]
-                                  && controller.word_tag[10:8] == i;
-            assign chain_slot[23]  = controller.word_tag[2:1];
-            assign chain_last[23]  = controller.word_tag[5];
-
-            wire issuing = controller.remaining != 3'd0 && controller.source == i;
-
-            for (s = 0; s < 4; s = s + 1) begin : returning
-                reg [4:0] count;
-                reg       seen_last;
-                reg       after_last;
-                integer   n;
-                always @(*) begin
-                    count = 5'd0;
-                    seen_last = 1'b0;
-                    after_last = 1'b0;
-                    for (n = 0; n < CHAIN; n = n + 1)
-                        if (chain_valid[n] && chain_slot[n] == s) begin
-                            after_last = after_last | seen_last;
-                            seen_last = seen_last | chain_last[n];
-                            count = count + 5'd1;
-                        end
-                end
-
-                wire own_burst = issuing && controller.tag[1:0] == s;
-
-                always @(*)
-                    if (!start) begin
-                        line_chain_count: `INVARIANT ({2'd0, words[i][s]} == count + (own_burst ? {2'd0, controller.remaining} : 5'd0));
-                        line_chain_order: `INVARIANT (!after_last && !(seen_last && own_burst));
-                        if (words[i][s] != 3'd0)
-                            line_chain_last: `INVARIANT (seen_last != own_burst);
+                        line_407: `INVARIANT_QUEUE ((match & (match - 16'd1)) == 16'd0);
+                        line_408: `INVARIANT_WORDS (!(queued[i][s] && words[i][s] != 3'd0));
+                        line_409: `INVARIANT_WORDS (words[i][s] <= (s[0] ? 3'd4 : 3'd1));
                     end
             end
 
             always @(*)
                 if (!start) begin
-                    if (issuing)
-                        line_chain_read: `INVARIANT (controller.access && !controller.write && !controller.lead);
-                    line_415: `INVARIANT ({2'd0, used} + req_valid[i] == {3'd0, count4(queued[i])});
-                    line_416: `INVARIANT (arbiter.credit[i].inflight_four == {1'b0, arbiter.credit[i].inflight} + 6'd4);
-                    line_417: `INVARIANT ({1'b0, arbiter.credit[i].inflight} + {1'b0, rsp_count}
-                            == outstanding + {5'd0, arbiter.returned[i]});
+                    line_415: `INVARIANT_QUEUE ({2'd0, used} + req_valid[i] == {3'd0, count4(queued[i])});
+                    line_416: `INVARIANT_WORDS (arbiter.credit[i].inflight_four == {1'b0, arbiter.credit[i].inflight} + 6'd4);
+                    line_417: `INVARIANT_WORDS ({1'b0, arbiter.credit[i].inflight} + {1'b0, rsp_count}
+                            <= outstanding + {5'd0, arbiter.returned[i]});
                 end
         end
     endgenerate
+`endif
 
     // least-recently-granted order stays a total order
     function first_of(input [1:0] a, input [1:0] b);
@@ -509,22 +538,31 @@ module read_wait (
                         if (a != b && b != c && a != c && first_of(a, b) && first_of(b, c))
                             `INVARIANT (first_of(a, c));
 
+    // the lookup queue on the bus went behind all others at its grant
+    always @(*)
+        if (!start)
+            for (a = 0; a < 4; a = a + 1)
+                for (b = 0; b < 4; b = b + 1)
+                    if (a != b && (arbiter.granted[a] || !arbiter.burst_start && controller.source == a
+                                   && controller.remaining >= 3'd3 && !controller.write))
+                        `INVARIANT (first_of(b, a));
+
     // The host reply token runs from the controller's burst registers down the
     // tag pipeline to host_rsp_return.
     function token(input [12:0] tag, input read_only);
         token = tag[10:8] == 3'd4 && tag[5] && tag[0] && (!read_only || tag[12]);
     endfunction
 
-    wire [2:0] host_tokens =
-        {2'd0, controller.remaining != 3'd0 && controller.source == 3'd4 && controller.respond}
-      + {2'd0, controller.word_valid && token(controller.word_tag, 1'b0)}
-      + {2'd0, controller.pipe_valid[1] && token(controller.pipe_tag[1], 1'b0)}
-      + {2'd0, controller.pipe_valid[2] && token(controller.pipe_tag[2], 1'b0)}
-      + {2'd0, controller.pipe_valid[3] && token(controller.pipe_tag[3], 1'b0)}
-      + {2'd0, controller.pipe_valid[4] && token(controller.pipe_tag[4], 1'b0)}
-      + {2'd0, controller.pipe_valid[5] && token(controller.pipe_tag[5], 1'b1)}
-      + {2'd0, controller.host_read_last}
-      + {2'd0, controller.host_rsp_return};
+    wire [3:0] host_tokens =
+        {3'd0, controller.remaining != 3'd0 && controller.source == 3'd4 && controller.respond}
+      + {3'd0, controller.word_valid && token(controller.word_tag, 1'b0)}
+      + {3'd0, controller.pipe_valid[1] && token(controller.pipe_tag[1], 1'b0)}
+      + {3'd0, controller.pipe_valid[2] && token(controller.pipe_tag[2], 1'b0)}
+      + {3'd0, controller.pipe_valid[3] && token(controller.pipe_tag[3], 1'b0)}
+      + {3'd0, controller.pipe_valid[4] && token(controller.pipe_tag[4], 1'b0)}
+      + {3'd0, controller.pipe_valid[5] && token(controller.pipe_tag[5], 1'b1)}
+      + {3'd0, controller.host_read_last}
+      + {3'd0, controller.host_rsp_return};
 
     // one grant at a time, and a burst with it
     always @(*)
@@ -533,6 +571,18 @@ module read_wait (
             line_granted: `INVARIANT ((arbiter.granted & (arbiter.granted - 5'd1)) == 5'd0);
             line_burst: `INVARIANT (burst_start == (arbiter.grant != 5'd0));
             line_remaining: `INVARIANT (controller.remaining <= 3'd4);
+            if (controller.remaining != 3'd0 && controller.source <= 3'd3)
+                line_lookup_read: `INVARIANT (controller.access && !controller.write && !controller.lead);
+            if (arbiter.grant != 5'd0)
+                line_grant_short: `INVARIANT (arbiter.grant_short == (!arbiter.grant[4] && burst_len == 3'd1));
+            for (a = 0; a < 4; a = a + 1)
+                if (arbiter.granted[a])
+                    `INVARIANT (controller.source == a && controller.index == 2'd0
+                                && (controller.remaining == 3'd1 || controller.remaining == 3'd4));
+            line_few: `INVARIANT (controller.few == (controller.remaining <= 3'd2));
+            line_none: `INVARIANT (controller.none == (controller.remaining == 3'd0));
+            if (controller.lead)
+                line_lead: `INVARIANT (controller.remaining != 3'd0 && controller.index == 2'd0);
             if (controller.remaining != 3'd0 || controller.lead)
                 line_source: `INVARIANT (controller.source <= 3'd4);
             if (controller.lead || (controller.remaining != 3'd0 && controller.write))
@@ -567,23 +617,158 @@ module read_wait (
             line_pipe_kill: `INVARIANT ((controller.pipe_kill & controller.pipe_valid) == 6'd0);
         end
 
+    // host command decode
+    // The arbiter decodes the command head over two cycles, so the fields
+    // are checked against copies of its inputs one cycle back.
+    reg [1:0]  cmd_steady;
+    reg [2:0]  host_since;
+    reg [44:0] cmd_1;
+    reg [20:0] clear_index_1;
+    reg        clear_1, clear_none_1;
+    reg [20:0] clear_left_1;
+    reg [1:0]  op_1;
+    always @(posedge clk) begin
+        if (start || command.rd_load)
+            cmd_steady <= 2'd0;
+        else if (cmd_steady != 2'd3)
+            cmd_steady <= cmd_steady + 2'd1;
+
+        if (start)
+            host_since <= 3'd7;
+        else if (arbiter.grant[4])
+            host_since <= 3'd1;
+        else if (host_since != 3'd7)
+            host_since <= host_since + 3'd1;
+
+        cmd_1         <= cmd_data[188:144];
+        clear_index_1 <= arbiter.clear_index;
+        clear_1       <= arbiter.clear;
+        clear_none_1  <= arbiter.clear_none;
+        clear_left_1  <= arbiter.clear_left;
+        op_1          <= arbiter.op;
+    end
+
+    always @(*)
+        if (since >= 4'd2) begin
+            line_op: `INVARIANT (arbiter.op == cmd_1[44:43] && arbiter.clear_none == (cmd_1[20:0] == 21'd0)
+                               && arbiter.clear_left == cmd_1[20:0] - clear_index_1);
+            line_host_last: `INVARIANT (arbiter.host_last == (!clear_1 || clear_none_1 || clear_left_1 == 21'd1));
+            line_host_len: `INVARIANT (arbiter.host_len == (clear_1 ? (clear_none_1 ? 3'd0 : 3'd1)
+                                                          : op_1 == 2'd0 ? 3'd0 : cmd_1[42] ? 3'd4 : 3'd1));
+            if (cmd_valid && cmd_steady != 2'd0)
+                line_cmd_steady: `INVARIANT (cmd_1 == cmd_data[188:144]);
+            if (cmd_valid && cmd_steady >= 2'd2)
+                line_cmd_settled: `INVARIANT (op_1 == cmd_data[188:187] && clear_1 == (cmd_data[188:187] == 2'd3)
+                                            && clear_none_1 == (cmd_data[164:144] == 21'd0));
+            if (cmd_valid && cmd_steady >= 2'd2 && host_since >= 3'd3)
+                line_index_steady: `INVARIANT (clear_index_1 == arbiter.clear_index);
+            if (arbiter.eligible[4] && !arbiter.host_pending)
+                line_eligible_steady: `INVARIANT (cmd_steady != 2'd0);
+            if (arbiter.grant[4])
+                line_host_grant: `INVARIANT (cmd_valid && cmd_steady >= 2'd2 && host_since >= 3'd4);
+            line_host_since: `INVARIANT (host_since != 3'd0 && arbiter.granted[4] == (host_since == 3'd1));
+            if (host_since != 3'd7)
+                line_host_age: `INVARIANT (arbiter.host_age < {6'd0, host_since} && !arbiter.host_due);
+            if (controller.lead)
+                line_lead_since: `INVARIANT (host_since == 3'd1);
+            if (controller.source == 3'd4 && !controller.lead && controller.remaining != 3'd0)
+                line_host_words: `INVARIANT (host_since >= 3'd2 && {1'b0, host_since} + {1'b0, controller.remaining} <= 4'd6);
+            if (arbiter.burst_start)
+                line_grant_ready: `INVARIANT (!controller.lead && controller.remaining <= (controller.write ? 3'd0 : 3'd1));
+            if (host_since == 3'd1)
+                line_host_lead: `INVARIANT (controller.lead && controller.source == 3'd4);
+            if (host_since == 3'd2)
+                line_host_first: `INVARIANT (controller.source == 3'd4 && !controller.lead && controller.remaining != 3'd0
+                                           && (controller.respond || controller.write));
+        end
+
+    // cycles until the controller takes the next burst, with no new grant
+    function [2:0] drain(input [2:0] left, input lead, input write);
+        reg [2:0] issue;
+        begin
+            issue = write ? left : (left > 3'd2 ? left - 3'd2 : 3'd0);
+            drain = issue + {2'd0, lead};
+        end
+    endfunction
+
+    wire [2:0] bus_left = arbiter.burst_start
+                        ? (arbiter.grant_short ? 3'd0 : 3'd1 + drain(burst_len == 3'd0 ? 3'd1 : burst_len, arbiter.grant[4], burst_write))
+                        : drain(controller.remaining, controller.lead, controller.write);
+
+    always @(*)
+        if (!start && arbiter.host_due && arbiter.eligible[4] && !arbiter.grant[4] && !arbiter.granted[4])
+            line_host_due: `INVARIANT ({7'd0, bus_left} + host_wait <= 10'd514);
+
+    // words granted to each queue and not yet written back
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : inflight_check
+            wire [4:0] in_pipe =
+                  {4'd0, controller.pipe_valid[1] && controller.pipe_tag[1][12] && controller.pipe_tag[1][10:8] == i}
+                + {4'd0, controller.pipe_valid[2] && controller.pipe_tag[2][12] && controller.pipe_tag[2][10:8] == i}
+                + {4'd0, controller.pipe_valid[3] && controller.pipe_tag[3][12] && controller.pipe_tag[3][10:8] == i}
+                + {4'd0, controller.pipe_valid[4] && controller.pipe_tag[4][12] && controller.pipe_tag[4][10:8] == i}
+                + {4'd0, controller.pipe_valid[5] && controller.pipe_tag[5][12] && controller.pipe_tag[5][10:8] == i}
+                + {4'd0, controller.pipe_valid[6] && controller.pipe_tag[6][12] && controller.pipe_tag[6][10:8] == i}
+                + {4'd0, controller.word_valid && controller.word_tag[12] && controller.word_tag[10:8] == i}
+                + (controller.remaining != 3'd0 && controller.source == i ? {2'd0, controller.remaining} : 5'd0);
+
+            always @(*)
+                if (!start)
+                    line_inflight: `INVARIANT (arbiter.credit[i].inflight == in_pipe + {4'd0, arbiter.returned[i]});
+        end
+    endgenerate
+
+    // response strobes follow the last pipe stage
+    reg [3:0] rsp_return_1;
+    always @(posedge clk)
+        rsp_return_1 <= rsp_return;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : strobe_check
+            always @(*)
+                if (since >= 4'd2) begin
+                    line_return: `INVARIANT (rsp_return[i] == (controller.pipe_valid[6] && controller.pipe_tag[6][12]
+                                                             && controller.pipe_tag[6][10:8] == i));
+                    line_returned: `INVARIANT (arbiter.returned[i] == rsp_return_1[i]);
+                    if (was_up)
+                        line_write: `INVARIANT (rsp_write[i] == rsp_return[i]);
+                end
+        end
+    endgenerate
+
+    always @(*)
+        if (!start && !was_up)
+            line_idle_strobes: `INVARIANT (rsp_return == 4'd0 && rsp_write == 4'd0 && arbiter.returned == 4'd0
+                                          && !host_rsp_write && host_since == 3'd7
+                                          && arbiter.credit[0].inflight == 5'd0 && arbiter.credit[1].inflight == 5'd0
+                                          && arbiter.credit[2].inflight == 5'd0 && arbiter.credit[3].inflight == 5'd0);
+
     // host command
     wire [1:0] command_count = command.wr_ptr - command.rd_ptr + {1'b0, cmd_valid};
     always @(*)
         if (!start) begin
             line_442: `INVARIANT (host_busy == (command_count != 2'd0 || arbiter.host_pending));
-            line_443b: `INVARIANT ({1'b0, host_tokens} == {2'd0, arbiter.host_pending});
+            line_443b: `INVARIANT (host_tokens == {3'd0, arbiter.host_pending});
+            if (controller.remaining != 3'd0 && controller.source == 3'd4 && controller.respond)
+                line_token_burst: `INVARIANT (arbiter.host_pending);
+            if (controller.host_read_last)
+                line_token_read: `INVARIANT (arbiter.host_pending);
             line_443: `INVARIANT (command_count <= 2'd1);
             if (arbiter.host_pending)
                 line_444: `INVARIANT (command_count == 2'd0 || arbiter.pop_host);
             if (arbiter.pop_host)
-                line_444b: `INVARIANT (arbiter.host_pending && command_count == 2'd1);
+                line_444b: `INVARIANT (arbiter.host_pending && command_count == 2'd1 && arbiter.granted[4] && cmd_valid);
+            line_clear_op: `INVARIANT (arbiter.clear == (arbiter.op == 2'd3));
+            if (controller.source == 3'd4 && controller.remaining != 3'd0 && !controller.respond)
+                line_clear_burst: `INVARIANT (controller.remaining == 3'd1 && controller.write);
             if (controller.source == 3'd4 && (controller.remaining != 3'd0 || controller.lead))
                 line_host_burst: `INVARIANT (arbiter.host_age <= 9'd7 && !arbiter.host_due);
+            if (arbiter.eligible[4])
+                line_host_eligible: `INVARIANT (arbiter.host_pending ? arbiter.granted[4] : cmd_valid);
             if (arbiter.host_due)
                 line_445: `INVARIANT (arbiter.host_age == 9'd511 && host_wait >= 10'd511);
             else
-                line_447: `INVARIANT (host_wait == {1'b0, arbiter.host_age});
+                line_447: `INVARIANT (host_wait == {1'b0, arbiter.host_age} && arbiter.host_age <= 9'd510);
         end
 
     // the tracked read in its queue
@@ -622,31 +807,130 @@ module read_wait (
     wire passed_sync = tracked_sync - tracked_ptr - 5'd1 < 5'd16;
     wire loaded      = tracked_rd_ptr - tracked_ptr - 5'd1 < 5'd16;
 
+`ifndef FIRST_GROUP
     always @(*)
         if (!start && pending) begin
-            line_488: `INVARIANT (age != 8'd0);
-            line_489: `INVARIANT (queued[tracked_queue][tracked_slot]);
-            line_490: `INVARIANT (passed_wr);
-            line_491: `INVARIANT (age != 8'd1 || !passed_meta);
-            line_492: `INVARIANT (age == 8'd1 || passed_meta);
-            line_493: `INVARIANT (age > 8'd2 || !passed_sync);
-            line_494: `INVARIANT (age <= 8'd2 || passed_sync);
+            line_488: `INVARIANT_QUEUE (age != 8'd0);
+            line_489: `INVARIANT_QUEUE (queued[tracked_queue][tracked_slot]);
+            line_490: `INVARIANT_QUEUE (passed_wr);
+            line_491: `INVARIANT_QUEUE (age != 8'd1 || !passed_meta);
+            line_492: `INVARIANT_QUEUE (age == 8'd1 || passed_meta);
+            line_493: `INVARIANT_QUEUE (age > 8'd2 || !passed_sync);
+            line_494: `INVARIANT_QUEUE (age <= 8'd2 || passed_sync);
             if (loaded)
-                line_496: `INVARIANT (at_head && head_slot[tracked_queue] == tracked_slot);
+                line_496: `INVARIANT_QUEUE (at_head && head_slot[tracked_queue] == tracked_slot);
             else
-                line_498: `INVARIANT (stored_slot(tracked_queue, tracked_ptr[3:0]) == tracked_slot);
+                line_498: `INVARIANT_QUEUE (stored_slot(tracked_queue, tracked_ptr[3:0]) == tracked_slot);
+        end
+`endif
+`endif
+
+`ifdef RANK
+    // Ranking of the tracked read. From the cycle it would be eligible in an
+    // empty queue its queue always holds an eligible head, so the queue is a
+    // candidate in every cycle but the two after each of its grants, and
+    // least recently granted order lets each other queue win at most once
+    // between two grants of it. The rank bounds the cycles to the tracked
+    // grant by the burst on the bus, the entries ahead in its own queue, one
+    // burst of each other queue per round, the host once it may be due, and
+    // the idle picks after a label grant of its own queue. It falls by at
+    // least one in every cycle, and the wait properties follow from it.
+    localparam [7:0] WAIT_OWN_LABEL = `WAIT_LABEL;
+    localparam [7:0] WAIT_OWN_HOP   = `WAIT_HOP;
+
+    reg [3:0] ahead_mask;
+    wire [1:0] q = tracked_queue;
+    wire [3:0] head_bit = 4'd1 << head_slot[q];
+    wire [3:0] ahead_now = ahead_mask & ~(arbiter.grant[q] ? head_bit : 4'd0);
+    wire       own_label_grant = pending && arbiter.grant[q] && (ahead_mask & head_bit) != 4'd0 && !head_slot[q][0];
+
+    always @(posedge clk)
+        if (start)
+            ahead_mask <= 4'd0;
+        else if (track)
+            ahead_mask <= queued[track_queue]
+                        & ~(arbiter.grant[track_queue] ? 4'd1 << head_slot[track_queue] : 4'd0);
+        else
+            ahead_mask <= ahead_now;
+
+    // a label of the tracked queue granted in the cycle before
+    wire label_picked = arbiter.granted[q] && controller.remaining == 3'd1;
+
+    function [2:0] count_bits(input [3:0] bits);
+        count_bits = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]};
+    endfunction
+
+    wire [2:0] rounds = count_bits(ahead_now);
+    wire [7:0] own_work = (ahead_now[0] ? 8'd3 : 8'd0) + (ahead_now[1] ? 8'd4 : 8'd0)
+                        + (ahead_now[2] ? 8'd3 : 8'd0) + (ahead_now[3] ? 8'd4 : 8'd0);
+
+    reg [7:0] other_work;
+    integer   other;
+    always @(*) begin
+        other_work = 8'd0;
+        for (other = 0; other < 4; other = other + 1)
+            if (other != q)
+                other_work = other_work + 8'd4 * ({5'd0, rounds}
+                           + (arbiter.grant[q] ? 8'd1 : {7'd0, first_of(other, q) && !arbiter.grant[other]}));
+    end
+
+    wire [7:0] wait_own  = hop ? WAIT_OWN_HOP : WAIT_OWN_LABEL;
+    wire [9:0] host_near = {1'b0, arbiter.host_age} + {2'd0, wait_own} + LOAD - {2'd0, age};
+    wire [7:0] host_work = !arbiter.grant[4] && (arbiter.host_due || host_near >= 10'd510) ? 8'd7 : 8'd0;
+    wire [7:0] idle_work = own_label_grant ? 8'd2 : label_picked ? 8'd1 : 8'd0;
+    wire [7:0] rank = 8'd1 + {5'd0, bus_left} + own_work + other_work + host_work + idle_work;
+    wire [7:0] waited = age >= LOAD ? age - LOAD : 8'd0;
+
+    // entries of the tracked queue in front of the tracked one
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : in_front
+            wire [4:0] rd_ptr = lookup[i].request.rd_ptr;
+            wire [4:0] in_front = tracked_ptr - rd_ptr;
+            genvar s, k;
+            for (s = 0; s < 4; s = s + 1) begin : slot
+                wire [15:0] match;
+                for (k = 0; k < 16; k = k + 1) begin : entry
+                    wire [3:0] offset = k[3:0] - rd_ptr[3:0];
+                    assign match[k] = {1'b0, offset} < in_front && lookup[i].request.storage[k][22:21] == s;
+                end
+                wire front = (match != 16'd0 && in_front <= 5'd4)
+                           || (req_valid[i] && head_slot[i] == s && !(rd_ptr == tracked_ptr + 5'd1));
+
+                always @(*)
+                    if (!start && pending && tracked_queue == i)
+                        line_rank_front: assert (ahead_mask[s] == front);
+            end
+        end
+    endgenerate
+
+    always @(*)
+        if (!start && pending) begin
+            if (loaded)
+                line_rank_loaded: assert (age >= 8'd4);
+            if (age >= 8'd4)
+                line_rank_valid: assert (req_valid[q]);
+            if (at_head && arbiter.eligible[q] && !arbiter.granted[q] && !arbiter.grant[q])
+                line_rank_load: assert (age >= LOAD);
+            line_rank_ahead: assert ((ahead_mask & ~queued[q]) == 4'd0 && !ahead_mask[tracked_slot]);
+            if (age >= LOAD)
+                line_rank_eligible: assert (arbiter.eligible[q] && req_valid[q]);
+            if (!arbiter.burst_start && controller.remaining != 3'd0 && controller.source != {1'b0, q}
+                && controller.source <= 3'd3 && bus_left != 3'd0)
+                line_rank_behind: assert (!first_of(controller.source[1:0], q));
+            if (!granted)
+                line_rank: assert ({2'd0, waited} + {2'd0, rank} <= {2'd0, wait_own});
+            else
+                line_rank_wait: assert (age - LOAD <= wait_own);
         end
 `endif
 
-`ifdef COVER_LABEL
+`ifdef COVER_REACH
+    // a tracked read of each kind that waits, on a trace from reset
     always @(*)
-        if (!start)
-            cover (granted && !hop && wait_cycles == `COVER_LABEL);
-`endif
-`ifdef COVER_HOP
-    always @(*)
-        if (!start)
-            cover (granted && hop && wait_cycles == `COVER_HOP);
+        if (!start) begin
+            line_reach_label: cover (granted && !hop && wait_cycles >= `COVER_REACH);
+            line_reach_hop: cover (granted && hop && wait_cycles >= `COVER_REACH);
+        end
 `endif
 `ifdef COVER_SWEEP
     // every wait from 40 up, to find the longest one within the depth

@@ -33,6 +33,7 @@ LANES = [
      ("pack", "make -s -j 2 pack"),
      ("iologic", "scripts/check_iologic.py build/pnr/pack_gre.log build/pnr/pack_udp.log")],
     [("planted-faults", "make -s planted")],
+    [("formal", "make -s formal")],
     [("unit-lag", "make -s unit-lag"),
      ("unit-lag-selftest", "make -s unit-lag-selftest"),
      ("unit-watch-selftest", "make -s unit-watch-selftest")],

@@ -28,16 +28,18 @@ HOP_PORT = 1             # and a next-hop read
 STAGE_HANDOVER = 1       # core cycle from a done or a hand-over to the next use of a stage
 
 # One read at the arbiter, SRAM cycles from the cycle it would be eligible in
-# an empty queue to its grant, worst case by kind. The host write that may be
-# in progress and the reads ahead in the read's own queue are inside them.
-# Both kinds take the hand count below, which no proof has confirmed yet.
-HOST_WRITE_REST = 7      # a host write granted as the read becomes eligible: lead cycle, four words, turnaround
+# an empty queue to its grant, worst case by kind. The reads ahead in the
+# read's own queue and one host burst of up to HOST_BURST cycles are inside
+# them. These are the figures that the read-wait proof (formal/read_wait.sby,
+# task rank) accepts, and `make formal` runs it with them and with each one
+# less, which it must reject.
+# Each term is the SRAM cycles from one grant to the next.
+HOST_BURST = 7           # lead cycle, four words and the turnaround of a host write
 OTHER_ROUND = 3 * 4      # one next-hop read of each other pipeline
-READS_AHEAD = 3          # sibling's two reads and the other stage of our own context
-PER_READ_AHEAD = 4 + OTHER_ROUND
-HAND_COUNT = HOST_WRITE_REST + OTHER_ROUND + READS_AHEAD * PER_READ_AHEAD
-LABEL_WAIT = HAND_COUNT
-HOP_WAIT = HAND_COUNT
+OWN_LABEL = 3            # a label read ahead in our queue and the two masked picks after it
+OWN_HOP = 4
+LABEL_WAIT = HOST_BURST + OTHER_ROUND + (OWN_LABEL + OTHER_ROUND) + 2 * (OWN_HOP + OTHER_ROUND)
+HOP_WAIT = HOST_BURST + OTHER_ROUND + 2 * (OWN_LABEL + OTHER_ROUND) + (OWN_HOP + OTHER_ROUND)
 IDLE_WAIT = 1            # eligible to grant on an idle arbiter
 IDLE_PUSH_NS = 66.6      # request write to grant on an idle arbiter, seen in the lag testbench
 
@@ -84,18 +86,17 @@ def figures():
     f["runt_late"] = runt_late
     f["latency_runt"] = f["latency_encap"] - REQUEST_ENCAP_NS + max(REQUEST_ENCAP_NS, runt_late)
 
-    # longest run of eligible lookup reads: each context two lookups in
-    # flight and one credit, then 41% of the cycles, and the two idle cycles
-    # after a label read of a queue that is alone eligible
-    share = 8 * 5 * SRAM_NS / CREDIT_NS
-    f["read_run"] = (8 * 15 + 8 * 3 * 2) / (1.0 - share - 8 * 2 * SRAM_NS / CREDIT_NS)
     return f
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--limits", action="store_true", help="write the testbench limits")
+    parser.add_argument("--wait", choices=("label", "hop"), help="print the wait of one read kind")
     args = parser.parse_args()
+    if args.wait:
+        print(LABEL_WAIT if args.wait == "label" else HOP_WAIT)
+        return 0
     f = figures()
     ok = f["margin"] > 0 and f["two_back"] <= REQUEST_ENCAP_NS and f["latency"] <= TARGET_NS
     if args.limits:
@@ -134,7 +135,6 @@ def main():
     print("behind a runt          request %.0f ns after its point, latency %.0f ns, limit %.0f"
           % (f["runt_late"] - REQUEST_ENCAP_NS, f["latency_runt"], LIMIT_NS))
     print("frames after it        each %.1f ns closer to their usual time" % (FRAME_NS - CREDIT_NS))
-    print("longest read run       %.0f SRAM cycles (host wait 511)" % f["read_run"])
     if not ok:
         print("FAIL the bound does not close or misses the target")
         return 1

@@ -41,6 +41,7 @@ CASE_LIMIT_MS = 30
 CASE_TIMEOUT = 300
 BUILD_TIMEOUT = 900
 SYNTH_TIMEOUT = 1800
+FORMAL_TIMEOUT = 1800
 TRELLIS_DB = os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")
 
 
@@ -756,6 +757,8 @@ def check_family(check):
         return "synth"
     if check in ("pins", "clocks-lpf"):
         return "pins"
+    if check == "formal":
+        return "formal"
     return "tb"
 
 
@@ -817,6 +820,17 @@ def run_check(check, tree, log, build_jobs):
         if code and "check_iologic:" in text:
             return "fail", "iologic: " + text.rsplit("check_iologic: ", 1)[1].splitlines()[0]
         return "error", "check_iologic exit %s" % code
+
+    if check == "formal":
+        code = run(["make", "-s", "formal-proof"], tree, log, FORMAL_TIMEOUT)
+        text = open(log, errors="replace").read()
+        caught = [line for line in text.splitlines()
+                  if line.startswith("FAIL formal ") and re.search(r": (reject|fail) in ", line)]
+        if code == 0 and "FORMAL PASS" in text:
+            return "pass", "formal"
+        if code and "FORMAL FAIL" in text and caught:
+            return "fail", caught[0][len("FAIL "):]
+        return "error", "formal exit %s without a proof verdict" % code
 
     names = check.split(",")
     variants = set()

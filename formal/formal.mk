@@ -1,0 +1,11 @@
+# Read-wait proof at the SRAM arbiter (formal/read_wait.sby), with the wait
+# figures of scripts/lag_bound.py. It fails on an undecided task or a time-out.
+FORMAL_OUT     ?= $(BUILD)/formal
+FORMAL_TIMEOUT ?= 3600
+
+.PHONY: formal formal-proof
+formal:
+	$(PYTHON) scripts/formal_run.py --out $(abspath $(FORMAL_OUT)) --timeout $(FORMAL_TIMEOUT)
+
+formal-proof:
+	$(PYTHON) scripts/formal_run.py --out $(abspath $(FORMAL_OUT)) --timeout $(FORMAL_TIMEOUT) --proof-only
