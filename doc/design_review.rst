@@ -629,9 +629,8 @@ Proof of the read wait
 
 Replacing the hand count of the worst read wait by a proof on the RTL was
 planned and reviewed before the harness was written (rows W1 to W5). The
-harness in ``formal/`` follows every fix below, but the proof has not closed
-(``runs/2026-12-22_read_wait_proof.md``), so the rows that depend on it are
-open.
+proof now closes with 66 SRAM cycles for a label read and 65 for a next-hop
+read (``runs/2026-12-22_read_wait_proof.md``).
 
 .. list-table::
    :header-rows: 1
@@ -651,10 +650,11 @@ open.
      - High
      - The harness allows one read in flight per context and stage, four
        words only for next-hop reads and one host command at a time, and
-       lets the host limit fire. Credits are not modelled.
-     - The lookup watch asserts each of these rules in the lag testbench
-       and every top-level case, and ``make unit-watch-selftest`` fails
-       each on its bad input. The proof is open.
+       lets the host limit fire, which the bound counts once at 7 cycles.
+       Credits are not modelled.
+     - ``make formal`` (task ``rank``). The lookup watch asserts each rule
+       in the lag testbench and every top-level case, and ``make
+       unit-watch-selftest`` fails each on its bad input.
    * - W2
      - The count of 61 cycles is too low. A one-word read ahead costs 13
        cycles only when the other queues are already eligible at its grant,
@@ -662,10 +662,13 @@ open.
        behind a looked-up runt leaves at 1,914.9 ns, over the 1.9 us design
        target.
      - High
-     - ``scripts/lag_bound.py`` takes a wait per read kind and keeps the
-       hand count of 67 for both until a proven figure replaces it. The
-       runt case stays listed against 1.9 us.
-     - Open: the proof per read kind. A cover reached 46 and 45 cycles.
+     - The proof gives 66 cycles for a label read and 65 for a next-hop
+       read, and ``scripts/lag_bound.py`` derives the latency from them
+       (1,754 ns, and 1,948 ns behind a looked-up runt, which stays listed
+       against 1.9 us).
+     - ``make formal``: the rank proof with both figures, and its
+       rejection of either figure one lower. Whether a read can wait the
+       full figure is open, because no trace from reset reaches it.
    * - W3
      - ``ready`` and ``hold`` come from the SRAM controller. Left free, a
        ``ready`` held low makes every read wait forever, and the response
@@ -674,7 +677,8 @@ open.
      - The controller, the response FIFOs' write side and the host FIFOs
        are inside the harness, the SRAM soft reset is tied low and every
        word is popped within 3 cycles of showing.
-     - Open: the proof and its planted row in the arbiter order.
+     - ``make formal``, and planted row P10 in the arbiter's order, which
+       the proof rejects.
    * - W4
      - Measured from the arbiter's eligible flag, which belongs to the queue
        head, the wait leaves out the cycles a read spends behind others in

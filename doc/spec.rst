@@ -507,20 +507,21 @@ label stage without contention                       0.16 us        20 core cycl
                                                                     hand-over 1
 next-hop stage without contention                    0.18 us        23 core cycles: offer 1, next-hop read 16,
                                                                     last word, capture and done 6
-SRAM arbiter, both reads at their worst wait         0.91 us        66 SRAM cycles a read beyond the one of an
-                                                                    idle arbiter, and the shared request port
+SRAM arbiter, both reads at their worst wait         0.89 us        65 SRAM cycles for the label read and 64 for
+                                                                    the next-hop read beyond the one of an idle
+                                                                    arbiter, and the shared request port
 result to the output side                            0.02 us        move to the output slot and load, 2 cycles
 ring writes and commit                               0.45 us        10 header words, 12 body words, end,
                                                                     3 back-fills, commit: 28 steps
 commit to first preamble byte                        0.14 us        egress slot, ring read, two words in the TX
                                                                     FIFO, sequencer and ODDR: 18 cycles
-**total**                                            **1.78 us**    against 2 us, and the 1.9 us design target
+**total**                                            **1.75 us**    against 2 us, and the 1.9 us design target
 ===================================================  =============  ===============================================
 
 Without contention the same frame takes about 0.85 us. The worst frame toward
 the MPLS side is a minimum core frame whose four-entry stack ends in its last
 word, so its lookup starts 0.12 us after its end, and its ring writes take
-0.16 us, so it stays 0.08 us under the frame above (1.70 us).
+0.16 us, so it stays 0.08 us under the frame above (1.68 us).
 
 Two lookups in flight
 ~~~~~~~~~~~~~~~~~~~~~
@@ -567,39 +568,47 @@ The bound below needs no credits, so they only cost time where shown.
 
 The arbiter takes the host last. A host burst is granted only when no lookup
 queue holds an eligible read, even in the two cycles that a queue is masked
-after its grant, or after the host has waited 511 SRAM cycles. Each context
-has at most two lookups in flight and one credit, the eight contexts together
-read at most 41% of the SRAM cycles beyond that, and a label read of a queue
-that is eligible alone leaves two idle cycles behind it. A run of eligible
-lookup reads therefore ends within (8 x 15 + 8 x 3 x 2) / 0.43 = 390 cycles,
-and the host never goes first while a lookup read waits.
+after its grant, or after the host has waited 511 SRAM cycles. The bound
+below counts one host burst in every read's wait, so it holds whether or not
+the 511-cycle limit fires, and it needs no credits.
 
 Bound for any run of lookups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read waits longest at the arbiter when its own pipeline's queue holds three
-reads ahead of it: the sibling context's label and next-hop reads and the
-other stage of its own context. From the cycle it could be granted on an idle
-arbiter, it waits at most
+A read's wait runs from the cycle in which it would be eligible in an empty
+queue (five SRAM cycles after its request write) to its grant, so an idle
+arbiter gives a wait of one cycle. A read waits longest when its own
+pipeline's queue holds three reads ahead of it: the sibling context's label
+and next-hop reads and the other stage of its own context. From the first of
+those on, its queue always holds an eligible read, so it is a candidate in
+every cycle except the two after each of its own grants, the host can only
+go first once its limit has fired, and least-recently-granted order lets
+each other queue win at most once between two grants of ours. Counted from
+one grant to the next, the wait is at most
 
-* 7 SRAM cycles for a host write granted just as the read became eligible
-  (lead cycle, four words and the turnaround), or less for any other burst,
-* 12 cycles for one next-hop read of each other pipeline, which are ahead of
-  ours in least-recently-granted order,
-* 16 cycles for each read ahead of it in its own queue: its burst of at most
-  4 cycles and one more next-hop read of each other pipeline. The two-cycle
-  mask after a grant of our queue lies under these, and the host cannot use
-  it because our queue still holds an eligible read,
+* 7 SRAM cycles for one host write (lead cycle, four words and the
+  turnaround), either granted just before the read became eligible or let
+  through by the host limit, which cannot fire twice within one wait,
+* 12 cycles for one next-hop read of each other pipeline before our queue's
+  first grant,
+* 3 cycles for a label read ahead of ours in our queue, its word and the
+  two masked picks after it, or 4 cycles for a next-hop read ahead, each
+  followed by 12 cycles for one more next-hop read of each other pipeline.
 
-which is 7 + 12 + 3 x 16 = 67 cycles, 66 (440 ns) more than on an idle
-arbiter. This holds whatever the other contexts carry and however far behind
-they are, because the order, not their load, sets it.
+A label read has a label read and two next-hop reads ahead of it, so it waits
+at most 7 + 12 + (3 + 12) + 2 x (4 + 12) = 66 cycles, 65 (433 ns) more than
+on an idle arbiter. A next-hop read has two label reads and one next-hop read
+ahead, so it waits at most 7 + 12 + 2 x (3 + 12) + (4 + 12) = 65 cycles, 64
+(427 ns) more than idle. The read-wait proof below shows both figures on the
+RTL, and ``scripts/lag_bound.py`` takes them from the same terms. This holds
+whatever the other contexts carry and however far behind they are, because
+the order, not their load, sets it.
 
 The worst times of the two stages follow. A label stage takes at most 20 core
 cycles, 3 cycles of the shared request port (both next-hop reads and the other
-context's label read ahead) and 66 SRAM cycles, 160 + 24 + 440 = 624 ns. A
-next-hop stage takes at most 23 core cycles, 1 cycle of the port and 66 SRAM
-cycles, 184 + 8 + 440 = 632 ns. One lookup therefore takes at most 1,256 ns
+context's label read ahead) and 65 SRAM cycles, 160 + 24 + 433 = 617 ns. A
+next-hop stage takes at most 23 core cycles, 1 cycle of the port and 64 SRAM
+cycles, 184 + 8 + 427 = 619 ns. One lookup therefore takes at most 1,236 ns
 from its request to its done.
 
 Each stage, the credit period and the output side are shorter than a frame
@@ -607,23 +616,23 @@ time (671.9 ns with both clocks off by 100 ppm). Let frame n end at e(n), be
 requested at t(n) and done at D(n). Frames end at least a frame time apart,
 and the request of a looked-up frame comes at least 0.09 us before its end
 when nothing holds it back. Otherwise it waits for the label stage, which the
-previous lookup leaves at most 624 + 8 ns after its own request or one cycle
+previous lookup leaves at most 617 + 8 ns after its own request or one cycle
 after the done before it, or for a credit, which comes at most 656 ns after
-the previous request. Its done comes at most 1,256 ns after its request, or
-632 + 8 ns after the previous done. By induction over n, with
-D(n) - e(n) <= 1,166 ns and t(n) - e(n) <= -90 ns for every earlier frame:
+the previous request. Its done comes at most 1,236 ns after its request, or
+619 + 8 ns after the previous done. By induction over n, with
+D(n) - e(n) <= 1,146 ns and t(n) - e(n) <= -90 ns for every earlier frame:
 
-* the previous request plus 632 ns, or plus 656 ns for a credit, is at most
+* the previous request plus 625 ns, or plus 656 ns for a credit, is at most
   -90 + 656 - 671.9 < -90 ns from e(n),
-* the done two frames back plus 16 ns is at most 1,166 + 16 - 2 x 671.9 < -90
+* the done two frames back plus 16 ns is at most 1,146 + 16 - 2 x 671.9 < -90
   ns from e(n),
-* so t(n) - e(n) <= -90 ns, and D(n) - e(n) is at most -90 + 1,256 = 1,166 ns
-  or 1,166 + 640 - 671.9 < 1,166 ns.
+* so t(n) - e(n) <= -90 ns, and D(n) - e(n) is at most -90 + 1,236 = 1,146 ns
+  or 1,146 + 627 - 671.9 < 1,146 ns.
 
-The lag from the end of a frame to its done is therefore at most 1,166 ns for
-any run of lookups, and the worst latency is 1,166 + 608 = 1,774 ns. Toward
+The lag from the end of a frame to its done is therefore at most 1,146 ns for
+any run of lookups, and the worst latency is 1,146 + 608 = 1,754 ns. Toward
 the MPLS side the request comes up to 0.12 us after the end, so the lag is up
-to 1,376 ns, but the shorter ring writes keep the latency at 1,696 ns. The
+to 1,356 ns, but the shorter ring writes keep the latency at 1,676 ns. The
 smallest margin in the induction is the credit period, 15.8 ns under a frame
 time. A frame that waits for the output side is never later relative to its
 end than the frame before it less 14 steps, so that wait adds nothing.
@@ -633,14 +642,60 @@ writes the limits of the pipeline-level testbench.
 The bound rests on these assumptions, each from the RTL or the interface:
 every frame on the context's own port is at least 64 bytes long (runts on the
 same port are taken below); the clocks stay within 100 ppm; a host
-``TBL_CMD`` needs its own SPI transaction, so at most one host write is in
-progress when a read becomes eligible; the arbiter grants whole bursts in
-least-recently-granted order among the lookup queues and the host last; no
-lookup read waits for the host's 511-cycle limit.
+``TBL_CMD`` needs its own SPI transaction, so at most one host command is in
+progress; the arbiter grants whole bursts in least-recently-granted order
+among the lookup queues and the host last; the lookup unit takes every
+response word in the cycle it shows.
+
+The read-wait proof
+~~~~~~~~~~~~~~~~~~~
+
+``make formal`` proves the two wait figures with SymbiYosys on the RTL of
+the arbiter (``gw_sram_arb``), the controller (``gw_sram_ctrl``, soft reset
+held low) and the four lookup request and response FIFOs and the host
+command and reply FIFOs (``gw_async_fifo``) at their real widths and depths,
+all on one clock (``formal/read_wait.sv``). Both sides of each FIFO run on the
+SRAM clock there, so the request queues take at most one entry a cycle, as
+the crossing delivers them. The environment is wider than the pipelines:
+
+* at most one read in flight for each pipeline, context and stage, from its
+  request write to the pop of its last response word, one word for a label
+  read and four for a next-hop read,
+* every response word popped within 3 cycles of showing (the lookup unit
+  pops it in the cycle it shows),
+* at most one host command from its write to its reply, written only when
+  the command FIFO has room, with any operation, address and clear count,
+* no credits, any read order and any timing of requests, pops and host
+  commands.
+
+The lookup watch (``tb/tb_lookup_watch.sv``) asserts each of these where the
+RTL produces it, in the lag testbench and in every top-level case. The proof
+runs k-induction of depth one in four steps, each assuming only what the
+steps before it proved: invariants of the FIFO pointers, the controller, the
+least-recently-granted order and the host command (with the properties that
+every cycle with a candidate has a winner and that the host is granted
+within 4 cycles of its 511-cycle limit), then the request queue contents,
+then the response words in flight, and last a rank of the tracked read. The
+rank adds up the terms of the list above from the state (the burst on the
+bus, the reads still ahead in the read's own queue, one next-hop read of
+each other queue per round that can still win before ours, the host burst
+while its limit can still fire before the read's deadline, and the masked
+picks after a label grant of our queue) and falls by at least one every
+cycle, so the read is granted within the figure. The same proof with either
+figure one lower fails its induction step.
+
+The proof leaves out the SRAM soft reset, which the abort tests cover, the
+clock crossings themselves, whose two clocks it merges, and the core clock
+side of the pipelines. It shows that no read can wait longer, but not that
+a read can wait that long. A cover from reset with every invariant and the
+rank asserted reaches a wait of 16 cycles for each kind within 40 cycles
+(task ``reach``), which shows that the environment is not empty, and an
+earlier cover reached 46 (label) and 45 (next hop) within 85 cycles. The
+longest waits reached so far are in ``runs/2026-12-22_read_wait_proof.md``.
 
 The buffers hold what the bound lets accumulate. While the lookup queue is
 full the parser slot holds one parsed frame and the next frame waits in the
-receive FIFO. Each lookup ends within 1.26 us of its request, so that frame's
+receive FIFO. Each lookup ends within 1.24 us of its request, so that frame's
 words wait at most 0.6 us (19 of the receive FIFO's 32 entries). The delay
 FIFO holds the words of at most five frames, about 80 of its 500 words at
 minimum frames, and a frame of 2,000 bytes is requested long before its end.
@@ -652,11 +707,11 @@ the credit that a runt took. The runt is handed over at most 0.12 us after
 its end, or its bad end would have been seen, the next credit comes at most
 656 ns later, and the good frame ends at least a frame time after the runt,
 so its request can come 0.10 us after its end instead of 0.09 us before. Such
-a frame can leave up to 1.97 us after its end, within the 2 us limit but over
+a frame can leave up to 1.95 us after its end, within the 2 us limit but over
 the 1.9 us design target. The credits behind it keep their grid, so each
 later frame of a busy port comes only 15.8 ns closer to its usual time (the
 gap between a frame time and a credit period), and about a dozen frames can
-leave later than the 1.77 us of other frames, each earlier than the one
+leave later than the 1.75 us of other frames, each earlier than the one
 before.
 
 Testing the bound
