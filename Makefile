@@ -56,10 +56,11 @@ dsp:
 # Full-size release run from a clean checkout: place and route of both images
 # on four seeds with the shell comparison, bitstreams, the protocol models, the
 # long testbench cases, the long lookup-lag runs, coverage, the netlist smoke
-# test, the four-state run and every unit out of context. The simulations run
-# beside place and route, six cases at a time, and the long cases are written
-# while the first seeds route, which keeps the build machine's cores busy. -k
-# lets every check finish and report when another one fails.
+# test, the four-state run, every unit out of context and the read-wait proof.
+# The simulations run beside place and route, six cases at a time, and the
+# long cases are written while the first seeds route, which keeps the build
+# machine's cores busy. -k lets every check finish and report when another one
+# fails.
 full: tools
 	$(MAKE) synth
 	$(MAKE) clocks

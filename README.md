@@ -34,13 +34,13 @@ shell's pin-side strips.
 | `tests/cases/FORMAT.rst` | the test-case format that the model writes and the testbench reads |
 | `tests/planted/README.rst` | the planted-fault check |
 | `runs/` | records of the runs that decided something |
-| `formal/` | the SymbiYosys harness of the read wait at the SRAM arbiter (not closed, see known issues) |
+| `formal/` | the SymbiYosys proof of the worst read wait at the SRAM arbiter (`make formal`) |
 
 ## Build and test
 
 The tools are Yosys 0.69, nextpnr-ecp5 0.11.1 with Project Trellis, Verilator
-5.046, Icarus Verilog 13 and Python 3 (standard library only), as installed
-on the build machine. `.ci/run` installs the Debian packages CI needs, and
+5.046, Icarus Verilog 13, SymbiYosys 0.68 with Yices and Python 3 (standard
+library only), as installed on the build machine. `.ci/run` installs the Debian packages CI needs, and
 `make tools` installs rumur for the protocol models.
 
 The test command, which CI runs, is:
@@ -53,7 +53,8 @@ testbenches and the table-command abort test with their self-tests, runs the
 pipeline-level lookup-lag testbench on both images against the limits that
 `scripts/lag_bound.py` derives, with its self-test, runs the self-test of
 the lookup watch that checks stage times and the read environment in every
-lag and top-level run, compiles the four-state benches of both images in
+lag and top-level run, proves the worst read wait at the SRAM arbiter
+(`make formal`), compiles the four-state benches of both images in
 Icarus, runs the self-test of the shell-membership check on its fixture, builds
 the top-level testbench in Verilator for both images and runs every
 `tests/cases/ci_*.case` against it, checks that the testbenches fail on
@@ -69,7 +70,8 @@ failed, commit `27441c9`).
 
 | Target | What it does |
 |---|---|
-| `make full` | the release run: place and route of both images on four seeds with the shell lock and comparison, the timing, crossing and copy checks, bitstreams, the DSP check, `make model`, the long cases, the long lookup-lag runs, coverage, the netlist smoke test of both images, the four-state run, `make ooc` and `make group-cost` |
+| `make full` | the release run: place and route of both images on four seeds with the shell lock and comparison, the timing, crossing and copy checks, bitstreams, the DSP check, `make model`, the long cases, the long lookup-lag runs, coverage, the netlist smoke test of both images, the four-state run, `make ooc`, `make group-cost` and `make formal` |
+| `make formal` | the read-wait proof at the SRAM arbiter with the figures of `scripts/lag_bound.py`, each figure one lower (rejected), and a cover from reset; `make formal-proof` runs the proof alone |
 | `make pnr` | place and route alone, with its checks |
 | `make ooc` | every unit and the pipeline and SRAM assemblies placed and routed alone, against a target a third above its clock |
 | `make group-cost` | the lookup unit out of context with its groups input live and tied off, and the cost of the groups against a tenth |
