@@ -629,8 +629,9 @@ Proof of the read wait
 
 Replacing the hand count of the worst read wait by a proof on the RTL was
 planned and reviewed before the harness was written (rows W1 to W5). The
-proof now closes with 66 SRAM cycles for a label read and 65 for a next-hop
-read (``runs/2026-12-22_read_wait_proof.md``).
+proof now closes with 63 SRAM cycles for a label read and 62 for a next-hop
+read, and a directed simulation of the harness reaches both
+(``runs/2026-12-22_read_wait_proof.md``).
 
 .. list-table::
    :header-rows: 1
@@ -650,8 +651,9 @@ read (``runs/2026-12-22_read_wait_proof.md``).
      - High
      - The harness allows one read in flight per context and stage, four
        words only for next-hop reads and one host command at a time, and
-       lets the host limit fire, which the bound counts once at 7 cycles.
-       Credits are not modelled.
+       lets the host limit fire. Credits are not modelled. With these rules
+       a read waits 63 (label) or 62 (next hop) cycles at most, and 61 or 59
+       in the longest traces found with the host limit firing.
      - ``make formal`` (task ``rank``). The lookup watch asserts each rule
        in the lag testbench and every top-level case, and ``make
        unit-watch-selftest`` fails each on its bad input.
@@ -662,13 +664,13 @@ read (``runs/2026-12-22_read_wait_proof.md``).
        behind a looked-up runt leaves at 1,914.9 ns, over the 1.9 us design
        target.
      - High
-     - The proof gives 66 cycles for a label read and 65 for a next-hop
+     - The proof gives 63 cycles for a label read and 62 for a next-hop
        read, and ``scripts/lag_bound.py`` derives the latency from them
-       (1,754 ns, and 1,948 ns behind a looked-up runt, which stays listed
+       (1,714 ns, and 1,908 ns behind a looked-up runt, which stays listed
        against 1.9 us).
-     - ``make formal``: the rank proof with both figures, and its
-       rejection of either figure one lower. Whether a read can wait the
-       full figure is open, because no trace from reset reaches it.
+     - ``make formal``: the rank proof with both figures, its rejection of
+       either figure one lower, and the directed simulation of the harness
+       that reaches both.
    * - W3
      - ``ready`` and ``hold`` come from the SRAM controller. Left free, a
        ``ready`` held low makes every read wait forever, and the response

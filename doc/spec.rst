@@ -507,7 +507,7 @@ label stage without contention                       0.16 us        20 core cycl
                                                                     hand-over 1
 next-hop stage without contention                    0.18 us        23 core cycles: offer 1, next-hop read 16,
                                                                     last word, capture and done 6
-SRAM arbiter, both reads at their worst wait         0.89 us        65 SRAM cycles for the label read and 64 for
+SRAM arbiter, both reads at their worst wait         0.85 us        62 SRAM cycles for the label read and 61 for
                                                                     the next-hop read beyond the one of an idle
                                                                     arbiter, and the shared request port
 result to the output side                            0.02 us        move to the output slot and load, 2 cycles
@@ -515,13 +515,13 @@ ring writes and commit                               0.45 us        10 header wo
                                                                     3 back-fills, commit: 28 steps
 commit to first preamble byte                        0.14 us        egress slot, ring read, two words in the TX
                                                                     FIFO, sequencer and ODDR: 18 cycles
-**total**                                            **1.75 us**    against 2 us, and the 1.9 us design target
+**total**                                            **1.71 us**    against 2 us, and the 1.9 us design target
 ===================================================  =============  ===============================================
 
 Without contention the same frame takes about 0.85 us. The worst frame toward
 the MPLS side is a minimum core frame whose four-entry stack ends in its last
 word, so its lookup starts 0.12 us after its end, and its ring writes take
-0.16 us, so it stays 0.08 us under the frame above (1.68 us).
+0.16 us, so it stays 0.08 us under the frame above (1.64 us).
 
 Two lookups in flight
 ~~~~~~~~~~~~~~~~~~~~~
@@ -586,9 +586,11 @@ go first once its limit has fired, and least-recently-granted order lets
 each other queue win at most once between two grants of ours. Counted from
 one grant to the next, the wait is at most
 
-* 7 SRAM cycles for one host write (lead cycle, four words and the
-  turnaround), either granted just before the read became eligible or let
-  through by the host limit, which cannot fire twice within one wait,
+* 4 SRAM cycles of one host write. A write takes 7 cycles (lead cycle, four
+  words and the turnaround), but it is granted only while no lookup read is
+  eligible, so at the latest as the first of the three reads ahead becomes
+  eligible. Those were written at least one cycle apart and before ours, so
+  that is three cycles before our read would be eligible in an empty queue,
 * 12 cycles for one next-hop read of each other pipeline before our queue's
   first grant,
 * 3 cycles for a label read ahead of ours in our queue, its word and the
@@ -596,19 +598,24 @@ one grant to the next, the wait is at most
   followed by 12 cycles for one more next-hop read of each other pipeline.
 
 A label read has a label read and two next-hop reads ahead of it, so it waits
-at most 7 + 12 + (3 + 12) + 2 x (4 + 12) = 66 cycles, 65 (433 ns) more than
+at most 4 + 12 + (3 + 12) + 2 x (4 + 12) = 63 cycles, 62 (413 ns) more than
 on an idle arbiter. A next-hop read has two label reads and one next-hop read
-ahead, so it waits at most 7 + 12 + 2 x (3 + 12) + (4 + 12) = 65 cycles, 64
-(427 ns) more than idle. The read-wait proof below shows both figures on the
-RTL, and ``scripts/lag_bound.py`` takes them from the same terms. This holds
+ahead, so it waits at most 4 + 12 + 2 x (3 + 12) + (4 + 12) = 62 cycles, 61
+(407 ns) more than idle. A write let through by the host's 511-cycle limit
+costs its full 7 cycles inside the wait, but the arbiter must then have been
+busy with lookup reads for 511 cycles, which leaves one fewer other queue
+ahead of ours at the start; the proof covers that case as well, and its
+longest waits found are 61 and 59 cycles. The read-wait proof below shows
+both figures on the RTL, a simulation of the proof's harness reaches both,
+and ``scripts/lag_bound.py`` takes them from the same terms. This holds
 whatever the other contexts carry and however far behind they are, because
 the order, not their load, sets it.
 
 The worst times of the two stages follow. A label stage takes at most 20 core
 cycles, 3 cycles of the shared request port (both next-hop reads and the other
-context's label read ahead) and 65 SRAM cycles, 160 + 24 + 433 = 617 ns. A
-next-hop stage takes at most 23 core cycles, 1 cycle of the port and 64 SRAM
-cycles, 184 + 8 + 427 = 619 ns. One lookup therefore takes at most 1,236 ns
+context's label read ahead) and 62 SRAM cycles, 160 + 24 + 413 = 597 ns. A
+next-hop stage takes at most 23 core cycles, 1 cycle of the port and 61 SRAM
+cycles, 184 + 8 + 407 = 599 ns. One lookup therefore takes at most 1,196 ns
 from its request to its done.
 
 Each stage, the credit period and the output side are shorter than a frame
@@ -616,23 +623,23 @@ time (671.9 ns with both clocks off by 100 ppm). Let frame n end at e(n), be
 requested at t(n) and done at D(n). Frames end at least a frame time apart,
 and the request of a looked-up frame comes at least 0.09 us before its end
 when nothing holds it back. Otherwise it waits for the label stage, which the
-previous lookup leaves at most 617 + 8 ns after its own request or one cycle
+previous lookup leaves at most 597 + 8 ns after its own request or one cycle
 after the done before it, or for a credit, which comes at most 656 ns after
-the previous request. Its done comes at most 1,236 ns after its request, or
-619 + 8 ns after the previous done. By induction over n, with
-D(n) - e(n) <= 1,146 ns and t(n) - e(n) <= -90 ns for every earlier frame:
+the previous request. Its done comes at most 1,196 ns after its request, or
+599 + 8 ns after the previous done. By induction over n, with
+D(n) - e(n) <= 1,106 ns and t(n) - e(n) <= -90 ns for every earlier frame:
 
-* the previous request plus 625 ns, or plus 656 ns for a credit, is at most
+* the previous request plus 605 ns, or plus 656 ns for a credit, is at most
   -90 + 656 - 671.9 < -90 ns from e(n),
-* the done two frames back plus 16 ns is at most 1,146 + 16 - 2 x 671.9 < -90
+* the done two frames back plus 16 ns is at most 1,106 + 16 - 2 x 671.9 < -90
   ns from e(n),
-* so t(n) - e(n) <= -90 ns, and D(n) - e(n) is at most -90 + 1,236 = 1,146 ns
-  or 1,146 + 627 - 671.9 < 1,146 ns.
+* so t(n) - e(n) <= -90 ns, and D(n) - e(n) is at most -90 + 1,196 = 1,106 ns
+  or 1,106 + 607 - 671.9 < 1,106 ns.
 
-The lag from the end of a frame to its done is therefore at most 1,146 ns for
-any run of lookups, and the worst latency is 1,146 + 608 = 1,754 ns. Toward
+The lag from the end of a frame to its done is therefore at most 1,106 ns for
+any run of lookups, and the worst latency is 1,106 + 608 = 1,714 ns. Toward
 the MPLS side the request comes up to 0.12 us after the end, so the lag is up
-to 1,356 ns, but the shorter ring writes keep the latency at 1,676 ns. The
+to 1,316 ns, but the shorter ring writes keep the latency at 1,636 ns. The
 smallest margin in the induction is the credit period, 15.8 ns under a frame
 time. A frame that waits for the output side is never later relative to its
 end than the frame before it less 14 steps, so that wait adds nothing.
@@ -680,22 +687,32 @@ rank adds up the terms of the list above from the state (the burst on the
 bus, the reads still ahead in the read's own queue, one next-hop read of
 each other queue per round that can still win before ours, the host burst
 while its limit can still fire before the read's deadline, and the masked
-picks after a label grant of our queue) and falls by at least one every
-cycle, so the read is granted within the figure. The same proof with either
-figure one lower fails its induction step.
+picks after a label grant of our queue). Once the first read in front of
+ours is eligible, the read's age plus its rank never grows, and before that
+a burst can only start while none of the queue's reads is eligible, which
+their write order limits. The proof bounds age plus rank, so the read is
+granted within the figure, and the same proof with either figure one lower
+fails its induction step.
+
+A directed simulation of the same harness (``formal/witness/``), with every
+invariant and the rank checked in each cycle, reaches both figures: a label
+read waits 63 cycles and a next-hop read 62, each behind a host write
+granted three cycles before the wait, three reads ahead in its own queue
+and a next-hop read of every other queue in each round. Their grant orders
+are in ``formal/traces/``. So the figures are the worst waits of the
+harness's environment, not only bounds on them.
 
 The proof leaves out the SRAM soft reset, which the abort tests cover, the
 clock crossings themselves, whose two clocks it merges, and the core clock
-side of the pipelines. It shows that no read can wait longer, but not that
-a read can wait that long. A cover from reset with every invariant and the
-rank asserted reaches a wait of 16 cycles for each kind within 40 cycles
-(task ``reach``), which shows that the environment is not empty, and an
-earlier cover reached 46 (label) and 45 (next hop) within 85 cycles. The
-longest waits reached so far are in ``runs/2026-12-22_read_wait_proof.md``.
+side of the pipelines. Whether frames through the four pipelines can line
+up the witness's reads is a question for the lag testbench (below). A cover
+from reset with every invariant and the rank asserted reaches a wait of 16
+cycles for each kind within 40 cycles (task ``reach``), and
+``runs/2026-12-22_read_wait_proof.md`` records the runs.
 
 The buffers hold what the bound lets accumulate. While the lookup queue is
 full the parser slot holds one parsed frame and the next frame waits in the
-receive FIFO. Each lookup ends within 1.24 us of its request, so that frame's
+receive FIFO. Each lookup ends within 1.20 us of its request, so that frame's
 words wait at most 0.6 us (19 of the receive FIFO's 32 entries). The delay
 FIFO holds the words of at most five frames, about 80 of its 500 words at
 minimum frames, and a frame of 2,000 bytes is requested long before its end.
@@ -707,11 +724,11 @@ the credit that a runt took. The runt is handed over at most 0.12 us after
 its end, or its bad end would have been seen, the next credit comes at most
 656 ns later, and the good frame ends at least a frame time after the runt,
 so its request can come 0.10 us after its end instead of 0.09 us before. Such
-a frame can leave up to 1.95 us after its end, within the 2 us limit but over
+a frame can leave up to 1.91 us after its end, within the 2 us limit but over
 the 1.9 us design target. The credits behind it keep their grid, so each
 later frame of a busy port comes only 15.8 ns closer to its usual time (the
 gap between a frame time and a credit period), and about a dozen frames can
-leave later than the 1.75 us of other frames, each earlier than the one
+leave later than the 1.71 us of other frames, each earlier than the one
 before.
 
 Testing the bound

@@ -765,10 +765,11 @@ module read_wait (
                 line_host_burst: `INVARIANT (arbiter.host_age <= 9'd7 && !arbiter.host_due);
             if (arbiter.eligible[4])
                 line_host_eligible: `INVARIANT (arbiter.host_pending ? arbiter.granted[4] : cmd_valid);
-            if (arbiter.host_due)
+            if (arbiter.host_due) begin
                 line_445: `INVARIANT (arbiter.host_age == 9'd511 && host_wait >= 10'd511);
-            else
+            end else begin
                 line_447: `INVARIANT (host_wait == {1'b0, arbiter.host_age} && arbiter.host_age <= 9'd510);
+            end
         end
 
     // the tracked read in its queue
@@ -817,24 +818,28 @@ module read_wait (
             line_492: `INVARIANT_QUEUE (age == 8'd1 || passed_meta);
             line_493: `INVARIANT_QUEUE (age > 8'd2 || !passed_sync);
             line_494: `INVARIANT_QUEUE (age <= 8'd2 || passed_sync);
-            if (loaded)
+            if (loaded) begin
                 line_496: `INVARIANT_QUEUE (at_head && head_slot[tracked_queue] == tracked_slot);
-            else
+            end else begin
                 line_498: `INVARIANT_QUEUE (stored_slot(tracked_queue, tracked_ptr[3:0]) == tracked_slot);
+            end
         end
 `endif
 `endif
 
 `ifdef RANK
-    // Ranking of the tracked read. From the cycle it would be eligible in an
-    // empty queue its queue always holds an eligible head, so the queue is a
-    // candidate in every cycle but the two after each of its grants, and
+    // Ranking of the tracked read. Once the first entry in front of it is
+    // eligible, and at the latest from the cycle it would be eligible in an
+    // empty queue, its queue always holds an eligible head, so the queue is
+    // a candidate in every cycle but the two after each of its grants, and
     // least recently granted order lets each other queue win at most once
     // between two grants of it. The rank bounds the cycles to the tracked
     // grant by the burst on the bus, the entries ahead in its own queue, one
     // burst of each other queue per round, the host once it may be due, and
-    // the idle picks after a label grant of its own queue. It falls by at
-    // least one in every cycle, and the wait properties follow from it.
+    // the idle picks after a label grant of its own queue. Age plus rank
+    // never grows from then on, and a burst granted before only while no
+    // entry of the queue was eligible, which the entries' write order limits.
+    // The wait properties follow from the bound on age plus rank.
     localparam [7:0] WAIT_OWN_LABEL = `WAIT_LABEL;
     localparam [7:0] WAIT_OWN_HOP   = `WAIT_HOP;
 
@@ -879,7 +884,6 @@ module read_wait (
     wire [7:0] host_work = !arbiter.grant[4] && (arbiter.host_due || host_near >= 10'd510) ? 8'd7 : 8'd0;
     wire [7:0] idle_work = own_label_grant ? 8'd2 : label_picked ? 8'd1 : 8'd0;
     wire [7:0] rank = 8'd1 + {5'd0, bus_left} + own_work + other_work + host_work + idle_work;
-    wire [7:0] waited = age >= LOAD ? age - LOAD : 8'd0;
 
     // entries of the tracked queue in front of the tracked one
     generate
@@ -914,13 +918,18 @@ module read_wait (
             line_rank_ahead: assert ((ahead_mask & ~queued[q]) == 4'd0 && !ahead_mask[tracked_slot]);
             if (age >= LOAD)
                 line_rank_eligible: assert (arbiter.eligible[q] && req_valid[q]);
+            if ({5'd0, rounds} + age >= 8'd4)
+                line_rank_early_valid: assert (req_valid[q]);
+            if ({5'd0, rounds} + age >= 8'd5)
+                line_rank_early: assert (arbiter.eligible[q]);
             if (!arbiter.burst_start && controller.remaining != 3'd0 && controller.source != {1'b0, q}
                 && controller.source <= 3'd3 && bus_left != 3'd0)
                 line_rank_behind: assert (!first_of(controller.source[1:0], q));
-            if (!granted)
-                line_rank: assert ({2'd0, waited} + {2'd0, rank} <= {2'd0, wait_own});
-            else
+            if (!granted) begin
+                line_rank: assert ({2'd0, age} + {2'd0, rank} <= {2'd0, wait_own} + LOAD);
+            end else begin
                 line_rank_wait: assert (age - LOAD <= wait_own);
+            end
         end
 `endif
 

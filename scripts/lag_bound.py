@@ -33,13 +33,17 @@ STAGE_HANDOVER = 1       # core cycle from a done or a hand-over to the next use
 # them. These are the figures that the read-wait proof (formal/read_wait.sby,
 # task rank) accepts, and `make formal` runs it with them and with each one
 # less, which it must reject.
-# Each term is the SRAM cycles from one grant to the next.
+# Each term is the SRAM cycles from one grant to the next. A host write
+# starts only while no lookup read is eligible, so at the latest when the
+# first of the three reads ahead becomes eligible, three cycles before ours.
 HOST_BURST = 7           # lead cycle, four words and the turnaround of a host write
+HOST_BEFORE = 3          # of which at least this many lie before our read is eligible
 OTHER_ROUND = 3 * 4      # one next-hop read of each other pipeline
 OWN_LABEL = 3            # a label read ahead in our queue and the two masked picks after it
 OWN_HOP = 4
-LABEL_WAIT = HOST_BURST + OTHER_ROUND + (OWN_LABEL + OTHER_ROUND) + 2 * (OWN_HOP + OTHER_ROUND)
-HOP_WAIT = HOST_BURST + OTHER_ROUND + 2 * (OWN_LABEL + OTHER_ROUND) + (OWN_HOP + OTHER_ROUND)
+HOST_REST = HOST_BURST - HOST_BEFORE
+LABEL_WAIT = HOST_REST + OTHER_ROUND + (OWN_LABEL + OTHER_ROUND) + 2 * (OWN_HOP + OTHER_ROUND)
+HOP_WAIT = HOST_REST + OTHER_ROUND + 2 * (OWN_LABEL + OTHER_ROUND) + (OWN_HOP + OTHER_ROUND)
 IDLE_WAIT = 1            # eligible to grant on an idle arbiter
 IDLE_PUSH_NS = 66.6      # request write to grant on an idle arbiter, seen in the lag testbench
 
