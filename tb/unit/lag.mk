@@ -7,7 +7,7 @@ LAG_TIMEOUT      ?= 300
 LAG_LONG_TIMEOUT ?= 7200
 LAG_TARGETS      ?= enc0 dec1
 LAG_IMAGES       ?= 0 1
-LAG_PATTERNS     ?= gap runt credit
+LAG_PATTERNS     ?= gap runt credit worst
 LAG_BOUND        ?= scripts/lag_bound.py
 LAG_LIMITS       ?= tb/unit/lag_limits.vh
 
@@ -43,12 +43,13 @@ $(LAG_OUT)/v%/Vtb_lag: $(LAG_SOURCES) tb/unit/lag_limits.vh $(LAG_BOUND) $(LAG_R
 # passes only with exit status 0, a PASS line and no FAIL line, so a time-out
 # fails it.
 # $(1) length name, $(2) time-out in seconds, $(3) plusargs of the main
-# pattern, $(4) plusargs of the directed patterns
+# pattern, $(4) plusargs of the directed patterns, $(5) plusargs of the worst
+# pattern
 define lag_runs
 	@for image in $(LAG_IMAGES); do for target in $(LAG_TARGETS); do \
 	    for pattern in line $(LAG_PATTERNS); do \
 	        log=$(LAG_OUT)/$(1)_v$${image}_$${target}_$${pattern}.log; \
-	        if [ $${pattern} = line ]; then args="$(3)"; else args="$(4)"; fi; \
+	        case $${pattern} in line) args="$(3)";; worst) args="$(5)";; *) args="$(4)";; esac; \
 	        ( timeout $(2) $(LAG_OUT)/v$${image}/Vtb_lag +target=$${target} +pattern=$${pattern} \
 	              +seed=$${image}7 $${args} > $${log} 2>&1; \
 	          echo $$? > $${log}.exit ) & \
@@ -67,14 +68,15 @@ define lag_runs
 	    done; done; done; exit $${status}
 endef
 
-# The short runs do not hold the main pattern to the derived worst single
-# read wait, which the long runs require and do not reach (README, known
-# issues). Every other limit applies to both.
+# The short runs hold neither the main pattern to the derived worst single
+# read wait (README, known issues) nor the worst pattern to the proven wait
+# of its read kind. The long runs require both, and no run has reached
+# either. Every other limit applies to both.
 unit-lag: unit-lag-build
-	$(call lag_runs,short,$(LAG_TIMEOUT),+frames=3000 +lookups=2500 +weak_check=0,+frames=1200 +lookups=500)
+	$(call lag_runs,short,$(LAG_TIMEOUT),+frames=3000 +lookups=2500 +weak_check=0,+frames=1200 +lookups=500,+frames=1200 +lookups=500 +weak_check=0)
 
 unit-lag-long: unit-lag-build
-	$(call lag_runs,long,$(LAG_LONG_TIMEOUT),+frames=21000 +lookups=20000,+frames=36000 +lookups=20000)
+	$(call lag_runs,long,$(LAG_LONG_TIMEOUT),+frames=21000 +lookups=20000,+frames=36000 +lookups=20000,+frames=36000 +lookups=20000)
 
 # Bad inputs that must fail: a limits file that the bound script does not
 # write, a bound script that fails its own closure, each limit lowered below

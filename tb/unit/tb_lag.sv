@@ -49,6 +49,8 @@ class lag_frame;
     realtime         done_time;
     realtime         credit_wait;
     int              lookup_index;
+    realtime         hop_written;
+    bit              has_hop_written;
 endclass
 
 class lag_read;
@@ -70,6 +72,7 @@ class lag_read;
     int        words_popped;
     int        ahead_sibling;
     int        ahead_own;
+    lag_read   ahead_reads[$];
     real       interference;
     real       host;
     real       burst;
@@ -96,6 +99,7 @@ typedef struct {
     realtime at;
     int      source;
     int      cost;
+    lag_read read;
 } grant_t;
 
 typedef struct {
@@ -114,7 +118,6 @@ module tb_lag;
     localparam int TARGET_HOP = 90;
     localparam int CALIBRATION_FRAMES = 40;
     localparam int CREDIT_CYCLES = 82;
-    localparam int DERIVED_WAIT_CYCLES = 67;
 
     localparam int PHASE_SETUP = 0, PHASE_CALIBRATE = 1, PHASE_MAIN = 2, PHASE_DRAIN = 3;
 
@@ -131,6 +134,8 @@ module tb_lag;
     string   pattern;
     int      host_spacing_ns;
     int      victim_every;
+    int      worst_room;
+    string   worst_victim;
     string   aim_mode;
     bit      bad_expect;
     int      seed;
@@ -1125,6 +1130,10 @@ module tb_lag;
         return free;
     endfunction
 
+    // frame sequences of the directed patterns
+    int       sequence_step = 0;
+    lag_frame sequence_next;
+
     // Upcoming target reads: next-hop reads of lookups in flight, then label
     // and next-hop reads of the frames behind them, from the queue, the wire,
     // the plan and, at line rate, the schedule.
@@ -1133,6 +1142,7 @@ module tb_lag;
         realtime free;
         realtime next_start;
         lag_frame frames[$];
+        bit pair_waiting;
         int c = target_context;
         int port = target_port;
         int made = 0;
@@ -1157,6 +1167,9 @@ module tb_lag;
                 frames.push_back(current[port]);
         if (planned[port] != null)
             if (!planned[port].no_lookup && !planned[port].fragment) frames.push_back(planned[port]);
+        // the second frame of a pair starts as soon as the first one ends
+        pair_waiting = pattern == "worst" && sequence_step == 1 && sequence_next != null;
+        if (pair_waiting) frames.push_back(sequence_next);
         next_start = cycle_zero[port] + (next_free[port] - 1) * rx_period[port];
         if (current[port] != null)
             next_start = current[port].start_time + (current[port].data.size() + 24) * rx_period[port];
@@ -1169,6 +1182,7 @@ module tb_lag;
             f = frames[n];
             if (made >= count) break;
             start = (f == planned[port]) ? plan_start(port) : f.start_time;
+            if (pair_waiting && f == sequence_next) start = next_start;
             label = credit_time(c, frame_ready(f, start) + est_parse[c]) + est_label[c];
             if (label < free) label = free;
             a.at = label;
@@ -1222,9 +1236,7 @@ module tb_lag;
     int       target_sent = 0;
     int       calibration_sent = 0;
     lag_frame target_sample;
-    int       sequence_step = 0;
     int       stray_left = 0;
-    lag_frame sequence_next;
     longint   strays_sent = 0, stray_runs = 0, runts_sent = 0, pairs_aligned = 0;
     longint   aimed [8];
     longint   unaimed [8];
@@ -1340,6 +1352,33 @@ module tb_lag;
                 end
             end
 
+            // A looked-up runt and a one-entry frame right behind it, whose
+            // credit comes just after it is parsed. The second lookup can only
+            // queue its label read behind the first one's next-hop read when the
+            // first label stage lasts until the second frame is parsed.
+            "worst": begin
+                if (sequence_step == 0) begin
+                    lag_frame second = null;
+                    int length;
+                    length = (port < 4) ? 14 + 4 + (worst_room < 0 ? 4 : worst_room)
+                                        : (UDP ? 42 : 38) + 4 + (worst_room < 0 ? 8 : worst_room);
+                    f = target_runt(serial[port]++, 1, length);
+                    second = target_frame(serial[port]++, 1);
+                    f.contended = worst_victim != "second";
+                    // pairs take turns between the two ways of meeting them
+                    f.convoy = victim_convoy(f.serial / 2);
+                    second.contended = worst_victim != "first";
+                    second.convoy = f.convoy;
+                    plan(port, f, start_min, align_pair(f, second, start_min, $urandom_range(16)));
+                    runts_sent++;
+                    sequence_next = second;
+                    sequence_step = 1;
+                end else begin
+                    plan(port, sequence_next, start_min, start_min);
+                    sequence_step = 0;
+                end
+            end
+
             default: begin
                 f = target_frame(serial[port]++);
                 plan(port, f, start_min, start_min);
@@ -1378,7 +1417,7 @@ module tb_lag;
             return;
         end
 
-        on_label = sibling || $urandom_range(99) < 75;
+        on_label = sibling || pattern == "worst" || $urandom_range(99) < 75;
         hop_margin = sibling ? 6.0 + $urandom_range(10) : (on_label ? -real'($urandom_range(24))
                                                                    : real'($urandom_range(16)) - 8.0);
         convoy_margin = sibling ? 8.0 + $urandom_range(4) : real'($urandom_range(8));
@@ -1453,6 +1492,105 @@ module tb_lag;
     longint  crossing_spread = 0;
     bit      host_eligible_before = 0;
     realtime host_measured = -1.0;
+
+    // worst arrangement figures
+    // The longest wait of each kind of target read keeps the grants from a
+    // little before its write to its grant. Each target read notes what its
+    // queue held at its write, and each pair of the worst pattern how close
+    // the second lookup came to the first one's move.
+    real     kind_worst_ns [2];
+    real     kind_worst_cycles [2];
+    string   kind_worst_read [2];
+    string   kind_worst_order [2][$];
+    longint  shape_count [2][4];
+    longint  shape_own_hop = 0, shape_own_label = 0, shape_sibling_both = 0, shape_three = 0;
+    int      other_hops_most = 0;
+    longint  pair_count = 0, pair_adjacent = 0, pair_parsed_before = 0;
+    real     pair_parse_best = 1.0e9, pair_parse_sum = 0, pair_handoff_best = 1.0e9, pair_stage_worst = 0;
+
+    function automatic string read_name(lag_read r);
+        string kind;
+        if (r.kind) kind = "next hop";
+        else kind = "label";
+        return $sformatf("context %0d %s", 2 * r.pipe + r.ctx, kind);
+    endfunction
+
+    function automatic void queue_shape(lag_read r);
+        bit own_hop = 0, own_label = 0, sibling_hop = 0, sibling_label = 0;
+        shape_count[r.kind][r.ahead_reads.size() > 3 ? 3 : r.ahead_reads.size()]++;
+        foreach (r.ahead_reads[n]) begin
+            if (r.ahead_reads[n].ctx == r.ctx && r.ahead_reads[n].kind == 1) own_hop = 1;
+            if (r.ahead_reads[n].ctx == r.ctx && r.ahead_reads[n].kind == 0) own_label = 1;
+            if (r.ahead_reads[n].ctx != r.ctx && r.ahead_reads[n].kind == 1) sibling_hop = 1;
+            if (r.ahead_reads[n].ctx != r.ctx && r.ahead_reads[n].kind == 0) sibling_label = 1;
+        end
+        if (own_hop) shape_own_hop++;
+        if (own_label) shape_own_label++;
+        if (sibling_hop && sibling_label) shape_sibling_both++;
+        if (r.kind == 0 && own_hop && sibling_hop && sibling_label) shape_three++;
+    endfunction
+
+    function automatic void pair_shape(lag_frame second, lag_lookup lk);
+        lag_frame first = second.previous;
+        real stage, handoff, parse;
+        if (first == null || second.runt || !first.looked_up || !first.has_hop_written) return;
+        pair_count++;
+        stage = first.hop_written - first.request;
+        handoff = lk.request - first.hop_written;
+        if (stage > pair_stage_worst) pair_stage_worst = stage;
+        if (handoff < pair_handoff_best) pair_handoff_best = handoff;
+        if (handoff <= 4 * 2.0 * core_half) pair_adjacent++;
+        if (second.has_parsed) begin
+            parse = second.parsed - first.hop_written;
+            pair_parse_sum += parse;
+            if (parse < pair_parse_best) pair_parse_best = parse;
+            if (parse <= 0) pair_parsed_before++;
+        end
+    endfunction
+
+    function automatic void target_granted(lag_read r);
+        real wait_time = r.grant - r.written;
+        int hops [4];
+        if ((phase != PHASE_MAIN && phase != PHASE_DRAIN) || 2 * r.pipe + r.ctx != target_context) return;
+        foreach (grants[n])
+            if (grants[n].at >= r.arrival && grants[n].at < r.grant && grants[n].read != null)
+                if (grants[n].source != r.pipe && grants[n].read.kind == 1) hops[grants[n].source]++;
+        foreach (hops[p])
+            if (hops[p] > other_hops_most) other_hops_most = hops[p];
+        if (wait_time <= kind_worst_ns[r.kind]) return;
+        kind_worst_ns[r.kind] = wait_time;
+        kind_worst_cycles[r.kind] = (r.grant - r.arrival) / sram_period;
+        kind_worst_read[r.kind] = $sformatf("written %0.1f ns, eligible %0.1f ns, granted %0.1f ns, %0d reads ahead",
+                                            r.written, r.arrival, r.grant, r.ahead_reads.size());
+        foreach (r.ahead_reads[n]) begin
+            string separator;
+            if (n == 0) separator = ": ";
+            else separator = ", ";
+            kind_worst_read[r.kind] = {kind_worst_read[r.kind], separator, read_name(r.ahead_reads[n])};
+        end
+        kind_worst_order[r.kind].delete();
+        foreach (grants[n])
+            if (grants[n].at >= r.written - 16.0 * sram_period && grants[n].at <= r.grant) begin
+                string note, winner, what;
+                int words;
+                note = "";
+                if (grants[n].read == r) note = "  tracked read";
+                foreach (r.ahead_reads[k])
+                    if (grants[n].read == r.ahead_reads[k]) note = "  ahead in its queue";
+                if (grants[n].source == 4) begin
+                    winner = "host";
+                    what = "table command";
+                    words = grants[n].cost == 7 ? 4 : 1;
+                end else begin
+                    winner = $sformatf("queue %0d", grants[n].source);
+                    what = read_name(grants[n].read);
+                    words = grants[n].cost;
+                end
+                kind_worst_order[r.kind].push_back(
+                    $sformatf("%5d  %-8s %-20s %0d words%s", int'($floor((grants[n].at - r.arrival) / sram_period + 0.5)),
+                              winner, what, words, note));
+            end
+    endfunction
 
     function automatic void split_wait(lag_read r);
         realtime from = r.arrival;
@@ -1534,6 +1672,7 @@ module tb_lag;
                 entry.at = now;
                 entry.source = p;
                 entry.cost = host_cost;
+                entry.read = null;
                 if (p < 4) begin
                     lag_read r = null;
                     if (request_queue[p].size() == 0) begin
@@ -1543,6 +1682,7 @@ module tb_lag;
                         r.grant = now;
                         r.has_grant = 1;
                         entry.cost = r.words;
+                        entry.read = r;
                         if (!(r.at_empty && r.has_arrival)) begin
                             if (r.has_edge && crossing_cycles >= 0)
                                 r.arrival = r.first_edge + crossing_cycles * sram_period;
@@ -1559,6 +1699,7 @@ module tb_lag;
                 end
                 grants.push_back(entry);
                 if (grants.size() > 64) void'(grants.pop_front());
+                if (entry.read != null) target_granted(entry.read);
                 if (now >= trace_from && now < trace_to)
                     $display("grant %0.1f source %0d cost %0d", now, p, entry.cost);
             end
@@ -1911,6 +2052,7 @@ module tb_lag;
                 end
                 if (head.has_parsed && lk.request - head.parsed < 40.0)
                     update(est_label[c], r.written - head.parsed);
+                if (c == target_context && pattern == "worst" && phase == PHASE_MAIN) pair_shape(head, lk);
                 break;
             end
             void'(lookup_frames[c].pop_front());
@@ -1933,9 +2075,12 @@ module tb_lag;
         r.written = now;
         r.words = data[21] ? 4 : 1;
         r.at_empty = request_queue[p].size() == 0;
-        foreach (request_queue[p][n])
+        foreach (request_queue[p][n]) begin
             if (request_queue[p][n].ctx == r.ctx) r.ahead_own++;
             else r.ahead_sibling++;
+            r.ahead_reads.push_back(request_queue[p][n]);
+        end
+        if (c == target_context && phase == PHASE_MAIN) queue_shape(r);
         foreach (open_lookups[c][n])
             if (lk == null) begin
                 if (r.kind == 0 && open_lookups[c][n].label == null) lk = open_lookups[c][n];
@@ -1951,6 +2096,10 @@ module tb_lag;
                 fail($sformatf("context %0d next-hop read of lookup %0d before its label entry", c, lk.index));
             lk.hop = r;
             if (lk.label != null) update(est_hop[c], now - lk.label.written);
+            if (lk.frame != null) begin
+                lk.frame.hop_written = now;
+                lk.frame.has_hop_written = 1;
+            end
         end
         r.owner = lk;
         if (now >= trace_from && now < trace_to)
@@ -2093,8 +2242,10 @@ module tb_lag;
         if (!$value$plusargs("others=%s", others_mode)) others_mode = "aim";
         if (!$value$plusargs("pattern=%s", pattern)) pattern = "line";
         if (!$value$plusargs("host_spacing_ns=%d", host_spacing_ns)) host_spacing_ns = 5600;
-        if (!$value$plusargs("victim_every=%d", victim_every)) victim_every = 2;
+        if (!$value$plusargs("victim_every=%d", victim_every)) victim_every = (pattern == "worst") ? 1 : 2;
         if (!$value$plusargs("aim=%s", aim_mode)) aim_mode = "mix";
+        if (!$value$plusargs("worst_room=%d", worst_room)) worst_room = -1;
+        if (!$value$plusargs("worst_victim=%s", worst_victim)) worst_victim = "both";
         void'($value$plusargs("stall_ns=%f", stall_ns));
         bad_expect = $test$plusargs("bad_expect");
         if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 20 * target_frames + 2000;
@@ -2121,8 +2272,13 @@ module tb_lag;
             $display("FAIL unknown +others=%s (aim, flood or off)", others_mode);
             $finish;
         end
-        if (pattern != "line" && pattern != "gap" && pattern != "runt" && pattern != "credit") begin
-            $display("FAIL unknown +pattern=%s (line, gap, runt or credit)", pattern);
+        if (pattern != "line" && pattern != "gap" && pattern != "runt" && pattern != "credit" &&
+            pattern != "worst") begin
+            $display("FAIL unknown +pattern=%s (line, gap, runt, credit or worst)", pattern);
+            $finish;
+        end
+        if (worst_victim != "both" && worst_victim != "first" && worst_victim != "second") begin
+            $display("FAIL unknown +worst_victim=%s (both, first or second)", worst_victim);
             $finish;
         end
         $display("lag: image %s, target context %0d (%s of pipeline %0d), sibling context %0d, pattern %s, others %s, seed %0d",
@@ -2231,10 +2387,10 @@ module tb_lag;
                  worst_lag, worst_lag_serial, lag_max, worst_lag_runt, worst_lag_chain);
         $display("worst lookup %0.1f ns (lookup %0d), all contexts %0.1f ns, limit %0.0f ns",
                  worst_lookup, worst_lookup_index, worst_lookup_all, lookup_max);
-        $display("worst read wait %0.1f ns (lookup %0d, %s read), %0.1f SRAM cycles eligible to grant against the derived %0d; all contexts %0.1f ns, %0.1f cycles; limit %0.0f ns",
+        $display("worst read wait %0.1f ns (lookup %0d, %s read), %0.1f SRAM cycles eligible to grant against the proven %0d; all contexts %0.1f ns, %0.1f cycles; limit %0.0f ns",
                  worst_wait, worst_wait_index, worst_read_kind ? "next-hop" : "label", worst_wait_cycles,
-                 DERIVED_WAIT_CYCLES, worst_wait_all, worst_wait_cycles_all, read_wait_max);
-        $display("worst read wait is %0.1f%% of the derived %0.0f ns; target reads within 5%%, 10%%, 20%%: %0d %0d %0d; all reads %0d %0d %0d",
+                 worst_read_kind ? `HOP_WAIT_CYCLES : `LABEL_WAIT_CYCLES, worst_wait_all, worst_wait_cycles_all, read_wait_max);
+        $display("worst read wait is %0.1f%% of the proven %0.0f ns; target reads within 5%%, 10%%, 20%%: %0d %0d %0d; all reads %0d %0d %0d",
                  100.0 * worst_wait / read_wait_min, read_wait_min, near_target[0], near_target[1], near_target[2],
                  near_all[0], near_all[1], near_all[2]);
         $display("worst read split ns: crossing %0.1f, I %0.1f, h %0.1f, b %0.1f, q %0.1f, reads ahead %0d sibling %0d own; reads that met nothing waited %0.1f to %0.1f ns",
@@ -2254,6 +2410,31 @@ module tb_lag;
             $display("mean read wait ns: contended lookups %0.1f (%0d), uncontended %0.1f (%0d)",
                      sum_wait_contended / (count_contended > 0 ? 2 * count_contended : 1), count_contended,
                      sum_wait_quiet / (count_quiet > 0 ? 2 * count_quiet : 1), count_quiet);
+
+        if (pattern == "worst") begin
+            $display("worst label read %0.1f ns, %0.1f SRAM cycles eligible to grant, %0.1f%% of the proven %0d ns (%0d cycles)",
+                     kind_worst_ns[0], kind_worst_cycles[0], 100.0 * kind_worst_ns[0] / `LABEL_WAIT_MIN_NS,
+                     `LABEL_WAIT_MIN_NS, `LABEL_WAIT_CYCLES);
+            $display("worst next-hop read %0.1f ns, %0.1f SRAM cycles eligible to grant, %0.1f%% of the proven %0d ns (%0d cycles)",
+                     kind_worst_ns[1], kind_worst_cycles[1], 100.0 * kind_worst_ns[1] / `HOP_WAIT_MIN_NS,
+                     `HOP_WAIT_MIN_NS, `HOP_WAIT_CYCLES);
+            $display("worst pattern queue at the target reads' writes, reads ahead 0/1/2/3 or more: label %0d %0d %0d %0d, next hop %0d %0d %0d %0d; own next-hop read ahead %0d, own label read ahead %0d, both sibling reads ahead %0d, three ahead as in the proof %0d",
+                     shape_count[0][0], shape_count[0][1], shape_count[0][2], shape_count[0][3], shape_count[1][0],
+                     shape_count[1][1], shape_count[1][2], shape_count[1][3], shape_own_hop, shape_own_label,
+                     shape_sibling_both, shape_three);
+            $display("worst pattern pairs %0d: second handoff within 4 cycles of the first one's next-hop write %0d, at best %0.1f ns after it; second frame parsed before that write %0d, at best %0.1f ns after it (mean %0.1f ns); first label stage worst %0.1f ns; most next-hop grants of one other pipeline in one target read's wait %0d",
+                     pair_count, pair_adjacent, pair_handoff_best, pair_parsed_before, pair_parse_best,
+                     pair_parse_sum / (pair_count > 0 ? pair_count : 1), pair_stage_worst, other_hops_most);
+            for (int k = 0; k < 2; k++) begin
+                string kind;
+                if (k) kind = "next-hop";
+                else kind = "label";
+                $display("grant order around the worst %s read (%s), SRAM cycles from its eligible cycle:", kind,
+                         kind_worst_read[k]);
+                foreach (kind_worst_order[k][n])
+                    $display("  %s", kind_worst_order[k][n]);
+            end
+        end
 
         // checks
         checks++;
@@ -2303,6 +2484,17 @@ module tb_lag;
                 else if (credit_bound_near < target_frames / 10 || count_contended == 0 || count_quiet == 0)
                     check_fail($sformatf("weak pattern: %0d handoffs with their credit within 48 ns of the parse",
                                          credit_bound_near));
+            // +weak_check=0 reports the proven figures' miss without failing on it
+            "worst":
+                if (kind_worst_ns[0] < `LABEL_WAIT_MIN_NS && kind_worst_ns[1] < `HOP_WAIT_MIN_NS) begin
+                    if (weak_check)
+                        check_fail($sformatf("weak run: worst pattern label read %0.1f ns under %0d ns, next-hop read %0.1f ns under %0d ns",
+                                             kind_worst_ns[0], `LABEL_WAIT_MIN_NS, kind_worst_ns[1],
+                                             `HOP_WAIT_MIN_NS));
+                    else
+                        $display("note: weak-run check not applied, worst pattern label read %0.1f ns under %0d ns, next-hop read %0.1f ns under %0d ns",
+                                 kind_worst_ns[0], `LABEL_WAIT_MIN_NS, kind_worst_ns[1], `HOP_WAIT_MIN_NS);
+                end
             default:
                 // +weak_check=0 reports the worst wait against the derived one without failing on it
                 if (worst_wait < read_wait_min && weak_check)
