@@ -741,11 +741,22 @@ headers timed so that their reads land just ahead of its reads, a running
 clear and four-word table writes. It fails when the worst lag, the worst
 single lookup, the worst read wait or the latency they imply passes the
 figures above, and in its long runs (``make unit-lag-long``) when no read
-waits the derived worst single wait. The short runs in CI report how close
-the worst read comes without failing on it. So far no run has come closer
-than 44% (``runs/2026-12-22_lookup_lag.md``). Three directed patterns put
-frames that need no lookup between the target's frames, runts on the
-target's port, and the target's requests on the credit grid. The top-level
+waits the proven worst wait of its kind. The short runs in CI report how
+close the worst read comes without failing on it. Three directed patterns
+put frames that need no lookup between the target's frames, runts on the
+target's port, and the target's requests on the credit grid. A fourth,
+``worst``, aims at the witness of the read-wait proof: a looked-up runt and
+a one-entry frame in pairs, so that two lookups of the target context queue
+together, and every other context aiming its next-hop reads at the target's
+label reads. Its long runs also fail unless a target read waits the proven
+figure. No run has come closer than 29 cycles for a next-hop read (47% of
+62) and 19 for a label read (``runs/2026-12-22_release_1_3.md``). The
+pipelines cannot line up the witness: a context's own label read is never
+queued ahead of its own next-hop read, because the next-hop read is offered
+in the cycle the lookup moves and wins the shared port, the second label
+read of a context comes at least 368 ns after the first, and no other
+pipeline wins a next-hop read in more than two rounds of one wait. The
+top-level
 cases ``ci_contention``, ``long_contention`` and ``ci_runts`` measure the
 latency of every idle-egress frame.
 

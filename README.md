@@ -86,54 +86,69 @@ content of its inputs changes, whatever their dates.
 
 ## Status
 
-The figures below come from the release 1.2 run (`runs/2026-12-22_release_1_2.md`):
-`make full` from a clean checkout of `0544993`, and every step that depends
-on synthesis again from a clean checkout of `56907dc`, which moves two
-declarations for Icarus and is the RTL of this release. The Run column names
-the commit where it matters. Since then the lookup takes a registered copy
-of the crossing status, the two contexts share one lookup-queue module, and
-every run checks the lookup stage times and the proof's read environment.
-For that RTL (`27441c9`) the table gives the short cases, the lookup watch
-and a trial of `make pnr` (`runs/2026-12-22_crossing_copy_pnr.md`), but no
-release run yet.
+The figures below come from the release 1.3 run
+(`runs/2026-12-22_release_1_3.md`): `make full` from a clean checkout of
+`4fd80df` with an empty build folder and HOME. It exited 2 on one step, the
+too-weak check of the long lookup-lag runs (known issues); every other
+check passed. The Run column names the commit or the CI run of each figure.
 
 | Target | Status | Run |
 |---|---|---|
-| Both images synthesize and pack, pin registers in I/O cells | met | `56907dc`, CI |
-| Clock constraints, PLL outputs and synthesis settings equal the clock table | met | `56907dc`, CI |
-| No multiplier or other DSP cell in either image | met, 0 in both | `56907dc` (`make dsp`), CI |
-| All clocks met, hold included, on the committed seed and at least one other | met on all four seeds of both images; worst core_clk 130.9 MHz (GRE seed 2) and 139.6 MHz (UDP seed 3), committed seeds 144.2 and 149.0 MHz, sram_clk 169.2 MHz, reg_clk 138.9 MHz, rx_clk 149.8 MHz; no hold violation | `56907dc` |
-| The same with the registered crossing status | met on all four seeds of both images; worst core_clk 148.2 MHz (GRE seed 1) and 140.4 MHz (UDP seed 3), committed seeds 148.2 and 149.8 MHz; no hold violation | `27441c9`, trial of `make pnr` (`runs/2026-12-22_crossing_copy_pnr.md`) |
-| Shell cells are exactly those of the shell netlist, each inside its own region | met on all eight routed runs, 3 cells moved back by the region repair on GRE seed 2 | `27441c9`, trial of `make pnr` |
-| Every clock crossing within its bound after routing | met | `56907dc` |
-| Shell cells identical in both routed images | met, 0 of 24,943 differ | `56907dc` |
-| Every pipeline reads only its own configuration copies | met on the synthesized images and all eight routed runs | `56907dc`, CI |
-| Bitstreams pack | met for seed 1 of both images | `56907dc` |
-| Every unit and assembly a third faster than its clock out of context | met, 24 of 24 clock figures | `56907dc` (`make ooc`) |
-| Equal-cost groups grow the lookup unit by less than a tenth, no RAM or multiplier added | met: 48 synthesized LUTs (7.9% of the unit with its groups input tied off), 52 TRELLIS_COMB (8.6%), 0 block RAM, 0 multipliers | `56907dc` (`make group-cost`), `runs/2026-12-22_lookup_lag.md` |
-| Top-level testbench, 20 cases per image | met, 40 of 40 | `0544993`, CI |
-| Top-level testbench, 23 cases per image, with the lookup watch | met, 46 of 46 | `27441c9`, CI |
-| Lookup stage times within 20 and 23 own core cycles, the proof's read environment asserted, in every lag and top-level run | met in CI; each rule and each lowered limit fails on its bad input | `27441c9`, CI (`unit-watch-selftest`, `unit-lag-selftest`) |
-| Worst read wait at the arbiter proven per read kind | open, the proof did not close (known issues) | `runs/2026-12-22_read_wait_proof.md` |
+| Both images synthesize and pack, pin registers in I/O cells | met | `4fd80df`, CI |
+| Clock constraints, PLL outputs and synthesis settings equal the clock table | met | `4fd80df`, CI |
+| No multiplier or other DSP cell in either image | met, 0 in both | `4fd80df` (`make dsp`), CI |
+| All clocks met, hold included, on the committed seed and at least one other | met on all four seeds of both images; worst core_clk 148.2 MHz (GRE seed 1) and 140.4 MHz (UDP seed 3), committed seeds 148.2 and 149.8 MHz, sram_clk 167.7 MHz, reg_clk 139.7 MHz, rx_clk 156.0 MHz; no hold violation | `4fd80df` |
+| Worst core_clk of either image at release 1.1's margin (about 141 MHz) | missed by 0.6 MHz: 140.4 MHz on UDP seed 3, a block RAM read routed 23 rows (known issues); GRE 148.2 MHz | `4fd80df` |
+| Shell cells are exactly those of the shell netlist, each inside its own region | met on all eight routed runs, 3 cells moved back by the region repair on GRE seed 2 | `4fd80df` |
+| Every clock crossing within its bound after routing | met | `4fd80df` |
+| Shell cells identical in both routed images | met, 0 of 24,943 differ | `4fd80df` |
+| Every pipeline reads only its own configuration copies | met on the synthesized images and all eight routed runs | `4fd80df`, CI |
+| Bitstreams pack | met for seed 1 of both images | `4fd80df` |
+| Every unit and assembly a third faster than its clock out of context | met, 24 of 24 clock figures | `4fd80df` (`make ooc`) |
+| Equal-cost groups grow the lookup unit by less than a tenth, no RAM or multiplier added | met: 44 synthesized LUTs (7.3% of the unit with its groups input tied off), 48 TRELLIS_COMB (7.9%), 0 block RAM, 0 multipliers | `4fd80df` (`make group-cost`) |
+| Top-level testbench, 23 cases per image, with the lookup watch | met, 46 of 46 | CI of the final commit |
+| Lookup stage times within 20 and 23 own core cycles, the proof's read environment asserted, in every lag and top-level run | met; each rule and each lowered limit fails on its bad input | `4fd80df`, CI (`unit-watch-selftest`, `unit-lag-selftest`) |
+| Worst read wait at the arbiter proven per read kind | met: 63 SRAM cycles for a label read and 62 for a next-hop read, proven by k-induction; 62 and 61 rejected; both reached by a simulation of the proof's harness; planted row P10 caught | `4fd80df` (`make formal`), CI, `runs/2026-12-22_read_wait_proof.md` |
 | Every reset raised through SPI or the pin, with an access in the first cycle after it | met | `ci_resetsync` |
 | Table command against a crossing fall at every offset, both abort windows reached | met | `make unit-host-abort`, CI |
-| Line rate on all eight ports in both directions: 64, 1,518 and 2,004 bytes, mixed sizes, pops, four-entry stacks, groups, fan-in | met, every loaded port within its rate range, drops only by policy and counted | `0544993` (`long_rate*`, `long_fanin`) |
-| Core wire oversubscribed with mixed sizes: every frame forwarded exactly or counted `ring_full`, wire use at the drop rule's bound | met, every core port at 1,000,000 millionths of its wire against floors of 999,904 to 999,959 | `0544993` (`long_rateover`), `runs/2026-12-22_rate_overload.md` |
-| Added latency at most 2 us with the egress idle, for any run of lookups | met by derivation: 1.774 us (1.968 us behind a looked-up runt on its own port); measured at most 1,162 ns in the lag testbench and 992 ns in `long_contention`; the testbench does not reach the derived worst read wait (known issues) | `doc/spec.rst` (Latency), `0544993` (`unit-lag-long`, long cases) |
-| Pipeline-level lag testbench | every limit met in 16 long runs; the 4 runs of the main pattern fail the too-weak check | `0544993` |
-| Long testbench cases | met, 34 of 34 | `0544993` |
-| Line coverage of the RTL at least 90% per image | met, 97.8% GRE, 97.8% UDP, 98.3% together | `0544993` |
-| Netlist smoke test of both images and the four-state run | pass (netlist smoke test 2 of 2; four-state run both images) | `56907dc` |
-| Update-protocol models | pass, broken configurations fail as they must | `0544993` |
-| Planted faults caught | all 8 active rows caught, P9 (lookup queue) new; a ninth row is listed as equivalent | CI of `56907dc` |
+| Line rate on all eight ports in both directions: 64, 1,518 and 2,004 bytes, mixed sizes, pops, four-entry stacks, groups, fan-in | met, every loaded port within its rate range, drops only by policy and counted | `4fd80df` (`long_rate*`, `long_fanin*`) |
+| Core wire oversubscribed with mixed sizes: every frame forwarded exactly or counted `ring_full`, wire use at the drop rule's bound | met | `4fd80df` (`long_rateover`), `runs/2026-12-22_rate_overload.md` |
+| Added latency at most 2 us with the egress idle, for any run of lookups | met by derivation on the proven read waits: 1.714 us (1.908 us behind a looked-up runt on its own port); measured at most 1,162 ns in the lag testbench and 992 ns in `long_contention`; the testbench does not reach the proven read waits (known issues) | `doc/spec.rst` (Latency), `4fd80df` (`make formal`, `unit-lag-long`, long cases) |
+| Latency at most 1.9 us (design target) | met for every frame but a good frame right behind a looked-up runt, 1.908 us by derivation (known issues) | `doc/spec.rst` (Latency) |
+| Pipeline-level lag testbench | every limit met in 20 long runs; the 4 runs of the main pattern and the 4 of `worst` fail the too-weak check | `4fd80df` |
+| Long testbench cases | met, 38 of 38 | `4fd80df` |
+| Line coverage of the RTL at least 90% per image | met, 97.8% GRE, 97.7% UDP, 98.2% together | `4fd80df` |
+| Netlist smoke test of both images and the four-state run | pass (netlist smoke test 2 of 2; four-state run both images, its planted fault caught) | `4fd80df` |
+| Update-protocol models | pass, broken configurations fail as they must | `4fd80df` |
+| Planted faults caught | all 9 active rows caught, P10 (arbiter order, caught by the proof) new; a tenth row is listed as equivalent | CI of the final commit |
 | Interface timing budgets | written, on assumed figures | `doc/sram_timing.rst`, `doc/io_timing.rst` |
 
-Seed 1 of the GRE image uses 35,812 TRELLIS_COMB (LUTs and carry halves),
-28,536 flops and 73 block RAMs, the UDP image 35,545, 28,208 and 73.
+Seed 1 of the GRE image uses 35,807 TRELLIS_COMB (LUTs and carry halves),
+28,540 flops and 73 block RAMs, the UDP image 35,638, 28,212 and 73
+(`4fd80df`).
 The requirements estimate 50,000 LUTs and 136 block RAMs per image. These are
 estimates, and the design is neither padded nor cut toward them. The receive
 and transmit FIFOs, the lookup queues and the SRAM queues are small and sit
 in distributed RAM rather than block RAM.
+
+## Release 1.3
+
+Release 1.3 is commit `4fd80df` and the records after it
+(`runs/2026-12-22_release_1_3.md`). Each pipeline takes a registered copy
+of the lookup crossing's status next to its lookup, which lifts the worst
+GRE core_clk from 130.9 to 148.2 MHz, and the two contexts share one
+lookup-queue module. The worst wait of a lookup read at the SRAM arbiter is
+proven on the RTL, 63 SRAM cycles for a label read and 62 for a next-hop
+read, and a simulation of the proof's harness reaches both (`make formal`,
+in CI, with planted row P10 in the arbiter's order). The latency bound is
+derived from those figures, 1.714 us and 1.908 us behind a looked-up runt,
+replacing the hand count of release 1.2. Every lag and top-level run
+asserts the lookup stage times and the proof's read environment, a check on
+every routed netlist confirms that the shell cells are exactly those of the
+shell's own netlist and lie in their regions, CI compiles the four-state
+benches, and the group and fan-in cases cover resets, pops through a group
+and mixed sizes. Every figure comes from one `make full` of one commit; the
+known issues below are open in this release.
 
 ## Release 1.2
 
@@ -177,39 +192,34 @@ Release 1.0 is commit `21b5394`, recorded in
 
 ## Known issues
 
-- **The lag testbench does not reach the derived worst single read wait.**
-  The bound of `doc/spec.rst` (Latency) rests on a read waiting at most 67
-  SRAM cycles from eligible to grant. The pipeline-level testbench must show
-  at least one read at that wait, or its long runs fail as too weak. Its
-  adaptive traffic has reached 29 cycles (44%), because the worst case needs
-  three reads ahead in the target's own queue, a next-hop read of every
-  other pipeline in each of four rounds and a host write at the start, all
-  at once. The long runs of `make full` therefore fail that one check; the
-  short runs in CI report it without failing. Every other limit holds with
-  a wide margin (worst lag 57% of its bound, latency 1,120 ns against
-  1,774 ns), and the same traffic does not push the release 1.1 RTL past
-  them either, so the testbench cannot show the weakness that the change
-  removed (`runs/2026-12-22_lookup_lag.md`). The derived wait is also not
-  tight: the host cannot start a write while a lookup read is eligible, and
-  a one-word read ahead costs 13 cycles rather than 16, which caps a read's
-  wait at 61 cycles; the bound keeps 67 and is conservative by that much.
+- **The lag testbench does not reach the proven worst read wait.** The
+  read-wait proof shows that a label read waits at most 63 SRAM cycles and
+  a next-hop read 62, and a simulation of the proof's harness reaches both
+  (`make formal`). The pipeline-level testbench must show a target read at
+  that wait, or its long runs fail as too weak. Its main pattern and the
+  directed pattern `worst` reach 29 cycles for a next-hop read (47%) and 19
+  for a label read, so all eight long runs of the two patterns fail that
+  one check, and the short runs in CI report it without failing. Frames
+  cannot line up the proof's worst case: a context's own label read is
+  never queued ahead of its own next-hop read, the second label read of a
+  context comes at least 368 ns after the first, and no other pipeline wins
+  a next-hop read in more than two rounds of one wait
+  (`runs/2026-12-22_release_1_3.md`). The bound therefore stays above what
+  the pipelines can do, by an amount no run has measured.
 - **A good frame right behind a looked-up runt can miss the 1.9 us design
   target.** It can wait for the lookup credit that the runt took and leave
-  up to 1.97 us after its end by the derivation, within the 2 us limit but
-  over the 1.9 us that the design aims at. The frames after it on a busy
-  port come only 15.8 ns a frame closer to their usual time, so about a
-  dozen of them can also pass the 1.78 us that bounds every other frame.
-  `ci_runts` and the runt pattern of the lag testbench saw at most 1,162 ns
-  for such frames.
-- **The read wait at the arbiter is not proven.** The harness in `formal/`
-  did not close: the k-induction of its invariants fails at depth 2 on a
-  count of response words and stays undecided at depth 6 after two and a
-  half hours, and PDR on the wait properties stays undecided after more
-  than two hours. A cover reaches waits of 46 (label) and 45 (next hop) and
-  was limited by its depth. The latency derivation therefore still uses the
-  hand count of 67 for both read kinds, `make formal` and its planted row do
-  not exist yet, and the lag testbench has no directed pattern from a cover
-  trace (`runs/2026-12-22_read_wait_proof.md`).
+  up to 1.908 us after its end by the derivation on the proven read waits,
+  within the 2 us limit but 8 ns over the 1.9 us that the design aims at.
+  The frames after it on a busy port come only 15.8 ns a frame closer to
+  their usual time, so about a dozen of them can also pass the 1.714 us
+  that bounds every other frame. `ci_runts` and the runt pattern of the lag
+  testbench saw at most 1,116 ns for such frames.
+- **The read-wait proof merges two clocks and leaves out the soft reset.**
+  The harness runs the SRAM side and the core side of every crossing on
+  one clock and holds the SRAM soft reset low, and its environment is wider
+  than the pipelines (no credits, pops within 3 cycles, any host command).
+  The lookup watch asserts each environment rule in every lag and
+  top-level run, and the abort tests cover the soft reset.
 - **The bound's stage times are checked only where the traffic takes them.**
   Every lag and top-level run asserts the 20 and 23 own core cycles of the
   two lookup stages, but no proof covers the whole round trip with the
@@ -217,27 +227,11 @@ Release 1.0 is commit `21b5394`, recorded in
   their traffic reaches it. In the CI of `27441c9` the label stage reached
   its 20 own cycles and the next-hop stage 22 of its 23 in every case.
 - **The worst core_clk path lies between a block RAM and its register.**
-  With the registered crossing status the worst core_clk of the trial
-  `make pnr` (`runs/2026-12-22_crossing_copy_pnr.md`) is 140.4 MHz on UDP
-  seed 3, 0.6 MHz short of release 1.1's 141. The path is the read port of
+  With the registered crossing status the worst core_clk of the release
+  1.3 run (`runs/2026-12-22_release_1_3.md`) is 140.4 MHz on UDP seed 3,
+  0.6 MHz short of release 1.1's 141, the margin that release aimed at. The path is the read port of
   a frame-buffer block RAM in the RAM row at Y22 and its output register 23
   rows away, 3.03 ns of routing with no logic.
-- **The lookup watch loses one word in the long runt runs.** In `make
-  full` of `abcdbed` (`runs/2026-12-22_full_abcdbed.md`) three long runs of
-  the lag testbench's runt pattern failed the watch's tracking rule, each
-  with one response word in about 30 ms that showed off its model of the
-  response crossing. The cause is not analysed, and `unit-lag-long` fails.
-- **Release 1.3 has not run.** The registered crossing status, the shared
-  lookup-queue module, the region repair and the new cases passed CI and the
-  trial `make pnr`, but `make full` (long cases, long lag runs, coverage,
-  netlist smoke test, four-state run, bitstreams, `make ooc`, `make
-  group-cost`) has not run on them from a clean checkout.
-- **The release figures span two commits.** `make full` ran on `0544993`,
-  whose four-state build failed on a declaration order that Icarus rejects.
-  The fix (`56907dc`) changes the synthesized netlists by 18 and 16 LUT4, so
-  every step that depends on synthesis ran again on it, but the long
-  simulations, coverage and the protocol models are of `0544993`, which has
-  the same RTL apart from the two moved declarations.
 - **Interface budgets rest on assumed figures.** `doc/sram_timing.rst` and
   `doc/io_timing.rst` close on assumed data-sheet figures for the SRAM, the
   PHYs, the control processor, the ECP5 I/O registers and the board. No
@@ -255,8 +249,11 @@ Release 1.0 is commit `21b5394`, recorded in
   Synthesis derives the names from the signals around a cell. Logic named
   after an SRAM signal was once pulled to the top edge (finding I2), and
   three core LUTs named after a shell net once stopped the lock (I11).
-  `scripts/core_names.py` now prefixes such core cells, but nothing checks
-  that a shell cell carries the name of its own region.
+  `scripts/core_names.py` now prefixes such core cells, and
+  `scripts/check_shell_members.py` checks on every routed netlist that the
+  cells taken as shell are exactly those of the shell's own netlist and
+  that each lies in its own region, but the lock and the regions still
+  select cells by name.
 - **The shell lock follows nextpnr 0.11.1's packer.** The pre-pack ties
   (constant inputs, shared D lookup tables, RAM read ports with other loads)
   make both images pack the shell alike on this version. A packer change

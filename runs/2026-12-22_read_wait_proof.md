@@ -36,8 +36,7 @@ SymbiYosys 0.68, smtbmc with Yices, one core a task, the tasks side by side
 | `reach` | cover | 40 | from reset, with every invariant and the rank asserted, a label read and a next-hop read each wait at least 16 cycles (step 29) |
 
 The four proof tasks also pass with Z3 as the solver, run once by hand
-with the engine line changed (on the harness with 66 and 65, before the
-change below: 27, 63, 23 and 146 s).
+with the engine line changed (29, 76, 29 and 130 s).
 
 The rank counts, from the current state, the burst on the bus, the reads
 ahead in the tracked read's own queue (3 cycles for a label read, its word
