@@ -65,8 +65,8 @@ fails on any multiplier or other DSP cell, packs both images for the device,
 checks that every RGMII and SRAM pin register sits in its I/O cell, and
 checks that every planted fault of `tests/planted/faults.tsv` is caught. It
 closes with one `N passed, N failed` line. On the build machine it took
-about 7 minutes from a clean clone with an empty HOME (217 checks, 0
-failed, commit `27441c9`).
+about 9 minutes from a clean clone with an empty HOME (226 checks, 0
+failed, commit `3807a22`).
 
 | Target | What it does |
 |---|---|
@@ -106,7 +106,7 @@ check passed. The Run column names the commit or the CI run of each figure.
 | Bitstreams pack | met for seed 1 of both images | `4fd80df` |
 | Every unit and assembly a third faster than its clock out of context | met, 24 of 24 clock figures | `4fd80df` (`make ooc`) |
 | Equal-cost groups grow the lookup unit by less than a tenth, no RAM or multiplier added | met: 44 synthesized LUTs (7.3% of the unit with its groups input tied off), 48 TRELLIS_COMB (7.9%), 0 block RAM, 0 multipliers | `4fd80df` (`make group-cost`) |
-| Top-level testbench, 23 cases per image, with the lookup watch | met, 46 of 46 | CI of the final commit |
+| Top-level testbench, 23 cases per image, with the lookup watch | met, 46 of 46 | CI of `3807a22` |
 | Lookup stage times within 20 and 23 own core cycles, the proof's read environment asserted, in every lag and top-level run | met; each rule and each lowered limit fails on its bad input | `4fd80df`, CI (`unit-watch-selftest`, `unit-lag-selftest`) |
 | Worst read wait at the arbiter proven per read kind | met: 63 SRAM cycles for a label read and 62 for a next-hop read, proven by k-induction; 62 and 61 rejected; both reached by a simulation of the proof's harness; planted row P10 caught | `4fd80df` (`make formal`), CI, `runs/2026-12-22_read_wait_proof.md` |
 | Every reset raised through SPI or the pin, with an access in the first cycle after it | met | `ci_resetsync` |
@@ -120,7 +120,7 @@ check passed. The Run column names the commit or the CI run of each figure.
 | Line coverage of the RTL at least 90% per image | met, 97.8% GRE, 97.7% UDP, 98.2% together | `4fd80df` |
 | Netlist smoke test of both images and the four-state run | pass (netlist smoke test 2 of 2; four-state run both images, its planted fault caught) | `4fd80df` |
 | Update-protocol models | pass, broken configurations fail as they must | `4fd80df` |
-| Planted faults caught | all 9 active rows caught, P10 (arbiter order, caught by the proof) new; a tenth row is listed as equivalent | CI of the final commit |
+| Planted faults caught | all 9 active rows caught, P10 (arbiter order, caught by the proof) new; a tenth row is listed as equivalent | CI of `3807a22` |
 | Interface timing budgets | written, on assumed figures | `doc/sram_timing.rst`, `doc/io_timing.rst` |
 
 Seed 1 of the GRE image uses 35,807 TRELLIS_COMB (LUTs and carry halves),
@@ -224,7 +224,7 @@ Release 1.0 is commit `21b5394`, recorded in
   Every lag and top-level run asserts the 20 and 23 own core cycles of the
   two lookup stages, but no proof covers the whole round trip with the
   arbiter idle, and the runs hold the largest stage time only as far as
-  their traffic reaches it. In the CI of `27441c9` the label stage reached
+  their traffic reaches it. In the CI of `3807a22` the label stage reached
   its 20 own cycles and the next-hop stage 22 of its 23 in every case.
 - **The worst core_clk path lies between a block RAM and its register.**
   With the registered crossing status the worst core_clk of the release

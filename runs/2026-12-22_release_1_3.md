@@ -159,6 +159,6 @@ second start was stopped to take in the directed lag pattern.
 ## Not run or not checked here
 
 Hold is judged by the absence of violation lines. CI and the planted faults
-ran outside this run (CI of the final commit is in the README). No
+ran outside this run (CI of `3807a22`: 226 checks, 0 failed, P10 caught). No
 bitstream was loaded into a device. The proof merges the two clocks of each
 crossing and holds the SRAM soft reset low.
