@@ -701,3 +701,147 @@ read, and a directed simulation of the harness reaches both
      - The lookup watch in ``make unit-lag``, ``make unit-lag-long`` and
        every top-level case; ``make unit-lag-selftest`` lowers each limit
        and expects the failure.
+
+Review of release 1.3
+---------------------
+
+The release 1.3 run and its record were read against the latency bound, the
+counters and the timing report. These are the faults found and their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The read-wait proof assumes an environment wider than the pipelines:
+       a context's label read queued ahead of its own next-hop read, two
+       label reads of a context closer than 368 ns, and another pipeline
+       winning next-hop reads in more than two rounds of one wait. The lag
+       testbench reaches 29 and 20 cycles against the proven 63 and 62,
+       and the frame behind a looked-up runt stays 8 ns over 1.9 us.
+     - Moderate
+     - The pipelines' own guarantees at the arbiter are stated in
+       ``doc/spec.rst`` with their reasons in the RTL, added to the harness
+       as assumptions and asserted where they are produced, and W is
+       proven again per read kind. The wider proof stays as a cross-check.
+     - ``make formal`` (both environments), the lookup watch in every lag
+       and top-level run, ``make unit-watch-selftest``.
+   * - V2
+     - The harness runs both sides of every crossing on sram_clk, so the
+       response FIFO's free count reaches the arbiter earlier than through
+       the real crossing.
+     - Moderate
+     - See ``doc/spec.rst`` (Read environment of the proof): the proof
+       shows that response space never holds back a grant while the
+       pipelines keep within their reads in flight, and the lookup watch
+       asserts the same.
+     - ``make formal``, the lookup watch, ``make unit-watch-selftest``.
+   * - V3
+     - A frame that starts while the status entry before it waits is
+       counted by a 14-bit count of missed frames. After 16,383 such frames
+       in a row (about 11 ms of minimum frames with the core not reading)
+       the count saturates and further frames are lost without a counter
+       moving.
+     - Moderate
+     - The count of missed frames is as wide as the port counter and wraps
+       with it, so the receive FIFO overflow counter sees every frame.
+     - ``make unit-rx-overflow``: 16,500 missed frames behind a stalled
+       core, every frame delivered or counted. It fails on the release 1.3
+       receive side.
+   * - V4
+     - A frame whose SFD arrives within about five RXC edges of a receive
+       reset release, before the crossing is ready, is dropped whole with
+       no status entry and no counter moving.
+     - Minor
+     - Such a frame is counted as a receive FIFO overflow through the
+       missed-frame path once the crossing is ready.
+     - ``make unit-rx-overflow``, the reset-release sweep over every RXC
+       edge of the preamble.
+   * - V5
+     - The worst core_clk path of release 1.3 (140.4 MHz, UDP seed 3) is a
+       frame-buffer block RAM read port and its fabric output register 23
+       rows away, 3.03 ns of routing and no logic.
+     - Minor
+     - The frame buffer uses the block RAM's own output register in place
+       of the fabric register, with the read latency that the egress sees
+       unchanged.
+     - ``make ooc`` (``gw_fbuf`` and the core assembly) and the release
+       1.4 place and route.
+
+Review of the exception path and core MTU
+-----------------------------------------
+
+The punt path, the inject path and the core MTU check were reviewed before
+their RTL was written. The reviewer worked rates, floods, ring space, SPI
+timing, resets and counters through the plan. The parser-slot steps, the MTU
+compare at the end of the back-fill, the SPI prefetch time, the free counter
+entries, the block RAM count and the inject wait held. These are the faults
+found, all fixed in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A forwarding loop brings 2,000-byte tunnel frames with inner TTL 1 to
+       one core port at line rate. One copy takes 501 of a 512-word ring
+       and about 1.6 ms to read over SPI, and the next looped frame fills
+       the ring again within 16.2 us of the pop. An ARP request then finds
+       11 free words and is refused about 99% of the time, and the
+       neighbour's ARP entry and the BFD session expire. Buckets counted in
+       frames would also admit about 620 large frames a second, far more
+       than the SPI can read.
+     - Serious
+     - Each punt ring is split into a control part (arp, local) and an
+       exception part (ttl, reserved) of 256 words each. Exception copies
+       are cut at 256 bytes and control copies at 1,000, with the full
+       length in the descriptor, and the buckets count words against the
+       SPI's about 300,000 words a second.
+     - ``ci_puntflood``: one core port flooded at line rate by 2,000-byte
+       frames of inner TTL 1 while ARP and BFD frames arrive on it. Every
+       ARP and BFD frame is punted, the flood is counted, and the other
+       seven ports forward at line rate.
+   * - X2
+     - The host reads frame A, a core soft reset empties every ring before
+       its pop, frame B is punted after the reset, and the pending pop
+       frees B, which the host never read. The register bus keeps running
+       through a core reset, so nothing refuses the windows.
+     - Moderate
+     - ``PUNT_POP`` carries the frame's sequence number and acts only on a
+       match. The sequence counter survives a core reset and steps at its
+       end. The punt and inject windows read zero and ignore writes while
+       ``STATUS`` bit 17 is low, and frames emptied by a reset are counted
+       ``punt_flushed``.
+     - ``ci_puntreset``: a core soft reset between a frame's read and its
+       pop and in the middle of a ``PUNT_DATA`` burst, with an access to
+       every window in the first cycle after the reset ends; a port reset
+       with an inject command queued on the port; RESET_N with both slots
+       queued.
+   * - X3
+     - ``host_irq_n`` is a reg_clk flop and "a frame waits" is a core_clk
+       level, so the punt interrupt is a clock crossing.
+     - Minor
+     - A two-flop synchronizer into reg_clk, reset with the register bus,
+       listed with the synchronized single-bit crossings.
+     - ``scripts/check_crossings.py`` on every routed image, and
+       ``ci_punt``, which sees the interrupt rise and fall with punted
+       frames and stay high with its enable clear.
+   * - X4
+     - An ARP broadcast with a bad FCS counts ``rx_bad`` only, so it is in
+       neither ``punted`` nor ``punt_refused``, while every frame of an
+       enabled class was to be in one of them.
+     - Minor
+     - Class membership is decided only for frames that end with a good
+       status. A bad frame counts ``rx_bad`` and nothing else.
+     - ``ci_punt``: bad frames of every class, with the counters compared
+       against the model.

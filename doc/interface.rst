@@ -304,6 +304,54 @@ frame and context, ``ctx`` = 2 x pipeline + context) and the frame buffer
 reports ``fb_forwarded`` and ``fb_ring_full`` as reasons 0 and 8 on its own
 event port. The counters are in the shell.
 
+The punt and inject paths add these core_clk signals between the shell's
+``gw_core_regs`` and the core:
+
+=====================  =====  =========  ==================================================================
+Signal                 Bits   Direction  Meaning
+=====================  =====  =========  ==================================================================
+cfg_punt_enable        4      to core    ``PUNT_CONTROL`` 3:0
+cfg_punt_rate          40     to core    ``PUNT_BUCKET[k]`` 25:16 at bits 10k + 9 to 10k
+cfg_punt_burst         48     to core    ``PUNT_BUCKET[k]`` 11:0 at bits 12k + 11 to 12k
+cfg_core_mtu           16     to core    ``CORE_MTU`` 15:0
+punt_read_address      8      to core    word k of the presented copy
+punt_pop               1      to core    strobe, frees the presented frame
+inject_write           1      to core    strobe, writes ``inject_data`` at ``inject_address``
+inject_address         10     to core    bit 9 slot, 8:0 word of the slot
+inject_data            32     to core    frame bytes in lane order
+inject_start           2      to core    strobe per slot, queues it on ``inject_port``
+inject_port            3      to core    egress port
+inject_length          11     to core    frame length in bytes, 60 to 2,000
+port_rst               8      to core    port soft reset of each port, a level
+punt_valid             1      to shell   a punted frame is presented
+punt_descriptor        27     to shell   26:24 context, 23:22 class, 21:12 copied bytes, 11:0 length
+punt_read_data         32     to shell   word ``punt_read_address`` in lane order, valid 8 cycles after
+                                         the address last changed and held while it holds
+punt_punted            8      to shell   strobe per context, a frame admitted to its ring
+punt_refused           8      to shell   strobe per context, a member frame refused
+inject_sent            2      to shell   strobe per slot, the last word handed to the TX MAC
+inject_aborted         2      to shell   strobe per slot, a queued frame dropped by its port's reset
+=====================  =====  =========  ==================================================================
+
+``punt_valid`` falls in the cycle after ``punt_pop`` and stays low for at
+least two cycles, so the shell never pairs a new sequence number with the
+frame just freed. Reason 15 on the event port is ``mtu_exceeded``.
+
+Punt ring word formats (36 bits, one block RAM of 512 words per context,
+words 0 to 255 the control part and 256 to 511 the exception part):
+
+=======  ======================================  ==============================
+Bits     Descriptor word                         Copy word
+=======  ======================================  ==============================
+35:24    0                                       35:32 0, then frame bytes
+23:22    class                                   lane order, as a ring word
+21:12    copied length in bytes
+11:0     frame length in bytes without FCS
+=======  ======================================  ==============================
+
+Each part is a FIFO of frames, each frame its descriptor followed by its
+copy words.
+
 Table formats
 -------------
 
@@ -356,33 +404,45 @@ Register map
 
 Registers are 32 bits at byte addresses. Reserved bits read as zero.
 
-==============  ==================  ======  ========  ==========================================
-Address         Name                Access  Reset     Contents
-==============  ==================  ======  ========  ==========================================
-0x000           ID                  RO      4D504C53  ASCII "MPLS"
-0x004           VARIANT             RO      0 or 1    0 GRE, 1 UDP
-0x008           CONTROL             RW      0         3:0 forwarding and group control, below
-0x00C           SOFT_RESET          WO      0         bit 0 core, 1 SRAM, 2 register domain, 15:8 port p
-0x010           STATUS              RO      \-        15:8 receive clock present, 16 SRAM crossing up, 17 core up, 18 table busy
-0x020           TUNNEL_SRC          RW      0         outer source IPv4 address
-0x024           LOCAL_IP            RW      0         address accepted as outer destination
-0x028           TUNNEL_TTL          RW      64        7:0 outer IPv4 TTL
-0x040 + 8p      PORT_MAC_HI         RW      0         15:0 MAC address bits 47:32 of port p
-0x044 + 8p      PORT_MAC_LO         RW      0         MAC address bits 31:0 of port p
-0x100           TBL_ADDR            RW      0         20:0 SRAM word address
-0x104 + 4k      TBL_WDATA_LO[k]     RW      0         bits 31:0 of staged word k, k = 0 to 3
-0x114           TBL_WDATA_HI        RW      0         4k+3:4k hold bits 35:32 of staged word k
-0x118           TBL_CMD             WO      \-        1:0 op (1 write, 2 read, 3 clear), 2 four words
-0x11C           TBL_STATUS          RO/W1C  0         0 busy, 1 done, 2 aborted
-0x120           TBL_CLEAR_COUNT     RW      0         20:0 words written by a clear
-0x130 + 4k      TBL_RDATA_LO[k]     RO      0         bits 31:0 of read word k
-0x140           TBL_RDATA_HI        RO      0         as TBL_WDATA_HI for read words
-0x180           MDIO_CMD            WO      \-        31 side (0 MPLS, 1 core), 28 read, 25:21 PHY, 20:16 register, 15:0 data
-0x184           MDIO_STATUS         RO      0         31 busy, 15:0 read data
-0x188           PHY_RESET           RW      0         bit 0 MPLS side, bit 1 core side, 1 holds the PHYs in reset
-0x400 + 32p+4k  PORT_COUNTER        RO      0         port p counter k, below
-0x600 + 64c+4k  CONTEXT_COUNTER     RO      0         context c counter k, below
-==============  ==================  ======  ========  ==========================================
+==============  ==================  ======  ==========  ==========================================
+Address         Name                Access  Reset       Contents
+==============  ==================  ======  ==========  ==========================================
+0x000           ID                  RO      4D504C53    ASCII "MPLS"
+0x004           VARIANT             RO      0 or 1      0 GRE, 1 UDP
+0x008           CONTROL             RW      0           3:0 forwarding and group control, below
+0x00C           SOFT_RESET          WO      0           bit 0 core, 1 SRAM, 2 register domain, 15:8 port p
+0x010           STATUS              RO      \-          15:8 receive clock present, 16 SRAM crossing up, 17 core up, 18 table busy
+0x020           TUNNEL_SRC          RW      0           outer source IPv4 address
+0x024           LOCAL_IP            RW      0           address accepted as outer destination
+0x028           TUNNEL_TTL          RW      64          7:0 outer IPv4 TTL
+0x030           PUNT_CONTROL        RW      0           3:0 punt class enables, 8 punt interrupt enable, below
+0x034           CORE_MTU            RW      0           15:0 largest outer IPv4 total length toward the core, 0 no check
+0x040 + 8p      PORT_MAC_HI         RW      0           15:0 MAC address bits 47:32 of port p
+0x044 + 8p      PORT_MAC_LO         RW      0           MAC address bits 31:0 of port p
+0x080 + 4k      PUNT_BUCKET[k]      RW      0x00080100  11:0 burst in words, 25:16 rate in words per 2^17 core cycles, class k
+0x100           TBL_ADDR            RW      0           20:0 SRAM word address
+0x104 + 4k      TBL_WDATA_LO[k]     RW      0           bits 31:0 of staged word k, k = 0 to 3
+0x114           TBL_WDATA_HI        RW      0           4k+3:4k hold bits 35:32 of staged word k
+0x118           TBL_CMD             WO      \-          1:0 op (1 write, 2 read, 3 clear), 2 four words
+0x11C           TBL_STATUS          RO/W1C  0           0 busy, 1 done, 2 aborted
+0x120           TBL_CLEAR_COUNT     RW      0           20:0 words written by a clear
+0x130 + 4k      TBL_RDATA_LO[k]     RO      0           bits 31:0 of read word k
+0x140           TBL_RDATA_HI        RO      0           as TBL_WDATA_HI for read words
+0x180           MDIO_CMD            WO      \-          31 side (0 MPLS, 1 core), 28 read, 25:21 PHY, 20:16 register, 15:0 data
+0x184           MDIO_STATUS         RO      0           31 busy, 15:0 read data
+0x188           PHY_RESET           RW      0           bit 0 MPLS side, bit 1 core side, 1 holds the PHYs in reset
+0x400 + 32p+4k  PORT_COUNTER        RO      0           port p counter k, below
+0x500 + 32c+4k  PUNT_COUNTER        RO      0           context c: k = 0 punted, 1 punt_refused, 2 punt_flushed
+0x600 + 64c+4k  CONTEXT_COUNTER     RO      0           context c counter k, below
+0x800           PUNT_STATUS         RO      0           31 frame waits, 26:24 context, 21:20 class, 15:0 sequence number
+0x804           PUNT_LENGTH         RO      0           25:16 copied length in bytes, 11:0 frame length in bytes
+0x808           PUNT_POP            WO      \-          15:0 sequence number of the frame to free
+0x80C           INJECT_CMD          WO      \-          0 slot, 6:4 egress port, 26:16 frame length in bytes
+0x810           INJECT_STATUS       RO      0           1:0 slot 0, 3:2 slot 1 (0 idle, 1 queued, 2 sent, 3 aborted)
+0x1000 + 4k     PUNT_DATA           RO      \-          bytes 4k to 4k + 3 of the punted copy, k = 0 to 255
+0x2000 + 4k     INJECT_DATA[0]      WO      \-          bytes 4k to 4k + 3 of the frame in slot 0, k = 0 to 499
+0x2800 + 4k     INJECT_DATA[1]      WO      \-          bytes 4k to 4k + 3 of the frame in slot 1, k = 0 to 499
+==============  ==================  ======  ==========  ==========================================
 
 ``CONTROL`` bits:
 
@@ -433,7 +493,18 @@ k      Name                 Counts
 12     rx_bad               frame ended with a bad status or was cut by a reset
 13     not_local            destination MAC is not the port's own address
 14     too_short            frame ended before its headers and first label entry
-15     reserved             never counted
+15     mtu_exceeded         encapsulating: outer IPv4 total length above ``CORE_MTU``, rolled back
+                            at the commit
+=====  ===================  =========================================================
+
+Punt counters, c = context, k:
+
+=====  ===================  =========================================================
+k      Name                 Counts
+=====  ===================  =========================================================
+0      punted               frames of an enabled class admitted to the punt ring
+1      punt_refused         frames of an enabled class refused (bucket or ring space)
+2      punt_flushed         admitted frames emptied from the ring by a core reset
 =====  ===================  =========================================================
 
 Counters are 32 bits and wrap. A read returns all 32 bits from one core_clk
@@ -463,6 +534,76 @@ burst from 0x100 to 0x114. Writes take effect after the last bit of their
 word. Register reads of core-domain registers cross to core_clk during the
 dummy byte. A write to ``TBL_CMD`` while ``busy`` is set is ignored and sets
 nothing.
+
+Punt and inject
+---------------
+
+The control processor sees the frames that the gateway cannot handle itself
+through the punt path, and sends its own frames through the inject path.
+Every punt register and window is in the core domain.
+
+``PUNT_CONTROL`` bits:
+
+=====  ==========================  ==============================================================
+Bit    Name                        When set
+=====  ==========================  ==============================================================
+0      arp                         ARP frames (ethertype 0x0806) to the broadcast address or the
+                                   port's own MAC are punted, both sides
+1      local                       core side: outer IPv4 to ``LOCAL_IP`` with a correct header
+                                   checksum that is not the tunnel (another protocol, or in the
+                                   UDP image UDP to a port other than 6635)
+2      ttl                         frames dropped ``ttl_expired``, both sides
+3      reserved                    frames dropped ``reserved_label``, both sides
+8      punt interrupt enable       ``host_irq_n`` is asserted while a punted frame waits
+31:9   reserved                    read as zero
+=====  ==========================  ==============================================================
+
+Class membership is decided only for a frame that ends with a good status,
+when the parser drops it, and the enable bits are sampled at that moment.
+A member frame of an enabled class counts ``punted`` or ``punt_refused``,
+never both, as well as its usual drop counter. Each context keeps at most
+the first 1,000 bytes of an arp or local frame (the control part of its
+ring) and the first 256 bytes of a ttl or reserved frame (the exception
+part). A frame is refused when its class's bucket holds fewer tokens than
+the words it needs, or its part has too little free space. It needs one
+word for its descriptor and one for each four copied bytes. Each context
+has a bucket per class that gains ``rate`` tokens every 2^17 core cycles
+(1.048576 ms) up to ``burst``. The rates of all contexts and classes, with
+the inject traffic, should stay below the roughly 300,000 words a second
+that a 10 MHz SPI port carries.
+
+To read punted frames the control processor:
+
+1. reads ``PUNT_STATUS`` and ``PUNT_LENGTH`` in one two-word burst from
+   0x800; bit 31 clear means no frame waits,
+2. reads the copy in one burst from 0x1000, ceil(copied length / 4) words,
+   first byte in bits 31:24 of the first word,
+3. writes the sequence number from ``PUNT_STATUS`` to ``PUNT_POP``.
+
+The frame stays presented, and every read returns it, until a pop with its
+sequence number. The next frame is then taken from the rings in
+round-robin order over the sixteen parts (eight contexts, control and
+exception), one whole frame at a time. A pop with any other number, or
+while no frame waits, does nothing. The sequence number steps at every
+matching pop and at the end of every core reset, so a pop held across a
+reset can never free a frame that the processor did not read.
+
+To send a frame the control processor writes it without FCS (60 to 2,000
+bytes, first byte in bits 31:24 of the first word) to ``INJECT_DATA`` of an
+idle, sent or aborted slot, then writes ``INJECT_CMD`` with the slot, the
+egress port and the length. The egress port sends it between two whole
+frames of its rings and its TX MAC adds preamble and FCS. It counts in the
+port's transmit counters. ``INJECT_STATUS`` shows the slot queued until the
+last word has gone to the TX MAC (sent). A command with a length outside 60
+to 2,000 or to a port in soft reset is aborted at once. A command or a data
+write to a queued slot is ignored. Sent and aborted hold until the slot's
+next command.
+
+Core-domain windows and registers behind them read zero and ignore writes
+while ``STATUS`` bit 17 is low, which covers the time from a core soft-reset
+request to the end of the core reset. ``INJECT_STATUS`` and the counters
+stay readable. Addresses 0x814 to 0xFFF, 0x1400 to 0x1FFF and 0x3000 and
+above read zero and ignore writes.
 
 Table update protocol
 ---------------------
@@ -593,6 +734,27 @@ soft reset and a transfer in flight               see the reset table of ``doc/s
 SPI transaction and a register soft reset         the transaction is ignored to its end; the next one works
 lookup response and an SRAM soft reset            response dropped by its epoch, its frame counted
                                                   ``lookup_aborted``
+``PUNT_POP`` across a core soft reset             the reset steps the sequence number, so the pop matches no
+                                                  frame and frees nothing; the frames in the rings at the reset
+                                                  are counted ``punt_flushed``
+``PUNT_DATA`` burst and a core soft reset         the words after the reset request read zero; the host sees
+                                                  bit 31 of ``PUNT_STATUS`` clear or a new sequence number
+read burst past the end of a window               the words past 0x13FC read zero; a write burst past slot 0's
+                                                  last word goes on into slot 1's window, past 0x2FFC it is
+                                                  ignored
+``INJECT_CMD`` to a port in soft reset            slot aborted at once, nothing queued
+``INJECT_CMD`` to a port without receive clock    sent; the transmit side runs on core_clk
+port soft reset with a slot queued on the port    slot aborted if its first word has not been read, otherwise
+                                                  the frame is sent whole and the slot shows sent
+two slots queued to one port                      slot 0 is sent first, each between two whole ring frames
+punt class enabled or disabled in mid-frame       the frame takes the enable of the moment the parser drops it
+``PUNT_BUCKET`` changed under traffic             the new rate applies from the next refill; a burst below the
+                                                  current level clips it at the next refill
+frame of a class with an empty bucket             refused and counted ``punt_refused``, dropped under its usual
+                                                  reason
+injected frame and forwarded frames on one port   the injected frame waits behind at most one frame of each of
+                                                  the four rings; the rings may drop more by policy
+                                                  (``ring_full``) while it takes wire time
 ================================================  =============================================================
 
 Clock crossings
@@ -620,6 +782,7 @@ lookup FIFOs, core_clk, sram_clk   gray pointers, 2 flops   both sides, core or 
 host FIFOs, reg_clk, sram_clk      gray pointers, 2 flops   both sides, register or SRAM  gray, held, reset
 register bus, reg_clk, core_clk    toggle handshake         both sides                    sync, held
 soft resets to each domain         toggle, 2 flops          \-                            sync
+punt interrupt, core_clk, reg_clk  2 flops in reg_clk       register bus                  sync
 spi_sck, spi_cs_n, spi_mosi        2 flops in reg_clk       \-                            asynchronous input
 mdio input                         2 flops in reg_clk       \-                            asynchronous input
 reset_n, PLL lock                  reset synchronizer       \-                            asynchronous input

@@ -457,6 +457,7 @@ k      Reason               From MPLS    From core    Decided
 12     rx_bad               yes          yes          frame end, rolled back if written
 13     not_local            yes          yes          before the first ring word
 14     too_short            no           yes          before the first ring word
+15     mtu_exceeded         yes          no           commit, rolled back
 =====  ===================  ===========  ===========  ===================================
 
 Context counter ``k`` of context ``c`` (2 x pipeline + 1 for the core port)
@@ -482,6 +483,75 @@ described under frame acceptance. These frames are counted nowhere:
 
 Frames committed but not yet sent at a core soft reset have been counted
 ``forwarded`` and are lost, so port counters 6 and 7 do not count them.
+
+Punt, inject and core MTU
+-------------------------
+
+A carrier network needs the control processor to see some frames that the
+gateway drops. The core neighbour resolves ``LOCAL_IP`` by ARP and the MPLS
+neighbours resolve each port's address, traceroute needs the TTL-expired
+frames, and MPLS OAM and BFD need frames to and from the control processor.
+Each context therefore copies frames of four classes into a punt ring that
+the host reads over SPI, and the host can send frames of its own through two
+inject slots. The classes and registers are in ``doc/interface.rst`` (Punt
+and inject). Every class enable is clear after reset, so a configuration
+written for release 1.3 behaves exactly as before.
+
+Punting
+~~~~~~~
+
+Every class is decided before a lookup. An ARP frame, a local frame, a
+frame with an expired TTL and a frame with a reserved top label are all
+dropped in the parser slot, and the parser copies the frame's words into its
+punt ring as they pass, from the first word. The copy goes into both parts
+of the ring at once, because the class is known only once the header is
+parsed, and each part takes at most its cap and never more than its free
+space. When the parser drops the frame, the copy in the part of its class is
+kept if the frame ended good, its class is enabled, and its bucket and part
+admit it. Every other copy is rolled back before the next frame starts.
+Forwarding never waits on the punt path, and the builder, the lookup queue,
+the credits and the latency bound do not change, because a punted frame is
+a frame that the parser drops as it did before.
+
+Take a minimum ARP request on MPLS port 2 with arp enabled and full buckets.
+It is 60 bytes, so it needs 16 words (one descriptor and 15 copy words) in
+the control part of context 4, and its bucket drops from 256 to 240 tokens.
+The frame still counts ``not_local`` and now also ``punted``. Under a flood
+of 2,000-byte TTL-expired tunnel frames on a core port, each copy is cut at
+256 bytes (65 words with its descriptor), so the exception part holds three
+of them at most and the default bucket admits about 8 words a millisecond
+after its burst. The flood is counted ``punted`` or ``punt_refused`` frame by
+frame, and the control part stays free for ARP and BFD.
+
+The rings are served round-robin over their sixteen parts, one whole frame at
+a time, by a server in the core that presents one frame to the register
+bus. With the SPI at 10 MHz one word takes 3.2 us, so a 60-byte frame takes
+about 70 us to read with its status and pop, and a full 1,000-byte copy
+about 820 us. The default buckets (8 words a millisecond each, 28 buckets in
+use) admit about 214,000 words a second in all, below the SPI's 300,000.
+
+Injecting
+~~~~~~~~~
+
+Each egress port takes an inject slot queued on it as a fifth source of its
+round-robin, between whole frames, so an injected frame waits behind at most
+one frame of each of the four rings. Its TX MAC pads it to 60 bytes and adds
+preamble and FCS, and it counts in the port's transmit counters. An injected
+frame takes wire time like any other, so under full forwarded load the port's
+rings drop more frames by policy, counted ``ring_full``.
+
+Core MTU
+~~~~~~~~
+
+``CORE_MTU`` limits the outer IPv4 total length of every encapsulated frame.
+The length is known only at the frame's end, when its words are already in
+the egress ring, so the frame is rolled back at the commit like a
+``ring_full`` frame and counted ``mtu_exceeded``. A frame of exactly
+``CORE_MTU`` is sent. With ``CORE_MTU`` at 1,500, for example, a 1,486-byte
+MPLS frame whose top label is swapped becomes a 1,500-byte outer IPv4 packet
+and is sent, and a 1,490-byte one is dropped. The frame is not punted, because its words have already gone to
+the ring, and the control processor reads the counter and lowers the MTU of
+its MPLS neighbours.
 
 Latency
 -------
@@ -975,6 +1045,45 @@ starts after the reset works.
      - Kept.
      - Received frames whose first byte arrives 5 us or more after the
        request, sent frames 25 us after it.
+
+The punt and inject paths follow the same rules. No window accepts a
+transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - Reset
+     - Punted frames and the sequence number
+     - Inject slots
+     - New counters and registers
+   * - RESET_N low or PLL lock lost
+     - Lost. The sequence number returns to 0.
+     - Both slots idle, their data lost.
+     - Counters cleared, ``PUNT_CONTROL`` and ``CORE_MTU`` zero,
+       ``PUNT_BUCKET`` to 0x00080100.
+   * - core soft reset
+     - Every ring is emptied and its admitted frames not yet popped are
+       counted ``punt_flushed``. The windows read zero from the request to
+       the end of the reset. The sequence number steps once at the end.
+     - Queued slots end aborted. A frame already being sent is finished by
+       its TX MAC before the reset is taken.
+     - Kept. Buckets start full after the reset.
+   * - SRAM soft reset
+     - Not affected.
+     - Not affected.
+     - Kept.
+   * - register soft reset
+     - Not affected. An SPI burst over the reset is ignored to its end, so a
+       pop in it is lost and the host reads the same frame again.
+     - Not affected. A command in an ignored transaction is not queued.
+     - Kept, and the punt interrupt's synchronizer restarts low.
+   * - port soft reset p
+     - The frame open in the context is dropped ``rx_bad`` and its copy
+       rolled back. Frames already in the ring are kept.
+     - A slot queued on port p whose first word has not been read ends
+       aborted. One already being sent is sent whole.
+     - Kept.
 
 After any reset of a receive crossing the MAC writes nothing until RX_DV has
 been low and a new frame starts, so the core never takes the tail of a frame
