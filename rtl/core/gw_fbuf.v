@@ -225,20 +225,30 @@ module gw_fbuf (
     wire [1:0]  next_slot = slot + 2'd1;
     reg  [8:0]  read_addr;
     reg  [2:0]  read_bank;
+    reg  [2:0]  late_bank;
+    reg  [7:0]  out_select;
 
     always @(posedge clk) begin
         read_addr <= read_ptr[next_slot][8:0];
         read_bank <= {next_slot, read_ptr[next_slot][9]};
+        late_bank <= read_bank;
+        out_select <= 8'd1 << late_bank;
     end
 
     reg  [2:0]  read_valid;
     reg  [1:0]  ring_select [0:2];
     wire [287:0] bank_q;
 
+    // Every bank reads at read_addr in every cycle, never at the word being
+    // written, and its word leaves through the block RAM's own output register
+    // two cycles after the address. We pick the bank in the fabric with a
+    // one-hot select as old as the word, rather than clear the banks not read
+    // with RSTB, because that reset may also clear the RAM's first stage,
+    // which by then holds the next slot's word.
     genvar b;
     generate
         for (b = 0; b < 8; b = b + 1) begin : bank
-            (* no_rw_check *)
+`ifdef SIM
             reg [35:0] memory [0:511];
             reg [35:0] word;
             reg [35:0] word_q;
@@ -247,28 +257,76 @@ module gw_fbuf (
                 if (bank_we[b])
                     memory[bank_waddr] <= bank_wdata;
 
-            // never the word being written, hence no_rw_check; the banks not
-            // read come out as zero so that their outputs can be ORed
-            always @(posedge clk)
-                if (read_bank != b)
-                    word <= 36'd0;
-                else
-                    word <= memory[read_addr];
-
-            // the block RAM output is slow, so it gets a register of its own
-            always @(posedge clk)
+            always @(posedge clk) begin
+                word <= memory[read_addr];
                 word_q <= word;
+            end
 
             assign bank_q[36*b +: 36] = word_q;
+`else
+            // pseudo dual-port, 512 words of 36 bits, written on A and read on B
+            wire [35:0] word_q;
+
+            DP16KD #(
+                .DATA_WIDTH_A(36),
+                .DATA_WIDTH_B(36),
+                .REGMODE_A("OUTREG"),
+                .REGMODE_B("OUTREG"),
+                .RESETMODE("SYNC"),
+                .ASYNC_RESET_RELEASE("SYNC"),
+                .CSDECODE_A("0b000"),
+                .CSDECODE_B("0b000"),
+                .WRITEMODE_A("NORMAL"),
+                .WRITEMODE_B("NORMAL"),
+                .GSR("DISABLED")
+            ) ram (
+                // write port, ADA3 to ADA0 are the byte enables
+                .CLKA(clk), .CEA(1'b1), .OCEA(1'b0), .WEA(1'b1), .RSTA(1'b0),
+                .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+                .ADA13(bank_waddr[8]), .ADA12(bank_waddr[7]), .ADA11(bank_waddr[6]), .ADA10(bank_waddr[5]), .ADA9(bank_waddr[4]),
+                .ADA8(bank_waddr[3]), .ADA7(bank_waddr[2]), .ADA6(bank_waddr[1]), .ADA5(bank_waddr[0]),
+                .ADA4(1'b0), .ADA3(bank_we[b]), .ADA2(bank_we[b]), .ADA1(bank_we[b]), .ADA0(bank_we[b]),
+                .DIA17(bank_wdata[17]), .DIA16(bank_wdata[16]), .DIA15(bank_wdata[15]), .DIA14(bank_wdata[14]), .DIA13(bank_wdata[13]), .DIA12(bank_wdata[12]),
+                .DIA11(bank_wdata[11]), .DIA10(bank_wdata[10]), .DIA9(bank_wdata[9]), .DIA8(bank_wdata[8]), .DIA7(bank_wdata[7]), .DIA6(bank_wdata[6]),
+                .DIA5(bank_wdata[5]), .DIA4(bank_wdata[4]), .DIA3(bank_wdata[3]), .DIA2(bank_wdata[2]), .DIA1(bank_wdata[1]), .DIA0(bank_wdata[0]),
+                .DIB17(bank_wdata[35]), .DIB16(bank_wdata[34]), .DIB15(bank_wdata[33]), .DIB14(bank_wdata[32]), .DIB13(bank_wdata[31]), .DIB12(bank_wdata[30]),
+                .DIB11(bank_wdata[29]), .DIB10(bank_wdata[28]), .DIB9(bank_wdata[27]), .DIB8(bank_wdata[26]), .DIB7(bank_wdata[25]), .DIB6(bank_wdata[24]),
+                .DIB5(bank_wdata[23]), .DIB4(bank_wdata[22]), .DIB3(bank_wdata[21]), .DIB2(bank_wdata[20]), .DIB1(bank_wdata[19]), .DIB0(bank_wdata[18]),
+
+                // read port, low half on DOA and high half on DOB
+                .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
+                .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+                .ADB13(read_addr[8]), .ADB12(read_addr[7]), .ADB11(read_addr[6]), .ADB10(read_addr[5]), .ADB9(read_addr[4]),
+                .ADB8(read_addr[3]), .ADB7(read_addr[2]), .ADB6(read_addr[1]), .ADB5(read_addr[0]),
+                .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+                .DOA17(word_q[17]), .DOA16(word_q[16]), .DOA15(word_q[15]), .DOA14(word_q[14]), .DOA13(word_q[13]), .DOA12(word_q[12]),
+                .DOA11(word_q[11]), .DOA10(word_q[10]), .DOA9(word_q[9]), .DOA8(word_q[8]), .DOA7(word_q[7]), .DOA6(word_q[6]),
+                .DOA5(word_q[5]), .DOA4(word_q[4]), .DOA3(word_q[3]), .DOA2(word_q[2]), .DOA1(word_q[1]), .DOA0(word_q[0]),
+                .DOB17(word_q[35]), .DOB16(word_q[34]), .DOB15(word_q[33]), .DOB14(word_q[32]), .DOB13(word_q[31]), .DOB12(word_q[30]),
+                .DOB11(word_q[29]), .DOB10(word_q[28]), .DOB9(word_q[27]), .DOB8(word_q[26]), .DOB7(word_q[25]), .DOB6(word_q[24]),
+                .DOB5(word_q[23]), .DOB4(word_q[22]), .DOB3(word_q[21]), .DOB2(word_q[20]), .DOB1(word_q[19]), .DOB0(word_q[18])
+            );
+
+            assign bank_q[36*b +: 36] = word_q;
+`endif
         end
     endgenerate
+
+    // bank pick
+    reg  [35:0] picked;
+    integer     k;
+
+    always @* begin
+        picked = 36'd0;
+        for (k = 0; k < 8; k = k + 1)
+            picked = picked | (bank_q[36*k +: 36] & {36{out_select[k]}});
+    end
 
     always @(posedge clk) begin
         ring_select[0] <= read_ring;
         ring_select[1] <= ring_select[0];
         ring_select[2] <= ring_select[1];
-        rd_data <= bank_q[0 +: 36] | bank_q[36 +: 36] | bank_q[72 +: 36] | bank_q[108 +: 36] |
-                   bank_q[144 +: 36] | bank_q[180 +: 36] | bank_q[216 +: 36] | bank_q[252 +: 36];
+        rd_data <= picked;
     end
 
     always @(posedge clk) begin
