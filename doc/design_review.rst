@@ -725,21 +725,31 @@ counters and the timing report. These are the faults found and their fixes.
        testbench reaches 29 and 20 cycles against the proven 63 and 62,
        and the frame behind a looked-up runt stays 8 ns over 1.9 us.
      - Moderate
-     - The pipelines' own guarantees at the arbiter are stated in
-       ``doc/spec.rst`` with their reasons in the RTL, added to the harness
-       as assumptions and asserted where they are produced, and W is
-       proven again per read kind. The wider proof stays as a cross-check.
-     - ``make formal`` (both environments), the lookup watch in every lag
-       and top-level run, ``make unit-watch-selftest``.
+     - Of the three facts only the first holds. A frame parsed from a
+       backlog is requested as soon as its label stage and a credit allow,
+       so two label reads of a context can come 360 ns apart, and another
+       pipeline can win a next-hop read in three of the four rounds of a
+       label read's wait. The stage order (a context's next-hop read is
+       written only while its label answer is held, and its next label read
+       only after that) is an assumption of the harness, backed by the
+       invariant group ``pipe`` and asserted by the lookup watch (rule A7).
+       The proof gives 54 SRAM cycles for a label read and 39 for a
+       next-hop read, and the wider proof of 63 and 62 stays as a
+       cross-check. The latency falls to 1.501 us, 1.695 us behind a
+       looked-up runt.
+     - ``make formal`` (both environments, each figure one lower rejected,
+       both witnesses), the lookup watch in every lag and top-level run,
+       ``make unit-watch-selftest``. The long lag runs still reach only 29
+       and 20 cycles (known issues).
    * - V2
      - The harness runs both sides of every crossing on sram_clk, so the
        response FIFO's free count reaches the arbiter earlier than through
        the real crossing.
      - Moderate
-     - See ``doc/spec.rst`` (Read environment of the proof): the proof
-       shows that response space never holds back a grant while the
-       pipelines keep within their reads in flight, and the lookup watch
-       asserts the same.
+     - Task ``space`` proves that a visible queue head always fits in the
+       registered free count with three words to spare (four is rejected),
+       and the real crossing leaves at most one more popped word unseen.
+       The lookup watch asserts the rule on the two-clock RTL (rule A8).
      - ``make formal``, the lookup watch, ``make unit-watch-selftest``.
    * - V3
      - A frame that starts while the status entry before it waits is

@@ -577,7 +577,7 @@ label stage without contention                       0.16 us        20 core cycl
                                                                     hand-over 1
 next-hop stage without contention                    0.18 us        23 core cycles: offer 1, next-hop read 16,
                                                                     last word, capture and done 6
-SRAM arbiter, both reads at their worst wait         0.85 us        62 SRAM cycles for the label read and 61 for
+SRAM arbiter, both reads at their worst wait         0.64 us        53 SRAM cycles for the label read and 38 for
                                                                     the next-hop read beyond the one of an idle
                                                                     arbiter, and the shared request port
 result to the output side                            0.02 us        move to the output slot and load, 2 cycles
@@ -585,13 +585,13 @@ ring writes and commit                               0.45 us        10 header wo
                                                                     3 back-fills, commit: 28 steps
 commit to first preamble byte                        0.14 us        egress slot, ring read, two words in the TX
                                                                     FIFO, sequencer and ODDR: 18 cycles
-**total**                                            **1.71 us**    against 2 us, and the 1.9 us design target
+**total**                                            **1.50 us**    against 2 us, and the 1.9 us design target
 ===================================================  =============  ===============================================
 
 Without contention the same frame takes about 0.85 us. The worst frame toward
 the MPLS side is a minimum core frame whose four-entry stack ends in its last
 word, so its lookup starts 0.12 us after its end, and its ring writes take
-0.16 us, so it stays 0.08 us under the frame above (1.64 us).
+0.16 us, so it stays 0.08 us under the frame above (1.42 us).
 
 Two lookups in flight
 ~~~~~~~~~~~~~~~~~~~~~
@@ -642,50 +642,81 @@ after its grant, or after the host has waited 511 SRAM cycles. The bound
 below counts one host burst in every read's wait, so it holds whether or not
 the 511-cycle limit fires, and it needs no credits.
 
+The order of the two stages shows at the arbiter. The label stage hands a
+lookup over and offers its next-hop read in the same cycle, and the context
+takes its next request no earlier than that cycle, so its next label read is
+offered at least two cycles later and loses the request port to the
+next-hop read while that waits. A context's reads therefore reach its
+pipeline's request queue in the order label, next hop, label, next hop, with
+one rule at every write (A7 below):
+
+* a next-hop read is written only while the context's label answer is held
+  in its label stage, because only the hand-over writes it (``move`` in
+  ``gw_lookup``),
+* a label read is written only while no answer is held, because the stage
+  takes a request only when it is idle or handing over, and the pending
+  next-hop read goes first at the port.
+
+So a context's own label read is never queued ahead of its own next-hop
+read, and between two next-hop reads of one context its queue grants that
+context's label read. Release 1.3 also named two timing facts: that a
+context's second label read comes at least 368 ns after its first, and that
+no other pipeline wins a next-hop read in more than two rounds of one wait.
+Neither holds in general, and the bound below uses neither. A frame parsed
+from a backlog in the receive FIFO is requested as soon as the label stage
+and a credit allow, so two label reads of a context can come closer than
+368 ns (the lag testbench has seen 360 ns). The rounds follow from the stage
+order instead, and an other pipeline can win a next-hop read in three of
+the four rounds of a label read's wait (below).
+
 Bound for any run of lookups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A read's wait runs from the cycle in which it would be eligible in an empty
 queue (five SRAM cycles after its request write) to its grant, so an idle
-arbiter gives a wait of one cycle. A read waits longest when its own
-pipeline's queue holds three reads ahead of it: the sibling context's label
-and next-hop reads and the other stage of its own context. From the first of
-those on, its queue always holds an eligible read, so it is a candidate in
-every cycle except the two after each of its own grants, the host can only
-go first once its limit has fired, and least-recently-granted order lets
-each other queue win at most once between two grants of ours. Counted from
+arbiter gives a wait of one cycle. A label read waits longest when its
+pipeline's queue holds three reads ahead of it: its own context's next-hop
+read and the sibling context's label and next-hop reads. A next-hop read can
+have only the sibling's two ahead, because its own label read was answered
+before it was written and its next one is queued behind it. From the first
+read ahead on, the queue always holds an eligible read, so it is a candidate
+in every cycle except the two after each of its own grants, the host can
+only go first once its limit has fired, and least-recently-granted order
+lets each other queue win at most once between two grants of ours. The
+other queues therefore win in as many rounds as our queue has grants, four
+for a label read and three for a next-hop read.
+
+An other queue's context needs a label grant between two of its next-hop
+grants, and a queue has two contexts, so r grants of one queue hold at most
+min(r, 2) + (r - min(r, 2)) / 2 next-hop reads (rounded down). In four
+rounds that is three next-hop reads of 4 cycles and one label read of 1
+cycle, 13 cycles. In three rounds it is two and one, 9 cycles. Counted from
 one grant to the next, the wait is at most
 
-* 4 SRAM cycles of one host write. A write takes 7 cycles (lead cycle, four
-  words and the turnaround), but it is granted only while no lookup read is
-  eligible, so at the latest as the first of the three reads ahead becomes
-  eligible. Those were written at least one cycle apart and before ours, so
-  that is three cycles before our read would be eligible in an empty queue,
-* 12 cycles for one next-hop read of each other pipeline before our queue's
-  first grant,
+* one host write, which takes 7 cycles (lead cycle, four words and the
+  turnaround) but is granted only while no lookup read is eligible, so at
+  the latest as the first read ahead becomes eligible. The reads ahead were
+  written at least one cycle apart and before ours, so 4 cycles of the
+  write fall inside a label read's wait and 5 inside a next-hop read's,
 * 3 cycles for a label read ahead of ours in our queue, its word and the
-  two masked picks after it, or 4 cycles for a next-hop read ahead, each
-  followed by 12 cycles for one more next-hop read of each other pipeline.
+  two masked picks after it, or 4 cycles for a next-hop read ahead,
+* 13 or 9 cycles for each other pipeline.
 
-A label read has a label read and two next-hop reads ahead of it, so it waits
-at most 4 + 12 + (3 + 12) + 2 x (4 + 12) = 63 cycles, 62 (413 ns) more than
-on an idle arbiter. A next-hop read has two label reads and one next-hop read
-ahead, so it waits at most 4 + 12 + 2 x (3 + 12) + (4 + 12) = 62 cycles, 61
-(407 ns) more than idle. A write let through by the host's 511-cycle limit
-costs its full 7 cycles inside the wait, but the arbiter must then have been
-busy with lookup reads for 511 cycles, which leaves one fewer other queue
-ahead of ours at the start; the proof covers that case as well, and its
-longest waits found are 61 and 59 cycles. The read-wait proof below shows
-both figures on the RTL, a simulation of the proof's harness reaches both,
-and ``scripts/lag_bound.py`` takes them from the same terms. This holds
-whatever the other contexts carry and however far behind they are, because
-the order, not their load, sets it.
+A label read waits at most 4 + (4 + 3 + 4) + 3 x 13 = 54 cycles, 53 (353 ns)
+more than on an idle arbiter. A next-hop read waits at most 5 + (3 + 4) +
+3 x 9 = 39 cycles, 38 (253 ns) more than idle. The read-wait proof below
+shows both figures on the RTL, a simulation of the proof's harness reaches
+both, and ``scripts/lag_bound.py`` takes them from the same terms. This
+holds whatever the other contexts carry and however far behind they are,
+because the order, not their load, sets it. Without the stage order, in
+release 1.3's environment, the figures are 63 and 62 cycles, with a
+next-hop read of every other queue in every round.
 
 The worst times of the two stages follow. A label stage takes at most 20 core
 cycles, 3 cycles of the shared request port (both next-hop reads and the other
-context's label read ahead) and 62 SRAM cycles, 160 + 24 + 413 = 597 ns. A
-next-hop stage takes at most 23 core cycles, 1 cycle of the port and 61 SRAM
-cycles, 184 + 8 + 407 = 599 ns. One lookup therefore takes at most 1,196 ns
+context's label read ahead) and 53 SRAM cycles, 160 + 24 + 353 = 537 ns. A
+next-hop stage takes at most 23 core cycles, 1 cycle of the port and 38 SRAM
+cycles, 184 + 8 + 253 = 445 ns. One lookup therefore takes at most 983 ns
 from its request to its done.
 
 Each stage, the credit period and the output side are shorter than a frame
@@ -693,23 +724,23 @@ time (671.9 ns with both clocks off by 100 ppm). Let frame n end at e(n), be
 requested at t(n) and done at D(n). Frames end at least a frame time apart,
 and the request of a looked-up frame comes at least 0.09 us before its end
 when nothing holds it back. Otherwise it waits for the label stage, which the
-previous lookup leaves at most 597 + 8 ns after its own request or one cycle
+previous lookup leaves at most 537 + 8 ns after its own request or one cycle
 after the done before it, or for a credit, which comes at most 656 ns after
-the previous request. Its done comes at most 1,196 ns after its request, or
-599 + 8 ns after the previous done. By induction over n, with
-D(n) - e(n) <= 1,106 ns and t(n) - e(n) <= -90 ns for every earlier frame:
+the previous request. Its done comes at most 983 ns after its request, or
+445 + 8 ns after the previous done. By induction over n, with
+D(n) - e(n) <= 893 ns and t(n) - e(n) <= -90 ns for every earlier frame:
 
-* the previous request plus 605 ns, or plus 656 ns for a credit, is at most
+* the previous request plus 545 ns, or plus 656 ns for a credit, is at most
   -90 + 656 - 671.9 < -90 ns from e(n),
-* the done two frames back plus 16 ns is at most 1,106 + 16 - 2 x 671.9 < -90
+* the done two frames back plus 16 ns is at most 893 + 16 - 2 x 671.9 < -90
   ns from e(n),
-* so t(n) - e(n) <= -90 ns, and D(n) - e(n) is at most -90 + 1,196 = 1,106 ns
-  or 1,106 + 607 - 671.9 < 1,106 ns.
+* so t(n) - e(n) <= -90 ns, and D(n) - e(n) is at most -90 + 983 = 893 ns
+  or 893 + 453 - 671.9 < 893 ns.
 
-The lag from the end of a frame to its done is therefore at most 1,106 ns for
-any run of lookups, and the worst latency is 1,106 + 608 = 1,714 ns. Toward
+The lag from the end of a frame to its done is therefore at most 893 ns for
+any run of lookups, and the worst latency is 893 + 608 = 1,501 ns. Toward
 the MPLS side the request comes up to 0.12 us after the end, so the lag is up
-to 1,316 ns, but the shorter ring writes keep the latency at 1,636 ns. The
+to 1,103 ns, but the shorter ring writes keep the latency at 1,423 ns. The
 smallest margin in the induction is the credit period, 15.8 ns under a frame
 time. A frame that waits for the output side is never later relative to its
 end than the frame before it less 14 steps, so that wait adds nothing.
@@ -733,56 +764,89 @@ held low) and the four lookup request and response FIFOs and the host
 command and reply FIFOs (``gw_async_fifo``) at their real widths and depths,
 all on one clock (``formal/read_wait.sv``). Both sides of each FIFO run on the
 SRAM clock there, so the request queues take at most one entry a cycle, as
-the crossing delivers them. The environment is wider than the pipelines:
+the crossing delivers them. The environment is wider than the pipelines in
+everything but the stage order:
 
 * at most one read in flight for each pipeline, context and stage, from its
   request write to the pop of its last response word, one word for a label
   read and four for a next-hop read,
+* a context's next-hop read written only while its label answer is held,
+  from the pop of the label word to that write or to a lookup that ends
+  without one (an input of the harness), and its label read only while no
+  answer is held,
 * every response word popped within 3 cycles of showing (the lookup unit
   pops it in the cycle it shows),
 * at most one host command from its write to its reply, written only when
   the command FIFO has room, with any operation, address and clear count,
-* no credits, any read order and any timing of requests, pops and host
-  commands.
+* no credits and any timing of requests, pops and host commands.
 
 The lookup watch (``tb/tb_lookup_watch.sv``) asserts each of these where the
 RTL produces it, in the lag testbench and in every top-level case. The proof
-runs k-induction of depth one in four steps, each assuming only what the
+runs k-induction of depth one in five steps, each assuming only what the
 steps before it proved: invariants of the FIFO pointers, the controller, the
 least-recently-granted order and the host command (with the properties that
 every cycle with a candidate has a winner and that the host is granted
 within 4 cycles of its 511-cycle limit), then the request queue contents,
-then the response words in flight, and last a rank of the tracked read. The
-rank adds up the terms of the list above from the state (the burst on the
-bus, the reads still ahead in the read's own queue, one next-hop read of
-each other queue per round that can still win before ours, the host burst
-while its limit can still fire before the read's deadline, and the masked
-picks after a label grant of our queue). Once the first read in front of
-ours is eligible, the read's age plus its rank never grows, and before that
-a burst can only start while none of the queue's reads is eligible, which
-their write order limits. The proof bounds age plus rank, so the read is
-granted within the figure, and the same proof with either figure one lower
-fails its induction step.
+then the response words in flight, then the stage order (a held answer
+leaves its label slot free and no next-hop read of its context queued, and
+a context's label read is queued behind its own next-hop read), and last a
+rank of the tracked read. The rank adds up the terms of the list above from
+the state (the burst on the bus, the reads still ahead in the read's own
+queue, the cycles each other queue can still win before ours, the host
+burst while its limit can still fire before the read's deadline, and the
+masked picks after a label grant of our queue). An other queue's cycles
+come from its grants left and its free contexts, those whose next next-hop
+grant needs no label grant first (a next-hop read queued, a label answer
+held, or a label read granted and not yet answered). Once the first read in
+front of ours is eligible, the read's age plus its rank never grows, and
+before that a burst can only start while none of the queue's reads is
+eligible, which their write order limits. The proof bounds age plus rank, so
+the read is granted within the figure, and the same proof with either figure
+one lower fails its induction step.
 
 A directed simulation of the same harness (``formal/witness/``), with every
-invariant and the rank checked in each cycle, reaches both figures: a label
-read waits 63 cycles and a next-hop read 62, each behind a host write
-granted three cycles before the wait, three reads ahead in its own queue
-and a next-hop read of every other queue in each round. Their grant orders
-are in ``formal/traces/``. So the figures are the worst waits of the
-harness's environment, not only bounds on them.
+assumption, invariant and the rank checked in each cycle, reaches both
+figures: a label read waits 54 cycles and a next-hop read 39, each behind a
+host write granted just before the wait. In the label read's wait each
+other queue wins a next-hop read, a label read and two more next-hop reads,
+and in the next-hop read's wait two next-hop reads and a label read. Their
+grant orders are in ``formal/traces/``. So the figures are the worst waits
+of the harness's environment, not only bounds on them.
 
-The proof leaves out the SRAM soft reset, which the abort tests cover, the
-clock crossings themselves, whose two clocks it merges, and the core clock
-side of the pipelines. Whether frames through the four pipelines can line
-up the witness's reads is a question for the lag testbench (below). A cover
-from reset with every invariant and the rank asserted reaches a wait of 16
-cycles for each kind within 40 cycles (task ``reach``), and
-``runs/2026-12-22_read_wait_proof.md`` records the runs.
+The same proof without the stage order, release 1.3's environment, still
+runs as a cross-check (tasks ``rank``, ``reach`` and the witness with
+``--wide``): 63 and 62 cycles, each one lower rejected, both reached. A
+cover from reset with every invariant and the rank asserted reaches a wait
+of 16 cycles for each kind within 40 cycles there (task ``reach``). With the
+stage order such a cover needs a label round trip before each next-hop read
+and did not finish within 40 steps in 16 minutes, so it is not run.
+
+The response queues are shown never to hold back a grant. While the
+pipelines keep within their reads in flight, a visible queue head always
+fits in the free count that the arbiter registered, with three words to
+spare (task ``space``, four rejected). In the harness the free count trails
+the pops by the same three SRAM cycles of synchronizer and register as on
+the chip, but the core pops on its own clock there, so up to one more word
+can be popped and not yet seen, which the spare words cover. The watch also
+asserts the rule on the two-clock RTL in every run (A8 below). The request
+side needs no such argument, because the arbiter's wait counts from the
+cycle a read is visible to it.
+
+The proof leaves out the SRAM soft reset, the register soft reset, the core
+soft reset and a fall of a crossing, because the harness starts only from
+the joint reset. Each of them flushes the affected crossing FIFOs on both
+sides, so no read written before it is granted after it, and the lookups
+then in flight end ``lookup_aborted`` without a next-hop read. The watch
+keeps asserting the stage order and the response space through them, and
+the abort tests cover the SRAM soft reset. The proof also leaves out the
+core clock side of the pipelines. Whether frames through the four pipelines
+can line up the witness's reads is a question for the lag testbench (below).
+``runs/2026-12-22_read_wait_proof.md`` and
+``runs/2026-12-22_read_wait_pipelines.md`` record the runs.
 
 The buffers hold what the bound lets accumulate. While the lookup queue is
 full the parser slot holds one parsed frame and the next frame waits in the
-receive FIFO. Each lookup ends within 1.20 us of its request, so that frame's
+receive FIFO. Each lookup ends within 0.98 us of its request, so that frame's
 words wait at most 0.6 us (19 of the receive FIFO's 32 entries). The delay
 FIFO holds the words of at most five frames, about 80 of its 500 words at
 minimum frames, and a frame of 2,000 bytes is requested long before its end.
@@ -794,12 +858,12 @@ the credit that a runt took. The runt is handed over at most 0.12 us after
 its end, or its bad end would have been seen, the next credit comes at most
 656 ns later, and the good frame ends at least a frame time after the runt,
 so its request can come 0.10 us after its end instead of 0.09 us before. Such
-a frame can leave up to 1.91 us after its end, within the 2 us limit but over
-the 1.9 us design target. The credits behind it keep their grid, so each
-later frame of a busy port comes only 15.8 ns closer to its usual time (the
-gap between a frame time and a credit period), and about a dozen frames can
-leave later than the 1.71 us of other frames, each earlier than the one
-before.
+a frame can leave up to 1.70 us after its end (1,695 ns), within the 2 us
+limit and the 1.9 us design target. The credits behind it keep their grid,
+so each later frame of a busy port comes only 15.8 ns closer to its usual
+time (the gap between a frame time and a credit period), and about a dozen
+frames can leave later than the 1.50 us of other frames, each earlier than
+the one before.
 
 Testing the bound
 ~~~~~~~~~~~~~~~~~
@@ -819,13 +883,13 @@ target's port, and the target's requests on the credit grid. A fourth,
 a one-entry frame in pairs, so that two lookups of the target context queue
 together, and every other context aiming its next-hop reads at the target's
 label reads. Its long runs also fail unless a target read waits the proven
-figure. No run has come closer than 29 cycles for a next-hop read (47% of
-62) and 19 for a label read (``runs/2026-12-22_release_1_3.md``). The
-pipelines cannot line up the witness: a context's own label read is never
-queued ahead of its own next-hop read, because the next-hop read is offered
-in the cycle the lookup moves and wins the shared port, the second label
-read of a context comes at least 368 ns after the first, and no other
-pipeline wins a next-hop read in more than two rounds of one wait. The
+figure. No run has come closer than 29 cycles for a next-hop read (74% of
+39) and 20 for a label read (37% of 54), so the long runs of both patterns
+fail that check (``runs/2026-12-22_read_wait_pipelines.md``). The witness
+needs three reads ahead of a label read in its own queue and every other
+pipeline winning in each of four rounds, each with a next-hop read ready
+within one round of its label grant, and the frames of the lag testbench
+have not lined that up. The
 top-level
 cases ``ci_contention``, ``long_contention`` and ``ci_runts`` measure the
 latency of every idle-egress frame.
@@ -919,6 +983,13 @@ A3 entries visible    the synchronized write pointer of a request queue moves by
 A5 host commands      the host port takes a command only after the reply of the one
                       before was popped
 A6 response pops      every response word is popped in the core cycle it shows
+A7 stage order        a context writes a next-hop read only while its label answer is
+                      held (popped, with no next-hop read written since and the lookup
+                      still in its label stage or handed over for that read), and a
+                      label read only while none is
+A8 response space     the arbiter's registered free count of a response queue holds
+                      every word in flight and the visible head, while the crossing is
+                      up
 Credit bucket         a context starts a lookup only with a credit, one held at most
 Credit period         two credits of a context are at least 41 steps (82 core cycles)
                       apart

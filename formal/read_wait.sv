@@ -19,6 +19,9 @@ module read_wait (
     input          track_now,
     input  [1:0]   track_queue,
 
+    // a lookup of each pipeline and context that ends in its label stage
+    input  [7:0]   skip,
+
     input  [35:0]  io_rdata
 );
     localparam POP_DELAY = 3;
@@ -152,6 +155,7 @@ module read_wait (
     wire [1:0] head_slot [0:3];
     wire [1:0] pop_slot [0:3];
     wire [3:0] busy [0:3];
+    wire [1:0] held [0:3];
 
     generate
         for (i = 0; i < 4; i = i + 1) begin : slots
@@ -200,6 +204,35 @@ module read_wait (
                 if (rsp_valid[i] && hold_count[i] == POP_DELAY)
                     line_199: assume (pop_now[i]);
             end
+
+`ifdef PIPELINES
+            // Stage order of each context. A label answer is held in the label
+            // stage until the lookup moves on, and only the move writes the
+            // next-hop read, so a next-hop read is written only while a label
+            // answer is held, and a label read only while none is.
+            genvar x;
+            for (x = 0; x < 2; x = x + 1) begin : stage_order
+                reg  answer;
+                wire label_last = rsp_pop[i] && pop_slot[i] == 2 * x && words[i][2 * x] == 3'd1;
+                assign held[i][x] = answer;
+
+                always @(posedge clk)
+                    if (start)
+                        answer <= 1'b0;
+                    else if (write[i] && write_context[i] == x && write_kind[i])
+                        answer <= 1'b0;
+                    else if (skip[2 * i + x])
+                        answer <= 1'b0;
+                    else if (label_last)
+                        answer <= 1'b1;
+
+                always @(*)
+                    if (write[i] && write_context[i] == x)
+                        line_order: assume (write_kind[i] == answer);
+            end
+`else
+            assign held[i] = 2'b00;
+`endif
         end
     endgenerate
 
@@ -318,6 +351,10 @@ module read_wait (
     // it assumed: the pointer, controller, order and host group on its own,
     // then the request queue contents, then the response words in flight.
 `ifdef ASSUME_INVARIANTS
+    `define INVARIANT assume
+    `define INVARIANT_QUEUE assume
+    `define INVARIANT_WORDS assume
+`elsif PIPE_GROUP
     `define INVARIANT assume
     `define INVARIANT_QUEUE assume
     `define INVARIANT_WORDS assume
@@ -808,6 +845,69 @@ module read_wait (
     wire passed_sync = tracked_sync - tracked_ptr - 5'd1 < 5'd16;
     wire loaded      = tracked_rd_ptr - tracked_ptr - 5'd1 < 5'd16;
 
+`ifdef PIPELINES
+`ifdef PIPE_GROUP
+    `define INVARIANT_PIPE assert
+`else
+    `define INVARIANT_PIPE assume
+`endif
+    // A held label answer leaves its label slot free and no next-hop read of
+    // its context queued, and a context's label read is queued behind its own
+    // next-hop read.
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : order_check
+            wire [4:0] rd_ptr = lookup[i].request.rd_ptr;
+            wire [4:0] used   = lookup[i].request.wr_ptr - rd_ptr;
+
+            genvar x, k;
+            for (x = 0; x < 2; x = x + 1) begin : stage
+                wire [15:0] label_match, hop_match;
+                wire [3:0]  label_place [0:16];
+                wire [3:0]  hop_place [0:16];
+                assign label_place[0] = 4'd0;
+                assign hop_place[0] = 4'd0;
+                for (k = 0; k < 16; k = k + 1) begin : entry
+                    wire [3:0] offset = k[3:0] - rd_ptr[3:0];
+                    wire [1:0] slot = lookup[i].request.storage[k][22:21];
+                    assign label_match[k] = {1'b0, offset} < used && slot == 2 * x;
+                    assign hop_match[k]   = {1'b0, offset} < used && slot == 2 * x + 1;
+                    assign label_place[k + 1] = label_place[k] | (label_match[k] ? offset : 4'd0);
+                    assign hop_place[k + 1] = hop_place[k] | (hop_match[k] ? offset : 4'd0);
+                end
+                wire label_stored = label_match != 16'd0;
+                wire hop_stored = hop_match != 16'd0;
+
+                always @(*)
+                    if (!start) begin
+                        if (held[i][x])
+                            line_held: `INVARIANT_PIPE (!queued[i][2 * x] && words[i][2 * x] == 3'd0);
+                        if (held[i][x] || words[i][2 * x] != 3'd0)
+                            line_hop_after: `INVARIANT_PIPE (!queued[i][2 * x + 1]);
+                        if (label_stored && hop_stored)
+                            line_label_behind: `INVARIANT_PIPE (label_place[16] > hop_place[16]);
+                        if (req_valid[i] && head_slot[i] == 2 * x)
+                            line_label_head: `INVARIANT_PIPE (!hop_stored);
+                        if (!was_up)
+                            line_held_idle: `INVARIANT_PIPE (!held[i][x]);
+                    end
+            end
+        end
+    endgenerate
+`endif
+
+`ifdef SPACE
+    // The response space never holds back a grant: a visible queue head fits
+    // in the free count the arbiter registered, with SPACE words to spare.
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : space_check
+            wire [5:0] need = (req_data[25*i+21] ? 6'd4 : 6'd1) + `SPACE;
+            always @(*)
+                if (was_up && req_valid[i])
+                    line_space: assert ({1'b0, arbiter.credit[i].inflight} + need <= {1'b0, arbiter.free[5*i +: 5]});
+        end
+    endgenerate
+`endif
+
 `ifndef FIRST_GROUP
     always @(*)
         if (!start && pending) begin
@@ -869,14 +969,53 @@ module read_wait (
     wire [7:0] own_work = (ahead_now[0] ? 8'd3 : 8'd0) + (ahead_now[1] ? 8'd4 : 8'd0)
                         + (ahead_now[2] ? 8'd3 : 8'd0) + (ahead_now[3] ? 8'd4 : 8'd0);
 
+`ifdef PIPELINES
+    // With the stage order, a context's next-hop reads are granted one after
+    // the other only with a label grant of the same queue between them. A
+    // context is free while one next-hop grant can still come without such a
+    // label grant: its next-hop read queued, its label answer held, or its
+    // label read granted and not yet answered. r grants of a queue with f
+    // free contexts hold at most min(r, f) + (r - min(r, f)) / 2 next-hop
+    // reads of 4 cycles, and label reads of one cycle for the rest.
+    function [7:0] other_cost(input [2:0] r, input [1:0] f);
+        reg [2:0] at_once, hops;
+        begin
+            at_once = r < {1'b0, f} ? r : {1'b0, f};
+            hops = at_once + ((r - at_once) >> 1);
+            other_cost = 8'd3 * {5'd0, hops} + {5'd0, r};
+        end
+    endfunction
+
+    function [1:0] free_contexts(input [1:0] queue);
+        reg [3:0] granted_now;
+        reg [1:0] count;
+        integer   x;
+        begin
+            granted_now = arbiter.grant[queue] ? 4'd1 << head_slot[queue] : 4'd0;
+            count = 2'd0;
+            for (x = 0; x < 2; x = x + 1)
+                if ((queued[queue][2 * x + 1] && !granted_now[2 * x + 1]) || held[queue][x]
+                    || words[queue][2 * x] != 3'd0 || granted_now[2 * x])
+                    count = count + 2'd1;
+            free_contexts = count;
+        end
+    endfunction
+`endif
+
     reg [7:0] other_work;
     integer   other;
     always @(*) begin
         other_work = 8'd0;
         for (other = 0; other < 4; other = other + 1)
             if (other != q)
+`ifdef PIPELINES
+                other_work = other_work + other_cost(rounds
+                           + (arbiter.grant[q] ? 3'd1 : {2'd0, first_of(other, q) && !arbiter.grant[other]}),
+                             free_contexts(other));
+`else
                 other_work = other_work + 8'd4 * ({5'd0, rounds}
                            + (arbiter.grant[q] ? 8'd1 : {7'd0, first_of(other, q) && !arbiter.grant[other]}));
+`endif
     end
 
     wire [7:0] wait_own  = hop ? WAIT_OWN_HOP : WAIT_OWN_LABEL;
@@ -916,6 +1055,10 @@ module read_wait (
             if (at_head && arbiter.eligible[q] && !arbiter.granted[q] && !arbiter.grant[q])
                 line_rank_load: assert (age >= LOAD);
             line_rank_ahead: assert ((ahead_mask & ~queued[q]) == 4'd0 && !ahead_mask[tracked_slot]);
+`ifdef PIPELINES
+            if (hop)
+                line_rank_order: assert (!ahead_mask[{tracked_slot[1], 1'b0}]);
+`endif
             if (age >= LOAD)
                 line_rank_eligible: assert (arbiter.eligible[q] && req_valid[q]);
             if ({5'd0, rounds} + age >= 8'd4)

@@ -14,15 +14,19 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SBY = os.path.join(ROOT, "formal", "read_wait.sby")
 
 # task, expected verdict
-PROOF = [("first", "pass"), ("request", "pass"), ("words", "pass"), ("rank", "pass")]
-SHORT = [("rank_label_short", "reject"), ("rank_hop_short", "reject"), ("reach", "pass")]
+# The pipe tasks run the harness with the pipelines' stage order, the others
+# release 1.3's wider environment, kept as a cross-check.
+PROOF = [("first", "pass"), ("request", "pass"), ("words", "pass"), ("pipe", "pass"), ("space", "pass"),
+         ("rank", "pass"), ("pipe_rank", "pass")]
+SHORT = [("space_short", "reject"), ("rank_label_short", "reject"), ("rank_hop_short", "reject"),
+         ("pipe_rank_label_short", "reject"), ("pipe_rank_hop_short", "reject"), ("reach", "pass")]
 
 
-def wait_figures():
+def wait_figures(wide):
     figures = {}
     for kind in ("label", "hop"):
-        out = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "lag_bound.py"), "--wait", kind],
-                             capture_output=True, text=True)
+        out = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "lag_bound.py"), "--wait", kind]
+                             + (["--wide"] if wide else []), capture_output=True, text=True)
         if out.returncode != 0 or not out.stdout.strip().isdigit():
             raise SystemExit("FORMAL FAIL lag_bound.py --wait %s gave no figure" % kind)
         figures[kind] = int(out.stdout)
@@ -85,11 +89,16 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     # the proof must run with the figures that the latency derivation uses
-    figures = wait_figures()
+    figures = wait_figures(False)
+    wide = wait_figures(True)
     text = open(SBY).read()
-    wanted = {"rank": (figures["label"], figures["hop"]),
-              "rank_label_short": (figures["label"] - 1, figures["hop"]),
-              "rank_hop_short": (figures["label"], figures["hop"] - 1)}
+    wanted = {"rank": (wide["label"], wide["hop"]),
+              "rank_label_short": (wide["label"] - 1, wide["hop"]),
+              "rank_hop_short": (wide["label"], wide["hop"] - 1),
+              "reach": (wide["label"], wide["hop"]),
+              "pipe_rank": (figures["label"], figures["hop"]),
+              "pipe_rank_label_short": (figures["label"] - 1, figures["hop"]),
+              "pipe_rank_hop_short": (figures["label"], figures["hop"] - 1)}
     status = 0
     for task, pair in wanted.items():
         if task_defines(text, task) != pair:
@@ -106,8 +115,8 @@ def main():
         print("%s formal %s: %s in %.0f s (%s expected), %s" % ("PASS" if ok else "FAIL", task, verdict, seconds,
                                                              expected, detail))
         status |= not ok
-    print("FORMAL %s: label wait %d, next-hop wait %d SRAM cycles" % ("FAIL" if status else "PASS",
-                                                                     figures["label"], figures["hop"]))
+    print("FORMAL %s: label wait %d, next-hop wait %d SRAM cycles (release 1.3's wider environment %d and %d)"
+          % ("FAIL" if status else "PASS", figures["label"], figures["hop"], wide["label"], wide["hop"]))
     return status
 
 

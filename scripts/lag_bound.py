@@ -31,19 +31,46 @@ STAGE_HANDOVER = 1       # core cycle from a done or a hand-over to the next use
 # an empty queue to its grant, worst case by kind. The reads ahead in the
 # read's own queue and one host burst of up to HOST_BURST cycles are inside
 # them. These are the figures that the read-wait proof (formal/read_wait.sby,
-# task rank) accepts, and `make formal` runs it with them and with each one
-# less, which it must reject.
+# task pipe_rank) accepts, and `make formal` runs it with them and with each
+# one less, which it must reject.
 # Each term is the SRAM cycles from one grant to the next. A host write
 # starts only while no lookup read is eligible, so at the latest when the
-# first of the three reads ahead becomes eligible, three cycles before ours.
+# first of the reads ahead becomes eligible, one cycle before ours for each
+# read ahead.
 HOST_BURST = 7           # lead cycle, four words and the turnaround of a host write
-HOST_BEFORE = 3          # of which at least this many lie before our read is eligible
-OTHER_ROUND = 3 * 4      # one next-hop read of each other pipeline
 OWN_LABEL = 3            # a label read ahead in our queue and the two masked picks after it
 OWN_HOP = 4
-HOST_REST = HOST_BURST - HOST_BEFORE
-LABEL_WAIT = HOST_REST + OTHER_ROUND + (OWN_LABEL + OTHER_ROUND) + 2 * (OWN_HOP + OTHER_ROUND)
-HOP_WAIT = HOST_REST + OTHER_ROUND + 2 * (OWN_LABEL + OTHER_ROUND) + (OWN_HOP + OTHER_ROUND)
+OTHER_HOP = 4
+OTHER_LABEL = 1
+OTHER_QUEUES = 3
+
+
+def other_work(grants):
+    """Cycles of one other queue that wins this many times, both contexts free.
+
+    A context's next next-hop read needs a label grant of its queue in
+    between, so r grants hold at most min(r, 2) + (r - min(r, 2)) // 2
+    next-hop reads.
+    """
+    hops = min(grants, 2) + (grants - min(grants, 2)) // 2
+    return hops * OTHER_HOP + (grants - hops) * OTHER_LABEL
+
+
+# A label read can have three reads ahead in its queue (its own context's
+# next-hop read and both of the sibling's), so the others win in four rounds.
+# A next-hop read has only the sibling's two ahead, because its own context's
+# label read is answered before it and the next one is queued behind it.
+LABEL_AHEAD = (OWN_HOP, OWN_LABEL, OWN_HOP)
+HOP_AHEAD = (OWN_LABEL, OWN_HOP)
+LABEL_WAIT = (HOST_BURST - len(LABEL_AHEAD)) + sum(LABEL_AHEAD) + OTHER_QUEUES * other_work(len(LABEL_AHEAD) + 1)
+HOP_WAIT = (HOST_BURST - len(HOP_AHEAD)) + sum(HOP_AHEAD) + OTHER_QUEUES * other_work(len(HOP_AHEAD) + 1)
+
+# Release 1.3's wider environment, proved as a cross-check (task rank): any
+# read order, one next-hop read of every other queue in each round, and two
+# label reads ahead of a next-hop read.
+OTHER_ROUND = OTHER_QUEUES * OTHER_HOP
+WIDE_LABEL_WAIT = (HOST_BURST - 3) + OTHER_ROUND + (OWN_LABEL + OTHER_ROUND) + 2 * (OWN_HOP + OTHER_ROUND)
+WIDE_HOP_WAIT = (HOST_BURST - 3) + OTHER_ROUND + 2 * (OWN_LABEL + OTHER_ROUND) + (OWN_HOP + OTHER_ROUND)
 IDLE_WAIT = 1            # eligible to grant on an idle arbiter
 IDLE_PUSH_NS = 66.6      # request write to grant on an idle arbiter, seen in the lag testbench
 
@@ -97,9 +124,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--limits", action="store_true", help="write the testbench limits")
     parser.add_argument("--wait", choices=("label", "hop"), help="print the wait of one read kind")
+    parser.add_argument("--wide", action="store_true", help="with --wait, the figure of release 1.3's environment")
     args = parser.parse_args()
     if args.wait:
-        print(LABEL_WAIT if args.wait == "label" else HOP_WAIT)
+        if args.wide:
+            print(WIDE_LABEL_WAIT if args.wait == "label" else WIDE_HOP_WAIT)
+        else:
+            print(LABEL_WAIT if args.wait == "label" else HOP_WAIT)
         return 0
     f = figures()
     ok = f["margin"] > 0 and f["two_back"] <= REQUEST_ENCAP_NS and f["latency"] <= TARGET_NS

@@ -11,6 +11,7 @@
 `define WATCH_QUEUE(SRAM, INDEX)      SRAM.lookup[INDEX].request
 `define WATCH_ANSWER(SRAM, INDEX)     SRAM.lookup[INDEX].response
 `define WATCH_GRANT(SRAM, INDEX)      SRAM.arbiter.grant[INDEX]
+`define WATCH_SPACE(SRAM, INDEX)      SRAM.arbiter.credit[INDEX]
 `ifdef WATCH_LOOKUP_QUEUE
 `define WATCH_CREDIT(PIPE, SIDE)      PIPE.SIDE.lookup_queue.credit_gain
 `elsif WATCH_CONTEXT_CREDITS
@@ -48,6 +49,9 @@
         .queue_sync     (`WATCH_QUEUE(sram_path, number).wr_gray_sync), \
         .queue_head     (`WATCH_QUEUE(sram_path, number).rd_data), \
         .queue_grant    (`WATCH_GRANT(sram_path, number)), \
+        .queue_valid    (`WATCH_QUEUE(sram_path, number).rd_valid), \
+        .space_inflight (`WATCH_SPACE(sram_path, number).inflight), \
+        .space_free     (sram_path.arbiter.free[5 * number +: 5]), \
         .answer_up      (`WATCH_ANSWER(sram_path, number).wr_ready), \
         .rsp_write      (`WATCH_ANSWER(sram_path, number).wr_en), \
         .rsp_word       (`WATCH_ANSWER(sram_path, number).wr_data), \
@@ -115,6 +119,9 @@ module tb_lookup_watch #(
     input [4:0]  queue_sync,
     input [24:0] queue_head,
     input        queue_grant,
+    input        queue_valid,
+    input [4:0]  space_inflight,
+    input [4:0]  space_free,
     input        answer_up,
     input        rsp_write,
     input [42:0] rsp_word,
@@ -156,10 +163,10 @@ module tb_lookup_watch #(
 
     // rules
     localparam int R_LABEL = 0, R_HOP = 1, R_FLIGHT = 2, R_VISIBLE = 3, R_HOST = 4, R_POP = 5,
-                   R_CREDIT = 6, R_GAIN = 7, R_TRACK = 8, R_WORDS = 9, RULES = 10;
+                   R_CREDIT = 6, R_GAIN = 7, R_TRACK = 8, R_WORDS = 9, R_ORDER = 10, R_SPACE = 11, RULES = 12;
     string rule_name [RULES] = '{"label stage", "next-hop stage", "A1 reads in flight", "A3 entries visible",
                                  "A5 host commands", "A6 response pops", "credit bucket", "credit period",
-                                 "tracking", "A2 read lengths"};
+                                 "tracking", "A2 read lengths", "A7 stage order", "A8 response space"};
 
     int  fail_count [RULES];
     int  shown = 0;
@@ -290,6 +297,13 @@ module tb_lookup_watch #(
             end
         end
 
+        // A8: the arbiter's registered free count never holds back a visible
+        // head while the crossing is up
+        if (armed && queue_up && answer_up && queue_valid
+            && int'(space_inflight) + (queue_head[21] ? 4 : 1) > int'(space_free))
+            fail(R_SPACE, $sformatf("%s read at the head with %0d words in flight and %0d free",
+                                    kind_name(int'(queue_head[21])), space_inflight, space_free));
+
         // Response words, and the core cycle each one shows in: one a cycle
         // at most, behind any words before it. Alone in the response queue a
         // read's words show behind its own words only, and on an idle arbiter
@@ -336,6 +350,10 @@ module tb_lookup_watch #(
     watch_read hop_read [2];
 
     bit        in_flight [2][2];
+    bit        answer_held [2];
+    longint    label_written [2];
+    bit        label_written_seen [2];
+    longint    label_gap = -1;
     int        tokens [2];
     bit        gain_before [2];
     longint    gain_at [2];
@@ -366,6 +384,8 @@ module tb_lookup_watch #(
             hop_clean[c] = 0;
             in_flight[c][0] = 0;
             in_flight[c][1] = 0;
+            answer_held[c] = 0;
+            label_written_seen[c] = 0;
         end
         pending.delete();
         answering.delete();
@@ -450,6 +470,7 @@ module tb_lookup_watch #(
                 kind = lk_rsp_data[39];
                 last = lk_rsp_data[38];
                 if (last && lk_rsp_pop) in_flight[c][kind] = 0;
+                if (kind == 0 && last && lk_rsp_pop) answer_held[c] = 1;
                 if (kind == 0 && label_busy[c] && !label_word_seen[c]) begin
                     label_word[c] = core_cycle;
                     label_word_seen[c] = 1;
@@ -468,6 +489,23 @@ module tb_lookup_watch #(
                 c = lk_req_data[22];
                 kind = lk_req_data[21];
                 r = new;
+                // A7: a next-hop read only while the context's label answer
+                // is held, a label read only while none is
+                if (kind == 1 && !answer_held[c])
+                    fail(R_ORDER, $sformatf("context %0d wrote a next-hop read with no label answer held",
+                                            2 * INDEX + c));
+                else if (kind == 0 && answer_held[c])
+                    fail(R_ORDER, $sformatf("context %0d wrote a label read with a label answer held", 2 * INDEX + c));
+                if (kind == 1) answer_held[c] = 0;
+
+                // shortest time between two label reads of a context
+                if (kind == 0) begin
+                    if (label_written_seen[c] && (label_gap < 0 || core_cycle - label_written[c] < label_gap))
+                        label_gap = core_cycle - label_written[c];
+                    label_written[c] = core_cycle;
+                    label_written_seen[c] = 1;
+                end
+
                 // A1: one read in flight for each context and stage
                 if (in_flight[c][kind])
                     fail(R_FLIGHT, $sformatf("context %0d wrote a %s read with one in flight", 2 * INDEX + c,
@@ -572,6 +610,8 @@ module tb_lookup_watch #(
                     hop_busy[c] = 1;
                     hop_clean[c] = clean;
                     hop_wants_read[c] = clean && label_entry_ok[c];
+                    // a lookup that ends without a next-hop read lets its answer go
+                    if (!label_entry_ok[c]) answer_held[c] = 0;
                     hop_move[c] = core_cycle;
                     hop_read[c] = null;
                     hop_refused[c] = 0;
@@ -622,6 +662,8 @@ module tb_lookup_watch #(
                                     idle_max[s], idle_lookups[s], worst_port[s],
                                     wait_name(s), worst_hold[s], worst_queued[s],
                                     worst_extra[s], worst_cost[s], worst_excess[s])};
+        if (label_gap >= 0)
+            text = {text, $sformatf("; shortest time between two label reads of a context %0d cycles", label_gap)};
         return text;
     endfunction
 

@@ -12,17 +12,21 @@ SOURCES = ["formal/witness/tb_witness.sv", "formal/read_wait.sv", "rtl/shell/gw_
            "rtl/shell/gw_sram_ctrl.v", "rtl/common/gw_async_fifo.v"]
 
 
-def proven_wait(kind):
+def proven_wait(kind, wide):
     """The wait figure of one read kind, from scripts/lag_bound.py."""
-    out = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "lag_bound.py"), "--wait", kind],
-                         capture_output=True, text=True)
+    out = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "lag_bound.py"), "--wait", kind]
+                         + (["--wide"] if wide else []), capture_output=True, text=True)
     if out.returncode != 0 or not out.stdout.strip().isdigit():
         sys.exit("search: lag_bound.py --wait %s gave no figure" % kind)
     return int(out.stdout)
 
 
-BOUND = {"label": proven_wait("label"), "hop": proven_wait("hop")}
+# the harness with the pipelines' stage order, or release 1.3's wider one
+PIPELINES = "--wide" not in sys.argv[1:]
+BOUND = {"label": proven_wait("label", not PIPELINES), "hop": proven_wait("hop", not PIPELINES)}
 DEFINES = ["-DINVARIANTS", "-DRANK", "-DWAIT_LABEL=%d" % BOUND["label"], "-DWAIT_HOP=%d" % BOUND["hop"]]
+if PIPELINES:
+    DEFINES.append("-DPIPELINES")
 
 # slot codes of a plan: 0 to 3 the slot {context, kind}, 4 to 7 the first free
 # slot of a list (testbench order), of which 6 takes either next-hop slot
@@ -292,7 +296,67 @@ def host_plan(binary, kind, path):
     return best[1]
 
 
+def pipeline_plan(binary, kind, path, host):
+    """Q granted after the others, with every label answer held in all queues.
+
+    Q's reads ahead are the next-hop read of the tracked read's own context
+    (label case only) and the sibling's next-hop and label reads, in the
+    order the stage order allows. Each other queue A takes a next-hop read of
+    one context, then that context's next label read, then the other
+    context's next-hop read, then the first context's next next-hop read as
+    soon as its label answer is held, so it wins three next-hop reads and a
+    label read in the four rounds of a label read's wait. Reads that follow a
+    label grant of Q are written to become eligible only after Q's two masked
+    picks.
+    """
+    tracked, others = 0, (1, 2, 3)
+    plan = Plan()
+    for queue in others:
+        plan.events[queue] += [(10, LABEL0), (11, LABEL1)]
+    plan.events[tracked] += [(14, LABEL0), (15, LABEL1)]
+    write = 60
+    if kind == "label":
+        ahead, slot = [HOP1, HOP0, LABEL0], LABEL1
+    else:
+        ahead, slot = [HOP0, LABEL0], HOP1
+    for offset, own in enumerate(ahead):
+        plan.events[tracked].append((write - len(ahead) + offset, own))
+    plan.events[tracked].append((write, slot))
+    plan.stop = write + 140
+    plan.log = (write - 30, write + 120)
+    best = None
+    for host_write in (range(write - 12, write) if host else [None]):
+        for late in range(0, 8):
+            trial = plan.copy()
+            trial.host = host_write
+            start = write - len(ahead) if not host else write + 3
+            # the label case takes H0 L0 H1 and H0 again, the next-hop case H0 H1 and a label
+            for queue in others:
+                if kind == "label":
+                    trial.events[queue] += [(start, HOP0), (start, LABEL0), (start, HOP1)]
+                else:
+                    trial.events[queue] += [(start, HOP0), (start, HOP1)]
+            result = simulate(binary, trial, path)
+            own = grants_of(result, tracked, after=write + 5)
+            label_grant = own[len(ahead) - 1] if len(own) >= len(ahead) else None
+            if label_grant is not None:
+                for queue in others:
+                    trial.events[queue].append((label_grant - 3 + late, HOP0 if kind == "label" else LABEL0))
+            trial.track = (write, tracked)
+            result = simulate(binary, trial, path)
+            if result.failures:
+                return trial
+            score = tracked_score(result, kind, "before" if host else "clear", write)
+            if best is None or score > best[0]:
+                best = (score, trial)
+    return best[1]
+
+
 def built_plan(binary, kind, case, path):
+    if PIPELINES:
+        if case == "host":
+            return None
+        return pipeline_plan(binary, kind, path, case == "before")
     if case == "host":
         return host_plan(binary, kind, path)
     return idle_plan(binary, kind, path, case == "before")
@@ -481,6 +545,8 @@ def witness(binary, args):
         for case in ("host", "before", "clear"):
             path = os.path.join(args.work, "witness_%s_%s.plan" % (kind, case))
             plan = built_plan(binary, kind, case, path)
+            if plan is None:
+                continue
             began = time.time()
             result = simulate(binary, plan, path)
             seconds = time.time() - began
@@ -502,10 +568,13 @@ def witness(binary, args):
                                             "clear": "With no host burst in the wait"}[case],
                                            summary(result, plan, kind, case)))
         if args.traces:
-            title = ("Longest %s read waits reached by the directed simulation of read_wait "
-                     "(python3 formal/witness/search.py witness --traces formal/traces)"
-                     % {"label": "label", "hop": "next-hop"}[kind])
-            with open(os.path.join(args.traces, "witness_%s.txt" % kind), "w") as out:
+            title = ("Longest %s read waits reached by the directed simulation of read_wait%s "
+                     "(python3 formal/witness/search.py%s witness --traces formal/traces)"
+                     % ({"label": "label", "hop": "next-hop"}[kind],
+                        " with the stage order" if PIPELINES else " in release 1.3's wider environment",
+                        "" if PIPELINES else " --wide"))
+            name = "witness_%s.txt" if PIPELINES else "witness_wide_%s.txt"
+            with open(os.path.join(args.traces, name % kind), "w") as out:
                 out.write(title + "\n\n" + "\n".join(sections))
     reached = all(best.get(kind) == BOUND[kind] for kind in KINDS)
     print("WITNESS %s: label wait %d of %d, next-hop wait %d of %d, %s"
@@ -525,9 +594,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "witness"))
     parser.add_argument("--binary", help="prebuilt testbench, otherwise built in the work folder")
+    parser.add_argument("--wide", action="store_true", help="release 1.3's environment, without the stage order")
     sub = parser.add_subparsers(dest="command", required=True)
     sub_witness = sub.add_parser("witness", help="built schedules, their runs and trace summaries")
-    sub_witness.add_argument("--traces", help="folder for witness_label.txt and witness_hop.txt")
+    sub_witness.add_argument("--traces", help="folder for the trace summaries of both read kinds")
     sub_climb = sub.add_parser("climb", help="hill climbing on the writes of one schedule")
     sub_climb.add_argument("kind", choices=KINDS)
     sub_climb.add_argument("case", choices=sorted(CASES))

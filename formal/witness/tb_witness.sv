@@ -30,7 +30,7 @@ module tb_witness;
         .pop_now(pop_now),
         .host_write(host_write), .host_data(host_data), .reply_pop(reply_pop),
         .track_now(track_now), .track_queue(track_queue),
-        .io_rdata(36'd0));
+        .skip(8'd0), .io_rdata(36'd0));
 
     // plan
     // Each queue takes its writes in plan order, every one at the first cycle
@@ -117,6 +117,16 @@ module tb_witness;
     end
 
     // write selection
+    // With the pipelines' stage order a context writes its next-hop read only
+    // while its label answer is held, and its label read only while none is.
+    function blocked(input [1:0] queue, input [1:0] slot);
+`ifdef PIPELINES
+        blocked = dut.busy[queue][slot] || (slot[0] != dut.held[queue][slot[1]]);
+`else
+        blocked = dut.busy[queue][slot];
+`endif
+    endfunction
+
     function [2:0] pick(input [1:0] queue, input [2:0] code);
         reg [7:0] order;
         integer   k;
@@ -131,7 +141,7 @@ module tb_witness;
             pick = 3'd4;
             found = 1'b0;
             for (k = 3; k >= 0; k = k - 1)
-                if (!found && !dut.busy[queue][order[2*k +: 2]]) begin
+                if (!found && !blocked(queue, order[2*k +: 2])) begin
                     pick = {1'b0, order[2*k +: 2]};
                     found = 1'b1;
                 end
@@ -145,7 +155,7 @@ module tb_witness;
             chosen[i] = 3'd4;
             if (next_event[i] < event_count[i] && cycle >= event_time[i][next_event[i]] && dut.was_up && dut.up)
                 chosen[i] = event_slot[i][next_event[i]][2] ? pick(i[1:0], event_slot[i][next_event[i]])
-                          : dut.busy[i][event_slot[i][next_event[i]][1:0]] && !unchecked ? 3'd4
+                          : blocked(i[1:0], event_slot[i][next_event[i]][1:0]) && !unchecked ? 3'd4
                           : event_slot[i][next_event[i]];
             write[i]         = !chosen[i][2];
             write_context[i] = chosen[i][1];

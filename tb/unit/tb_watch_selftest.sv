@@ -71,6 +71,7 @@ module tb_watch_selftest;
     reg       spoil_sync = 0;
     reg       spoil_words = 0;
     reg       spoil_stray = 0;
+    reg       spoil_space = 0;
     reg       host_valid = 0, host_ready = 0, host_reply = 0;
 
     function automatic bit [4:0] from_gray(bit [4:0] value);
@@ -106,6 +107,9 @@ module tb_watch_selftest;
         .queue_sync     (sync_seen),
         .queue_head     (head),
         .queue_grant    (grant),
+        .queue_valid    (head_valid),
+        .space_inflight (spoil_space ? 5'd13 : 5'd0),
+        .space_free     (5'd16),
         .answer_up      (answer_up),
         .rsp_write      (rsp_write),
         .rsp_word       (rsp_word),
@@ -291,7 +295,7 @@ module tb_watch_selftest;
 
     // results
     int passed = 0, failed = 0;
-    int baseline [10];
+    int baseline [12];
 
     longint measured_before [2], unmodelled_before [2];
 
@@ -359,11 +363,11 @@ module tb_watch_selftest;
         end
 
     // A phase passes when its rule failed and no other did (tracking may
-    // follow a second read in flight).
-    task automatic expect_rule(string name, int rule, bit track_too = 0);
+    // follow a second read in flight, and a second rule may be named).
+    task automatic expect_rule(string name, int rule, bit track_too = 0, int also = -1);
         bit others = 0;
         foreach (baseline[r])
-            if (r != rule && watch.fail_count[r] != baseline[r] && !(track_too && r == 8)) others = 1;
+            if (r != rule && r != also && watch.fail_count[r] != baseline[r] && !(track_too && r == 8)) others = 1;
         if (rule < 0 && !others) begin
             passed++;
             $display("PASS selftest %s: no failure", name);
@@ -449,7 +453,7 @@ module tb_watch_selftest;
         req[0] = 0;
         write_read(0, 1);
         repeat (60) step();
-        expect_rule("four-word label read", 9, 1);
+        expect_rule("four-word label read", 9, 1, 10);
 
         // a label read answered with four words
         restart();
@@ -459,6 +463,30 @@ module tb_watch_selftest;
         settle();
         spoil_words = 0;
         expect_rule("label read answered with four words", 9, 1);
+
+        // a label read of context 0 written between its label answer and the
+        // hand-over, ahead of its own next-hop read
+        restart();
+        mark();
+        fork
+            lookup(0);
+            begin
+                while (label_word[0] < 0) step();
+                step();
+                write_read(0, 0);
+            end
+        join
+        settle();
+        expect_rule("label read with its answer held", 10, 1);
+
+        // a visible next-hop read with 13 words in flight and 16 free
+        restart();
+        mark();
+        spoil_space = 1;
+        lookup(1);
+        settle();
+        spoil_space = 0;
+        expect_rule("response space", 11);
 
         // the synchronized write pointer two entries on in one SRAM cycle
         restart();
@@ -507,7 +535,8 @@ module tb_watch_selftest;
             end
         join
         settle();
-        expect_rule("word not popped", 5);
+        // the label answer was not taken, so the next-hop read also breaks the stage order
+        expect_rule("word not popped", 5, 0, 10);
 
         // two lookups of one context with one credit
         restart();
@@ -546,7 +575,7 @@ module tb_watch_selftest;
         end
 
         $display("%0d passed, %0d failed", passed, failed);
-        if (failed == 0 && passed == 19) $display("PASS");
+        if (failed == 0 && passed == 21) $display("PASS");
         $finish;
     end
 
