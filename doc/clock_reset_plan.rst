@@ -72,6 +72,9 @@ register bus, reg_clk and core_clk     request and answer toggles,   8.0 and    
 soft-reset requests                    toggles in reg_clk, two       8.0 and     sync
                                        flops in core_clk and         6.67 ns
                                        sram_clk
+punt interrupt, core_clk to reg_clk    ``gw_sync``, two reg_clk      20.0 ns     sync endpoint, by name
+                                       flops, masked while the
+                                       register bus is down
 SPI and MDIO inputs                    ``gw_sync``, two reg_clk      none        not timed, asynchronous pins
                                        flops
 reset_n and PLL lock                   ``gw_reset_sync`` per domain  none        not timed, asynchronous

@@ -82,7 +82,9 @@ frame is its data entries followed by exactly one status entry. A status entry
 can also follow a frame whose data was cut short by an overflow or a reset, in
 which case its ``good`` bit is clear. A frame that starts while the status entry
 before it still waits for room writes no data entry, and gets a status entry
-of its own with only bit 3 set and a byte count of zero.
+of its own with only bit 3 set and a byte count of zero. So does a frame that
+was already under way at a release of the receive reset and whose SFD came
+after the release.
 
 ========  =======================================================
 Status    Meaning
@@ -322,7 +324,7 @@ inject_data            32     to core    frame bytes in lane order
 inject_start           2      to core    strobe per slot, queues it on ``inject_port``
 inject_port            3      to core    egress port
 inject_length          11     to core    frame length in bytes, 60 to 2,000
-port_rst               8      to core    port soft reset of each port, a level
+port_rst               8      to core    strobe per port, the port's soft reset in core_clk
 punt_valid             1      to shell   a punted frame is presented
 punt_descriptor        27     to shell   26:24 context, 23:22 class, 21:12 copied bytes, 11:0 length
 punt_read_data         32     to shell   word ``punt_read_address`` in lane order, valid 8 cycles after
@@ -595,8 +597,10 @@ egress port and the length. The egress port sends it between two whole
 frames of its rings and its TX MAC adds preamble and FCS. It counts in the
 port's transmit counters. ``INJECT_STATUS`` shows the slot queued until the
 last word has gone to the TX MAC (sent). A command with a length outside 60
-to 2,000 or to a port in soft reset is aborted at once. A command or a data
-write to a queued slot is ignored. Sent and aborted hold until the slot's
+to 2,000 is aborted at once. A port soft reset aborts every slot queued on
+that port whose first word has not yet been read, a command that meets the
+reset in the same cycle included. A command or a data write to a queued slot
+is ignored. Sent and aborted hold until the slot's
 next command.
 
 Core-domain windows and registers behind them read zero and ignore writes
@@ -742,7 +746,8 @@ lookup response and an SRAM soft reset            response dropped by its epoch,
 read burst past the end of a window               the words past 0x13FC read zero; a write burst past slot 0's
                                                   last word goes on into slot 1's window, past 0x2FFC it is
                                                   ignored
-``INJECT_CMD`` to a port in soft reset            slot aborted at once, nothing queued
+``INJECT_CMD`` and a soft reset of its port       slot aborted, also when the command and the reset meet in
+                                                  one core cycle
 ``INJECT_CMD`` to a port without receive clock    sent; the transmit side runs on core_clk
 port soft reset with a slot queued on the port    slot aborted if its first word has not been read, otherwise
                                                   the frame is sent whole and the slot shows sent
@@ -782,7 +787,9 @@ lookup FIFOs, core_clk, sram_clk   gray pointers, 2 flops   both sides, core or 
 host FIFOs, reg_clk, sram_clk      gray pointers, 2 flops   both sides, register or SRAM  gray, held, reset
 register bus, reg_clk, core_clk    toggle handshake         both sides                    sync, held
 soft resets to each domain         toggle, 2 flops          \-                            sync
-punt interrupt, core_clk, reg_clk  2 flops in reg_clk       register bus                  sync
+punt interrupt, core_clk, reg_clk  2 flops in reg_clk,       register bus                  sync
+                                   masked while the bus is
+                                   down
 spi_sck, spi_cs_n, spi_mosi        2 flops in reg_clk       \-                            asynchronous input
 mdio input                         2 flops in reg_clk       \-                            asynchronous input
 reset_n, PLL lock                  reset synchronizer       \-                            asynchronous input

@@ -212,7 +212,9 @@ and counted ``forwarded`` or, when its ring had no room, ``ring_full``. A
 frame that lost all of its data to an overflow never reaches a context and is
 counted by the port counters alone. A frame that starts while the status entry
 of the frame before it still waits for room in the FIFO writes no data and
-counts as a FIFO overflow alone, for up to 16,383 such frames in a row.
+counts as a FIFO overflow alone. The MAC keeps the number of such frames
+still owed a status entry in a count that wraps at 2^32 like the port
+counter, so the counter sees every one of them.
 
 The TX MAC sends each committed frame after seven bytes 0x55 and the SFD,
 pads it with zero bytes to 60 bytes, appends the FCS and keeps a 12-byte gap.
@@ -474,8 +476,10 @@ described under frame acceptance. These frames are counted nowhere:
 
 * A frame that never enters a receive FIFO, because its preamble was
   malformed or the receive side was in reset, held for a missing clock or not
-  yet rejoined. This includes the frame already on the wire when the port
-  rejoins.
+  yet rejoined, and whose SFD went by before the receive side left reset.
+  The frame already under way when the port rejoins is never taken, because
+  its tail cannot be told from a new frame, but when its preamble and SFD
+  come after the release it counts as a FIFO overflow.
 * A frame waiting whole in a receive FIFO when a core reset, a port reset or a
   clock loss flushes it. The frame that the context has open counts
   ``rx_bad``, except at a core reset, which clears the context too.
@@ -1160,7 +1164,11 @@ After any reset of a receive crossing the MAC writes nothing until RX_DV has
 been low and a new frame starts, so the core never takes the tail of a frame
 for a new one. The MAC watches RX_DV during the reset, so a frame whose
 preamble starts on the first RXC edge after the receive side leaves reset is
-received normally, and a frame already under way at that edge is not received.
+received normally, even with a preamble of one byte, and a frame already under
+way at that edge is not received. The receive crossing becomes ready about five
+RXC edges after the release, and no data word of a frame is due before that,
+so the MAC starts such a frame at once. A frame already under way whose SFD
+comes after the release counts as a FIFO overflow.
 A core soft reset waits for every TX MAC to finish its frame first, because
 the rings it clears are what the MACs are sending from. Only RESET_N and a PLL
 lock loss can cut a frame on the wire.

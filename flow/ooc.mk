@@ -8,6 +8,7 @@ OOC_RTL  = $(sort $(wildcard $(OOC_SRC)/common/*.v $(OOC_SRC)/prim/*.v $(OOC_SRC
 # The targets are a third above the running clock: 166 MHz on core_clk and
 # rx_clk, 200 MHz on sram_clk and 66 MHz on reg_clk.
 OOC_UNITS := mac_port rgmii_tx encap_gre encap_udp decap_gre decap_udp lookup lookup_tied hash fbuf egress \
+             punt_ring punt_server inject \
              sram_arb sram_ctrl host reg_file core_regs pipeline_gre pipeline_udp sram_subsys
 
 ooc_top_mac_port     := gw_mac_port
@@ -38,6 +39,12 @@ ooc_top_fbuf         := gw_fbuf
 ooc_clocks_fbuf      := clk:core_clk:166
 ooc_top_egress       := gw_egress
 ooc_clocks_egress    := clk:core_clk:166
+ooc_top_punt_ring    := gw_punt_ring
+ooc_clocks_punt_ring := clk:core_clk:166
+ooc_top_punt_server  := gw_punt_server
+ooc_clocks_punt_server := clk:core_clk:166
+ooc_top_inject       := gw_inject
+ooc_clocks_inject    := clk:core_clk:166
 ooc_top_sram_arb     := gw_sram_arb
 ooc_clocks_sram_arb  := clk:sram_clk:200
 ooc_top_sram_ctrl    := gw_sram_ctrl

@@ -702,13 +702,13 @@ def evaluate_through(case, phase):
     """Outcomes of the frames of `phase`, which the rate and counter records
     need before the case is rendered. Returns the counter ranges before the
     phase and leaves the case as it was, because render() evaluates again."""
-    state, counters = case.state, dict(case.counters)
+    state, counters, punt = case.state, dict(case.counters), case.punt.copy()
     for earlier in case.phases[:case.phases.index(phase)]:
         case.evaluate(earlier)
         case.add_counts(earlier)
     before = dict(case.counters)
     case.evaluate(phase)
-    case.state, case.counters = state, counters
+    case.state, case.counters, case.punt = state, counters, punt
     return before
 
 
@@ -1714,6 +1714,8 @@ def register_cases():
     CASES.extend(contention_cases(VARIANTS))
     from genrunts import runt_cases
     CASES.extend(runt_cases(VARIANTS))
+    from genpunt import punt_cases
+    CASES.extend(punt_cases(VARIANTS))
 
 
 def main():

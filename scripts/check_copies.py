@@ -17,6 +17,10 @@ COPIES = {
     "tunnel_src": "cfg_tunnel_src",
     "tunnel_ttl": "cfg_tunnel_ttl",
     "local_ip": "cfg_local_ip",
+    "punt_enable": "cfg_punt_enable",
+    "punt_rate": "cfg_punt_rate",
+    "punt_burst": "cfg_punt_burst",
+    "core_mtu": "cfg_core_mtu",
 }
 
 # cells that pass a value on in the same cycle, everything else ends a path

@@ -190,18 +190,142 @@ def mutate_latency(lines, line_number, worst_ns):
     return "limit of the latency record of line %d" % line_number
 
 
+def phase_end(lines, line_number):
+    """Index at which a record appended to the phase of a line goes."""
+    for index in range(line_number, len(lines)):
+        if lines[index].startswith("phase "):
+            return index
+    return len(lines)
+
+
+def flip_last_byte(token):
+    return token[:-2] + "%02x" % (int(token[-2:], 16) ^ 0x5A)
+
+
+def mutate_punt_copy(lines, line_number):
+    """Flip the last byte of the copy of one drained punt record."""
+    tokens = lines[line_number - 1].rstrip("\n").split(" ")
+    tokens[6] = flip_last_byte(tokens[6])
+    lines[line_number - 1] = " ".join(tokens) + "\n"
+    return "last copy byte of the punt record of line %d" % line_number, line_number
+
+
+def mutate_punt_missing(lines, line_number):
+    """Add a must record that no punted frame equals behind the last record of its phase."""
+    tokens = lines[line_number - 1].rstrip("\n").split(" ")
+    tokens[5] = "must"
+    tokens[6] = flip_last_byte(tokens[6])
+    index = phase_end(lines, line_number)
+    if index > 0 and not lines[index - 1].endswith("\n"):
+        lines[index - 1] += "\n"
+    lines.insert(index, " ".join(tokens) + "\n")
+    return "must punt record added as line %d after line %d" % (index + 1, line_number), index + 1
+
+
+def mutate_irq(lines, line_number):
+    """Invert the level of one spi irq record."""
+    tokens = lines[line_number - 1].split()
+    tokens[2] = "0" if tokens[2] == "1" else "1"
+    lines[line_number - 1] = " ".join(tokens) + "\n"
+    return "level of the spi irq record of line %d" % line_number, line_number
+
+
+def mutate_injected_missing(lines, line_number):
+    """Repeat one injected record, so its frame must be seen twice."""
+    text = lines[line_number - 1]
+    if not text.endswith("\n"):
+        text += "\n"
+        lines[line_number - 1] = text
+    lines.insert(line_number, text)
+    return "injected record of line %d repeated as line %d" % (line_number, line_number + 1), line_number + 1
+
+
+def exception_selftest(args, rng, work):
+    """Mutants of the punt, irq and injected records. Each kind takes the
+    smallest case whose reference run reached such a record, and a kind that
+    finds none fails."""
+    kinds = [("punt copy", mutate_punt_copy), ("punt must", mutate_punt_missing),
+             ("irq", mutate_irq), ("injected", mutate_injected_missing)]
+    found = {}
+    cases = [path for path in select_cases(args.cases, args.exception_pattern) if case_variant(path) is not None]
+    cases.sort(key=os.path.getsize)
+    for original in cases:
+        if len(found) == len(kinds):
+            break
+        with open(original) as handle:
+            lines = handle.readlines()
+        if not any(line.startswith(("punt ", "spi irq ", "injected ")) for line in lines):
+            continue
+        binary = os.path.join(args.build, "v%d" % case_variant(original), "Vtb_top")
+        name, ok, reason, _, _ = run_one(binary, original, work, args.timeout, ["+trace"] + (args.plusarg or []))
+        print("reference run of %s: %s" % (name, "PASS" if ok else "FAIL " + reason))
+        if "time-out" in reason or "no result" in reason or "cannot run" in reason:
+            continue
+        with open(os.path.join(work, name + ".log"), errors="replace") as log:
+            text = log.read()
+        # a frame read near a core reset would be excused, so its record is not mutated
+        drained = [(int(n), mode) for n, mode, near in
+                   re.findall(r"punt line (\d+) drained \((must|may), port \d+ frame \d+(, near a core reset)?\)", text)
+                   if not near]
+        reached = {
+            "punt copy": sorted(set(n for n, mode in drained if mode == "must")) or sorted(set(n for n, _ in drained)),
+            "punt must": sorted(set(n for n, _ in drained)),
+            "irq": sorted(set(int(n) for n in re.findall(r"irq line (\d+) ok", text))),
+            "injected": sorted(set(int(n) for n in re.findall(r"injected line (\d+) matched", text))),
+        }
+        for label, _ in kinds:
+            if label not in found and reached[label]:
+                found[label] = (original, binary, lines, rng.choice(reached[label]))
+
+    caught = failed = 0
+    for label, mutate in kinds:
+        if label not in found:
+            print("FAIL mutant %s: no case of %s reached such a record" % (label, args.exception_pattern))
+            failed += 1
+            continue
+        original, binary, lines, line_number = found[label]
+        name = case_name(original)
+        mutant_lines = list(lines)
+        what, check_line = mutate(mutant_lines, line_number)
+        mutant = os.path.join(work, "%s_mut_%s.case" % (name, label.replace(" ", "_")))
+        with open(mutant, "w") as handle:
+            handle.writelines(mutant_lines)
+        _, ok, reason, _, _ = run_one(binary, mutant, work, args.timeout, args.plusarg or [])
+        if ok:
+            print("FAIL mutant %s (%s) passed" % (name, what))
+            failed += 1
+        elif not re.search(r"line %d\b" % check_line, reason):
+            print("FAIL mutant %s (%s) failed elsewhere: %s" % (name, what, reason))
+            failed += 1
+        else:
+            print("PASS mutant %s (%s) fails: %s" % (name, what, reason))
+            caught += 1
+    return caught, failed
+
+
 def command_selftest(args):
     """Mutate records that the unmutated case was seen to satisfy; each mutant must fail there."""
-    cases = [path for path in select_cases(args.cases, args.pattern) if case_variant(path) is not None]
-    cases.sort(key=os.path.getsize)
     work = os.path.join(args.build, "selftest")
     os.makedirs(work, exist_ok=True)
     rng = random.Random(args.seed)
+    caught, failed = basic_selftest(args, rng, work)
+    more_caught, more_failed = exception_selftest(args, rng, work)
+    caught += more_caught
+    failed += more_failed
+    print("%d passed, %d failed" % (caught, failed))
+    return 1 if failed else 0
+
+
+def basic_selftest(args, rng, work):
+    """Mutants of expect, read, count and latency records and a forced event
+    burst, on the smallest case that reached an expect record and a read."""
+    cases = [path for path in select_cases(args.cases, args.pattern) if case_variant(path) is not None]
+    cases.sort(key=os.path.getsize)
 
     chosen = None
     for original in cases:
         binary = os.path.join(args.build, "v%d" % case_variant(original), "Vtb_top")
-        name, ok, reason, _, _ = run_one(binary, original, work, args.timeout, ["+trace"])
+        name, ok, reason, _, _ = run_one(binary, original, work, args.timeout, ["+trace"] + (args.plusarg or []))
         print("reference run of %s: %s" % (name, "PASS" if ok else "FAIL " + reason))
         if "time-out" in reason or "no result" in reason or "cannot run" in reason:
             continue
@@ -230,12 +354,10 @@ def command_selftest(args):
             break
     if chosen is None:
         print("FAIL selftest: no case of %s reached an expect record and a register read" % args.pattern)
-        print("0 passed, 1 failed")
-        return 1
+        return 0, 1
 
     original, binary, lines, matched, read, counted, limited = chosen
     name = case_name(original)
-    status = 0
     mutations = [("expect", mutate_expect, rng.choice(matched)), ("read", mutate_read, rng.choice(read))]
     if counted:
         mutations.append(("count", mutate_count, rng.choice(counted)))
@@ -253,26 +375,23 @@ def command_selftest(args):
         mutant = os.path.join(work, "%s_mut_%s.case" % (name, label))
         with open(mutant, "w") as handle:
             handle.writelines(mutant_lines)
-        _, ok, reason, _, _ = run_one(binary, mutant, work, args.timeout, [])
+        _, ok, reason, _, _ = run_one(binary, mutant, work, args.timeout, args.plusarg or [])
         if ok:
             print("FAIL mutant %s (%s) passed" % (name, what))
-            status = 1
         elif not re.search(r"line %d\b" % line_number, reason):
             print("FAIL mutant %s (%s) failed elsewhere: %s" % (name, what, reason))
-            status = 1
         else:
             print("PASS mutant %s (%s) fails: %s" % (name, what, reason))
             caught += 1
     # a burst of receive events between two folds must trip the counter fold check
-    _, ok, reason, _, _ = run_one(binary, original, work, args.timeout, ["+fold_burst_ns=100000"])
+    _, ok, reason, _, _ = run_one(binary, original, work, args.timeout,
+                                  ["+fold_burst_ns=100000"] + (args.plusarg or []))
     if not ok and "wrapped" in reason:
         print("PASS forced event burst (+fold_burst_ns) fails: %s" % reason)
         caught += 1
     else:
         print("FAIL forced event burst (+fold_burst_ns) %s" % ("passed" if ok else "failed elsewhere: " + reason))
-        status = 1
-    print("%d passed, %d failed" % (caught, len(mutations) + 1 - caught))
-    return status
+    return caught, len(mutations) + 1 - caught
 
 
 def command_coverage(args):
@@ -321,6 +440,9 @@ def main():
     selftest.add_argument("--pattern", default="ci_*.case")
     selftest.add_argument("--timeout", type=int, default=900)
     selftest.add_argument("--seed", type=int, default=7)
+    selftest.add_argument("--exception-pattern", default="ci_*.case",
+                          help="cases searched for punt, spi irq and injected records")
+    selftest.add_argument("--plusarg", action="append")
 
     coverage = sub.add_parser("coverage", help="summarize RTL line coverage")
     coverage.add_argument("--info", required=True)

@@ -76,9 +76,10 @@ tb-long: tb-build
 		--jobs $(TB_PARALLEL) --timeout 36000
 	$(call tb_stage_summary,$(TB_OUT)/logs/v0/long_*.log $(TB_OUT)/logs/v1/long_*.log)
 
+# The punt, irq and injected mutants take the smallest ci cases that reach those records.
 tb-selftest: tb-build tb-sram-check
 	$(TB_RUN) selftest --build $(TB_OUT) --cases $(TB_REPO)/tests/cases --pattern 'ci_basic_*.case' \
-		--timeout $(TB_TIMEOUT)
+		--exception-pattern 'ci_*.case' --timeout $(TB_TIMEOUT)
 
 # Every case writes its own coverage file in its log folder, and they are merged here.
 # The cases run on after their first failure so that the lines behind it count.

@@ -47,6 +47,42 @@ package tb_pkg;
     expect_rec lists [8][8][$];
     longint    matched;
 
+    // Punted frames, one list per source port and ring part (0 control, 1
+    // exception), and frames the host injects
+    class punt_rec;
+        int    line;
+        int    index;
+        int    kind;
+        int    full;
+        bit    must;
+        string hex;
+    endclass
+
+    class injected_rec;
+        int    line;
+        string hex;
+        bit    seen;
+    endclass
+
+    punt_rec     punt_lists [8][2][$];
+    injected_rec injected   [8][$];
+    longint      drained;
+    longint      injected_seen;
+
+    function automatic string punt_class_name(int kind);
+        case (kind)
+            0: return "arp";
+            1: return "local";
+            2: return "ttl";
+            default: return "reserved";
+        endcase
+    endfunction
+
+    // context c holds port c/2 for even c and port c/2 + 4 for odd c
+    function automatic int context_port(int ctx);
+        return ctx[0] ? ctx / 2 + 4 : ctx / 2;
+    endfunction
+
     // Latency runs from the end of a frame's last FCS byte on RXD to TX_CTL
     // rising for its egress frame. The egress port counts as idle when the
     // frame before it on that port, gap included, had left by then.
@@ -250,7 +286,25 @@ package tb_pkg;
     function automatic void egress_frame(int port, const ref bytes_t data, input int first, input int count,
                                          input realtime start, input realtime before_end);
         int best_src = -1, best_line = 0, best_len = -1, best_prefix = -1;
+        int repeated = 0;
         string best_alt;
+
+        // injected frames have no source frame and are taken first
+        foreach (injected[port][i]) begin
+            injected_rec rec = injected[port][i];
+            if (!equals_hex(rec.hex, data, first, count)) continue;
+            if (!rec.seen) begin
+                rec.seen = 1;
+                injected_seen++;
+                note($sformatf("port %0d injected line %0d matched (%0d bytes)", port, rec.line, count));
+                return;
+            end
+            repeated = rec.line;
+        end
+        if (repeated != 0) begin
+            fail($sformatf("phase %s port %0d: injected frame of line %0d seen a second time", phase_name, port, repeated));
+            return;
+        end
 
         for (int src = 0; src < 8; src++) begin
             for (int i = 0; i < lists[port][src].size(); i++) begin
@@ -317,10 +371,95 @@ package tb_pkg;
                     end
     endfunction
 
-    function automatic void clear_lists();
+    // Match one drained punt frame against the list of its source port and
+    // part. The list offers its first must record and every may record
+    // before it, and the match removes the records up to it.
+    function automatic void punt_frame(int drain_line, int ctx, int kind, int full,
+                                       const ref bytes_t copy, input bit near_reset);
+        int    source = context_port(ctx);
+        int    part = kind >= 2;
+        int    best = -1, best_prefix = -1;
+        string what;
+
+        foreach (punt_lists[source][part][i]) begin
+            punt_rec rec = punt_lists[source][part][i];
+            int      prefix;
+            if (rec.kind == kind && rec.full == full && equals_hex(rec.hex, copy, 0, copy.size())) begin
+                string mode = rec.must ? "must" : "may";
+                string near = near_reset ? ", near a core reset" : "";
+                repeat (i + 1) void'(punt_lists[source][part].pop_front());
+                drained++;
+                note($sformatf("drain line %0d: punt line %0d drained (%s, port %0d frame %0d%s)",
+                               drain_line, rec.line, mode, source, rec.index, near));
+                return;
+            end
+            prefix = common_prefix(rec.hex, copy, 0, copy.size());
+            if (prefix > best_prefix) begin
+                best        = i;
+                best_prefix = prefix;
+            end
+            if (rec.must) break;
+        end
+
+        what = $sformatf("phase %s line %0d: drained frame of context %0d (port %0d, %s, %0d bytes, %0d copied)",
+                         phase_name, drain_line, ctx, source, punt_class_name(kind), full, copy.size());
+        // the punt windows read zero while the core is down
+        if (near_reset) begin
+            note($sformatf("%s matches no punt record, read across a core reset", what));
+            return;
+        end
+        if (best < 0) begin
+            string part_name = part ? "exception" : "control";
+            fail($sformatf("%s, no punt record of port %0d left in the %s part (copy starts %s)", what, source,
+                           part_name, head_text(copy, 0, copy.size())));
+            return;
+        end
+        begin
+            punt_rec rec = punt_lists[source][part][best];
+            if (rec.kind != kind)
+                fail($sformatf("%s matches no punt record, closest line %0d has class %s", what, rec.line,
+                               punt_class_name(rec.kind)));
+            else if (rec.full != full)
+                fail($sformatf("%s matches no punt record, closest line %0d has length %0d", what, rec.line, rec.full));
+            else if (best_prefix < copy.size() && best_prefix < rec.hex.len() / 2)
+                fail($sformatf("%s matches no punt record, closest line %0d: copy byte %0d is %02x, expected %s",
+                               what, rec.line, best_prefix, copy[best_prefix],
+                               rec.hex.substr(2 * best_prefix, 2 * best_prefix + 1)));
+            else
+                fail($sformatf("%s matches no punt record, closest line %0d has %0d copied bytes", what, rec.line,
+                               rec.hex.len() / 2));
+        end
+    endfunction
+
+    // must records never drained and injected frames never seen, at the end of a phase
+    function automatic void check_punts_done();
+        for (int src = 0; src < 8; src++)
+            for (int part = 0; part < 2; part++)
+                foreach (punt_lists[src][part][i])
+                    if (punt_lists[src][part][i].must) begin
+                        punt_rec rec = punt_lists[src][part][i];
+                        fail($sformatf("phase %s port %0d: punted frame of line %0d never drained (frame %0d, %s, %0d bytes)",
+                                       phase_name, src, rec.line, rec.index, punt_class_name(rec.kind), rec.full));
+                        return;
+                    end
         for (int port = 0; port < 8; port++)
+            foreach (injected[port][i])
+                if (!injected[port][i].seen) begin
+                    fail($sformatf("phase %s port %0d: injected frame of line %0d never seen (%0d bytes, first bytes %s)",
+                                   phase_name, port, injected[port][i].line, injected[port][i].hex.len() / 2,
+                                   clip(injected[port][i].hex, 48)));
+                    return;
+                end
+    endfunction
+
+    function automatic void clear_lists();
+        for (int port = 0; port < 8; port++) begin
             for (int src = 0; src < 8; src++)
                 lists[port][src].delete();
+            punt_lists[port][0].delete();
+            punt_lists[port][1].delete();
+            injected[port].delete();
+        end
     endfunction
 
 endpackage

@@ -359,6 +359,49 @@ module tb_top;
                     lists[port][source].push_back(rec);
                 end
 
+                "punt": begin
+                    punt_rec rec = new;
+                    int      source, cap;
+                    need(tokens, 7, line);
+                    source    = port_number(tokens[1], line);
+                    rec.line  = line;
+                    rec.index = int'(decimal(tokens[2], line));
+                    case (tokens[3])
+                        "arp":      rec.kind = 0;
+                        "local":    rec.kind = 1;
+                        "ttl":      rec.kind = 2;
+                        "reserved": rec.kind = 3;
+                        default: fail($sformatf("line %0d: unknown punt class '%s'", line, tokens[3]));
+                    endcase
+                    rec.full = int'(decimal(tokens[4], line));
+                    if (!(tokens[5] inside {"must", "may"}))
+                        fail($sformatf("line %0d: punt mode '%s' is neither must nor may", line, tokens[5]));
+                    rec.must = tokens[5] == "must";
+                    rec.hex  = tokens[6].tolower();
+                    // the record must carry exactly the capped copy
+                    cap = rec.kind >= 2 ? 256 : 1000;
+                    if (rec.index < 0 || rec.full < 1 || rec.full > 4095)
+                        fail($sformatf("line %0d: bad punt frame number or length", line));
+                    if (rec.hex.len() != 2 * (rec.full < cap ? rec.full : cap))
+                        fail($sformatf("line %0d: punt copy of %0d digits for a %0d-byte frame and a %0d-byte cap",
+                                       line, rec.hex.len(), rec.full, cap));
+                    for (int i = 0; i < rec.hex.len(); i++)
+                        if (nibble(rec.hex[i]) < 0) fail($sformatf("line %0d: bad punt copy text", line));
+                    punt_lists[source][rec.kind >= 2].push_back(rec);
+                end
+
+                "injected": begin
+                    injected_rec rec = new;
+                    int          port;
+                    need(tokens, 3, line);
+                    port     = port_number(tokens[1], line);
+                    rec.line = line;
+                    rec.hex  = tokens[2].tolower();
+                    if (rec.hex.len() % 2 != 0 || rec.hex.len() < 120)
+                        fail($sformatf("line %0d: injected frame text is odd or below 60 bytes", line));
+                    injected[port].push_back(rec);
+                end
+
                 "spi": begin
                     spi_rec rec = new;
                     need(tokens, 3, line);
@@ -393,6 +436,16 @@ module tb_top;
                         "wait": begin
                             rec.wait_ns = decimal(tokens[2], line);
                             stream_ns += rec.wait_ns;
+                        end
+                        "drain": begin
+                            rec.wait_ns = decimal(tokens[2], line);
+                            if (rec.wait_ns < 0) fail($sformatf("line %0d: bad drain time", line));
+                            if (rec.wait_ns > stream_ns) stream_ns = rec.wait_ns;
+                        end
+                        "irq": begin
+                            if (!(tokens[2] inside {"0", "1"}))
+                                fail($sformatf("line %0d: irq level '%s' is neither 0 nor 1", line, tokens[2]));
+                            rec.value = (tokens[2] == "1");
                         end
                         "sync": begin
                             if (!(tokens[2] inside {"core", "sram", "reg", "port", "full", "pll"}))
@@ -567,6 +620,97 @@ module tb_top;
         value = words[0];
     endtask
 
+    // Punt drain
+    // The host reads PUNT_STATUS and PUNT_LENGTH in one burst, the copy in
+    // one burst from PUNT_DATA and pops the frame by its sequence number,
+    // back to back until a step that starts after the drain time finds no
+    // frame waiting. The 16 full ring parts take about 18 ms to read, so a
+    // drain that still finds frames 20 ms after its time is a runaway and
+    // fails.
+    localparam realtime DRAIN_LIMIT_NS = 20.0e6;
+
+    // The punt windows read zero from a core reset request until the core
+    // reset ends, at most 25 us later. A drained frame whose reads meet that
+    // time may be cut or flushed, so it is not failed for matching no record.
+    localparam realtime CORE_DOWN_NS = 30.0e3;
+    realtime core_requests[$];
+
+    function automatic bit core_down_between(realtime from, realtime to);
+        foreach (core_requests[i])
+            if (core_requests[i] <= to && core_requests[i] + CORE_DOWN_NS >= from) return 1;
+        return 0;
+    endfunction
+
+    task automatic drain_punts(spi_rec rec);
+        realtime   drain_end = phase_start + real'(rec.wait_ns);
+        bit [31:0] words[$], data[$], pop[$];
+        bytes_t    copy;
+        longint    frames = 0;
+
+        forever begin
+            int      ctx, kind, full, copied;
+            realtime read_start = $realtime;
+
+            claim_spi();
+            spi.read_words(16'h0800, 2, words);
+            release_spi();
+            // only a read that starts after the drain time has seen every
+            // frame dropped before it
+            if (!words[0][31]) begin
+                if (read_start >= drain_end) break;
+                continue;
+            end
+            if ($realtime > drain_end + DRAIN_LIMIT_NS) begin
+                fail($sformatf("phase %s line %0d: punted frames still waiting %0.0f us after the drain time",
+                               phase_name, rec.line, DRAIN_LIMIT_NS / 1000.0));
+                break;
+            end
+
+            ctx    = int'(words[0][26:24]);
+            kind   = int'(words[0][21:20]);
+            full   = int'(words[1][11:0]);
+            copied = int'(words[1][25:16]);
+            copy.delete();
+            if (copied > 0) begin
+                claim_spi();
+                spi.read_words(16'h1000, (copied + 3) / 4, data);
+                release_spi();
+                foreach (data[k])
+                    for (int b = 0; b < 4; b++)
+                        if (4 * k + b < copied) copy.push_back(data[k][31 - 8 * b -: 8]);
+                        else if (data[k][31 - 8 * b -: 8] != 0) begin
+                            fail($sformatf("phase %s line %0d: PUNT_DATA word %0d reads %08x, not zero past the %0d copied bytes",
+                                           phase_name, rec.line, k, data[k], copied));
+                            break;
+                        end
+            end
+            note($sformatf("drain line %0d: status %08x length %08x", rec.line, words[0], words[1]));
+            punt_frame(rec.line, ctx, kind, full, copy, core_down_between(read_start, $realtime));
+
+            pop = {{16'h0, words[0][15:0]}};
+            claim_spi();
+            spi.write_words(16'h0808, pop);
+            release_spi();
+            frames++;
+        end
+        note($sformatf("drain line %0d: %0d frames", rec.line, frames));
+    endtask
+
+    // A phase with punt or drain records, and every phase after it, must
+    // end with no punted frame waiting.
+    bit punt_used;
+
+    task automatic check_punt_empty();
+        bit [31:0] status;
+        foreach (spi_list[i]) if (spi_list[i].kind == "drain") punt_used = 1;
+        foreach (punt_lists[p, k]) if (punt_lists[p][k].size() != 0) punt_used = 1;
+        if (!punt_used) return;
+        read_register(16'h0800, status);
+        if (status[31])
+            fail($sformatf("phase %s: a punted frame still waits at the end of the phase (PUNT_STATUS %08x)",
+                           phase_name, status));
+    endtask
+
     task automatic run_spi_stream();
         bit [31:0] words[$];
         string     text;
@@ -584,6 +728,8 @@ module tb_top;
                     claim_spi();
                     spi.write_words(rec.address, rec.words, i + 1 < spi_list.size() && spi_list[i + 1].kind == "sync");
                     release_spi();
+                    foreach (rec.words[k])
+                        if (rec.address + 16'(4 * k) == 16'h000C && rec.words[k][0]) core_requests.push_back($realtime);
                 end
 
                 "r": begin
@@ -609,6 +755,16 @@ module tb_top;
                         end
                     end
                 end
+
+                "drain":
+                    drain_punts(rec);
+
+                "irq":
+                    if (host_irq_n !== rec.value[0])
+                        fail($sformatf("phase %s line %0d: host_irq_n is %b, expected %0d",
+                                       phase_name, rec.line, host_irq_n, rec.value[0]));
+                    else
+                        note($sformatf("irq line %0d ok", rec.line));
 
                 "ralt": begin
                     bit hit = 0;
@@ -640,6 +796,13 @@ module tb_top;
         force dut.shell.host.soft_reset = soft_reset_value;
         @(posedge dut.shell.reg_clk);
         #1;
+        // The forced net is the register file's own flop, which keeps a
+        // released value until its next clock edge, and the reset controller
+        // would take the request a second time there. We force it clear for
+        // that edge before we release it.
+        force dut.shell.host.soft_reset = 11'd0;
+        @(posedge dut.shell.reg_clk);
+        #1;
         release dut.shell.host.soft_reset;
 `else
         bit [31:0] words[$];
@@ -648,6 +811,7 @@ module tb_top;
         spi.write_words(16'h000C, words);
         release_spi();
 `endif
+        if (bits[0]) core_requests.push_back($realtime);
     endtask
 
     // Read stalls
@@ -681,6 +845,7 @@ module tb_top;
             note($sformatf("event line %0d: %s %0d", rec.line, rec.kind, rec.port));
             case (rec.kind)
                 "reset full": begin
+                    core_requests.push_back($realtime);
                     reset_n = 0;
                     fork
                         begin
@@ -689,10 +854,12 @@ module tb_top;
                         end
                     join_none
                 end
-                "reset pll":
+                "reset pll": begin
+                    core_requests.push_back($realtime);
                     fork
                         watch.pll_loss(1000);
                     join_none
+                end
                 "reset core": soft_reset(16'h0001);
                 "reset sram": soft_reset(16'h0002);
                 "reset reg":  soft_reset(16'h0004);
@@ -943,6 +1110,8 @@ module tb_top;
 
         if ($test$plusargs("counters")) show_counters();
         check_lists_empty();
+        check_punts_done();
+        check_punt_empty();
         read_counts();
         check_balances();
         check_rates();
@@ -1022,6 +1191,8 @@ module tb_top;
                     send_q[p].delete();
                 end
                 foreach (lists[p, s]) expects += lists[p][s].size();
+                foreach (punt_lists[p, k]) records += punt_lists[p][k].size();
+                foreach (injected[p]) records += injected[p].size();
                 records += spi_list.size() + event_list.size() + count_list.size();
                 clear_lists();
             end
@@ -1058,14 +1229,15 @@ module tb_top;
     end
 
     final
-        $display("TBSTATS sent %0d %0d %0d %0d %0d %0d %0d %0d seen %0d %0d %0d %0d %0d %0d %0d %0d cut %0d matched %0d sram_reads %0d sram_writes %0d spi %0d sram_edges %0d sram_collisions %0d",
+        $display("TBSTATS sent %0d %0d %0d %0d %0d %0d %0d %0d seen %0d %0d %0d %0d %0d %0d %0d %0d cut %0d matched %0d sram_reads %0d sram_writes %0d spi %0d sram_edges %0d sram_collisions %0d punts_drained %0d injected %0d",
                  frames_sent[0], frames_sent[1], frames_sent[2], frames_sent[3],
                  frames_sent[4], frames_sent[5], frames_sent[6], frames_sent[7],
                  frames_seen[0], frames_seen[1], frames_seen[2], frames_seen[3],
                  frames_seen[4], frames_seen[5], frames_seen[6], frames_seen[7],
                  frames_cut[0] + frames_cut[1] + frames_cut[2] + frames_cut[3] +
                  frames_cut[4] + frames_cut[5] + frames_cut[6] + frames_cut[7],
-                 matched, sram.reads, sram.writes, spi.transactions, sram.edge_count, sram.collisions);
+                 matched, sram.reads, sram.writes, spi.transactions, sram.edge_count, sram.collisions,
+                 drained, injected_seen);
 
     // optional waveform
     initial

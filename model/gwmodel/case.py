@@ -4,8 +4,9 @@ import math
 from bisect import bisect_right
 from dataclasses import dataclass, field
 
+from . import punt as punt_model
 from . import registers as reg
-from .gateway import Config, process
+from .gateway import Config, process, punt_class
 from .tables import UnknownWord
 
 BYTE_NS = 8.0
@@ -26,6 +27,11 @@ RX_RESET_NS = 5000.0
 RX_OPEN_NS = 4000.0
 CLOCK_DETECT_NS = 1000.0
 CLOCK_HOLD_NS = 16384 * 8.0 + 10000.0
+# A receive port rejoins 16,384 core cycles after its clock runs. The other
+# receive releases come within RELEASE_SLACK_NS of their request, or of the
+# last TX MAC going idle for a core soft reset, or of the rejoin.
+REJOIN_NS = 16384 * 8.0
+RELEASE_SLACK_NS = 1000.0
 READ_DRAIN_NS = 5000.0
 # 32 in the receive FIFO's memory and one in its show-ahead output register
 RX_FIFO_ENTRIES = 33
@@ -117,6 +123,10 @@ class SpiRecord:
             return one, one * self.poll_reads
         return one, one
 
+    def advance(self, lo, hi):
+        d_lo, d_hi = self.durations()
+        return lo + d_lo, hi + d_hi
+
     def text(self):
         if self.kind == "w":
             return "spi w %04x %s" % (self.address, " ".join("%08x" % v for v in self.values))
@@ -126,6 +136,36 @@ class SpiRecord:
             alts = " ".join("".join("%08x" % v for v in alt) for alt in self.alternatives)
             return "spi ralt %04x %d %s" % (self.address, self.words, alts)
         return "spi wait %d" % int(self.wait)
+
+
+class DrainRecord(SpiRecord):
+    """Punted frames drained until `until` and then until none waits. The
+    generator gives the longest SPI time the drained frames can take, and
+    the punt evaluation checks it."""
+
+    def __init__(self, until, budget):
+        super().__init__("drain")
+        self.until = float(until)
+        self.budget = float(budget)
+
+    def advance(self, lo, hi):
+        return (max(lo, self.until) + punt_model.STATUS_NS,
+                max(hi, self.until) + self.budget + 2 * punt_model.STATUS_NS)
+
+    def text(self):
+        return "spi drain %d" % int(self.until)
+
+
+class IrqRecord(SpiRecord):
+    def __init__(self, level):
+        super().__init__("irq")
+        self.level = level
+
+    def advance(self, lo, hi):
+        return lo, hi
+
+    def text(self):
+        return "spi irq %d" % self.level
 
 
 @dataclass
@@ -142,6 +182,10 @@ class FrameSpec:
     egress: dict = field(default_factory=dict)
     tx_maybe: set = field(default_factory=set)
     writes: dict = field(default_factory=dict)
+    punt_classes: list = field(default_factory=list)
+    punt_reasons: set = field(default_factory=set)
+    punt_enables: set = field(default_factory=set)
+    punt: object = None
 
     def rx_status(self):
         if "badfcs" in self.flags:
@@ -207,6 +251,8 @@ class Phase:
         self.bounds = []
         # egress ports that the phase loads beyond line rate on purpose
         self.overloaded = set()
+        self.injections = []
+        self.counter_balances = []
 
     # stimulus
     def spi_record(self, record):
@@ -231,6 +277,23 @@ class Phase:
 
     def wait(self, ns):
         return self.spi_record(SpiRecord("wait", wait=ns))
+
+    def drain(self, until, budget):
+        return self.spi_record(DrainRecord(until, budget))
+
+    def irq(self, level):
+        return self.spi_record(IrqRecord(level))
+
+    def inject(self, port, frame, command):
+        """A frame that `command`, an INJECT_CMD write, sends on `port`."""
+        self.injections.append((port, bytes(frame), command))
+
+    def inject_window(self, command):
+        lo = command.start_lo + last_bit_ns(0)
+        return lo, command.start_hi + last_bit_ns(0) + CONFIG_NS + LATE_NS
+
+    def balance(self, *addresses):
+        self.counter_balances.append(tuple(addresses))
 
     def frame(self, port, data, gap=0, flags=()):
         spec = FrameSpec(port, bytes(data), gap, tuple(flags))
@@ -307,9 +370,7 @@ class Phase:
         lo = hi = 0.0
         for record in self.spi:
             record.start_lo, record.start_hi = lo, hi
-            d_lo, d_hi = record.durations()
-            lo += d_lo
-            hi += d_hi
+            lo, hi = record.advance(lo, hi)
             record.end_lo, record.end_hi = lo, hi
 
     def effect_window(self, record):
@@ -340,6 +401,9 @@ class Case:
         self.sequence = 0
         self.latency_ns = None
         self.latency_sources = {}
+        self.punt = punt_model.PuntState()
+        # cases of the exception path list the punt counters too
+        self.exception = False
 
     def phase(self, name):
         phase = Phase(self, name)
@@ -380,8 +444,12 @@ class Case:
         for spec in phase.order:
             self.evaluate_frame(phase, spec, versions, los, his)
 
+        phase.releases = self.receive_releases(phase)
         self.apply_events(phase)
+        self.apply_releases(phase)
         self.apply_ring_bound(phase)
+        phase.punt_versions, phase.punt_windows = versions, windows
+        punt_model.evaluate(self, phase)
 
         final = versions[-1]
         if len(final) != 1:
@@ -395,6 +463,7 @@ class Case:
         first = sum(1 for hi in his if hi < spec.start)
         last = sum(1 for lo in los if lo <= lookup_end)
         results = {}
+        configs = {}
         for i in range(first, last + 1):
             for j in range(i, last + 1):
                 for early in versions[i]:
@@ -402,6 +471,7 @@ class Case:
                         key = (id(early), id(late))
                         if key in results:
                             continue
+                        configs[key] = early.config
                         try:
                             results[key] = process(early.config, spec.port, spec.data,
                                                    early.table, late.table)
@@ -414,6 +484,16 @@ class Case:
             if result is not None and result not in unique:
                 unique.append(result)
         spec.results = unique
+
+        # the class enables are sampled at the parser-slot drop
+        if status == reg.RX_GOOD:
+            spec.punt_classes = [punt_class(configs[key], spec.port, spec.data, result.reason)
+                                 for key, result in results.items()]
+            spec.punt_reasons = {result.reason for result in unique}
+            first_drop = sum(1 for hi in his if hi < spec.end)
+            last_drop = sum(1 for lo in los if lo <= lookup_end)
+            spec.punt_enables = {state.config.punt_enable for i in range(first_drop, last_drop + 1)
+                                 for state in versions[i]}
 
         if status != reg.RX_GOOD:
             spec.ctx = {reg.RX_BAD}
@@ -429,6 +509,9 @@ class Case:
                         spec.egress[result.port].append(result.frame)
             elif result.reason == reg.SHORT_FRAME:
                 words = math.ceil(len(spec.data) / 4)
+                spec.writes[result.port] = max(spec.writes.get(result.port, 0), words)
+            elif result.reason == reg.MTU_EXCEEDED:
+                words = math.ceil(len(result.frame) / 4)
                 spec.writes[result.port] = max(spec.writes.get(result.port, 0), words)
         if status == reg.RX_GOOD and len(spec.egress) > 1:
             spec.tx_maybe.update(spec.egress)
@@ -487,6 +570,53 @@ class Case:
                             and spec.end + CLOCK_DETECT_NS > ns):
                         self.lost(spec, (None, reg.RX_BAD))
 
+    def receive_releases(self, phase):
+        """Every release of a receive reset in the phase's events, as the port
+        and the earliest and latest time of the release."""
+        releases = []
+        for ns, kind, arg in phase.events:
+            if kind == "reset" and arg == "core":
+                latest = ns + self.drain_ns(phase) + RELEASE_SLACK_NS
+                releases += [(port, ns, latest) for port in range(8)]
+            elif kind == "reset" and isinstance(arg, tuple) and arg[0] == "port":
+                releases.append((arg[1], ns, ns + RELEASE_SLACK_NS))
+            elif kind == "clock" and arg[1] == "run":
+                releases.append((arg[0], ns + REJOIN_NS, ns + REJOIN_NS + RELEASE_SLACK_NS))
+        return releases
+
+    @staticmethod
+    def drain_ns(phase):
+        """Longest time a TX MAC can still be busy after a core soft reset
+        request, one frame of the phase with preamble, FCS and gap."""
+        lengths = [len(frame) for spec in phase.order for frames in spec.egress.values() for frame in frames]
+        lengths += [len(frame) for _, frame, _ in phase.injections]
+        return wire_ns(max(lengths, default=0))
+
+    def apply_releases(self, phase):
+        """A frame whose RX_DV is high at a receive release stays blocked. If
+        its SFD comes after the release, it counts one FIFO overflow with no
+        data and reaches no context. The MAC looks at RX_DV three RXC edges
+        after the pins, so the release counts the frame from 3 to 8 byte times
+        after its first preamble byte, and we allow one byte time either way.
+        Only one frame of a port can be in that place, so each release counts
+        at most one overflow."""
+        phase.release_overflows = []
+        for port, lo, hi in phase.releases:
+            byte = phase.byte_ns(port)
+            candidates = [spec for spec in phase.frames[port] if "sync" not in spec.flags
+                          and spec.start + 2 * byte <= hi and spec.start + 9 * byte >= lo]
+            if not candidates:
+                continue
+            certain = len(candidates) == 1 and candidates[0].start + 4 * byte <= lo \
+                and hi <= candidates[0].start + 7 * byte
+            for spec in candidates:
+                if certain:
+                    spec.rx, spec.ctx = {None}, {None}
+                    spec.egress, spec.tx_maybe, spec.writes = {}, set(), {}
+                else:
+                    self.lost(spec, (None,))
+            phase.release_overflows.append((port, certain))
+
     def apply_read_stop(self, phase, stop, port):
         """Frames of a port whose receive FIFO the core does not read from
         stop until the matching run. The FIFO is empty at the stop and fills
@@ -528,11 +658,17 @@ class Case:
                     writers.append(Writer(spec, spec.port % 4, spec.writes[egress], spec.start,
                                           spec.end, spec.end + COMMIT_NS,
                                           wire_ns(length) if served else 0.0, served))
+            # injected frames are a fifth source of the port's round-robin
+            for port, frame, command in phase.injections:
+                if port == egress:
+                    lo, hi = phase.inject_window(command)
+                    writers.append(Writer(None, INJECT_RING, math.ceil(len(frame) / 4), lo, lo, hi,
+                                          wire_ns(len(frame)), True))
             # Every frame into an overloaded port may meet a full ring, and the
             # bound would take quadratic time there.
             full = writers if egress in phase.overloaded else ring_bound(writers)
             for writer in full:
-                if writer.served:
+                if writer.served and writer.spec is not None:
                     writer.spec.ctx.add(reg.RING_FULL)
                     writer.spec.tx_maybe.add(egress)
 
@@ -540,8 +676,11 @@ class Case:
     def add_counts(self, phase):
         for spec in phase.order:
             context = reg.context_index(spec.port)
-            for k in range(15):
+            for k in range(16):
                 self.bump(reg.context_counter(context, k), spec.ctx == {k}, k in spec.ctx)
+            if spec.punt is not None:
+                self.bump(reg.punt_counter(context, reg.PUNTED), *spec.punt.punted)
+                self.bump(reg.punt_counter(context, reg.PUNT_REFUSED), *spec.punt.refused)
             counted = spec.rx_counted()
             for k in range(6):
                 self.bump(reg.port_counter(spec.port, k), bool(counted) and all(k in bits for bits in counted),
@@ -552,6 +691,14 @@ class Case:
                 shortest = min(len(f) for f in frames) + 4
                 longest = max(len(f) for f in frames) + 4
                 self.bump(reg.port_counter(port, reg.TX_BYTES), certain, True, shortest, longest)
+        for port, certain in getattr(phase, "release_overflows", ()):
+            self.bump(reg.port_counter(port, reg.RX_OVERFLOW), certain, True)
+        for context, (low, high) in sorted(getattr(phase, "punt_flushed", {}).items()):
+            self.bump(reg.punt_counter(context, reg.PUNT_FLUSHED), True, True, low, high)
+        for port, frame, command in phase.injections:
+            self.bump(reg.port_counter(port, reg.TX_FRAMES), True, True)
+            self.bump(reg.port_counter(port, reg.TX_BYTES), True, True, max(len(frame), reg.MIN_FRAME) + 4,
+                      max(len(frame), reg.MIN_FRAME) + 4)
 
     def bump(self, address, certain, possible, low=1, high=1):
         low_count, high_count = self.counters.get(address, (0, 0))
@@ -567,6 +714,9 @@ class Case:
             addresses += [reg.port_counter(port, k) for k in range(8)]
         for context in range(8):
             addresses += [reg.context_counter(context, k) for k in range(16)]
+        if self.exception:
+            for context in range(8):
+                addresses += [reg.punt_counter(context, k) for k in range(3)]
         return addresses
 
     # output
@@ -596,6 +746,8 @@ class Case:
             for port in range(8):
                 lines += [spec.text() for spec in phase.frames[port]]
             lines += self.egress_lines(phase)
+            lines += self.punt_lines(phase)
+            lines += ["injected %d %s" % (port, pad_frame(frame).hex()) for port, frame, _ in phase.injections]
             lines += ["mdio %d %d %d %04x" % check for check in phase.mdio_checks]
             last = index == len(self.phases) - 1
             for address in self.all_counters():
@@ -604,6 +756,7 @@ class Case:
                     lines.append("count %04x %d %d" % (address, value[0], value[1]))
                     self.reported[address] = value
             lines += ["count %04x %d %d" % bound for bound in phase.bounds]
+            lines += ["balance " + " ".join("%04x" % a for a in balance) for balance in phase.counter_balances]
             lines += ["rate %d %d %d %d %d" % rate for rate in phase.rates]
         return "\n".join(lines) + "\n"
 
@@ -618,6 +771,16 @@ class Case:
                 kind = "maybe" if port in spec.tx_maybe else "expect"
                 alts = " ".join(f.hex() for f in spec.egress[port])
                 lines.append("%s %d %d %d %s" % (kind, port, spec.port, index[id(spec)], alts))
+        return lines
+
+    def punt_lines(self, phase):
+        lines = []
+        for port in range(8):
+            for position, spec in enumerate(phase.frames[port]):
+                punt = spec.punt
+                if punt is not None and punt.mode is not None:
+                    lines.append("punt %d %d %s %d %s %s" % (port, position, reg.CLASS_NAMES[punt.punt_class],
+                                                             punt.length, punt.mode, punt.copy.hex()))
         return lines
 
     def frame_count(self):
@@ -637,33 +800,51 @@ class Writer:
     finish: float = 0.0
 
 
+INJECT_RING = 4
+SOURCES = 5
+
+
+def pad_frame(frame):
+    return bytes(frame) + bytes(max(0, reg.MIN_FRAME - len(frame)))
+
+
 def ring_bound(writers):
     """Writers whose ring could be full while they are written."""
     served = sorted((w for w in writers if w.served), key=lambda w: w.commit_hi)
     for w in writers:
         w.finish = w.commit_hi
     previous = {}
-    pending = {ring: [] for ring in range(4)}
+    pending = {ring: [] for ring in range(SOURCES)}
+    # An injected frame is one frame, so once a ring's chain of finishes has
+    # waited for it, the later frames of that ring do not wait for it again.
+    charged = {ring: set() for ring in range(SOURCES)}
     for index, writer in enumerate(served):
-        for ring in range(4):
+        for ring in range(SOURCES):
             pending[ring] = [g for g in pending[ring] if g.finish > writer.commit_hi]
         start = max(writer.commit_hi, previous.get(writer.ring, 0.0))
         horizon = writer.wire
         while True:
-            longest = {ring: 0.0 for ring in range(4) if ring != writer.ring}
-            for ring in longest:
-                for g in pending[ring]:
-                    if g.finish > start:
-                        longest[ring] = max(longest[ring], g.wire)
+            longest = {ring: 0.0 for ring in range(SOURCES) if ring != writer.ring}
+            inject = None
+            ahead = [g for g in pending_ahead(pending, longest, start)]
             for g in served[index + 1:]:
                 if g.commit_lo > start + horizon:
                     break
                 if g.ring != writer.ring:
-                    longest[g.ring] = max(longest[g.ring], g.wire)
+                    ahead.append(g)
+            for g in ahead:
+                if g.ring == INJECT_RING and id(g) in charged[writer.ring]:
+                    continue
+                if g.wire > longest[g.ring]:
+                    longest[g.ring] = g.wire
+                    if g.ring == INJECT_RING:
+                        inject = g
             finish = start + sum(longest.values()) + writer.wire
             if finish - start <= horizon:
                 break
             horizon = finish - start
+        if inject is not None:
+            charged[writer.ring].add(id(inject))
         writer.finish = finish
         previous[writer.ring] = finish
         pending[writer.ring].append(writer)
@@ -691,6 +872,10 @@ def ring_bound(writers):
                     full.append(w)
                     break
     return full
+
+
+def pending_ahead(pending, rings, start):
+    return [g for ring in rings for g in pending[ring] if g.finish > start]
 
 
 def occupancy(writer, t):

@@ -3,6 +3,8 @@
 import re
 from dataclasses import dataclass, field
 
+from . import registers as reg
+
 MAX_LINE = 16384
 HEX = re.compile(r"^[0-9a-f]+$")
 
@@ -27,6 +29,8 @@ class ParsedPhase:
     wires: list = field(default_factory=list)
     balances: list = field(default_factory=list)
     sent: list = field(default_factory=list)
+    punts: list = field(default_factory=list)
+    injected: list = field(default_factory=list)
 
 
 @dataclass
@@ -160,6 +164,15 @@ def parse(text):
                 if len(tokens) < 3:
                     raise FormatError("balance takes at least two addresses")
                 phase.balances.append(tuple(_hex(t, 4, "address") for t in tokens[1:]))
+            elif kind == "punt":
+                phase.punts.append(_punt(tokens))
+            elif kind == "injected":
+                if len(tokens) != 3:
+                    raise FormatError("injected takes a port and a frame")
+                frame = _bytes(tokens[2])
+                if not reg.MIN_FRAME <= len(frame) <= reg.MAX_FRAME:
+                    raise FormatError("injected frames are 60 to 2,000 bytes with their padding")
+                phase.injected.append((_port(tokens[1]), frame))
             elif kind == "sent":
                 if len(tokens) != 4:
                     raise FormatError("sent takes an address, a port and a base")
@@ -171,6 +184,10 @@ def parse(text):
     if case.variant is None:
         raise FormatError("no variant record")
     for phase in case.phases:
+        for source, index, *_ in phase.punts:
+            if index >= sum(1 for frame in phase.frames if frame[0] == source):
+                raise FormatError("phase %s: punt names frame %d of port %d, which is not sent"
+                                  % (phase.name, index, source))
         for (kind, port, source, alternatives), index in zip(phase.egress, phase.sources):
             if index >= sum(1 for frame in phase.frames if frame[0] == source):
                 raise FormatError("phase %s: %s names frame %d of port %d, which is not sent"
@@ -203,6 +220,14 @@ def _spi(tokens):
         if len(tokens) != 3:
             raise FormatError("spi wait takes one number")
         return ("wait", _int(tokens[2]))
+    if op == "drain":
+        if len(tokens) != 3 or _int(tokens[2]) < 0:
+            raise FormatError("spi drain takes a time")
+        return ("drain", _int(tokens[2]))
+    if op == "irq":
+        if len(tokens) != 3 or tokens[2] not in ("0", "1"):
+            raise FormatError("spi irq takes 0 or 1")
+        return ("irq", int(tokens[2]))
     if op == "sync":
         if len(tokens) == 3 and tokens[2] in ("full", "pll", "core", "sram", "reg"):
             return ("sync", tokens[2])
@@ -210,6 +235,27 @@ def _spi(tokens):
             return ("sync", ("port", _port(tokens[3])))
         raise FormatError("bad spi sync")
     raise FormatError("unknown spi operation %r" % op)
+
+
+def _punt(tokens):
+    if len(tokens) != 7:
+        raise FormatError("punt takes port, frame, class, length, mode and copy")
+    source, index, length = _port(tokens[1]), _int(tokens[2]), _int(tokens[4])
+    if index < 0:
+        raise FormatError("bad frame index")
+    if tokens[3] not in reg.CLASS_NAMES:
+        raise FormatError("bad punt class %r" % tokens[3])
+    punt_class = reg.CLASS_NAMES.index(tokens[3])
+    if punt_class == reg.LOCAL and source < 4:
+        raise FormatError("local frames come from core ports only")
+    if not reg.MIN_FRAME <= length <= reg.MAX_FRAME:
+        raise FormatError("bad punt length")
+    if tokens[5] not in ("must", "may"):
+        raise FormatError("punt mode is must or may")
+    copy = _bytes(tokens[6])
+    if len(copy) != min(length, reg.COPY_CAP[punt_class]):
+        raise FormatError("the copy is the first min(length, cap) bytes")
+    return (source, index, punt_class, length, tokens[5], copy)
 
 
 def _event(tokens):

@@ -196,3 +196,55 @@ def mdio_read(phase, phys, side, phy, register):
     phase.poll(reg.MDIO_STATUS, 0, reg.MDIO_BUSY, reads=8)
     phase.read(reg.MDIO_STATUS, phys.read(side, phy, register), reg.MDIO_BUSY | 0xFFFF)
     return phys.read(side, phy, register)
+
+
+# punt, inject and core MTU
+
+def set_punt_control(phase, enables, irq=False):
+    def change(config):
+        config.punt_enable = enables
+        config.punt_irq = irq
+    value = enables | (reg.PUNT_IRQ_ENABLE if irq else 0)
+    phase.write(reg.PUNT_CONTROL, value, effect=Effect(_config(change)))
+    return value
+
+
+def set_core_mtu(phase, mtu):
+    def change(config):
+        config.core_mtu = mtu
+    phase.write(reg.CORE_MTU, mtu, effect=Effect(_config(change)))
+
+
+def bucket_word(burst, rate):
+    return (rate & 0x3FF) << 16 | (burst & 0xFFF)
+
+
+def set_buckets(phase, bursts, rates):
+    def change(config):
+        config.punt_burst = tuple(bursts)
+        config.punt_rate = tuple(rates)
+    values = [bucket_word(b, r) for b, r in zip(bursts, rates)]
+    record = phase.write(reg.punt_bucket(0), *values, effect=Effect(_config(change)))
+    record.effect.word = 3
+    return values
+
+
+def lane_words(frame):
+    """Words of a frame for INJECT_DATA, first byte in bits 31:24."""
+    padded = bytes(frame) + bytes(-len(frame) % 4)
+    return [int.from_bytes(padded[k:k + 4], "big") for k in range(0, len(padded), 4)]
+
+
+def inject_load(phase, slot, frame):
+    words = lane_words(frame)
+    base = reg.INJECT_DATA + reg.INJECT_SLOT_BYTES * slot
+    for first in range(0, len(words), 8):
+        phase.write(base + 4 * first, *words[first:first + 8])
+
+
+def inject_command(phase, slot, port, length):
+    return phase.write(reg.INJECT_CMD, slot | port << 4 | length << 16)
+
+
+def slot_states(slot0, slot1):
+    return slot0 | slot1 << 2

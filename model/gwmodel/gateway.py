@@ -19,10 +19,16 @@ class Config:
     groups: bool = False
     swap_encap: bool = False
     swap_decap: bool = False
+    punt_enable: int = 0
+    punt_irq: bool = False
+    punt_burst: tuple = (reg.BUCKET_RESET & 0xFFF,) * 4
+    punt_rate: tuple = ((reg.BUCKET_RESET >> 16) & 0x3FF,) * 4
+    core_mtu: int = 0
 
     def copy(self):
         return Config(self.variant, list(self.port_mac), self.tunnel_src, self.local_ip,
-                      self.tunnel_ttl, self.fwd_enable, self.groups, self.swap_encap, self.swap_decap)
+                      self.tunnel_ttl, self.fwd_enable, self.groups, self.swap_encap, self.swap_decap,
+                      self.punt_enable, self.punt_irq, self.punt_burst, self.punt_rate, self.core_mtu)
 
 
 @dataclass(frozen=True)
@@ -99,6 +105,9 @@ def encapsulate(config, port, frame, label_table, next_hop_table=None):
                         tos=top.tc << 5, identification=0, flags_fragment=0x4000,
                         ttl=config.tunnel_ttl)
     out = ethernet(hop.mac, config.port_mac[hop.port], reg.ETH_IPV4, outer + tunnel + body)
+    # found at the commit, after the frame has been written to its ring
+    if config.core_mtu and 28 + len(body) > config.core_mtu:
+        return Result(reg.MTU_EXCEEDED, hop.port, pad(out))
     return Result(reg.FORWARDED, hop.port, pad(out), entropy)
 
 
@@ -206,3 +215,53 @@ def process(config, port, frame, label_table, next_hop_table=None, good=True):
     if reg.is_core(port):
         return decapsulate(config, port, frame, label_table, next_hop_table)
     return encapsulate(config, port, frame, label_table, next_hop_table)
+
+
+def is_local(config, frame):
+    """Outer IPv4 to LOCAL_IP with a correct header checksum that is not the
+    tunnel. A header cut by the frame's end is never local."""
+    if len(frame) < 34 or frame[14] >> 4 != 4 or frame[14] & 0xF < 5:
+        return False
+    length = (frame[14] & 0xF) * 4
+    if len(frame) < 14 + length:
+        return False
+    header = parse_ipv4(frame[14:14 + length])
+    if not header.checksum_good or header.destination != config.local_ip:
+        return False
+    tunnel = reg.PROTO_GRE if config.variant == reg.GRE else reg.PROTO_UDP
+    if header.protocol != tunnel:
+        return True
+    if config.variant == reg.GRE or len(frame) < 14 + length + 4:
+        return False
+    return int.from_bytes(frame[14 + length + 2:14 + length + 4], "big") != reg.UDP_PORT
+
+
+def punt_class(config, port, frame, reason):
+    """Punt class of a frame that ended good and met `reason`, or None. The
+    classes never overlap, because each needs its own drop reason or
+    ethertype."""
+    destination = int.from_bytes(frame[0:6], "big")
+    ethertype = int.from_bytes(frame[12:14], "big")
+    own = destination == config.port_mac[port]
+    if ethertype == reg.ETH_ARP and (own or destination == reg.BROADCAST):
+        return reg.ARP
+    if reg.is_core(port) and own and ethertype == reg.ETH_IPV4 and is_local(config, frame):
+        return reg.LOCAL
+    if reason == reg.TTL_EXPIRED:
+        return reg.TTL
+    if reason == reg.RESERVED_LABEL:
+        return reg.RESERVED
+    return None
+
+
+def punt_copy(punt_class_, frame):
+    return bytes(frame[:min(len(frame), reg.COPY_CAP[punt_class_])])
+
+
+def punt_words(punt_class_, frame):
+    """Ring words a punted frame takes: its descriptor and its copy."""
+    return 1 + (len(punt_copy(punt_class_, frame)) + 3) // 4
+
+
+def descriptor(punt_class_, frame):
+    return (punt_class_ << 22) | (len(punt_copy(punt_class_, frame)) << 12) | len(frame)

@@ -12,6 +12,8 @@ STATUS = 0x010
 TUNNEL_SRC = 0x020
 LOCAL_IP = 0x024
 TUNNEL_TTL = 0x028
+PUNT_CONTROL = 0x030
+CORE_MTU = 0x034
 TBL_ADDR = 0x100
 TBL_WDATA_LO = 0x104
 TBL_WDATA_HI = 0x114
@@ -23,6 +25,14 @@ TBL_RDATA_HI = 0x140
 MDIO_CMD = 0x180
 MDIO_STATUS = 0x184
 PHY_RESET = 0x188
+PUNT_STATUS = 0x800
+PUNT_LENGTH = 0x804
+PUNT_POP = 0x808
+INJECT_CMD = 0x80C
+INJECT_STATUS = 0x810
+PUNT_DATA = 0x1000
+INJECT_DATA = 0x2000
+INJECT_SLOT_BYTES = 0x800
 
 ID_VALUE = 0x4D504C53
 TUNNEL_TTL_RESET = 64
@@ -42,6 +52,10 @@ TBL_ABORTED = 1 << 2
 MDIO_SIDE = 1 << 31
 MDIO_READ = 1 << 28
 MDIO_BUSY = 1 << 31
+
+PUNT_IRQ_ENABLE = 1 << 8
+PUNT_WAITS = 1 << 31
+BUCKET_RESET = 0x00080100
 
 NEXT_HOP_BASE = 0x100000
 
@@ -98,6 +112,7 @@ SHORT_FRAME = 11
 RX_BAD = 12
 NOT_LOCAL = 13
 TOO_SHORT = 14
+MTU_EXCEEDED = 15
 
 
 def context_index(port):
@@ -111,3 +126,44 @@ def context_counter(context, k):
 
 def is_core(port):
     return port >= 4
+
+
+def punt_bucket(k):
+    return 0x080 + 4 * k
+
+
+# punt classes, bit k of PUNT_CONTROL
+ARP = 0
+LOCAL = 1
+TTL = 2
+RESERVED = 3
+CLASS_NAMES = ("arp", "local", "ttl", "reserved")
+CONTROL_PART = 0
+EXCEPTION_PART = 1
+PART_WORDS = 256
+COPY_CAP = (1000, 1000, 256, 256)
+ETH_ARP = 0x0806
+BROADCAST = 0xFFFFFFFFFFFF
+
+# punt counters
+PUNTED = 0
+PUNT_REFUSED = 1
+PUNT_FLUSHED = 2
+
+# inject slot states in INJECT_STATUS
+SLOT_IDLE = 0
+SLOT_QUEUED = 1
+SLOT_SENT = 2
+SLOT_ABORTED = 3
+
+
+def part_of(punt_class):
+    return CONTROL_PART if punt_class in (ARP, LOCAL) else EXCEPTION_PART
+
+
+def punt_counter(context, k):
+    return 0x500 + 32 * context + 4 * k
+
+
+def context_port(context):
+    return context // 2 + (4 if context % 2 else 0)

@@ -2,7 +2,8 @@
 a PLL lock loss, with an SPI transaction and frames started at the reset end."""
 
 from . import registers as reg
-from .case import CLOCK_HOLD_NS, COMMIT_NS, Case, Effect, Phase, SpiRecord, State, last_bit_ns, wire_ns
+from .case import (CLOCK_HOLD_NS, COMMIT_NS, RELEASE_SLACK_NS, REJOIN_NS, Case, Effect, Phase, SpiRecord,
+                   State, last_bit_ns, wire_ns)
 from .gateway import Config
 
 SOFT_BITS = {"core": 0x1, "sram": 0x2, "reg": 0x4}
@@ -17,7 +18,6 @@ SOFT_END_NS = {"core": 25000.0, "sram": 5000.0, "reg": 1000.0, "port": 5000.0}
 # port rejoins once its clock has run for 16,384 core cycles after it.
 PIN_NS = 1000.0
 RELEASE_NS = 1000.0
-REJOIN_NS = 16384 * 8.0
 
 # A write before spi sync leaves out the usual 200 ns after CS_N rises.
 SYNC_TAIL_NS = 200.0
@@ -97,6 +97,8 @@ class ResetPhase(Phase):
                     raise ValueError("phase %s: the SPI stream reaches spi sync after the reset may have ended"
                                      % self.name)
                 lo, hi = max(lo, end_lo), max(hi, end_hi)
+            elif record.kind in ("drain", "irq"):
+                lo, hi = record.advance(lo, hi)
             else:
                 d_lo, d_hi = record.durations()
                 following = self.spi[index + 1] if index + 1 < len(self.spi) else None
@@ -146,6 +148,27 @@ class ResetCase(Case):
         self.apply_reset_events(phase)
         for spec, (rx, ctx, egress, tx_maybe) in zip(rejoining, kept):
             spec.rx, spec.ctx, spec.egress, spec.tx_maybe = rx, ctx, egress, tx_maybe
+
+    def receive_releases(self, phase):
+        # A SOFT_RESET write takes effect anywhere in its request window, and
+        # after a pin reset every port rejoins on its own clock.
+        events = phase.events
+        phase.events = [e for e in events if not (e[1] == "reset" and e[2] in ("full", "pll"))]
+        try:
+            releases = super().receive_releases(phase)
+        finally:
+            phase.events = events
+        if phase.requests:
+            lo, hi = phase.request_window()
+            for record, kind, port in phase.requests:
+                if kind == "core":
+                    releases += [(p, lo, hi + self.drain_ns(phase) + RELEASE_SLACK_NS) for p in range(8)]
+                elif kind == "port":
+                    releases.append((port, lo, hi + RELEASE_SLACK_NS))
+        for ns in phase.pins:
+            rejoin = ns + PIN_NS + REJOIN_NS
+            releases += [(p, rejoin, rejoin + RELEASE_NS + RELEASE_SLACK_NS) for p in range(8)]
+        return releases
 
     @staticmethod
     def rejoins(phase, spec):

@@ -2,6 +2,7 @@
 
 from . import control
 from . import registers as reg
+from .checksum import internet_checksum
 from .frames import Entry, ethernet, ipv4_header, gre_header, udp_header, stack_bytes
 from .tables import LabelRoute, NextHop
 
@@ -10,6 +11,8 @@ LABEL_RANGES = ((0x00000, 0x1000), (0xFF000, 0x1000))
 NEXT_HOP_CLEAR = 64
 
 PAYLOAD_FIRST = {"ipv4": 0x45, "ipv6": 0x60, "other": 0x00}
+PROTO_ICMP = 1
+BFD_PORT = 3784
 
 
 class Net:
@@ -168,3 +171,51 @@ class Net:
         if destination is None:
             destination = self.port_mac[port]
         return ethernet(destination, self.random_mac(), ethertype, outer + tunnel + inner)
+
+    # frames of the punt classes
+    def padded(self, frame, length, port):
+        """Ethernet padding up to `length`, carrying the case's tag."""
+        if length > len(frame):
+            tail = self.case.next_tag(port)
+            tail += bytes(self.rng.getrandbits(8) for _ in range(max(0, length - len(frame) - len(tail))))
+            frame += tail[:length - len(frame)]
+        return frame
+
+    def arp_frame(self, port, reply=False, length=60, target_ip=None):
+        """ARP request to the broadcast address, or a reply to the port's MAC."""
+        sender_mac = self.random_mac()
+        sender_ip = 0x0B000000 | self.rng.getrandbits(24)
+        if target_ip is None:
+            target_ip = self.local_ip if reg.is_core(port) else 0x0C000000 | self.rng.getrandbits(24)
+        body = (0x0001).to_bytes(2, "big") + reg.ETH_IPV4.to_bytes(2, "big") + bytes([6, 4])
+        body += (2 if reply else 1).to_bytes(2, "big")
+        body += sender_mac.to_bytes(6, "big") + sender_ip.to_bytes(4, "big")
+        body += (self.port_mac[port] if reply else 0).to_bytes(6, "big") + target_ip.to_bytes(4, "big")
+        destination = self.port_mac[port] if reply else reg.BROADCAST
+        return self.padded(ethernet(destination, sender_mac, reg.ETH_ARP, body), length, port)
+
+    def local_frame(self, port, protocol, body, length=None, **faults):
+        """Outer IPv4 to LOCAL_IP carrying `body`, padded to `length`."""
+        outer = ipv4_header(20 + len(body), protocol, 0x0B000000 | self.rng.getrandbits(24),
+                            faults.get("ip_destination", self.local_ip), identification=self.rng.getrandbits(16),
+                            ttl=faults.get("ttl", 255), version=faults.get("version", 4), ihl=faults.get("ihl"))
+        if faults.get("bad_checksum"):
+            outer = outer[:10] + bytes([outer[10] ^ 0x01, outer[11]]) + outer[12:]
+        frame = ethernet(self.port_mac[port], self.random_mac(), reg.ETH_IPV4, outer + body)
+        return self.padded(frame, length or len(frame), port)
+
+    def icmp_echo(self, port, length=98, **faults):
+        """ICMP echo request of `length` bytes to LOCAL_IP."""
+        data = self.case.next_tag(port)
+        size = max(0, length - 14 - 20 - 8 - len(data))
+        data += bytes(self.rng.getrandbits(8) for _ in range(size))
+        icmp = bytes([8, 0, 0, 0]) + self.rng.getrandbits(32).to_bytes(4, "big") + data
+        icmp = icmp[:2] + internet_checksum(icmp).to_bytes(2, "big") + icmp[4:]
+        return self.local_frame(port, PROTO_ICMP, icmp, length, **faults)
+
+    def bfd_frame(self, port, **faults):
+        """BFD control packet (RFC 5881) to LOCAL_IP, UDP port 3784."""
+        packet = bytes([0x20, 0xC0, 3, 24]) + self.rng.getrandbits(32).to_bytes(4, "big")
+        packet += self.rng.getrandbits(32).to_bytes(4, "big") + (300000).to_bytes(4, "big") * 2 + bytes(4)
+        udp = udp_header(49152 + self.rng.getrandbits(14), faults.pop("udp_port", BFD_PORT), 8 + len(packet))
+        return self.local_frame(port, reg.PROTO_UDP, udp + packet, **faults)

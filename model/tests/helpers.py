@@ -1,6 +1,9 @@
 """Shared fixtures for the model tests."""
 
+import shutil
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 MODEL = Path(__file__).resolve().parents[1]
@@ -54,3 +57,24 @@ def entries(*items):
     for i, (label, tc, ttl) in enumerate(items):
         out.append(Entry(label, tc, 1 if i == len(items) - 1 else 0, ttl))
     return out
+
+
+def run_mutant(module, test, mutation=None, copies=("gencases.py",)):
+    """Runs one test of `module` in a copy of the model tree, with the
+    mutation (path, old, new) applied to the copy."""
+    with tempfile.TemporaryDirectory() as work:
+        root = Path(work)
+        shutil.copytree(MODEL / "gwmodel", root / "gwmodel")
+        for name in copies:
+            shutil.copy(MODEL / name, root / name)
+        (root / "tests").mkdir()
+        for name in ("helpers.py", module + ".py"):
+            shutil.copy(MODEL / "tests" / name, root / "tests" / name)
+        if mutation is not None:
+            path, old, new = mutation
+            source = (root / path).read_text()
+            if source.count(old) != 1:
+                raise AssertionError("mutation site %r not found once in %s" % (old, path))
+            (root / path).write_text(source.replace(old, new))
+        return subprocess.run([sys.executable, "-m", "unittest", module + "." + test],
+                              cwd=root / "tests", capture_output=True, text=True, timeout=120)

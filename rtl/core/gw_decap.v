@@ -57,7 +57,16 @@ module gw_decap #(
     output reg         fb_abort,
 
     output reg         ev_valid,
-    output reg [3:0]   ev_reason
+    output reg [3:0]   ev_reason,
+
+    // punt copy and class, one-hot arp, local, ttl, reserved
+    output             punt_copy,
+    output             punt_sof,
+    output             punt_eof,
+    output     [1:0]   punt_bytes,
+    output     [31:0]  punt_data,
+    output             punt_decide,
+    output reg [3:0]   punt_class
 );
 
     localparam UDP = (VARIANT != 0);
@@ -163,7 +172,11 @@ module gw_decap #(
     reg         f_done;
     reg         f_mac_high;
     reg         f_mac_low;
+    reg         f_broadcast_high;
+    reg         f_broadcast_low;
     reg         f_type_ok;
+    reg         f_arp;
+    reg         f_ip_whole;
     reg         f_version_ok;
     reg         f_ihl_bad;
     reg         f_frag_bad;
@@ -243,7 +256,11 @@ module gw_decap #(
         if (word_sof) begin
             f_mac_high   <= {in_data[7:0], in_data[15:8], in_data[23:16], in_data[31:24]} == own_mac[47:16];
             f_mac_low    <= 1'b0;
+            f_broadcast_high <= in_data == 32'hFFFF_FFFF;
+            f_broadcast_low  <= 1'b0;
             f_type_ok    <= 1'b0;
+            f_arp        <= 1'b0;
+            f_ip_whole   <= 1'b0;
             f_top_ok     <= 1'b0;
             f_nibble_ok  <= 1'b0;
             f_depth      <= 3'd0;
@@ -251,10 +268,14 @@ module gw_decap #(
         end
 
         if (word_parse) begin
-            if (index == 6'd1)
-                f_mac_low <= {in_data[7:0], in_data[15:8]} == own_mac[15:0];
-            if (index == 6'd3)
+            if (index == 6'd1) begin
+                f_mac_low       <= {in_data[7:0], in_data[15:8]} == own_mac[15:0];
+                f_broadcast_low <= in_data[15:0] == 16'hFFFF;
+            end
+            if (index == 6'd3) begin
                 f_type_ok <= {in_data[7:0], in_data[15:8]} == 16'h0800;
+                f_arp     <= {in_data[7:0], in_data[15:8]} == 16'h0806;
+            end
 
             // IPv4 header
             if (index == 6'd4) begin
@@ -276,6 +297,7 @@ module gw_decap #(
 
             // tunnel header
             if (tunnel_here) begin
+                f_ip_whole <= 1'b1;
                 f_ip_on    <= 1'b0;
                 f_stack_on <= 1'b1;
                 f_skip_one <= UDP | aligned[29];
@@ -383,6 +405,13 @@ module gw_decap #(
         end
     end
 
+    // An IPv4 frame to LOCAL_IP that is not the tunnel. Its header must be in
+    // whole, because the header fields of a shorter frame are left from the
+    // frame before. In the UDP image f_tunnel_bad is the destination port
+    // check alone.
+    wire      local_frame = f_mac_high & f_mac_low & f_type_ok & f_ip_whole & f_version_ok & ~f_ihl_bad &
+                            checksum_ok & ~f_dest_bad & (f_proto_bad | (UDP & f_tunnel_bad));
+
     // checks before the lookup, in order
     wire      header_bad = ~f_version_ok | f_ihl_bad | ~checksum_ok | f_frag_bad | f_proto_bad |
                            f_dest_bad | f_tunnel_bad | length_short;
@@ -473,9 +502,20 @@ module gw_decap #(
         // the forwarding enable can change in any cycle, so the reason is
         // taken with the strobe
         drop_next <= f_bad ? R_RX_BAD : early_reason;
+        // punt class of a good frame, taken with the strobe like the reason
+        punt_class <= f_bad ? 4'd0 : {early_reason == R_RESERVED_LABEL, early_reason == R_TTL_EXPIRED, local_frame,
+                                      f_arp & ((f_mac_high & f_mac_low) | (f_broadcast_high & f_broadcast_low))};
         if (rst)
             discard <= 1'b0;
     end
+
+    // words pass the parse stage with word_in
+    assign punt_copy   = word_in;
+    assign punt_sof    = in_sof;
+    assign punt_eof    = in_eof;
+    assign punt_bytes  = in_bytes;
+    assign punt_data   = in_data;
+    assign punt_decide = discard;
 
     // checks after the lookup
     wire      empty_stack = q_pop & q_top[8];

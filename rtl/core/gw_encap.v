@@ -31,6 +31,7 @@ module gw_encap #(
     /* verilator lint_off UNUSEDSIGNAL */
     input      [31:0]  local_ip,
     /* verilator lint_on UNUSEDSIGNAL */
+    input      [15:0]  core_mtu,
 
     output             lk_req,
     output     [79:0]  lk_stack,
@@ -58,7 +59,16 @@ module gw_encap #(
     output reg         fb_abort,
 
     output reg         ev_valid,
-    output reg [3:0]   ev_reason
+    output reg [3:0]   ev_reason,
+
+    // punt copy and class, one-hot arp, local, ttl, reserved
+    output             punt_copy,
+    output             punt_sof,
+    output             punt_eof,
+    output     [1:0]   punt_bytes,
+    output     [31:0]  punt_data,
+    output             punt_decide,
+    output reg [3:0]   punt_class
 );
 
     localparam UDP = (VARIANT != 0);
@@ -76,6 +86,7 @@ module gw_encap #(
     localparam [3:0] R_RX_BAD         = 4'd12;
     localparam [3:0] R_NOT_LOCAL      = 4'd13;
     localparam [3:0] R_TOO_SHORT      = 4'd14;
+    localparam [3:0] R_MTU_EXCEEDED   = 4'd15;
 
     // header words written before the spliced stack
     localparam [3:0] HEAD_WORDS = 4'd10;
@@ -164,7 +175,10 @@ module gw_encap #(
     reg         f_done;
     reg         f_mac_high;
     reg         f_mac_low;
+    reg         f_broadcast_high;
+    reg         f_broadcast_low;
     reg         f_type_ok;
+    reg         f_arp;
     reg         f_top_ok;
     reg         f_reserved;
     reg         f_expired;
@@ -199,17 +213,24 @@ module gw_encap #(
         if (word_sof) begin
             f_mac_high <= {in_data[7:0], in_data[15:8], in_data[23:16], in_data[31:24]} == own_mac[47:16];
             f_mac_low  <= 1'b0;
+            f_broadcast_high <= in_data == 32'hFFFF_FFFF;
+            f_broadcast_low  <= 1'b0;
             f_type_ok  <= 1'b0;
+            f_arp      <= 1'b0;
             f_top_ok   <= 1'b0;
             f_depth    <= 3'd0;
             f_stack    <= 80'd0;
         end
 
         if (word_parse) begin
-            if (index == 6'd1)
-                f_mac_low <= {in_data[7:0], in_data[15:8]} == own_mac[15:0];
-            if (index == 6'd3)
+            if (index == 6'd1) begin
+                f_mac_low       <= {in_data[7:0], in_data[15:8]} == own_mac[15:0];
+                f_broadcast_low <= in_data[15:0] == 16'hFFFF;
+            end
+            if (index == 6'd3) begin
                 f_type_ok <= {in_data[7:0], in_data[15:8]} == 16'h8847;
+                f_arp     <= {in_data[7:0], in_data[15:8]} == 16'h0806;
+            end
 
             if (entry_take) begin
                 if (f_depth == 3'd0) begin
@@ -352,9 +373,20 @@ module gw_encap #(
         // the forwarding enable can change in any cycle, so the reason is
         // taken with the strobe
         drop_next <= f_bad ? R_RX_BAD : early_reason;
+        // punt class of a good frame, taken with the strobe like the reason
+        punt_class <= f_bad ? 4'd0 : {early_reason == R_RESERVED_LABEL, early_reason == R_TTL_EXPIRED, 1'b0,
+                                      f_arp & ((f_mac_high & f_mac_low) | (f_broadcast_high & f_broadcast_low))};
         if (rst)
             discard <= 1'b0;
     end
+
+    // words pass the parse stage with word_in
+    assign punt_copy   = word_in;
+    assign punt_sof    = in_sof;
+    assign punt_eof    = in_eof;
+    assign punt_bytes  = in_bytes;
+    assign punt_data   = in_data;
+    assign punt_decide = discard;
 
     // checks after the lookup
     reg [3:0] late_reason;
@@ -516,11 +548,20 @@ module gw_encap #(
         end
     end
 
+    // The core MTU compare is registered well ahead of the commit, which
+    // comes at least two back-fill steps after total_length is set.
+    reg mtu_over;
+
+    always @(posedge clk)
+        mtu_over <= core_mtu != 16'd0 && total_length > core_mtu;
+
+    wire whole = head[0] && b_last && !b_short;
+
     // A frame dropped by the parser reports in the next step in which the
     // output side reports nothing.
     reg [3:0] drop_reason;
     wire      output_event = (b_state == B_DROP && head_end) ||
-                             (b_state == B_FORWARD && head_done && head_end && !(head[0] && b_last && !b_short));
+                             (b_state == B_FORWARD && head_done && head_end && !(whole && !mtu_over));
 
     // output control
     always @(posedge clk) begin
@@ -552,13 +593,13 @@ module gw_encap #(
                         if (head_data && b_skip != 3'd0 && head[34])
                             b_short <= 1'b1;
                     end else if (head_end) begin
-                        if (head[0] && b_last && !b_short) begin
+                        if (whole && !mtu_over) begin
                             fb_commit <= 1'b1;
                             b_state   <= B_IDLE;
                         end else begin
                             fb_abort  <= 1'b1;
                             ev_valid  <= 1'b1;
-                            ev_reason <= head[0] ? R_TOO_SHORT : R_RX_BAD;
+                            ev_reason <= whole ? R_MTU_EXCEEDED : head[0] ? R_TOO_SHORT : R_RX_BAD;
                             b_state   <= B_IDLE;
                         end
                     end else if (head_data) begin

@@ -26,6 +26,10 @@ module gw_pipeline #(
     input      [31:0]  cfg_tunnel_src,
     input      [7:0]   cfg_tunnel_ttl,
     input      [31:0]  cfg_local_ip,
+    input      [3:0]   cfg_punt_enable,
+    input      [39:0]  cfg_punt_rate,
+    input      [47:0]  cfg_punt_burst,
+    input      [15:0]  cfg_core_mtu,
 
     // lookup crossing
     output             lk_req_valid,
@@ -48,7 +52,19 @@ module gw_pipeline #(
     output reg [1:0]   fb_abort,
 
     output reg [1:0]   ev_valid,
-    output reg [7:0]   ev_reason
+    output reg [7:0]   ev_reason,
+
+    // punt rings, bit 2c+part of context c (0 encapsulating) and part
+    // (0 control, 1 exception)
+    output     [3:0]   punt_waits,
+    output     [31:0]  punt_head,
+    input              punt_read_context,
+    input      [8:0]   punt_read_address,
+    output     [35:0]  punt_read_data,
+    input      [3:0]   punt_free,
+    input      [8:0]   punt_free_words,
+    output     [1:0]   punt_punted,
+    output     [1:0]   punt_refused
 );
 
     // configuration copies
@@ -63,6 +79,10 @@ module gw_pipeline #(
     reg [2:0]   groups;
     reg [31:0]  tunnel_src, local_ip;
     reg [7:0]   tunnel_ttl;
+    reg [3:0]   punt_enable;
+    reg [39:0]  punt_rate;
+    reg [47:0]  punt_burst;
+    reg [15:0]  core_mtu;
 
     // The four pipelines' copies are identical flops, and synthesis merges
     // them into one unless the flops themselves carry keep. A keep on the regs
@@ -77,6 +97,10 @@ module gw_pipeline #(
         tunnel_src    <= cfg_tunnel_src;
         tunnel_ttl    <= cfg_tunnel_ttl;
         local_ip      <= cfg_local_ip;
+        punt_enable   <= cfg_punt_enable;
+        punt_rate     <= cfg_punt_rate;
+        punt_burst    <= cfg_punt_burst;
+        core_mtu      <= cfg_core_mtu;
     end
 
 
@@ -133,6 +157,14 @@ module gw_pipeline #(
     wire [1:0]   ctx_ev_valid;
     wire [7:0]   ctx_ev_reason;
 
+    wire [1:0]   copy_valid;
+    wire [1:0]   copy_sof;
+    wire [1:0]   copy_eof;
+    wire [3:0]   copy_bytes;
+    wire [63:0]  copy_data;
+    wire [1:0]   decide;
+    wire [7:0]   decide_class;
+
     gw_encap #(.VARIANT(VARIANT)) encap (
         .clk          (clk),
         .rst          (rst),
@@ -150,6 +182,7 @@ module gw_pipeline #(
         .tunnel_src   (tunnel_src),
         .tunnel_ttl   (tunnel_ttl),
         .local_ip     (local_ip),
+        .core_mtu     (core_mtu),
         .lk_req       (lk_req[0]),
         .lk_stack     (lk_stack[79:0]),
         .lk_depth     (lk_depth[2:0]),
@@ -174,7 +207,14 @@ module gw_pipeline #(
         .fb_commit    (ctx_commit[0]),
         .fb_abort     (ctx_abort[0]),
         .ev_valid     (ctx_ev_valid[0]),
-        .ev_reason    (ctx_ev_reason[3:0])
+        .ev_reason    (ctx_ev_reason[3:0]),
+        .punt_copy    (copy_valid[0]),
+        .punt_sof     (copy_sof[0]),
+        .punt_eof     (copy_eof[0]),
+        .punt_bytes   (copy_bytes[1:0]),
+        .punt_data    (copy_data[31:0]),
+        .punt_decide  (decide[0]),
+        .punt_class   (decide_class[3:0])
     );
 
     gw_decap #(.VARIANT(VARIANT)) decap (
@@ -218,7 +258,14 @@ module gw_pipeline #(
         .fb_commit    (ctx_commit[1]),
         .fb_abort     (ctx_abort[1]),
         .ev_valid     (ctx_ev_valid[1]),
-        .ev_reason    (ctx_ev_reason[7:4])
+        .ev_reason    (ctx_ev_reason[7:4]),
+        .punt_copy    (copy_valid[1]),
+        .punt_sof     (copy_sof[1]),
+        .punt_eof     (copy_eof[1]),
+        .punt_bytes   (copy_bytes[3:2]),
+        .punt_data    (copy_data[63:32]),
+        .punt_decide  (decide[1]),
+        .punt_class   (decide_class[7:4])
     );
 
     gw_lookup lookup (
@@ -282,5 +329,45 @@ module gw_pipeline #(
 
     always @(posedge clk)
         ev_reason <= ctx_ev_reason;
+
+    // punt rings, one per context
+    wire [71:0] ring_data;
+
+    genvar c;
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : punt
+            gw_punt_ring ring (
+                .clk          (clk),
+                .rst          (rst),
+                .copy_valid   (copy_valid[c]),
+                .copy_sof     (copy_sof[c]),
+                .copy_eof     (copy_eof[c]),
+                .copy_bytes   (copy_bytes[2*c +: 2]),
+                .copy_data    (copy_data[32*c +: 32]),
+                .decide       (decide[c]),
+                .decide_class (decide_class[4*c +: 4]),
+                .enable       (punt_enable),
+                .rate         (punt_rate),
+                .burst        (punt_burst),
+                .read_address (punt_read_address),
+                .read_data    (ring_data[36*c +: 36]),
+                .free         (punt_free[2*c +: 2]),
+                .free_words   (punt_free_words),
+                .waits        (punt_waits[2*c +: 2]),
+                .head         (punt_head[16*c +: 16]),
+                .punted       (punt_punted[c]),
+                .refused      (punt_refused[c])
+            );
+        end
+    endgenerate
+
+    // The rings return a word three cycles after its address, and the context
+    // select follows it by as many.
+    reg [2:0] read_context;
+
+    always @(posedge clk)
+        read_context <= {read_context[1:0], punt_read_context};
+
+    assign punt_read_data = read_context[2] ? ring_data[71:36] : ring_data[35:0];
 
 endmodule

@@ -48,11 +48,31 @@ module gw_host (
     output [31:0]  cfg_tunnel_src,
     output [7:0]   cfg_tunnel_ttl,
     output [31:0]  cfg_local_ip,
+    output [3:0]   cfg_punt_enable,
+    output [39:0]  cfg_punt_rate,
+    output [47:0]  cfg_punt_burst,
+    output [15:0]  cfg_core_mtu,
+
+    input          punt_valid,
+    input  [26:0]  punt_descriptor,
+    input  [31:0]  punt_read_data,
+    output [7:0]   punt_read_address,
+    output         punt_pop,
+    output         inject_write,
+    output [9:0]   inject_address,
+    output [31:0]  inject_data,
+    output [1:0]   inject_start,
+    output [2:0]   inject_port,
+    output [10:0]  inject_length,
+    input  [1:0]   inject_sent,
+    input  [1:0]   inject_aborted,
 
     input  [7:0]   ctx_ev_valid,
     input  [31:0]  ctx_ev_reason,
     input  [7:0]   fb_forwarded,
     input  [7:0]   fb_ring_full,
+    input  [7:0]   punt_punted,
+    input  [7:0]   punt_refused,
     input  [47:0]  port_ev_rx,
     input  [7:0]   port_ev_tx_frame,
     input  [95:0]  port_ev_tx_bytes,
@@ -117,7 +137,7 @@ module gw_host (
 
     // register file
     wire        core_request, core_write, core_acknowledge;
-    wire [10:2] core_address;
+    wire [13:2] core_address;
     wire [31:0] core_write_data, core_read_data;
     wire [1:0]  mdio_start, mdio_busy, phy_reset;
     wire        mdio_read;
@@ -126,6 +146,7 @@ module gw_host (
     wire [31:0] mdio_data;
     reg  [31:0] mdio_status;
     reg         mdio_side;
+    wire        punt_irq;
 
     gw_reg_file registers (
         .clk              (reg_clk),
@@ -153,6 +174,7 @@ module gw_host (
         .host_rsp         (host_rsp),
         .host_rsp_pop     (host_rsp_pop),
         .irq_n            (host_irq_n),
+        .punt_irq         (punt_irq),
         .mdio_start       (mdio_start),
         .mdio_read        (mdio_read),
         .mdio_phy         (mdio_phy),
@@ -207,6 +229,7 @@ module gw_host (
         .full_rst         (core_full_rst),
         .core_rst         (core_rst),
         .core_quiesce     (core_quiesce),
+        .port_rst         (port_rst),
         .bus_rst          (core_bus_rst),
         .bus_request      (core_request),
         .bus_write        (core_write),
@@ -220,10 +243,30 @@ module gw_host (
         .cfg_tunnel_src   (cfg_tunnel_src),
         .cfg_tunnel_ttl   (cfg_tunnel_ttl),
         .cfg_local_ip     (cfg_local_ip),
+        .cfg_punt_enable  (cfg_punt_enable),
+        .cfg_punt_rate    (cfg_punt_rate),
+        .cfg_punt_burst   (cfg_punt_burst),
+        .cfg_core_mtu     (cfg_core_mtu),
+        .punt_valid       (punt_valid),
+        .punt_descriptor  (punt_descriptor),
+        .punt_read_data   (punt_read_data),
+        .punt_read_address (punt_read_address),
+        .punt_pop         (punt_pop),
+        .punt_irq         (punt_irq),
+        .inject_write     (inject_write),
+        .inject_address   (inject_address),
+        .inject_data      (inject_data),
+        .inject_start     (inject_start),
+        .inject_port      (inject_port),
+        .inject_length    (inject_length),
+        .inject_sent      (inject_sent),
+        .inject_aborted   (inject_aborted),
         .ctx_ev_valid     (ctx_ev_valid),
         .ctx_ev_reason    (ctx_ev_reason),
         .fb_forwarded     (fb_forwarded),
         .fb_ring_full     (fb_ring_full),
+        .punt_punted      (punt_punted),
+        .punt_refused     (punt_refused),
         .port_ev_rx       (port_ev_rx),
         .port_ev_tx_frame (port_ev_tx_frame),
         .port_ev_tx_bytes (port_ev_tx_bytes),

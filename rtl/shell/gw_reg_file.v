@@ -6,7 +6,9 @@
 // through flops, behind one gate at most. Core-domain addresses go to
 // gw_core_regs over a toggle handshake whose address and data stay still
 // until the answer toggle comes back, and the bus refuses (reads give zero,
-// writes are dropped) while either side is in reset. One table command runs
+// writes are dropped) while either side is in reset. Everything from 0x800 to
+// 0x3FFF belongs to the core domain, and addresses above it read zero here.
+// One table command runs
 // at a time. A response that arrives with no command outstanding belongs to
 // a command cut off by a register reset and is dropped.
 module gw_reg_file (
@@ -25,7 +27,7 @@ module gw_reg_file (
     input              core_side_down,
     output reg         core_request,
     output reg         core_write,
-    output reg [10:2]  core_address,
+    output reg [13:2]  core_address,
     output reg [31:0]  core_write_data,
     input              core_acknowledge,
     input      [31:0]  core_read_data,
@@ -41,6 +43,7 @@ module gw_reg_file (
     input      [144:0] host_rsp,
     output             host_rsp_pop,
     output reg         irq_n,
+    input              punt_irq,
 
     // MDIO
     output reg [1:0]   mdio_start,
@@ -72,8 +75,9 @@ module gw_reg_file (
 
     wire [8:0] word = bus_address[10:2];
     wire       in_map = (bus_address[15:11] == 5'd0);
-    wire       to_core = in_map & (word[8] | (word[7:6] == 2'b00 &&
-                         word != ID && word != VARIANT && word != SOFT_RESET));
+    wire       windows = (bus_address[15:14] == 2'd0) & ~in_map;
+    wire       to_core = windows | (in_map & (word[8] | (word[7:6] == 2'b00 &&
+                         word != ID && word != VARIANT && word != SOFT_RESET)));
 
     reg  core_waiting;
     reg  core_launch;
@@ -104,7 +108,7 @@ module gw_reg_file (
     always @(posedge clk)
         if (core_launch) begin
             core_write      <= bus_write;
-            core_address    <= word;
+            core_address    <= bus_address[13:2];
             core_write_data <= bus_write_data;
         end
 
@@ -203,6 +207,17 @@ module gw_reg_file (
         host_up_seen  <= host_up;
     end
 
+    // punt interrupt level from core_clk, masked while the bus is down
+    wire punt_irq_sync_out;
+
+    gw_sync punt_irq_sync (
+        .clk (clk),
+        .in  (punt_irq),
+        .out (punt_irq_sync_out)
+    );
+
+    wire punt_irq_seen = punt_irq_sync_out & core_ready;
+
     // command progress
     always @(posedge clk)
         if (rst) begin
@@ -237,7 +252,7 @@ module gw_reg_file (
                 command_outstanding <= 1'b1;
             end
 
-            irq_n <= ~(table_done | table_aborted);
+            irq_n <= ~(table_done | table_aborted | punt_irq_seen);
         end
 
     // MDIO start

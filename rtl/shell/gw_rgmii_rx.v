@@ -5,7 +5,8 @@
 // A frame that starts while the status entry before it still waits for room
 // writes no data, and only an overflow status entry of its own follows later.
 // After a reset nothing is written until RX_DV has been low and a new frame
-// starts, and a frame is taken only if the crossing is ready at its SFD.
+// starts, and a frame is taken only if the crossing is ready, or still coming
+// up after the release, at its SFD.
 module gw_rgmii_rx #(
     parameter MAX_BYTES = 2000
 ) (
@@ -78,27 +79,41 @@ module gw_rgmii_rx #(
     reg  [36:0] word_entry;
     reg         end_pending, status_pending;
     reg  [36:0] status_entry;
-    reg  [13:0] missed;
+    reg  [32:0] missed_less;
+    reg         joining;
 
     wire [31:0] crc_next;
     gw_crc32 crc32 (.crc(crc), .data(rx_byte), .next(crc_next));
 
-    wire       can_write  = wr_ready & ~wr_full;
-    wire       word_write = word_strobe & ~overflow;
-    wire       slot_busy  = end_pending | status_pending | (missed != 14'd0);
-    wire       start_ok   = ~blocked & wr_ready & ~slot_busy;
-    wire [7:0] out_byte   = delay_line[7:0];
-    wire       out_valid  = delay_fill[2];
+    wire       can_write   = wr_ready & ~wr_full;
+    wire       crossing_up = wr_ready | joining;
+    wire       missed_any  = ~missed_less[32];
+    wire       word_write  = word_strobe & ~overflow;
+    wire       slot_busy   = end_pending | status_pending | missed_any;
+    wire       start_ok    = ~blocked & crossing_up & ~slot_busy;
+    wire [7:0] out_byte    = delay_line[7:0];
+    wire       out_valid   = delay_fill[2];
 
     // crossing guard
     // RX_DV is followed through the reset, because RXC runs during it, so a
     // frame that starts on the first edge after the release is taken. A frame
     // already under way at the release stays blocked until RX_DV falls, so its
-    // tail is never taken for a new frame. The crossing itself is checked at
-    // the SFD, where start_ok drops the frame if the write side is not ready.
+    // tail is never taken for a new frame. If we see preamble and then its SFD
+    // after the release, it is counted like a frame missed behind a waiting
+    // status. Otherwise we cannot tell it from the tail of a frame that the
+    // reset cut, and it is counted nowhere.
     always @(posedge clk)
         if (rst)         blocked <= rx_dv;
         else if (~rx_dv) blocked <= 1'b0;
+
+    // The write side becomes ready about five edges after the release, and a
+    // shortened preamble can bring the SFD sooner. Until the crossing has been
+    // seen ready once, we start the frame and hold its status anyway, because
+    // no word can be due until seven edges after the SFD. A write that still
+    // found the crossing down would end the frame as an overflow.
+    always @(posedge clk)
+        if (rst)           joining <= 1'b1;
+        else if (wr_ready) joining <= 1'b0;
 
     always @(posedge clk)
         if (rst) begin
@@ -132,7 +147,7 @@ module gw_rgmii_rx #(
                     end
 
                 DATA:
-                    if (~wr_ready) begin
+                    if (~crossing_up) begin
                         state <= rx_dv ? DROP : IDLE;
                     end else if (~rx_dv) begin
                         // frame end, flush the partial word
@@ -186,7 +201,7 @@ module gw_rgmii_rx #(
                              fcs_bad, ~(oversize | runt | ovf_end | rx_error | fcs_bad)};
 
     always @(posedge clk)
-        if (rst | ~wr_ready) begin
+        if (rst | ~crossing_up) begin
             end_pending    <= 1'b0;
             status_pending <= 1'b0;
         end else begin
@@ -197,23 +212,26 @@ module gw_rgmii_rx #(
                 status_pending <= 1'b0;
         end
 
-    // frames missed behind a waiting status
+    // frames missed behind a waiting status, or blocked after a reset
     // They keep their order behind that status, and each gets an overflow
-    // status entry with a byte count of zero. The count saturates, and a
-    // frame beyond it goes uncounted.
+    // status entry with a byte count of zero. missed_less is their number less
+    // one in 33 bits, so its top bit is set exactly when none waits and no
+    // compare is needed. An increment keeps the top bit clear and wraps the
+    // low 32 bits, which drops exactly 2^32 waiting entries and leaves the
+    // 32-bit wrapping overflow counter of the port at the same value.
     localparam [36:0] MISSED_ENTRY = {1'b1, 30'd0, 6'b001000};
 
-    wire start_missed = state == PREAMBLE && rx_dv && is_sfd && ~blocked && wr_ready && slot_busy;
-    wire missed_write = (missed != 14'd0) & ~end_pending & ~status_pending & ~word_strobe;
+    wire start_missed = state == PREAMBLE && rx_dv && is_sfd && crossing_up && (blocked | slot_busy);
+    wire missed_write = missed_any & ~end_pending & ~status_pending & ~word_strobe;
     wire missed_done  = missed_write & can_write;
 
     always @(posedge clk)
-        if (rst | ~wr_ready)
-            missed <= 14'd0;
-        else if (start_missed & ~missed_done & (missed != 14'h3FFF))
-            missed <= missed + 14'd1;
+        if (rst | ~crossing_up)
+            missed_less <= {33{1'b1}};
+        else if (start_missed & ~missed_done)
+            missed_less <= {1'b0, missed_less[31:0] + 32'd1};
         else if (missed_done & ~start_missed)
-            missed <= missed - 14'd1;
+            missed_less <= missed_less - 33'd1;
 
     assign wr_en   = word_write | (status_pending & ~word_strobe) | missed_write;
     assign wr_data = word_strobe ? word_entry : missed_write ? MISSED_ENTRY : status_entry;

@@ -72,7 +72,30 @@ module gw_shell (
     input  [7:0]      ctx_ev_valid,
     input  [8*4-1:0]  ctx_ev_reason,
     input  [7:0]      fb_forwarded,
-    input  [7:0]      fb_ring_full
+    input  [7:0]      fb_ring_full,
+
+    output [3:0]      cfg_punt_enable,
+    output [4*10-1:0] cfg_punt_rate,
+    output [4*12-1:0] cfg_punt_burst,
+    output [15:0]     cfg_core_mtu,
+    output [7:0]      port_rst,
+
+    input             punt_valid,
+    input  [26:0]     punt_descriptor,
+    input  [31:0]     punt_read_data,
+    output [7:0]      punt_read_address,
+    output            punt_pop,
+    input  [7:0]      punt_punted,
+    input  [7:0]      punt_refused,
+
+    output            inject_write,
+    output [9:0]      inject_address,
+    output [31:0]     inject_data,
+    output [1:0]      inject_start,
+    output [2:0]      inject_port,
+    output [10:0]     inject_length,
+    input  [1:0]      inject_sent,
+    input  [1:0]      inject_aborted
 );
     // clocks
     wire sram_clk_int, reg_clk, sram_fwd_clk, pll_lock;
@@ -89,7 +112,7 @@ module gw_shell (
     // host port, registers, counters and resets
     wire        reg_rst, core_full_rst, sram_full_rst, sram_soft_rst, sram_busy;
     wire        core_rst_source;
-    wire [7:0]  port_rst, tx_busy, clk_present, port_ev_tx_frame;
+    wire [7:0]  tx_busy, clk_present, port_ev_tx_frame;
     wire [47:0] port_ev_rx;
     wire [95:0] port_ev_tx_bytes;
     wire        spi_miso_out, spi_miso_oe;
@@ -138,10 +161,29 @@ module gw_shell (
         .cfg_tunnel_src   (cfg_tunnel_src),
         .cfg_tunnel_ttl   (cfg_tunnel_ttl),
         .cfg_local_ip     (cfg_local_ip),
+        .cfg_punt_enable  (cfg_punt_enable),
+        .cfg_punt_rate    (cfg_punt_rate),
+        .cfg_punt_burst   (cfg_punt_burst),
+        .cfg_core_mtu     (cfg_core_mtu),
+        .punt_valid       (punt_valid),
+        .punt_descriptor  (punt_descriptor),
+        .punt_read_data   (punt_read_data),
+        .punt_read_address (punt_read_address),
+        .punt_pop         (punt_pop),
+        .inject_write     (inject_write),
+        .inject_address   (inject_address),
+        .inject_data      (inject_data),
+        .inject_start     (inject_start),
+        .inject_port      (inject_port),
+        .inject_length    (inject_length),
+        .inject_sent      (inject_sent),
+        .inject_aborted   (inject_aborted),
         .ctx_ev_valid     (ctx_ev_valid),
         .ctx_ev_reason    (ctx_ev_reason),
         .fb_forwarded     (fb_forwarded),
         .fb_ring_full     (fb_ring_full),
+        .punt_punted      (punt_punted),
+        .punt_refused     (punt_refused),
         .port_ev_rx       (port_ev_rx),
         .port_ev_tx_frame (port_ev_tx_frame),
         .port_ev_tx_bytes (port_ev_tx_bytes),
