@@ -853,8 +853,14 @@ def run_check(check, tree, log, build_jobs):
                     "--plusarg", "+limit_ms=%d" % CASE_LIMIT_MS], tree, log, CASE_TIMEOUT + 60)
         case_log = os.path.join(out, "logs", "v%d" % variant, name + ".log")
         results = []
+        asserted = []
         if os.path.exists(case_log):
-            results = [line.strip() for line in open(case_log, errors="replace") if line.startswith("TBRESULT ")]
+            lines = open(case_log, errors="replace").readlines()
+            results = [line.strip() for line in lines if line.startswith("TBRESULT ")]
+            asserted = [line.strip() for line in lines if "%Error" in line and "Assertion failed" in line]
+        # an RTL assertion that stops the case is a check of its own
+        if not results and asserted:
+            return "fail", "%s: %s" % (name, asserted[0])
         if len(results) != 1:
             return "error", "%s gave no testbench verdict (exit %s)" % (name, code)
         if results[0].startswith("TBRESULT FAIL"):
