@@ -690,8 +690,9 @@ def expected_rate(case, frames, egress):
                line_rate(egress_length(first, egress)))
 
 
-def add_rate(case, phase, port, egress, end_ns):
-    frames = phase.frames[port]
+def add_rate(case, phase, port, egress, end_ns, frames=None):
+    if frames is None:
+        frames = phase.frames[port]
     rate = expected_rate(case, frames, egress)
     window = end_ns - RATE_SETTLE_NS
     margin = RATE_JITTER_NS / window
@@ -712,7 +713,7 @@ def evaluate_through(case, phase):
     return before
 
 
-def add_policy_drops(case, phase, port, egress, before):
+def add_policy_drops(case, phase, port, egress, before, frames=None):
     """Counter ranges of one stream of equal frames at line rate into an egress
     port that it alone loads beyond line rate.
 
@@ -722,8 +723,10 @@ def add_policy_drops(case, phase, port, egress, before):
     latency moves the first and the last commit by less than RATE_JITTER_NS.
     The forwarded frames are therefore the egress frame times between the
     first and the last ingress frame end, plus what the ring holds, give or
-    take one frame for rounding at each end."""
-    frames = phase.frames[port]
+    take one frame for rounding at each end. `frames` are the routed frames
+    of the stream when it also holds frames that are dropped early."""
+    if frames is None:
+        frames = phase.frames[port]
     words = math.ceil(egress_length(frames[0], egress) / 4)
     slot = 1.0 / line_rate(egress_length(frames[0], egress)) * 1e9
     span = frames[-1].end - frames[0].end
@@ -743,12 +746,13 @@ def add_policy_drops(case, phase, port, egress, before):
         phase.bound(address, base[0] + add_low, base[0] + add_high)
 
 
-def add_no_drops(case, phase, port, egress, before):
+def add_no_drops(case, phase, port, egress, before, frames=None):
     """Counter ranges of a stream of equal frames at line rate that its egress
     port can carry. A transmitter faster than our clock gains on the egress
     only by its offset, and the ring absorbs that over the stream unless it
     exceeds what the ring holds less two frames."""
-    frames = phase.frames[port]
+    if frames is None:
+        frames = phase.frames[port]
     words = math.ceil(egress_length(frames[0], egress) / 4)
     slot = 1e9 / line_rate(egress_length(frames[0], egress))
     gained = len(frames) - 1 - (frames[-1].end - frames[0].end) / slot

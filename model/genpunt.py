@@ -3,12 +3,13 @@
 import math
 
 import gencases as base
+import genrates
 from gwmodel import control
 from gwmodel import registers as reg
-from gwmodel.case import CLOCK_HOLD_NS, wire_ns
+from gwmodel.case import BYTE_NS, CLOCK_HOLD_NS, COMMIT_NS, wire_ns
 from gwmodel.frames import ethernet
-from gwmodel.gateway import punt_copy
-from gwmodel.punt import DROP_NS, IRQ_NS, copy_word, drain_ns
+from gwmodel.gateway import punt_copy, punt_words
+from gwmodel.punt import DROP_NS, IRQ_NS, SPI_BYTE_NS, copy_word, drain_ns
 from gwmodel.resetsync import PIN_NS
 
 MPLS_PORTS = base.MPLS_PORTS
@@ -566,6 +567,226 @@ def case_mtu(name, variant, seed):
     return case
 
 
+# long_ratepunt
+
+# one frame in PUNT_SHARE of every stream is a punt member
+PUNT_SHARE = 16
+# worst latency with the egress idle, derived for the pipelines in the spec
+DERIVED_LATENCY_NS = 1501
+TICK_NS = 2 ** 17 * 8.0
+MPLS_CLASSES = (reg.ARP, reg.TTL, reg.RESERVED)
+CORE_CLASSES = (reg.ARP, reg.LOCAL, reg.TTL, reg.RESERVED)
+
+
+def rate_member(net, phase, port, number, length):
+    """Member `number` of the round of classes that `port` can send, of about
+    `length` bytes, sent back to back."""
+    rng = net.rng
+    classes = CORE_CLASSES if port in CORE_PORTS else MPLS_CLASSES
+    punt_class = classes[number % len(classes)]
+    turn = number // len(classes)
+    if punt_class == reg.ARP:
+        return arp(net, phase, port, 0, reply=turn % 2 == 1, length=length), punt_class
+    if punt_class == reg.LOCAL:
+        return local(net, phase, port, 0, bfd=turn % 2 == 1, length=length), punt_class
+    # a minimum core frame holds two entries behind its outer headers
+    depth = rng.randrange(1, 3 if port in CORE_PORTS and length < 64 else 4)
+    if punt_class == reg.TTL:
+        options = dict(label=base.pick_label(net, port, pop=False), ttl=turn % 2)
+    else:
+        options = dict(label=rng.choice((0, 1, 7, 13, 14)))
+    return base.either(net, phase, port, pop=False, depth=depth, length=length, gap=0, **options), punt_class
+
+
+def punt_rate_stream(net, phase, port, egress, length, duration_ns):
+    """Frames of one length back to back until duration_ns, with a punt member
+    of the same length in the middle of every PUNT_SHARE frames."""
+    byte = phase.byte_ns(port)
+    members = []
+    end = 0.0
+    index = 0
+    while end < duration_ns:
+        if index % PUNT_SHARE == PUNT_SHARE // 2:
+            spec, punt_class = rate_member(net, phase, port, index // PUNT_SHARE, length)
+            members.append((spec, punt_class))
+        else:
+            if port in MPLS_PORTS:
+                depth = 1 + index % 4
+            else:
+                depth = 1 + index % (2 if length < 64 else 4)
+            spec = base.either(net, phase, port, egress=egress, length=length, depth=depth, pop=False, gap=0)
+        end += ((12 if index else 0) + 8 + len(spec.data) + 4) * byte
+        index += 1
+    if phase.stream_end(port) < duration_ns:
+        raise ValueError("stream of port %d ends early" % port)
+    return members
+
+
+def punt_mixed_stream(net, phase, port, egress, duration_ns, filler):
+    """genrates.mixed_stream with a punt member of a random length in the
+    middle of every PUNT_SHARE frames. A member takes no ring words."""
+    rng = net.rng
+    byte = phase.byte_ns(port)
+    added = 28 if port in MPLS_PORTS else -28
+    members = []
+    end = 0.0
+    free = 0.0
+    queue = []
+    index = 0
+    while end < duration_ns:
+        start = end + (12 if index else 0) * byte
+        if index % PUNT_SHARE == PUNT_SHARE // 2:
+            number = index // PUNT_SHARE
+            classes = CORE_CLASSES if port in CORE_PORTS else MPLS_CLASSES
+            punt_class = classes[number % len(classes)]
+            if punt_class == reg.ARP:
+                length = rng.randrange(reg.MIN_FRAME, 200)
+            elif punt_class == reg.LOCAL:
+                length = rng.randrange(reg.MIN_FRAME, 1200)
+            else:
+                length = genrates.mixed_length(rng)
+            spec, punt_class = rate_member(net, phase, port, number, length)
+            members.append((spec, punt_class))
+            end = start + (8 + len(spec.data) + 4) * byte
+            index += 1
+            continue
+        length = genrates.mixed_length(rng)
+        end = start + (8 + length + 4) * byte
+        sent = max(length + added, reg.MIN_FRAME)
+        words = math.ceil(sent / 4)
+        queue = [writer for writer in queue if writer[0] > start]
+        held = sum(min(held_words, math.ceil((finish - start) / (4 * BYTE_NS)) + 1) for finish, held_words in queue)
+        label = None
+        if held + words > reg.RING_WORDS - genrates.MIX_RING_SPARE:
+            label = filler
+        else:
+            free = max(free, end + COMMIT_NS) + wire_ns(sent)
+            queue.append((free, words))
+        depth = rng.randrange(1, 5) if port in MPLS_PORTS else genrates.core_depth(length, rng)
+        spec = base.either(net, phase, port, egress=egress, length=length, depth=depth, pop=False, gap=0,
+                           label=label)
+        if len(spec.data) != length:
+            raise ValueError("frame of port %d is %d bytes, not %d" % (port, len(spec.data), length))
+        index += 1
+    if abs(phase.stream_end(port) - end) > 1.0:
+        raise ValueError("stream of port %d ends at %.1f ns, not %.1f ns" % (port, phase.stream_end(port), end))
+    return members
+
+
+def bucket_limits(members, bursts, rates, span_ns):
+    """Most frames and words that each context and class can admit in a span.
+    A bucket holds at most its burst at the start and gains one refill a
+    tick, and no member of the class takes fewer words than its smallest."""
+    smallest = {}
+    for spec, punt_class in members:
+        key = (reg.context_index(spec.port), punt_class)
+        smallest[key] = min(smallest.get(key, reg.PART_WORDS), punt_words(punt_class, spec.data))
+    ticks = math.floor(span_ns / TICK_NS) + 1
+    limits = {}
+    for (context, punt_class), words in smallest.items():
+        admitted = bursts[punt_class] + rates[punt_class] * ticks
+        limits[(context, punt_class)] = (admitted // words, admitted)
+    return limits
+
+
+def drain_bound(limits):
+    """Longest SPI time of the frames within the limits. Every frame costs
+    the SPI time of an empty copy, and every word 32 bits more."""
+    return sum(frames * drain_ns(0) + words * 4 * SPI_BYTE_NS for frames, words in limits.values())
+
+
+def members_sure(phase, members):
+    """Every punt member is a member for the model, and every other frame is
+    forwarded or dropped by its filler label."""
+    ids = {id(spec) for spec, _ in members}
+    for spec, punt_class in members:
+        if spec.punt is None or spec.punt.punt_class != punt_class:
+            raise ValueError("frame of port %d is no %s member" % (spec.port, reg.CLASS_NAMES[punt_class]))
+    for port in range(8):
+        for spec in phase.frames[port]:
+            if id(spec) not in ids and spec.ctx - {reg.FORWARDED, reg.RING_FULL, reg.LABEL_INVALID}:
+                raise ValueError("frame of port %d may be dropped: %s" % (port, sorted(spec.ctx, key=str)))
+
+
+def add_gapped_rate(phase, port, egress, from_ns, to_ns, frames):
+    """Rate record of a stream with holes that its egress port carries whole.
+    A frame starts between its start with no latency and its start with a
+    latency of RATE_JITTER_NS, so the first frame of the window is one whose
+    start can lie at or after from_ns while the one before it can lie before,
+    and likewise for the last. The record spans every such pair."""
+    if any(egress in spec.tx_maybe or len(spec.egress.get(egress, [])) != 1 for spec in frames):
+        raise ValueError("stream of port %d is not sure to reach port %d" % (port, egress))
+    early = genrates.egress_starts(frames, egress, 0.0)
+    late = genrates.egress_starts(frames, egress, base.RATE_JITTER_NS)
+    count = len(frames)
+    firsts = [i for i in range(1, count) if late[i] >= from_ns and early[i - 1] < from_ns]
+    lasts = [j for j in range(count - 1) if early[j] < to_ns and late[j + 1] >= to_ns]
+    if not firsts or not lasts:
+        raise ValueError("rate window of port %d has no clear ends" % egress)
+    low = min((j - i) * 1e9 / (late[j] - early[i]) for i in firsts for j in lasts)
+    high = max((j - i) * 1e9 / (early[j] - late[i]) for i in firsts for j in lasts)
+    phase.rate(egress, from_ns, to_ns, low, high)
+
+
+def case_rate_punt(name, variant, seed, shape, duration_ns, bursts, rates):
+    sizes = "minimum frames" if shape == "64" else "mixed sizes"
+    case, net, rng = punt_case(name, variant, "all eight ports at line rate in both directions with %s, "
+                               "every punt class enabled and one frame in %d a member of a class, drained "
+                               "over SPI, forwarding rates and policy drops as without them" % (sizes, PUNT_SHARE),
+                               seed)
+    case.ppm = list(base.RATE_PPM)
+    case.latency_ns = DERIVED_LATENCY_NS
+    load_buckets(case, "punt_buckets", bursts, rates, ALL_CLASSES)
+
+    phase = case.phase("ratepunt_" + shape)
+    members = []
+    filler = net.special["unknown"]
+    if shape == "64":
+        phase.overloaded = set(CORE_PORTS)
+        for port in range(8):
+            members += punt_rate_stream(net, phase, port, (port + 4) % 8, reg.MIN_FRAME, duration_ns)
+    else:
+        for port in range(8):
+            members += punt_mixed_stream(net, phase, port, (port + 4) % 8, duration_ns, filler)
+    drain_all(phase, members)
+    span = max(phase.stream_end(port) for port in range(8)) + DROP_NS
+    limits = bucket_limits(members, bursts, rates, span)
+    spi = drain_bound(limits)
+    if spi > duration_ns:
+        raise ValueError("the buckets admit %.1f ms of SPI drain in a %.1f ms phase" % (spi / 1e6, duration_ns / 1e6))
+
+    before = base.evaluate_through(case, phase)
+    members_sure(phase, members)
+    punt_ids = {id(spec) for spec, _ in members}
+    for port in range(8):
+        egress = (port + 4) % 8
+        context = reg.context_index(port)
+
+        # Every frame is forwarded, refused by a full ring, dropped by its
+        # filler label, or a member that counts punted or refused, and the
+        # buckets cap the punted ones.
+        counters = [reg.port_counter(port, reg.RX_GOOD)]
+        counters += [reg.context_counter(context, k) for k in (reg.FORWARDED, reg.RING_FULL, reg.LABEL_INVALID)]
+        counters += [reg.punt_counter(context, k) for k in (reg.PUNTED, reg.PUNT_REFUSED)]
+        for address in counters:
+            if before.get(address, (0, 0)) != (0, 0):
+                raise ValueError("counter %04x is not zero before phase %s" % (address, phase.name))
+        phase.balance(*counters)
+        punted = sum(frames for (owner, _), (frames, _) in limits.items() if owner == context)
+        phase.bound(reg.punt_counter(context, reg.PUNTED), 0, punted)
+
+        routed = [spec for spec in phase.frames[port] if id(spec) not in punt_ids]
+        if shape != "64":
+            genrates.add_mixed_rate(phase, port, egress)
+        elif port in MPLS_PORTS:
+            base.add_rate(case, phase, port, egress, duration_ns, routed)
+            base.add_policy_drops(case, phase, port, egress, before, routed)
+        else:
+            add_gapped_rate(phase, port, egress, base.RATE_SETTLE_NS, duration_ns, routed)
+            base.add_no_drops(case, phase, port, egress, before, routed)
+    return case
+
+
 def punt_cases(variants):
     cases = []
     for tag, variant in variants:
@@ -576,5 +797,9 @@ def punt_cases(variants):
             ("ci_puntreset_" + tag, lambda n, v=variant, s=seed: case_punt_reset(n, v, s + 32)),
             ("ci_inject_" + tag, lambda n, v=variant, s=seed: case_inject(n, v, s + 33)),
             ("ci_mtu_" + tag, lambda n, v=variant, s=seed: case_mtu(n, v, s + 34)),
+            ("long_ratepunt64_" + tag, lambda n, v=variant, s=seed:
+                case_rate_punt(n, v, s + 80, "64", base.RATE_DURATION_NS, (64, 64, 64, 64), (4, 4, 4, 4))),
+            ("long_ratepuntmixed_" + tag, lambda n, v=variant, s=seed:
+                case_rate_punt(n, v, s + 81, "mixed", base.RATE_DURATION_NS, (64, 256, 72, 72), (2, 2, 2, 2))),
         ])
     return cases
