@@ -1203,10 +1203,17 @@ normally, which is well inside the 1 ms that the carrier allows. The same
 Limitations
 -----------
 
-* There is no exception path to the control processor. The gateway answers
-  no ARP or ICMP, processes no IP options and sends no TTL-expired reply.
-* It neither fragments nor reassembles. A frame that would exceed the core
-  MTU after encapsulation is still sent, with DF set.
+* The gateway answers no ARP or ICMP itself and sends no TTL-expired
+  reply. It punts such frames to the control processor, which answers
+  through an inject slot. The SPI port limits that path to about 300,000
+  words a second in all, and each copy is cut at 1,000 or 256 bytes.
+* A frame dropped after its lookup (``label_invalid``, ``nh_invalid``,
+  ``wrong_side``, ``pop_empty``) is not punted, and neither is a frame that
+  the core MTU drops.
+* Only two frames can wait for injection at a time, one per slot.
+* It neither fragments nor reassembles and processes no IP options. An
+  encapsulated frame longer than ``CORE_MTU`` is dropped and counted
+  ``mtu_exceeded``, and with ``CORE_MTU`` at 0 it is sent with DF set.
 * VLAN tags are not supported on either side, and neither is multicast MPLS
   (0x8848).
 * The UDP image sends a zero UDP checksum, which IPv4 allows.
