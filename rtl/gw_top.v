@@ -130,7 +130,7 @@ module gw_top #(
         .cfg_punt_rate     (cfg_punt_rate),
         .cfg_punt_burst    (cfg_punt_burst),
         .cfg_core_mtu      (cfg_core_mtu),
-        .port_rst          (port_rst),
+        .port_event        (port_rst),
         .punt_valid        (punt_valid),
         .punt_descriptor   (punt_descriptor),
         .punt_read_data    (punt_read_data),

@@ -122,7 +122,7 @@ module gw_punt_ring (
             if (slot[q] && live[q]) begin
                 spec_ptr[q] <= fits[q] ? word_ptr[q] + 9'd1 : word_ptr[q];
                 used[q]     <= fits[q] ? used_base[q] + 8'd1 : used_base[q];
-                capped[q]   <= fits[q] && used_base[q] + 8'd1 == used_limit[q];
+                capped[q]   <= fits[q] && used_base[q] == used_limit[q] - 8'd1;
                 cut[q]      <= ~fits[q];
             end
             if (slot[q])
@@ -293,9 +293,12 @@ module gw_punt_ring (
     wire       refill_start = refill_due & ~refill_clip & ~decide & ~decide_q & ~keep_write;
     wire       refill_write = refill_clip & ~decide;
 
+    reg tick_last;
+
     always @(posedge clk) begin
         tick <= tick + 17'd1;
-        if (&tick)
+        tick_last <= tick == 17'h1FFFE;
+        if (tick_last)
             refill_left <= 3'd4;
 
         refill_clip <= refill_start;
@@ -313,6 +316,7 @@ module gw_punt_ring (
 
         if (rst) begin
             tick         <= 17'd0;
+            tick_last    <= 1'b0;
             refill_left  <= 3'd4;
             refill_fill  <= 1'b1;
             refill_class <= 2'd0;

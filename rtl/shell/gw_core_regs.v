@@ -194,9 +194,18 @@ module gw_core_regs (
         descriptor_seen <= punt_descriptor;
     end
 
+    // The sequence compare is registered. The number changes only at a pop
+    // or at the end of a core reset, and neither can fall in the cycle before
+    // a pop write, because one bus request runs at a time and core_up stays
+    // low for that cycle after a reset.
+    reg  sequence_match;
+
+    always @(posedge clk)
+        sequence_match <= (bus_write_data[15:0] == sequence_number);
+
     wire frame_waits = punt_valid_seen & ~pop_wait;
     wire pop_go      = write_go & punt_space & (word[2:0] == 3'd2) & core_up & frame_waits &
-                       (bus_write_data[15:0] == sequence_number);
+                       sequence_match;
 
     always @(posedge clk)
         if (full_rst) begin
@@ -225,6 +234,8 @@ module gw_core_regs (
         pop_age <= full_rst ? 2'b00 : {pop_age[0], punt_pop};
         if (full_rst)
             pop_armed <= 1'b1;
+        if (pop_armed && !full_rst && pop_go && bus_write_data[15:0] != sequence_number)
+            $error("%m: registered sequence compare differs from the live one at a pop");
         if (pop_armed && !full_rst && pop_age != 2'b00 && punt_valid)
             $error("%m: punt_valid high within two cycles after punt_pop");
     end
@@ -350,21 +361,28 @@ module gw_core_regs (
                 end
 
     // punt registers
-    reg [31:0] punt_register_data;
+    // The answer is taken from one register stage. The address is held for
+    // the whole handshake and every field comes from the same cycle, so a read
+    // sees the frame, its sequence number and the slots as they stood one
+    // cycle before the request was taken.
+    reg [31:0] punt_register_next, punt_register_data;
+
+    always @(posedge clk)
+        punt_register_data <= punt_register_next;
 
     always @(*) begin
-        punt_register_data = 32'd0;
+        punt_register_next = 32'd0;
         case (word[2:0])
             3'd0:
                 if (core_up)
-                    punt_register_data = {frame_waits, 4'd0, frame_waits ? descriptor_seen[26:24] : 3'd0,
+                    punt_register_next = {frame_waits, 4'd0, frame_waits ? descriptor_seen[26:24] : 3'd0,
                                           2'd0, frame_waits ? descriptor_seen[23:22] : 2'd0, 4'd0,
                                           sequence_number};
             3'd1:
                 if (core_up & frame_waits)
-                    punt_register_data = {6'd0, copied, 4'd0, descriptor_seen[11:0]};
+                    punt_register_next = {6'd0, copied, 4'd0, descriptor_seen[11:0]};
             3'd4:
-                punt_register_data = {28'd0, slot_state};
+                punt_register_next = {28'd0, slot_state};
             default: ;
         endcase
     end

@@ -17,6 +17,7 @@ module gw_host (
     output         core_rst,
     output         core_quiesce,
     output [7:0]   port_rst,
+    output [7:0]   port_event,
     output         sram_full_rst,
     output         sram_soft_rst,
     input  [7:0]   tx_busy,
@@ -103,6 +104,7 @@ module gw_host (
         .core_rst      (core_rst),
         .core_quiesce  (core_quiesce),
         .port_rst      (port_rst),
+        .port_event    (port_event),
         .sram_full_rst (sram_full_rst),
         .sram_soft_rst (sram_soft_rst)
     );
@@ -229,7 +231,7 @@ module gw_host (
         .full_rst         (core_full_rst),
         .core_rst         (core_rst),
         .core_quiesce     (core_quiesce),
-        .port_rst         (port_rst),
+        .port_rst         (port_event),
         .bus_rst          (core_bus_rst),
         .bus_request      (core_request),
         .bus_write        (core_write),

@@ -23,6 +23,7 @@ module gw_reset_ctrl (
     output reg       core_rst,
     output reg       core_quiesce,
     output reg [7:0] port_rst,
+    output reg [7:0] port_event,
     output           sram_full_rst,
     output reg       sram_soft_rst
 );
@@ -84,6 +85,14 @@ module gw_reset_ctrl (
     always @(posedge core_clk or posedge core_full_rst)
         if (core_full_rst) port_rst <= 8'd0;
         else               port_rst <= core_edge[8:1];
+
+    // The same pulses one cycle later for the register block and the core.
+    // Each port_rst flop is placed with its MAC at a die edge, and flops fed
+    // from core_edge like it would be merged into it, so these take port_rst
+    // itself as their input.
+    always @(posedge core_clk or posedge core_full_rst)
+        if (core_full_rst) port_event <= 8'd0;
+        else               port_event <= port_rst;
 
     // core soft reset sequence
     localparam IDLE    = 2'd0;

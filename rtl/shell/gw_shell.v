@@ -78,7 +78,7 @@ module gw_shell (
     output [4*10-1:0] cfg_punt_rate,
     output [4*12-1:0] cfg_punt_burst,
     output [15:0]     cfg_core_mtu,
-    output [7:0]      port_rst,
+    output [7:0]      port_event,
 
     input             punt_valid,
     input  [26:0]     punt_descriptor,
@@ -112,7 +112,7 @@ module gw_shell (
     // host port, registers, counters and resets
     wire        reg_rst, core_full_rst, sram_full_rst, sram_soft_rst, sram_busy;
     wire        core_rst_source;
-    wire [7:0]  tx_busy, clk_present, port_ev_tx_frame;
+    wire [7:0]  port_rst, tx_busy, clk_present, port_ev_tx_frame;
     wire [47:0] port_ev_rx;
     wire [95:0] port_ev_tx_bytes;
     wire        spi_miso_out, spi_miso_oe;
@@ -134,6 +134,7 @@ module gw_shell (
         .core_rst         (core_rst_source),
         .core_quiesce     (core_quiesce),
         .port_rst         (port_rst),
+        .port_event       (port_event),
         .sram_full_rst    (sram_full_rst),
         .sram_soft_rst    (sram_soft_rst),
         .tx_busy          (tx_busy),
