@@ -324,7 +324,7 @@ inject_data            32     to core    frame bytes in lane order
 inject_start           2      to core    strobe per slot, queues it on ``inject_port``
 inject_port            3      to core    egress port
 inject_length          11     to core    frame length in bytes, 60 to 2,000
-port_rst               8      to core    strobe per port, the port's soft reset in core_clk
+port_rst               8      to core    strobe per port, its soft reset, one cycle after the MAC's
 punt_valid             1      to shell   a punted frame is presented
 punt_descriptor        27     to shell   26:24 context, 23:22 class, 21:12 copied bytes, 11:0 length
 punt_read_data         32     to shell   word ``punt_read_address`` in lane order, valid 8 cycles after

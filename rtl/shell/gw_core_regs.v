@@ -66,6 +66,9 @@ module gw_core_regs (
     reg        host_pending;
     reg        host_in_flight;
     reg        data_in_flight;
+    // keep holds the flop's own name, by which the crossing check finds it;
+    // without it synthesis names the flop after its reset net
+    (* keep *)
     reg        write_go;
 
     always @(posedge clk or posedge bus_rst)
