@@ -16,6 +16,7 @@ UNITS = [
     (r"^core\.pipe\[1\]", (115, 210, 22), "pipeline 1"),
     (r"^core\.pipe\[2\]", (196, 160, 0), "pipeline 2"),
     (r"^core\.pipe\[3\]", (237, 212, 0), "pipeline 3"),
+    (r"^core\.(inject|punt_server)\.", (143, 89, 2), "punt server and inject slots"),
     (r"^core\.", (245, 121, 0), "frame buffers and egress"),
     (r".", (160, 160, 160), "other"),
 ]

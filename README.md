@@ -13,6 +13,14 @@ parallel links and each flow stays on its member. Both tables live in one
 external 2M x 36 synchronous SRAM that the control processor rewrites
 through an SPI register port while traffic runs.
 
+The control processor also takes part in the traffic. Each context copies
+ARP frames, frames to `LOCAL_IP` that are not the tunnel (ICMP, BFD), frames
+with an expired TTL and frames with a reserved label into a punt ring that
+the processor reads over SPI, and the processor sends its own frames through
+two inject slots to any egress port. A frame that would grow past the core
+links' MTU (`CORE_MTU`) is dropped and counted instead of being lost in the
+core.
+
 One Verilog source builds two images for the Lattice LFE5U-85F-8BG381
 (CABGA381, speed grade 8): `VARIANT=0` is MPLS-in-GRE and `VARIANT=1` is
 MPLS-in-UDP. Everything that touches a pin, and the SRAM arbiter, is a shell
@@ -49,7 +57,9 @@ The test command, which CI runs, is:
 
 It lints the design, checks the pin plan against the package and the top
 level, runs the reference model's unit tests, runs both SRAM subsystem
-testbenches and the table-command abort test with their self-tests, runs the
+testbenches and the table-command abort test with their self-tests, the
+receive-overflow bench (frames behind a stalled core and resets released
+across the preamble) and the punt-ring bench with their self-tests, runs the
 pipeline-level lookup-lag testbench on both images against the limits that
 `scripts/lag_bound.py` derives, with its self-test, runs the self-test of
 the lookup watch that checks stage times and the read environment in every
@@ -65,8 +75,8 @@ fails on any multiplier or other DSP cell, packs both images for the device,
 checks that every RGMII and SRAM pin register sits in its I/O cell, and
 checks that every planted fault of `tests/planted/faults.tsv` is caught. It
 closes with one `N passed, N failed` line. On the build machine it took
-about 9 minutes from a clean clone with an empty HOME (226 checks, 0
-failed, commit `3807a22`).
+about 16 minutes from a clean clone with an empty HOME (282 checks, 0
+failed, commit `1004702`).
 
 | Target | What it does |
 |---|---|
@@ -86,50 +96,72 @@ content of its inputs changes, whatever their dates.
 
 ## Status
 
-The figures below come from the release 1.3 run
-(`runs/2026-12-22_release_1_3.md`): `make full` from a clean checkout of
-`4fd80df` with an empty build folder and HOME. It exited 2 on one step, the
+The figures below come from the release 1.4 run
+(`runs/2026-12-23_release_1_4.md`): `make full` from a clean checkout of
+`1004702` with an empty build folder and HOME. It exited 2 on one step, the
 too-weak check of the long lookup-lag runs (known issues); every other
 check passed. The Run column names the commit or the CI run of each figure.
 
 | Target | Status | Run |
 |---|---|---|
-| Both images synthesize and pack, pin registers in I/O cells | met | `4fd80df`, CI |
-| Clock constraints, PLL outputs and synthesis settings equal the clock table | met | `4fd80df`, CI |
-| No multiplier or other DSP cell in either image | met, 0 in both | `4fd80df` (`make dsp`), CI |
-| All clocks met, hold included, on the committed seed and at least one other | met on all four seeds of both images; worst core_clk 148.2 MHz (GRE seed 1) and 140.4 MHz (UDP seed 3), committed seeds 148.2 and 149.8 MHz, sram_clk 167.7 MHz, reg_clk 139.7 MHz, rx_clk 156.0 MHz; no hold violation | `4fd80df` |
-| Worst core_clk of either image at release 1.1's margin (about 141 MHz) | missed by 0.6 MHz: 140.4 MHz on UDP seed 3, a block RAM read routed 23 rows (known issues); GRE 148.2 MHz | `4fd80df` |
-| Shell cells are exactly those of the shell netlist, each inside its own region | met on all eight routed runs, 3 cells moved back by the region repair on GRE seed 2 | `4fd80df` |
-| Every clock crossing within its bound after routing | met | `4fd80df` |
-| Shell cells identical in both routed images | met, 0 of 24,943 differ | `4fd80df` |
-| Every pipeline reads only its own configuration copies | met on the synthesized images and all eight routed runs | `4fd80df`, CI |
-| Bitstreams pack | met for seed 1 of both images | `4fd80df` |
-| Every unit and assembly a third faster than its clock out of context | met, 24 of 24 clock figures | `4fd80df` (`make ooc`) |
-| Equal-cost groups grow the lookup unit by less than a tenth, no RAM or multiplier added | met: 44 synthesized LUTs (7.3% of the unit with its groups input tied off), 48 TRELLIS_COMB (7.9%), 0 block RAM, 0 multipliers | `4fd80df` (`make group-cost`) |
-| Top-level testbench, 23 cases per image, with the lookup watch | met, 46 of 46 | CI of `3807a22` |
-| Lookup stage times within 20 and 23 own core cycles, the proof's read environment asserted, in every lag and top-level run | met; each rule and each lowered limit fails on its bad input | `4fd80df`, CI (`unit-watch-selftest`, `unit-lag-selftest`) |
-| Worst read wait at the arbiter proven per read kind | met: 63 SRAM cycles for a label read and 62 for a next-hop read, proven by k-induction; 62 and 61 rejected; both reached by a simulation of the proof's harness; planted row P10 caught | `4fd80df` (`make formal`), CI, `runs/2026-12-22_read_wait_proof.md` |
-| Every reset raised through SPI or the pin, with an access in the first cycle after it | met | `ci_resetsync` |
-| Table command against a crossing fall at every offset, both abort windows reached | met | `make unit-host-abort`, CI |
-| Line rate on all eight ports in both directions: 64, 1,518 and 2,004 bytes, mixed sizes, pops, four-entry stacks, groups, fan-in | met, every loaded port within its rate range, drops only by policy and counted | `4fd80df` (`long_rate*`, `long_fanin*`) |
-| Core wire oversubscribed with mixed sizes: every frame forwarded exactly or counted `ring_full`, wire use at the drop rule's bound | met | `4fd80df` (`long_rateover`), `runs/2026-12-22_rate_overload.md` |
-| Added latency at most 2 us with the egress idle, for any run of lookups | met by derivation on the proven read waits: 1.714 us (1.908 us behind a looked-up runt on its own port); measured at most 1,162 ns in the lag testbench and 992 ns in `long_contention`; the testbench does not reach the proven read waits (known issues) | `doc/spec.rst` (Latency), `4fd80df` (`make formal`, `unit-lag-long`, long cases) |
-| Latency at most 1.9 us (design target) | met for every frame but a good frame right behind a looked-up runt, 1.908 us by derivation (known issues) | `doc/spec.rst` (Latency) |
-| Pipeline-level lag testbench | every limit met in 20 long runs; the 4 runs of the main pattern and the 4 of `worst` fail the too-weak check | `4fd80df` |
-| Long testbench cases | met, 38 of 38 | `4fd80df` |
-| Line coverage of the RTL at least 90% per image | met, 97.8% GRE, 97.7% UDP, 98.2% together | `4fd80df` |
-| Netlist smoke test of both images and the four-state run | pass (netlist smoke test 2 of 2; four-state run both images, its planted fault caught) | `4fd80df` |
-| Update-protocol models | pass, broken configurations fail as they must | `4fd80df` |
-| Planted faults caught | all 9 active rows caught, P10 (arbiter order, caught by the proof) new; a tenth row is listed as equivalent | CI of `3807a22` |
+| Both images synthesize and pack, pin registers in I/O cells | met | `1004702`, CI |
+| Clock constraints, PLL outputs and synthesis settings equal the clock table | met | `1004702`, CI |
+| No multiplier or other DSP cell in either image | met, 0 in both | `1004702` (`make dsp`), CI |
+| All clocks met, hold included, on the committed seed and at least one other | met: GRE on all four seeds, UDP on seeds 1 and 2; UDP seeds 3 and 4 miss core_clk (118.7 and 111.9 MHz, known issues); committed seeds 146.7 (GRE) and 131.5 MHz (UDP), sram_clk at least 172.5 MHz, reg_clk 143.3 MHz, rx_clk 167.2 MHz; no hold violation | `1004702` |
+| Worst core_clk of either image no lower than release 1.3's 140.4 MHz | missed: 111.9 MHz on UDP seed 4, and five of the eight runs below 140.4 MHz; placement of frame-buffer commit, egress and stack paths (known issues) | `1004702` |
+| Shell cells are exactly those of the shell netlist, each inside its own region | met on all eight routed runs | `1004702` |
+| Every clock crossing within its bound after routing, the punt interrupt included | met | `1004702` |
+| Shell cells identical in both routed images | met, 0 of 27,555 differ | `1004702` |
+| Every pipeline reads only its own configuration copies | met on the synthesized images and all eight routed runs, the punt enables, buckets and MTU included | `1004702`, CI |
+| Bitstreams pack | met for seed 1 of both images | `1004702` |
+| Every unit and assembly a third faster than its clock out of context | missed by one figure of 27: the SRAM subsystem on sram_clk at 196.7 MHz against 200 (known issues) | `1004702` (`make ooc`) |
+| Equal-cost groups grow the lookup unit by less than a tenth | met | `1004702` (`make group-cost`) |
+| Top-level testbench, 28 cases per image, with the lookup watch | met, 56 of 56 | CI of `1004702` |
+| Punt path: every class on both sides read over SPI and compared with its descriptor, the flood of X1, the resets of X2, the interrupt of X3, the bad frames of X4 | met | `ci_punt`, `ci_puntflood`, `ci_puntreset`, CI of `1004702` |
+| Inject path: 60 and 2,000-byte frames on every port at line rate, checked at the pins; core MTU at its limit | met | `ci_inject`, `ci_mtu`, CI of `1004702` |
+| Forwarding unchanged with every punt class enabled and punt frames mixed into line-rate traffic | met: rates, drops only by policy and counted, latency within 1,501 ns | `1004702` (`long_ratepunt64`, `long_ratepuntmixed`) |
+| No received frame lost uncounted behind a stalled core or at a reset release | met | `make unit-rx-overflow` (fails on the release 1.3 receive side), CI |
+| Lookup stage times and the proof's read environment, stage order (A7) and response space (A8) included, asserted in every lag and top-level run | met; each rule fails on its bad input | `1004702`, CI (`unit-watch-selftest`) |
+| Worst read wait at the arbiter proven per read kind | met: 54 SRAM cycles for a label read and 39 for a next-hop read with the pipelines' stage order, 63 and 62 in the wider environment; each figure one lower rejected; both reached by a simulation of the harness | `1004702` (`make formal`), `runs/2026-12-22_read_wait_pipelines.md` |
+| Every reset raised through SPI or the pin, with an access in the first cycle after it | met | `ci_resetsync`, `ci_puntreset` |
+| Line rate on all eight ports in both directions: 64, 1,518 and 2,004 bytes, mixed sizes, pops, four-entry stacks, groups, fan-in | met | `1004702` (`long_rate*`, `long_fanin*`) |
+| Added latency at most 2 us with the egress idle, for any run of lookups | met by derivation on the proven read waits: 1.501 us, 1.695 us behind a looked-up runt; measured at most 1,162 ns in the lag testbench and 992 ns in `long_contention` | `doc/spec.rst` (Latency), `1004702` |
+| Latency at most 1.9 us (design target) | met by derivation for every frame, 1.695 us behind a looked-up runt | `doc/spec.rst` (Latency) |
+| Pipeline-level lag testbench reaches the proven read waits | not met, third attempt: 29 and 20 cycles against 39 and 54; the 8 long runs of the main pattern and `worst` fail the too-weak check | `1004702` |
+| Long testbench cases | met, 42 of 42 | `1004702` |
+| Line coverage of the RTL at least 90% per image | met, 98.2% GRE, 98.1% UDP, 98.6% together | `1004702` |
+| Netlist smoke test of both images and the four-state run | pass | `1004702` |
+| Update-protocol models | pass, broken configurations fail as they must | `1004702` |
+| Planted faults caught | all 11 active rows caught, P11 (punt class decision) and P12 (`PUNT_POP` sequence compare) new | CI of `1004702` |
 | Interface timing budgets | written, on assumed figures | `doc/sram_timing.rst`, `doc/io_timing.rst` |
 
-Seed 1 of the GRE image uses 35,807 TRELLIS_COMB (LUTs and carry halves),
-28,540 flops and 73 block RAMs, the UDP image 35,638, 28,212 and 73
-(`4fd80df`).
-The requirements estimate 50,000 LUTs and 136 block RAMs per image. These are
-estimates, and the design is neither padded nor cut toward them. The receive
-and transmit FIFOs, the lookup queues and the SRAM queues are small and sit
-in distributed RAM rather than block RAM.
+Seed 1 of the GRE image uses 44,571 TRELLIS_COMB (LUTs and carry halves),
+31,085 flops and 83 block RAMs, the UDP image 44,425, 30,757 and 83
+(`1004702`), against 35,807 and 73 in release 1.3.
+The requirements estimate 50,000 LUTs and 136 block RAMs per image, and the
+architecture about 2,500 LUTs for the exception path. These are estimates,
+and the design is neither padded nor cut toward them. The receive and
+transmit FIFOs, the lookup queues and the SRAM queues are small and sit in
+distributed RAM rather than block RAM.
+
+## Release 1.4
+
+Release 1.4 is commit `1004702` and the records after it
+(`runs/2026-12-23_release_1_4.md`). The control processor now sees and
+sends frames: each context punts ARP, local (ICMP, BFD to `LOCAL_IP`),
+TTL-expired and reserved-label frames into a ring split into a control and
+an exception part, with buckets counted in words, a server presents one
+frame at a time with a sequence number that a pop must name, and two inject
+slots feed every egress port as a fifth source. `CORE_MTU` drops and counts
+encapsulated frames that would exceed the core links' MTU. The review rows
+X1 to X4 and the release 1.3 findings V1 to V5 are in
+`doc/design_review.rst`. The read wait is proven with the pipelines' stage
+order (54 and 39 SRAM cycles), which brings the derived latency to 1.501 us
+and 1.695 us behind a looked-up runt, inside the 1.9 us target. The receive
+side counts every frame it cannot store, and the frame buffer reads through
+its block RAMs' own output registers. Both images close on the committed
+seed and one other, but two UDP seeds miss core_clk and the worst core_clk
+falls from 140.4 to 111.9 MHz (known issues).
 
 ## Release 1.3
 
@@ -192,46 +224,54 @@ Release 1.0 is commit `21b5394`, recorded in
 
 ## Known issues
 
-- **The lag testbench does not reach the proven worst read wait.** The
-  read-wait proof shows that a label read waits at most 63 SRAM cycles and
-  a next-hop read 62, and a simulation of the proof's harness reaches both
-  (`make formal`). The pipeline-level testbench must show a target read at
-  that wait, or its long runs fail as too weak. Its main pattern and the
-  directed pattern `worst` reach 29 cycles for a next-hop read (47%) and 19
-  for a label read, so all eight long runs of the two patterns fail that
-  one check, and the short runs in CI report it without failing. Frames
-  cannot line up the proof's worst case: a context's own label read is
-  never queued ahead of its own next-hop read, the second label read of a
-  context comes at least 368 ns after the first, and no other pipeline wins
-  a next-hop read in more than two rounds of one wait
-  (`runs/2026-12-22_release_1_3.md`). The bound therefore stays above what
-  the pipelines can do, by an amount no run has measured.
-- **A good frame right behind a looked-up runt can miss the 1.9 us design
-  target.** It can wait for the lookup credit that the runt took and leave
-  up to 1.908 us after its end by the derivation on the proven read waits,
-  within the 2 us limit but 8 ns over the 1.9 us that the design aims at.
-  The frames after it on a busy port come only 15.8 ns a frame closer to
-  their usual time, so about a dozen of them can also pass the 1.714 us
-  that bounds every other frame. `ci_runts` and the runt pattern of the lag
-  testbench saw at most 1,116 ns for such frames.
-- **The read-wait proof merges two clocks and leaves out the soft reset.**
-  The harness runs the SRAM side and the core side of every crossing on
-  one clock and holds the SRAM soft reset low, and its environment is wider
-  than the pipelines (no credits, pops within 3 cycles, any host command).
-  The lookup watch asserts each environment rule in every lag and
-  top-level run, and the abort tests cover the soft reset.
+- **The lag testbench does not reach the proven worst read wait (not
+  met, third attempt).** With the lookup unit's stage order the proof gives
+  54 SRAM cycles for a label read and 39 for a next-hop read, and a
+  simulation of the proof's harness reaches both (`make formal`). The long
+  lag runs must show a target read at that wait or fail as too weak. Their
+  main pattern and the directed pattern `worst` reach 29 cycles for a
+  next-hop read (74%) and 20 for a label read (37%), so all eight long runs
+  of the two patterns fail that one check, and the short runs in CI report it
+  without failing. The limit is the target pipeline's own queue: in 288,000
+  target reads no read found more than one read ahead of it, where the
+  witness has three (`runs/2026-12-22_read_wait_pipelines.md`). This is the
+  third well-founded attempt (release 1.2's hand count, release 1.3's proof,
+  the stage-order proof), so the target stays listed with its best figure
+  and the bound stays above what the pipelines can do by an amount that no
+  run has measured.
+- **The read-wait proof starts from the joint reset and assumes the stage
+  order.** The harness runs both sides of every crossing on one clock. Task
+  `space` shows that response space never holds back a grant with three
+  words to spare, and the lookup watch asserts that rule on the two-clock
+  RTL (A8). A crossing fall and the core, SRAM and register soft resets
+  stay outside the proof; each flushes the crossing FIFOs, and the watch
+  asserts its rules through them in the reset cases, but no case aims a
+  fall at a read in its worst wait. The stage order rests on the watch's
+  rule A7 in every run, not on a proof of `gw_lookup`. Two facts named by
+  the release 1.3 record do not hold (two label reads of a context can come
+  360 ns apart, and another pipeline can win a next-hop read in three of the
+  four rounds of a label read's wait), and the proof uses neither.
 - **The bound's stage times are checked only where the traffic takes them.**
   Every lag and top-level run asserts the 20 and 23 own core cycles of the
   two lookup stages, but no proof covers the whole round trip with the
   arbiter idle, and the runs hold the largest stage time only as far as
-  their traffic reaches it. In the CI of `3807a22` the label stage reached
+  their traffic reaches it. In the CI of `1004702` the label stage reached
   its 20 own cycles and the next-hop stage 22 of its 23 in every case.
-- **The worst core_clk path lies between a block RAM and its register.**
-  With the registered crossing status the worst core_clk of the release
-  1.3 run (`runs/2026-12-22_release_1_3.md`) is 140.4 MHz on UDP seed 3,
-  0.6 MHz short of release 1.1's 141, the margin that release aimed at. The path is the read port of
-  a frame-buffer block RAM in the RAM row at Y22 and its output register 23
-  rows away, 3.03 ns of routing with no logic.
+- **Two UDP seeds miss core_clk, and the worst core_clk is far below
+  release 1.3's.** In the release 1.4 run UDP seeds 3 and 4 reach 118.7 and
+  111.9 MHz and GRE seed 4 126.5 MHz, against 140.4 MHz in release 1.3. The
+  images meet the rule of the committed seed and one other. The worst paths
+  have one to five LUTs and a long net or two: a frame-buffer group's commit
+  strobe and its frame count, an egress port's decide strobe into its read
+  enable, a context's stack enable into its stack registers. The exception
+  path added about 8,800 TRELLIS_COMB (53% of the device), and the placer now
+  spreads such logic over half the die on some seeds. Registering the commit
+  at its group and the stack enable at its flops are the next steps
+  (`runs/2026-12-23_release_1_4.md`).
+- **The SRAM subsystem misses its out-of-context target by 3.3 MHz.** `make
+  ooc` gives 196.7 MHz on sram_clk against 200 (`reply.wr_peer_up ->
+  arbiter.pop_host.CE`), where release 1.3 gave 207.6 with the same SRAM-side RTL, so this is a placement difference of one run; the
+  routed images meet sram_clk at 172.5 MHz or more.
 - **Interface budgets rest on assumed figures.** `doc/sram_timing.rst` and
   `doc/io_timing.rst` close on assumed data-sheet figures for the SRAM, the
   PHYs, the control processor, the ECP5 I/O registers and the board. No
@@ -264,20 +304,28 @@ Release 1.0 is commit `21b5394`, recorded in
 - **The copy check names its registers.** `scripts/check_copies.py` holds
   the list of configuration copies and their inputs, so a new copy register
   must be added there or it goes unchecked.
-- **Status-only overflow entries saturate.** A frame that starts while the
-  status entry before it waits counts only as a receive FIFO overflow (a
-  bad FCS of that frame is not counted too), and after 16,383 such frames in
-  a row, about 11 ms of minimum frames with the core not reading, further
-  frames are lost uncounted.
-- **A shortened preamble right at a reset release.** A frame whose
-  preamble starts on the first RXC edge after a receive reset is taken. A
-  PHY that sent three preamble bytes or fewer at that moment would have the
-  frame dropped whole, uncounted, because the crossing becomes ready about
-  five RXC edges after the release.
+- **Frames lost at a receive reset.** A frame whose SFD went by while its
+  receive side was in reset is counted nowhere, because its tail cannot be
+  told from a new frame. A frame without any preamble byte is ignored and
+  counted nowhere, as the frame acceptance rule says. Both are in the
+  specification's list of uncounted frames.
+- **The punt path costs more than its estimate.** The two punt rings of a
+  pipeline add about 1,300 logic cells, most of it pointers, caps, the
+  space checks and the buckets of both parts, against about 2,500 LUTs
+  estimated for the whole exception path of an image. The estimate is not
+  a limit, and the design is not cut toward it.
+- **Bucket admission is only bounded in the cases.** The refill tick keeps
+  no known phase against a case, so with a rate other than 0 the model
+  takes a bucket as anywhere up to its burst at a phase start, and a
+  refusal is certain in a case only with rate 0.
 - **Some stimuli use testbench forces.** The `read_stall` phase stops a
   context reading its receive FIFO with a force, because no pin-level
   stimulus holds the read side off for longer than a gap. The PLL models
   cannot lose lock, so the PLL case forces `pll_lock` low for 1 us. The
+  forced request is held clear for the register file's next clock edge,
+  because the forced net is that flop's own output, which otherwise kept the
+  request for a second edge and doubled every forced core reset before
+  release 1.4. The
   forced soft-reset events of the older cases remain beside the cases that
   raise every reset through SPI or the pin (`ci_resetsync`).
 - **The abort test takes the crossing down one way.** `make unit-host-abort`
