@@ -78,13 +78,14 @@ module gw_core #(
         .rst_out ({inject_rst, server_rst, egress_rst, group_rst, pipeline_rst})
     );
 
+    // The slot counter runs through every reset, so that the copies of it
+    // that the egress ports register stay a fixed number of cycles behind.
     reg [1:0] slot;
 
+    initial slot = 2'd0;
+
     always @(posedge clk)
-        if (rst)
-            slot <= 2'd0;
-        else
-            slot <= slot + 2'd1;
+        slot <= slot + 2'd1;
 
     // writer side of each group, c = 2p + context
     wire [7:0]   fb_wr;

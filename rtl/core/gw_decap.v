@@ -232,14 +232,23 @@ module gw_decap #(
     reg         entry_last;
     reg         entry_last_length;
 
+    // entry_slot is entry_more split by the stack slot the entry goes to, so
+    // that each slot's write enable is one LUT from registers beside it
+    reg  [3:1]  entry_slot;
+
     always @(posedge clk) begin
         entry_first       <= entry_here & entry_whole & (f_depth == 3'd0);
         entry_more        <= entry_here & entry_whole;
+        entry_slot[1]     <= entry_here & entry_whole & (f_depth[1:0] == 2'd1);
+        entry_slot[2]     <= entry_here & entry_whole & (f_depth[1:0] == 2'd2);
+        entry_slot[3]     <= entry_here & entry_whole & (f_depth[1:0] == 2'd3);
         entry_last        <= in_eof | (entry_here & (~entry_whole | aligned[8] | f_depth == 3'd3));
         entry_last_length <= entry_here & (f_depth != 3'd0);
     end
 
     wire entry_take = entry_first | (entry_more & entry_in_length);
+    // the first entry needs no length compare, a further one does
+    wire [3:0] slot_take = {entry_slot & {3{entry_in_length}}, entry_first} & {4{word_parse}};
 
     always @(posedge clk) begin
         if (word_in) begin
@@ -318,24 +327,27 @@ module gw_decap #(
 
             // inner stack, entries past the total length are not taken
             if (entry_take) begin
-                if (f_depth == 3'd0) begin
-                    f_top       <= aligned[11:0];
-                    f_top_ok    <= 1'b1;
-                    f_reserved  <= aligned[31:16] == 16'd0;
-                    f_expired   <= aligned[7:1] == 7'd0;
-                    f_nibble    <= in_data[23:20];
-                    f_nibble_ok <= nibble_whole & nibble_in_length;
-                end
-                case (f_depth[1:0])
-                    2'd0: f_stack[79:60] <= aligned[31:12];
-                    2'd1: f_stack[59:40] <= aligned[31:12];
-                    2'd2: f_stack[39:20] <= aligned[31:12];
-                    default: f_stack[19:0] <= aligned[31:12];
-                endcase
                 f_depth     <= f_depth + 3'd1;
                 f_next_word <= f_next_word + 6'd1;
             end
         end
+
+        // the top entry's fields and the stack slots, each on its own enable
+        if (slot_take[0]) begin
+            f_top       <= aligned[11:0];
+            f_top_ok    <= 1'b1;
+            f_reserved  <= aligned[31:16] == 16'd0;
+            f_expired   <= aligned[7:1] == 7'd0;
+            f_nibble    <= in_data[23:20];
+            f_nibble_ok <= nibble_whole & nibble_in_length;
+            f_stack[79:60] <= aligned[31:12];
+        end
+        if (slot_take[1])
+            f_stack[59:40] <= aligned[31:12];
+        if (slot_take[2])
+            f_stack[39:20] <= aligned[31:12];
+        if (slot_take[3])
+            f_stack[19:0] <= aligned[31:12];
 
         if (rst) begin
             f_word     <= 6'd0;
@@ -746,6 +758,7 @@ module gw_decap #(
                   (load && load_reason != late_reason) ||
                   (word_parse && entry_take != (entry_here & entry_whole &
                                                 (f_depth == 3'd0 || entry_in_length))) ||
+                  slot_take != ({4{word_parse & entry_take}} & (4'd1 << f_depth[1:0])) ||
                   (word_parse && parse_end != (in_eof | (entry_here & (~entry_whole | aligned[8] |
                                                                          (f_depth != 3'd0 && !entry_in_length) |
                                                                          f_depth == 3'd3))))))

@@ -28,8 +28,25 @@ module gw_egress #(
     reg  [2:0] source;
     reg  [2:0] last_start;
 
-    // decide one cycle ahead of our slot
-    wire        decide = slot == SLOT[1:0] - 2'd1;
+    // Decide one cycle ahead of our slot. The shared slot counter runs
+    // through resets and reaches every port from afar, so we take a copy of
+    // it here and register the strobe from that copy, two cycles behind the
+    // counter, in kept copies: one beside each read enable, which sits by the
+    // ring it reads, one for the control flops and one for the output word.
+    // Each copy equals the compare slot == SLOT - 1 (asserted below).
+    reg  [1:0]  slot_near;
+    wire [6:0]  decide_copy;
+    wire        decide = decide_copy[5];
+    wire        decide_word = decide_copy[6];
+
+    always @(posedge clk)
+        slot_near <= slot;
+
+    gw_reset_copy #(.COPIES(7)) decide_copies (
+        .clk     (clk),
+        .rst_in  (slot_near == SLOT[1:0] - 2'd3),
+        .rst_out (decide_copy)
+    );
     wire [35:0] word = rd_data[36*source +: 36];
     wire        frame_end = pending && word[35];
 
@@ -63,46 +80,63 @@ module gw_egress #(
             for (j = 0; j < 5; j = j + 1)
                 ahead[5*i + j] <= distance(order_base, j[2:0]) < distance(order_base, i[2:0]);
 
+    // at a frame end we wait one slot, because the frame count of the source
+    // just finished is not updated yet
+    wire        go_on = active && !frame_end && tx_ready;
+    wire        go_new = !active && found && tx_ready && !quiesce;
+
     always @(posedge clk) begin
         if (rst) begin
             active <= 1'b0;
             pending <= 1'b0;
             last_start <= 3'd3;
-            rd_en <= 5'd0;
             tx_valid <= 1'b0;
         end else begin
-            rd_en <= 5'd0;
             tx_valid <= 1'b0;
 
             if (decide) begin
                 tx_valid <= pending;
-                pending <= 1'b0;
-
-                // at a frame end we wait one slot, because the frame count
-                // of the source just finished is not updated yet
-                if (active && !frame_end) begin
-                    if (tx_ready) begin
-                        rd_en[source] <= 1'b1;
-                        pending <= 1'b1;
-                    end
-                end else if (active) begin
+                pending <= go_on || go_new;
+                if (active && frame_end)
                     active <= 1'b0;
-                end else if (found && tx_ready && !quiesce) begin
+                if (go_new) begin
                     active <= 1'b1;
                     last_start <= next_source;
-                    rd_en <= grant;
-                    pending <= 1'b1;
                 end
             end
         end
     end
 
+    // each read enable on its own copy of the strobe
+    genvar y;
+    generate
+        for (y = 0; y < 5; y = y + 1) begin : read
+            always @(posedge clk)
+                if (rst || !decide_copy[y])
+                    rd_en[y] <= 1'b0;
+                else
+                    rd_en[y] <= (go_on && source == y) || (go_new && grant[y]);
+        end
+    endgenerate
+
     always @(posedge clk)
-        if (decide)
+        if (decide_word)
             tx_word <= word;
 
     always @(posedge clk)
-        if (decide && !active && found && tx_ready && !quiesce)
+        if (decide_word && go_new)
             source <= next_source;
+
+`ifdef SIM
+    // from the third cycle on, when the copies have seen the counter
+    reg [1:0] decide_checked;
+    initial decide_checked = 2'd0;
+
+    always @(posedge clk) begin
+        if (decide_checked[1] && decide_copy != {7{slot == SLOT[1:0] - 2'd1}})
+            $error("%m: registered decide strobe differs from the slot compare");
+        decide_checked <= {decide_checked[0], 1'b1};
+    end
+`endif
 
 endmodule

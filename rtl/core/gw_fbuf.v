@@ -338,16 +338,22 @@ module gw_fbuf (
     end
 
     // ring pointers and frame counts
+    //
+    // A ring holds frames[q] + frame_added[q] frames. The commit enters the
+    // count's adder one cycle later through frame_added, so that the adder
+    // starts at a register beside it, while has_frame still follows the
+    // commit in the next cycle.
     wire [3:0] frame_in;
     wire [3:0] frame_out;
     wire [43:0] frames_next;
+    reg  [3:0] frame_added;
 
     generate
         for (q = 0; q < 4; q = q + 1) begin : count
             assign frame_in[q] = commit_ok && open_select[q];
             // a frame leaves the count when its last word comes out
             assign frame_out[q] = read_valid[2] && rd_data[35] && ring_select[2] == q;
-            assign frames_next[11*q +: 11] = frames[q] + {10'd0, frame_in[q]} - {10'd0, frame_out[q]};
+            assign frames_next[11*q +: 11] = frames[q] + {10'd0, frame_added[q]} - {10'd0, frame_out[q]};
         end
     endgenerate
 
@@ -361,8 +367,10 @@ module gw_fbuf (
                 read_ptr[r] <= 11'd0;
                 frames[r] <= 11'd0;
             end
+            frame_added <= 4'd0;
             has_frame <= 4'd0;
         end else begin
+            frame_added <= frame_in;
             for (r = 0; r < 4; r = r + 1) begin
                 if (frame_in[r]) begin
                     commit_ptr[r] <= write_ptr;
@@ -371,9 +379,23 @@ module gw_fbuf (
                 if (rd_en[r])
                     read_ptr[r] <= read_ptr[r] + 11'd1;
                 frames[r] <= frames_next[11*r +: 11];
-                has_frame[r] <= frame_in[r] || frames[r] > 11'd1 || (frames[r] == 11'd1 && !frame_out[r]);
+                // held frames after this cycle: frames + frame_added + frame_in - frame_out
+                has_frame[r] <= frame_in[r] || frames[r] > 11'd1 ||
+                                (frames[r] == 11'd1 && (frame_added[r] || !frame_out[r])) ||
+                                (frames[r] == 11'd0 && frame_added[r] && !frame_out[r]);
             end
         end
     end
+
+`ifdef SIM
+    // a frame leaves a ring only after its commit has entered the count
+    integer c;
+
+    always @(posedge clk)
+        if (!rst)
+            for (c = 0; c < 4; c = c + 1)
+                if (frame_out[c] && frames[c] == 11'd0 && !frame_added[c])
+                    $error("%m: ring %0d frame count underflow", c);
+`endif
 
 endmodule

@@ -336,15 +336,38 @@ module gw_lookup (
     // move its frame on, so the next-hop registers hold the result until then.
     // ending is set in the cycle before, so the context can hand over its
     // next frame with the done.
+    //
+    // The accept comes from the context's queue and the context's handoff
+    // waits for ending, so the path crosses the two units twice. The last
+    // next-hop word is therefore decoded at capture into rsp_hop_last, and the
+    // terms that do not wait for the accept are cut at kept nets, so that
+    // ending is one LUT after the accept.
+    reg  [1:0] rsp_hop_last;
+    integer    c_rsp;
     wire [1:0] hop_last;
+    (* keep *) wire [1:0] end_finish;
+    (* keep *) wire [1:0] end_wait;
+
+    always @(posedge clk)
+        for (c_rsp = 0; c_rsp < 2; c_rsp = c_rsp + 1)
+            rsp_hop_last[c_rsp] <= !rst && lk_rsp_valid && up && lk_rsp_data[42:41] == epoch &&
+                                   lk_rsp_data[40] == c_rsp[0] && lk_rsp_data[39] && lk_rsp_data[38];
 
     generate
         for (r = 0; r < 2; r = r + 1) begin : finish
-            assign hop_last[r] = rsp_current && rsp_context == r && rsp_kind && rsp_last;
-            assign ending[r] = deliver[r] && accept[r] &&
-                               (h_state[r] == H_FINISH || (h_state[r] == H_WAIT && hop_last[r]));
+            assign hop_last[r] = rsp_hop_last[r] && up;
+            assign end_finish[r] = deliver[r] && h_state[r] == H_FINISH;
+            assign end_wait[r] = deliver[r] && h_state[r] == H_WAIT && hop_last[r];
+            assign ending[r] = accept[r] && (end_finish[r] || end_wait[r]);
         end
     endgenerate
+
+`ifdef SIM
+    always @(posedge clk)
+        for (c_rsp = 0; c_rsp < 2; c_rsp = c_rsp + 1)
+            if (!rst && hop_last[c_rsp] != (rsp_current && rsp_context == c_rsp[0] && rsp_kind && rsp_last))
+                $error("%m: decoded last next-hop word differs from the captured response");
+`endif
 
     // stage state machines
     integer c;

@@ -82,9 +82,15 @@ module gw_lookup_queue #(
 
     assign lk_accept = p_valid & q_open;
 
+    // lk_ending is the late input, one LUT after our own accept in the lookup
+    // unit, so the handoff terms without it are cut at kept nets and it meets
+    // them in the last LUT
+    (* keep *) wire handoff_free = ~step & frame_parsed & frame_passed & credit & lk_ready & ~s_valid;
+    (* keep *) wire handoff_move = ~step & frame_parsed & frame_passed & credit & lk_ready & p_valid;
+
     always @(posedge clk) begin
         move    <= ~step & move_next;
-        handoff <= ~step & frame_parsed & frame_passed & credit & lk_ready & (~s_valid | move_next);
+        handoff <= handoff_free | (handoff_move & lk_ending);
         load    <= ~step & output_free & q_valid;
         if (rst) begin
             move    <= 1'b0;

@@ -1,4 +1,5 @@
-// Registered copies of a synchronous reset, one per distant load group
+// Registered copies of a one-bit control signal, a synchronous reset or a slot
+// strobe, one per distant load group. Each copy powers up set.
 module gw_reset_copy #(
     parameter COPIES = 1
 ) (
