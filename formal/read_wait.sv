@@ -460,10 +460,12 @@ module read_wait (
 
     wire [1:0] rst_pipe_now = since <= 4'd2 ? 2'b11 : since == 4'd3 ? 2'b10 : 2'b00;
     wire [1:0] peer_up_now  = since <= 4'd4 ? 2'b00 : since == 4'd5 ? 2'b01 : 2'b11;
+    wire       ready_now    = ~rst_pipe_now[1] & peer_up_now[1];
 
     `define STARTUP(f) \
         `INVARIANT (f.wr_rst_pipe == rst_pipe_now && f.rd_rst_pipe == rst_pipe_now); \
-        `INVARIANT (f.wr_peer_up == peer_up_now && f.rd_peer_up == peer_up_now);
+        `INVARIANT (f.wr_peer_up == peer_up_now && f.rd_peer_up == peer_up_now); \
+        `INVARIANT (f.wr_ready_q == ready_now && f.rd_ready_q == ready_now);
 
     always @(*) begin
         line_since: `INVARIANT (start == (since == 4'd0) && was_up == (since >= 4'd7)

@@ -50,8 +50,40 @@ module gw_async_fifo #(
         if (any_rst) rd_peer_up <= 2'b00;
         else         rd_peer_up <= {rd_peer_up[0], ~wr_down};
 
-    assign wr_ready = ~wr_down & wr_peer_up[1];
-    assign rd_ready = ~rd_down & rd_peer_up[1];
+    // Each ready is registered from the next state of its two terms, so that
+    // it is one flop where it enables the wide data registers.
+    reg wr_ready_q, rd_ready_q;
+
+    always @(posedge wr_clk or posedge any_rst)
+        if (any_rst) wr_ready_q <= 1'b0;
+        else         wr_ready_q <= ~wr_rst_pipe[0] & wr_peer_up[0];
+
+    always @(posedge rd_clk or posedge any_rst)
+        if (any_rst) rd_ready_q <= 1'b0;
+        else         rd_ready_q <= ~rd_rst_pipe[0] & rd_peer_up[0];
+
+    assign wr_ready = wr_ready_q;
+    assign rd_ready = rd_ready_q;
+
+`ifdef SIM
+    // checked from the second clock edge, because the flops start at random
+    // values in simulation and the ready flops follow their terms after one
+    reg wr_checked, rd_checked;
+    initial wr_checked = 1'b0;
+    initial rd_checked = 1'b0;
+
+    always @(posedge wr_clk) begin
+        if (wr_checked && wr_ready_q !== (~wr_down & wr_peer_up[1]))
+            $error("%m: registered write ready differs from its terms");
+        wr_checked <= 1'b1;
+    end
+
+    always @(posedge rd_clk) begin
+        if (rd_checked && rd_ready_q !== (~rd_down & rd_peer_up[1]))
+            $error("%m: registered read ready differs from its terms");
+        rd_checked <= 1'b1;
+    end
+`endif
 
     function [ADDR_BITS:0] to_gray(input [ADDR_BITS:0] value);
         to_gray = value ^ (value >> 1);
