@@ -58,12 +58,7 @@ pack: $(foreach v,$(VARIANTS),$(PNR)/pack_$(v).log)
 # shell placement of its committed seed is extracted and locked for the UDP
 # image, and the two routed shells are then compared cell by cell.
 COMMITTED_SEED := 1
-# router2 negotiates congestion over all nets at once. After the release 1.4
-# timing fixes, router1 left 44,841 wires overused on GRE seed 1 after 379,000
-# iterations and 78 minutes, each thousand iterations slower than the last,
-# where router2 on the same placement had 13,540 after seven iterations and
-# five minutes (runs/2026-12-23_core_clk_paths.md).
-PNR_FLAGS = $(DEVICE) --lpf $(LPF) --threads 1 --router router2
+PNR_FLAGS = $(DEVICE) --lpf $(LPF) --threads 1
 
 # The static placer never spread the RAM cells of the UDP image around the
 # 22,507 locked shell cells (overlap stuck at 38.9% after 1,400 iterations),

@@ -79,10 +79,30 @@ placement is locked into UDP, did not finish routing:
   s by then). The same seed in the release 1.4 run had routed in 670 s.
 - router2 on the same netlist and seed (placement is the same, since the
   placer does not depend on the router) had 36,899 wires overused after
-  iteration 2, 15,257 after 5 and 13,540 after 7, about a minute each.
+  iteration 2, 15,257 after 5 and 13,540 after 7, about a minute each. The
+  flow was switched to router2 on that showing (`a7614e0`), but router2 then
+  stalled: 13,097 after iteration 8, 13,377 after 10 and 13,612 after 12, at
+  about three minutes an iteration. The switch was reverted before any
+  release run used it, and the second `make full`, started with it, was
+  stopped after its synthesis.
 
-The flow therefore uses router2 for both images (`flow/flow.mk`), and the
-release run is repeated with it.
+So the cause is the placement of seed 1, not the router: both routers fail
+to resolve its congestion in the time that the other seeds take to finish.
+We have not found why the static placer's RAM legalisation moves this seed
+so far; the RAM group (83 block RAMs among the 415 cells) is the same in
+every seed. This run therefore gives no routed figure for GRE seed 1, no UDP
+image (which needs seed 1's shell), no bitstreams and no shell comparison.
+Its other results are in the README under `a3833dd`.
+
+Router1 on seed 1 was left running beside the rest: 37,429 wires overused at
+iteration 405,000, after 5,685 s.
+
+## UDP trial with the shell of GRE seed 2
+
+To see the UDP image with the timing fixes, its four seeds were placed and
+routed outside the release flow with the shell placement of GRE seed 2 of
+the second trial locked (27,599 shell cells), the flow's other settings
+unchanged. This is a trial: the release flow locks seed 1's shell.
 
 Out of context (`make ooc` targets, one unit at a time): egress 292.7 MHz
 (258.9 before), frame buffer 218.0 (203.5), decapsulator 193.8 GRE and
