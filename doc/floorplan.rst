@@ -61,37 +61,12 @@ room fails the run.
 Core
 ----
 
-The core's logic has no region, and its cells may also fill the free sites
-of the shell strips. Each pipeline's placement follows from its
+The core has no region, and its cells may also fill the free sites of the
+shell strips. Each pipeline's placement follows from its
 connections: its receive FIFOs in the side strips, its lookup crossing in the
 SRAM strip and its frame buffer rings, which the TX MACs on both sides read.
 Decapsulated-output rings feed the MPLS side and are drawn toward the left,
 encapsulated-output rings toward the right.
-
-Only the block RAMs of the eight frame-buffer groups are held, each group's
-eight in a window of one block RAM row, 24 columns wide (about eleven
-sites). A group's banks share one write address and data bus and one read
-select. After the release 1.4 timing fixes the static placer spread five
-groups of GRE seed 1 over 47 to 79 columns of row 46, against 9 to 56 on
-the other seeds, and that placement did not route
-(``runs/2026-12-23_core_clk_paths.md``). The windows are where the placer
-put the groups on its own in the release 1.4 GRE runs: each pipeline's two
-groups share a row, the even group (encapsulated output, read by the core
-ports) on the right and the odd group on the left.
-
-=====  =====  =============  ======  ==========================================
-Group  Row    Columns        Image   Read by
-=====  =====  =============  ======  ==========================================
-0, 1   70     87-110, 15-38  both    core ports, MPLS ports (pipeline 0)
-2, 3   46     89-112, 4-27   both    core ports, MPLS ports (pipeline 1)
-4, 5   46     65-88, 28-51   both    core ports, MPLS ports (pipeline 2)
-6, 7   22     80-103, 17-40  both    core ports, MPLS ports (pipeline 3)
-=====  =====  =============  ======  ==========================================
-
-The windows are in ``constraints/floorplan.py``, so the UDP image, whose
-lock script carries the floorplan, holds them too, and
-``constraints/region_repair.py`` and ``scripts/check_shell_members.py`` treat
-them as they treat the shell regions.
 
 Both images
 -----------
