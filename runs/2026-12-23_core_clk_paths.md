@@ -59,6 +59,12 @@ the queue's accept into `handoff` (seed 3), and an encapsulator's delay-line
 read address into its LUT RAM (seed 4). Seed 1 and the UDP image were left
 to the release run, which places the same netlists with the same seeds.
 
+Out of context (`make ooc` targets, one unit at a time): egress 292.7 MHz
+(258.9 before), frame buffer 218.0 (203.5), decapsulator 193.8 GRE and
+184.4 UDP (189.3 both), lookup unit 204.3 (223.5, its worst path now
+`h_state` -> `move` -> `l_state` inside the unit), pipelines 182.4 GRE and
+185.1 UDP (184.7 and 183.0), all against 166.
+
 ## Release run of `a3833dd` with router1
 
 `make full` of `a3833dd` from a clean clone started at 03:56. Its netlists
@@ -82,33 +88,99 @@ placement is locked into UDP, did not finish routing:
   iteration 2, 15,257 after 5 and 13,540 after 7, about a minute each. The
   flow was switched to router2 on that showing (`a7614e0`), but router2 then
   stalled: 13,097 after iteration 8, 13,377 after 10 and 13,612 after 12, at
-  about three minutes an iteration. The switch was reverted before any
-  release run used it, and the second `make full`, started with it, was
-  stopped after its synthesis.
+  about three minutes an iteration. The switch was reverted (`8c0e32a`)
+  before any release run finished with it; the `make full` started with it
+  was stopped eleven minutes in, before any seed was placed.
+
+The three GRE seeds that routed, read from their logs (`timing_summary`
+did not run, since the `pnr` step waits for every seed):
+
+| GRE seed | core_clk | sram_clk | reg_clk | rx_clk (worst of 8) | Hold lines |
+|---|---|---|---|---|---|
+| 2 | 148.0 | 170.7 | 147.7 | 162.4 | none |
+| 3 | 144.8 | 167.5 | 144.1 | 163.0 | none |
+| 4 | 144.2 | 172.5 | 147.6 | 162.8 | none |
+
+    Info:               DP16KD:      83/    208    39%
+    Info:           TRELLIS_FF:   31195/  83640    37%
+    Info:         TRELLIS_COMB:   44458/  83640    53%
+    Info: Max frequency for clock                  '$glbnet$core_clk': 147.99 MHz (PASS at 125.00 MHz)
+
+The placement of GRE seed 2 is `figures/2026-12-23_a3833dd_gre_s2.png`.
 
 So the cause is the placement of seed 1, not the router: both routers fail
 to resolve its congestion in the time that the other seeds take to finish.
-We have not found why the static placer's RAM legalisation moves this seed
-so far; the RAM group (83 block RAMs among the 415 cells) is the same in
-every seed. This run therefore gives no routed figure for GRE seed 1, no UDP
-image (which needs seed 1's shell), no bitstreams and no shell comparison.
-Its other results are in the README under `a3833dd`.
+Router1 was stopped at 06:16 with 27,117 wires overused at iteration 438,000
+(6,994 s), router2 at iteration 15 with 14,776. This run therefore gives no
+routed figure for GRE seed 1, no UDP image (which needs seed 1's shell), no
+bitstreams and no shell comparison; `make full` exited 2. Its other results
+are in the README under `a3833dd`.
 
-Router1 on seed 1 was left running beside the rest: 37,429 wires overused at
-iteration 405,000, after 5,685 s.
+## Cause: the frame-buffer groups' block RAMs
+
+Placement alone (`--no-route --write`) of the same netlist on seeds 1 and 2
+shows where the block RAMs went. Each frame-buffer group has eight, which
+share one write address and data bus and one read select. The span of each
+group's eight in columns and rows:
+
+| Run | Groups 0 to 7 (columns / rows) |
+|---|---|
+| `a3833dd` GRE seed 1 (did not route) | 16/1, 15/1, 56/2, 52/1, 79/1, 61/2, 47/2, 69/1 |
+| `a3833dd` GRE seed 2 (148.0 MHz) | 16/1, 9/2, 15/1, 16/1, 16/1, 23/1, 15/1, 56/1 |
+| `1004702` GRE seed 3 (145.3 MHz) | 16/1, 16/1, 16/1, 16/1, 20/1, 21/1, 16/1, 13/2 |
+| `1004702` UDP seed 2 (136.1 MHz) | 27/1, 18/2, 51/2, 16/1, 40/2, 67/2, 34/1, 36/1 |
+
+On seed 1 five groups spread over 47 to 79 columns, four of them in row 46,
+which held 52 of the 83 block RAMs, so each such group's buses crossed much
+of the die. In the runs that routed, most groups sit within about 16
+columns. In the release 1.4 GRE runs the placer put the even groups (read by
+the core ports) on the right and the odd groups on the left, and on seed 3
+each pipeline's two groups in one row.
+
+## Block RAM windows (`ad6d80c`, reverted in `d56d2bf`)
+
+`ad6d80c` made the floorplan hold each group's eight block RAMs in a
+24-column window of one row, where the release 1.4 GRE runs put them, with
+the rest of the design free. Placement alone of the same GRE netlist with
+the windows, on seeds 1 to 4: the RAM legalisation added 23,050 to 26,247 to
+the HPWL (57,997 to 123,271 before), and the final wire length was 326,331 to
+329,775 (328,914 to 391,501 before). We judged the groups by their span (22
+columns at most) and started `make full` of `ad6d80c` at 06:16.
+
+It stopped on all four GRE seeds before routing. On every seed two of group
+4's block RAMs lay at X89 and X91 of row 46, just right of their window
+(columns 65 to 88), and `constraints/region_repair.py` found no free site
+inside it (exit 125). Three block RAMs that have no region, both inject
+slots and the delay line of one encapsulator, had taken three of the
+window's nine sites; the static placer's strict legalisation did not keep
+the two out. The placement-only trial had the same two cells outside: it ran
+without the repair, and we had checked span, not containment. The change
+was reverted, and the release run was stopped at 06:49 with its simulations
+unfinished.
+
+Next: hold every block RAM of the core, not only the frame buffers', or let
+the repair swap a block RAM with one that has no region, and check
+containment on a placement with the repair before any release run.
 
 ## UDP trial with the shell of GRE seed 2
 
-To see the UDP image with the timing fixes, its four seeds were placed and
-routed outside the release flow with the shell placement of GRE seed 2 of
-the second trial locked (27,599 shell cells), the flow's other settings
-unchanged. This is a trial: the release flow locks seed 1's shell.
+To see the UDP image with the timing fixes before the windows, its four
+seeds were placed and routed outside the release flow with the shell
+placement of GRE seed 2 of the second trial locked (27,599 shell cells),
+the flow's other settings unchanged. This is a trial: the release flow locks
+seed 1's shell.
 
-Out of context (`make ooc` targets, one unit at a time): egress 292.7 MHz
-(258.9 before), frame buffer 218.0 (203.5), decapsulator 193.8 GRE and
-184.4 UDP (189.3 both), lookup unit 204.3 (223.5, its worst path now
-`h_state` -> `move` -> `l_state` inside the unit), pipelines 182.4 GRE and
-185.1 UDP (184.7 and 183.0), all against 166.
+| UDP seed | core_clk | sram_clk | reg_clk | Worst core_clk path |
+|---|---|---|---|---|
+| 1 | 136.0 | 167.0 | 141.3 | `port[2].egress.rd_en` -> (3.21 ns) inject `has_frame`, `read` -> `abort` -> `abort_pending` |
+| 2 | 136.8 | 173.0 | 148.0 | `port[3].egress.rd_en` -> (2.77 ns) inject `has_frame`, `read` -> (1.69 ns) `abort_pending` |
+| 3 | 133.3 | 170.6 | 139.3 | `pipe[3].encap.receive.out_data` -> (4.11 ns) `word_parse` LUTs -> `f_mac_low` |
+| 4 | 132.2 | 170.6 | 151.5 | as seed 1 |
+
+The seeds meet 125 MHz but not 140.4. The inject unit serves all eight
+ports from one place, so the read enable of a far port reaches it over a
+long net and then passes three or four LUTs (the slot's read select, the
+abort and the offer); that is the next path to cut.
 
 ## SRAM subsystem out of context
 
@@ -124,3 +196,21 @@ The read-wait proof's start-up invariants had to learn the two new flops:
 the first CI run of the change failed `make formal` (task `first`,
 induction step on `line_since`), and with the invariant added every task
 passes with the same figures.
+
+## Where this leaves the target
+
+No run of one commit has yet placed and routed both images on four seeds
+with the core-clock fixes. The figures that exist: GRE seeds 2 to 4 of
+`a3833dd` at 148.0, 144.8 and 144.2 MHz, and a UDP trial outside the
+release flow at 132.2 to 136.8 MHz, both above 125 MHz, the UDP trial below
+release 1.3's 140.4. The next steps are the block RAM placement above, so
+that GRE seed 1 routes, and the inject unit's read path, which is the worst
+path of three of the four UDP trial seeds.
+
+## Not run
+
+No bitstream of `a3833dd` or later was made, no routed netlist of those
+commits went through `check_crossings`, `compare_shell`, `check_copies` or
+`check_shell_members`, and hold was judged only by the absence of violation
+lines in the three routed GRE logs.
+
