@@ -6,6 +6,12 @@
 // comes back in ring format three cycles after the read, with the last-word
 // flag and byte count taken from the length given at the start. A port soft
 // reset drops a queued slot whose first word has not been read.
+//
+// The read enables come from egress ports all over the device, so they are
+// registered here, and a slot takes a read into its state one cycle after the
+// port made it. The port's next read is four cycles later, and the port
+// decides on it from has_frame of the cycle before it, which is by then made
+// from the updated slot state.
 
 module gw_inject (
     input              clk,
@@ -66,27 +72,38 @@ module gw_inject (
     wire [10:0] length_less = length_q - 11'd1;
     wire [1:0]  begin_slot = start_q & ~queued;
 
+    // read enables of the cycle before, and the slot they were made in
+    reg  [7:0]  rd_en_q;
+    wire [1:0]  read_slot = slot - 2'd1;
+
+    always @(posedge clk) begin
+        if (rst)
+            rd_en_q <= 8'd0;
+        else
+            rd_en_q <= rd_en;
+    end
+
     // both slots on one port: slot 0 goes first unless slot 1 already started
     wire        shared = queued[0] && queued[1] && port[0] == port[1];
     wire [1:0]  read;
     wire [1:0]  at_last;
 
-    assign read[0] = queued[0] && rd_en[port[0]] && !(shared && started[1]);
-    assign read[1] = queued[1] && rd_en[port[1]] && (!shared || started[1]);
+    assign read[0] = queued[0] && rd_en_q[port[0]] && !(shared && started[1]);
+    assign read[1] = queued[1] && rd_en_q[port[1]] && (!shared || started[1]);
     assign at_last[0] = read_ptr[0] == last_word[0];
     assign at_last[1] = read_ptr[1] == last_word[1];
 
-    // The port_rst pulse is held until the port's own read slot, and a read
-    // in that cycle wins. Dropping the slot in any other cycle could race a
-    // read that the port has already decided on its has_frame of the cycle
-    // before.
+    // The port_rst pulse is held until the cycle in which the read of the
+    // port's own slot is taken, and that read wins. Dropping the slot in any
+    // other cycle could race a read that the port has already decided on its
+    // has_frame of the cycle before.
     wire [1:0]  reset_seen;
     wire [1:0]  abort;
 
     assign reset_seen[0] = port_rst_q[port[0]];
     assign reset_seen[1] = port_rst_q[port[1]];
-    assign abort[0] = queued[0] && !started[0] && abort_pending[0] && slot == port[0][1:0] && !read[0];
-    assign abort[1] = queued[1] && !started[1] && abort_pending[1] && slot == port[1][1:0] && !read[1];
+    assign abort[0] = queued[0] && !started[0] && abort_pending[0] && read_slot == port[0][1:0] && !read[0];
+    assign abort[1] = queued[1] && !started[1] && abort_pending[1] && read_slot == port[1][1:0] && !read[1];
 
     integer s, t;
 
@@ -171,26 +188,21 @@ module gw_inject (
         hold_1 <= word_1;
     end
 
-    // read pipeline, word back three cycles after the read
-    reg  [1:0]  valid_1, valid_2;
-    reg  [1:0]  last_1, last_2;
-    reg  [2:0]  port_1 [0:1];
+    // Read pipeline, word back three cycles after the port's read. The read
+    // is taken one cycle after it was made, and the read pointer moves only
+    // then, so the block RAM has read the word at the same pointer.
+    reg  [1:0]  valid_2;
+    reg  [1:0]  last_2;
     reg  [2:0]  port_2 [0:1];
 
     always @(posedge clk) begin
-        if (rst) begin
-            valid_1 <= 2'b00;
+        if (rst)
             valid_2 <= 2'b00;
-        end else begin
-            valid_1 <= read;
-            valid_2 <= valid_1;
-        end
-        last_1 <= at_last;
-        last_2 <= last_1;
-        port_1[0] <= port[0];
-        port_1[1] <= port[1];
-        port_2[0] <= port_1[0];
-        port_2[1] <= port_1[1];
+        else
+            valid_2 <= read;
+        last_2 <= at_last;
+        port_2[0] <= port[0];
+        port_2[1] <= port[1];
     end
 
     wire [1:0]  word_last = valid_2 & last_2;
@@ -206,6 +218,16 @@ module gw_inject (
             else
                 rd_data[36*q +: 36] <= 36'd0;
     end
+
+`ifdef SIM
+    // The delayed read holds only if a port reads in its own slot alone.
+    integer r;
+
+    always @(posedge clk)
+        for (r = 0; r < 8; r = r + 1)
+            if (!rst && rd_en[r] && slot != r[1:0])
+                $error("%m: port %0d read outside its slot", r);
+`endif
 
     // sent in the cycle the egress hands the last word to the TX MAC
     reg  [1:0]  sent_next;
