@@ -100,3 +100,29 @@ for cell_name, region in region_of.items():
 
 for region, count in placed.items():
     print(f"floorplan: {count} cells in region {region}")
+
+# Frame-buffer groups of the core. A group's eight block RAMs share one write
+# address and data bus and one read select, so they are kept in one window of
+# one block RAM row, and the group's logic gathers around it. Left alone, the
+# static placer once spread five of the eight groups of the GRE image over 47
+# to 79 columns of row 46 (seed 1 after the release 1.4 timing fixes), and that
+# placement did not route. The windows are where the placer put the groups on
+# its own in the release 1.4 GRE runs, 24 columns wide (about eleven block RAM
+# sites): each pipeline's two groups share a row, the even group, which the
+# core ports read, toward the core MACs on the right, the odd group toward the
+# MPLS MACs on the left. Only the block RAMs are held.
+RAM_GROUPS = {
+    0: (87, 69, 110, 71), 1: (15, 69, 38, 71),
+    2: (89, 45, 112, 47), 3: (4, 45, 27, 47),
+    4: (65, 45, 88, 47), 5: (28, 45, 51, 47),
+    6: (80, 21, 103, 23), 7: (17, 21, 40, 23),
+}
+for group, (x0, y0, x1, y1) in RAM_GROUPS.items():
+    ctx.createRectangularRegion(f"fbuf_{group}", x0, y0, x1, y1)
+held = dict.fromkeys(RAM_GROUPS, 0)
+for cell_name, cell in ctx.cells:
+    if cell.type == "DP16KD" and cell_name.startswith("core.group["):
+        group = int(cell_name[len("core.group["):].split("]")[0])
+        ctx.constrainCellToRegion(cell_name, f"fbuf_{group}")
+        held[group] += 1
+print(f"floorplan: {sum(held.values())} frame-buffer block RAMs held in their group windows")

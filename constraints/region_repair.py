@@ -5,8 +5,10 @@
 # displaced cell's own region. A shell flop that is in no cluster can therefore be pushed a tile
 # or two out of its region. We move every such cell to the nearest BEL inside its region that the
 # architecture accepts, with its old strength, and fail the run if one cannot be moved. The BEL is
-# either free or held by a lone flop without a region, which then takes the old BEL, so a full
-# region costs a swap back rather than a long move.
+# either free or held by a cell without a region that can move alone, a lone flop or a block RAM,
+# which then takes the old BEL, so a full region costs a swap back rather than a long move. Block
+# RAMs need the swap: the placer's RAM legalisation does not keep a RAM in its region, and a
+# window's RAM sites can all be taken by RAMs that have none.
 # Run as a program with --selftest, the script checks itself on a small design.
 import argparse
 import contextlib
@@ -71,9 +73,14 @@ def neighbours(cell):
     return [location(other.bel) for other in found if other.name != cell.name and location(other.bel)]
 
 
-def lone_flop(cell):
-    """A flop that the packer paired with no lookup table, so it is in no cluster and can move alone."""
-    if cell.type != "TRELLIS_FF" or int(cell.belStrength) > int(type(cell.belStrength).STRENGTH_STRONG):
+def moves_alone(cell):
+    """A block RAM, or a flop that the packer paired with no lookup table: in no cluster, so it can
+    move alone."""
+    if int(cell.belStrength) > int(type(cell.belStrength).STRENGTH_STRONG):
+        return False
+    if cell.type == "DP16KD":
+        return True
+    if cell.type != "TRELLIS_FF":
         return False
     for item in cell.ports:
         if item.first == "DI" and item.second.net is not None:
@@ -96,7 +103,7 @@ def repair(ctx, floorplan):
         elif not inside(location(cell.bel), rectangle):
             outside.append(name)
 
-    # free BELs of the regions that need one, and lone flops without a region to swap with
+    # free BELs of the regions that need one, and cells without a region that can swap with
     wanted = {region_of[name] for name in outside}
     free = {region: [] for region in wanted}
     if wanted:
@@ -111,7 +118,7 @@ def repair(ctx, floorplan):
                     free[region].append((point, bel, None))
                     continue
                 other = ctx.getBoundBelCell(bel)
-                if other is not None and other.name not in region_of and lone_flop(other):
+                if other is not None and other.name not in region_of and moves_alone(other):
                     free[region].append((point, bel, other.name))
 
     moved, swapped = [], 0
@@ -181,9 +188,9 @@ def repair(ctx, floorplan):
     return moved
 
 
-# Self-test on a small design. Flops planted outside their region must come back, into free
-# BELs or, once the region has been filled with unconstrained flops, by swaps, and a region
-# without room must fail the run.
+# Self-test on small designs. Flops planted outside their region must come back, into free
+# BELs or, once the region has been filled with unconstrained flops, by swaps, a block RAM by a
+# swap with a RAM that has no region, and a region without room must fail the run.
 SELFTEST_RTL = """
 module selftest(input clk, input [7:0] a, output reg [7:0] q, output reg [7:0] r, output z);
     reg [7:0] held;
@@ -259,6 +266,83 @@ region_repair.repair(ctx, {floorplan!r})
 """
 
 
+# Block RAM case: the constrained RAM is moved out of its region, and the region's one RAM site
+# is given to the RAM without a region. The repair must swap the two.
+SELFTEST_RAM_RTL = """
+module selftest_ram(input clk, input [8:0] a, input [35:0] d, input we, output reg [35:0] q,
+                    output reg [35:0] r);
+    reg [35:0] held [0:511];
+    reg [35:0] free [0:511];
+    always @(posedge clk) begin
+        if (we) held[a] <= d;
+        if (!we) free[a] <= d;
+        q <= held[a];
+        r <= free[~a];
+    end
+endmodule
+"""
+RAM_FLOORPLAN = """
+ctx.createRectangularRegion("held", {x0}, {y0}, {x1}, {y1})
+for name, cell in ctx.cells:
+    if cell.type == "DP16KD" and name.startswith("held"):
+        ctx.constrainCellToRegion(name, "held")
+"""
+RAM_PLACE_REGION = (2, 2, 68, 48)
+RAM_REPAIR_REGION = (4, 25, 5, 25)
+RAM_SITE, RAM_OUTSIDE = "X4/Y25/EBR0", "X60/Y37/EBR0"
+SELFTEST_RAM_PRE_ROUTE = """
+import sys
+sys.path.insert(0, {directory!r})
+import region_repair
+
+held = free = None
+for name, cell in ctx.cells:
+    if cell.type == "DP16KD" and name.startswith("held"):
+        held = cell
+    if cell.type == "DP16KD" and name.startswith("free"):
+        free = cell
+for cell, bel in ((held, {outside!r}), (free, {site!r})):
+    strength = cell.belStrength
+    other = ctx.getBoundBelCell(bel)
+    if other is not None and other.name != cell.name:
+        raise RuntimeError("selftest: " + bel + " is taken by " + other.name)
+    if cell.bel != bel:
+        ctx.unbindBel(cell.bel)
+        ctx.bindBel(bel, cell, strength)
+print("selftest planted: " + held.name)
+region_repair.repair(ctx, {floorplan!r})
+"""
+
+
+def run_ram_case(scratch):
+    folder = os.path.join(scratch, "ram")
+    os.makedirs(folder)
+    source, netlist = os.path.join(folder, "selftest_ram.v"), os.path.join(folder, "selftest_ram.json")
+    place_plan, repair_plan = os.path.join(folder, "place_floorplan.py"), os.path.join(folder, "repair_floorplan.py")
+    pre_route, routed = os.path.join(folder, "pre_route.py"), os.path.join(folder, "routed.json")
+    with open(source, "w") as handle:
+        handle.write(SELFTEST_RAM_RTL)
+    subprocess.run(["yosys", "-q", "-p", f"read_verilog {source}; synth_ecp5 -nowidelut -top selftest_ram; "
+                    f"write_json {netlist}"], check=True, timeout=600)
+    for path, (x0, y0, x1, y1) in ((place_plan, RAM_PLACE_REGION), (repair_plan, RAM_REPAIR_REGION)):
+        with open(path, "w") as handle:
+            handle.write(RAM_FLOORPLAN.format(x0=x0, y0=y0, x1=x1, y1=y1))
+    with open(pre_route, "w") as handle:
+        handle.write(SELFTEST_RAM_PRE_ROUTE.format(directory=os.path.dirname(os.path.abspath(__file__)),
+                                                   outside=RAM_OUTSIDE, site=RAM_SITE, floorplan=repair_plan))
+    command = ["nextpnr-ecp5", "--25k", "--package", "CABGA256", "--json", netlist, "--threads", "1",
+               "--seed", "1", "--pre-place", place_plan, "--pre-route", pre_route, "--write", routed]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=600)
+    log = result.stdout + result.stderr
+    bels = {}
+    if result.returncode == 0 and os.path.isfile(routed):
+        for module in json.load(open(routed))["modules"].values():
+            for name, cell in module["cells"].items():
+                if cell.get("type") == "DP16KD":
+                    bels[name.split(".")[0]] = cell.get("attributes", {}).get("NEXTPNR_BEL")
+    return result.returncode, log, bels
+
+
 def run_case(scratch, netlist, title, region, repair_region, fill):
     folder = os.path.join(scratch, title)
     os.makedirs(folder)
@@ -315,6 +399,17 @@ def selftest():
             else:
                 print(f"{PREFIX} selftest, {title}: {len(planted)} planted flops brought back, first: {moved[0]}")
 
+        # a block RAM outside its region comes back by a swap with a RAM that has no region
+        code, log, bels = run_ram_case(scratch)
+        swaps = [line for line in log.splitlines() if line.startswith(PREFIX) and " swapped out to " in line]
+        if (code != 0 or "selftest planted: held" not in log or len(swaps) != 1
+                or bels.get("held") != RAM_SITE or bels.get("free") != RAM_OUTSIDE):
+            print(f"{PREFIX} selftest, block RAM: not brought back by a swap (exit {code}, swaps {len(swaps)}, "
+                  f"RAMs after routing {bels})")
+            failures += 1
+        else:
+            print(f"{PREFIX} selftest, block RAM: brought back by a swap: {swaps[0]}")
+
         # a region without slices cannot take them and must fail the run
         code, log, planted, _, _ = run_case(scratch, netlist, "no_room", WIDE, NO_SLICES, False)
         refused = [line for line in log.splitlines() if "has no free or swappable valid BEL" in line]
@@ -325,9 +420,9 @@ def selftest():
         else:
             print(f"{PREFIX} selftest, region without room fails the run (exit {code}): {refused[0]}")
     if failures:
-        print(f"{PREFIX} selftest FAIL, {failures} of 3 cases")
+        print(f"{PREFIX} selftest FAIL, {failures} of 4 cases")
         return 1
-    print(f"{PREFIX} selftest PASS, 3 cases")
+    print(f"{PREFIX} selftest PASS, 4 cases")
     return 0
 
 

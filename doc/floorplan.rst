@@ -46,27 +46,59 @@ it tests the region of the first cell only. A shell flop that is not packed
 with a lookup table can be pushed a tile or two out of its strip this way,
 as on GRE seeds 1, 3 and 4 of release 1.2. Every run therefore gives
 ``constraints/region_repair.py`` to nextpnr with ``--pre-route``. It moves
-each constrained cell that lies outside its region to the nearest free site
+each constrained cell that lies outside its region to the nearest site
 inside that passes nextpnr's own slice check (clock and set/reset shared by
 the tile, clock enable and M inputs by the slice), keeps the cell's binding
-strength and prints one line per moved cell and a count. A cell that cannot
+strength and prints one line per moved cell and a count. The site is free
+or held by a cell without a region that can move alone, a flop packed with
+no lookup table or a block RAM, which then takes the old site. Block RAMs
+need the swap: the placer's RAM legalisation leaves a held RAM outside its
+window when the window's RAM sites are taken by RAMs that have no region,
+as on all four GRE seeds of `ad6d80c`. A cell that cannot
 be moved fails the run, and so does a locked shell cell of the UDP image
 outside its region, because the GRE run it was copied from must be repaired
 instead. ``scripts/check_shell_members.py`` then checks every routed
 netlist. Note that the ``placed.svg`` of a run is written before the repair.
 With ``--selftest`` the script places a small design, moves the flops of one
-region out of it, and checks that they come back and that a region without
-room fails the run.
+region out of it, and checks that they come back, into free sites and by
+swaps; places a second design and checks that a block RAM moved out of its
+region comes back by a swap with the RAM without a region that took its
+site; and checks that a region without room fails the run.
 
 Core
 ----
 
-The core has no region, and its cells may also fill the free sites of the
-shell strips. Each pipeline's placement follows from its
+The core's logic has no region, and its cells may also fill the free sites
+of the shell strips. Each pipeline's placement follows from its
 connections: its receive FIFOs in the side strips, its lookup crossing in the
 SRAM strip and its frame buffer rings, which the TX MACs on both sides read.
 Decapsulated-output rings feed the MPLS side and are drawn toward the left,
 encapsulated-output rings toward the right.
+
+Only the block RAMs of the eight frame-buffer groups are held, each group's
+eight in a window of one block RAM row, 24 columns wide (about eleven
+sites). A group's banks share one write address and data bus and one read
+select. After the release 1.4 timing fixes the static placer spread five
+groups of GRE seed 1 over 47 to 79 columns of row 46, against 9 to 56 on
+the other seeds, and that placement did not route
+(``runs/2026-12-23_core_clk_paths.md``). The windows are where the placer
+put the groups on its own in the release 1.4 GRE runs: each pipeline's two
+groups share a row, the even group (encapsulated output, read by the core
+ports) on the right and the odd group on the left.
+
+=====  =====  =============  ======  ==========================================
+Group  Row    Columns        Image   Read by
+=====  =====  =============  ======  ==========================================
+0, 1   70     87-110, 15-38  both    core ports, MPLS ports (pipeline 0)
+2, 3   46     89-112, 4-27   both    core ports, MPLS ports (pipeline 1)
+4, 5   46     65-88, 28-51   both    core ports, MPLS ports (pipeline 2)
+6, 7   22     80-103, 17-40  both    core ports, MPLS ports (pipeline 3)
+=====  =====  =============  ======  ==========================================
+
+The windows are in ``constraints/floorplan.py``, so the UDP image, whose
+lock script carries the floorplan, holds them too, and
+``constraints/region_repair.py`` and ``scripts/check_shell_members.py`` treat
+them as they treat the shell regions.
 
 Both images
 -----------
