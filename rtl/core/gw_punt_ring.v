@@ -79,8 +79,13 @@ module gw_punt_ring (
     // Pointers are nine bits wide so that a full part differs from an empty
     // one. write_ptr is the descriptor slot of the next kept frame, spec_ptr
     // the next copy word of the frame that passes now, and used counts the
-    // frame's words in the part with its descriptor.
+    // frame's words in the part with its descriptor. first_ptr and
+    // first_after hold write_ptr + 1 and + 2, the first copy word of a frame
+    // and the spec_ptr behind it, so that the start of a frame does not
+    // chain two adders.
     reg  [8:0] write_ptr [0:1];
+    reg  [8:0] first_ptr [0:1];
+    reg  [8:0] first_after [0:1];
     reg  [8:0] read_ptr [0:1];
     reg  [8:0] spec_ptr [0:1];
     reg  [7:0] used [0:1];
@@ -112,7 +117,7 @@ module gw_punt_ring (
             used_base[p]  = word_sof ? 8'd1 : used[p];
             live[p]       = word_sof | (~capped[p] & ~cut[p]);
             fits[p]       = word_sof ? room_first[p] : room_next[p];
-            word_ptr[p]   = word_sof ? write_ptr[p] + 9'd1 : spec_ptr[p];
+            word_ptr[p]   = word_sof ? first_ptr[p] : spec_ptr[p];
             word_write[p] = slot[p] & live[p] & fits[p];
         end
     end
@@ -120,7 +125,7 @@ module gw_punt_ring (
     always @(posedge clk) begin
         for (q = 0; q < 2; q = q + 1) begin
             if (slot[q] && live[q]) begin
-                spec_ptr[q] <= fits[q] ? word_ptr[q] + 9'd1 : word_ptr[q];
+                spec_ptr[q] <= !fits[q] ? word_ptr[q] : word_sof ? first_after[q] : spec_ptr[q] + 9'd1;
                 used[q]     <= fits[q] ? used_base[q] + 8'd1 : used_base[q];
                 capped[q]   <= fits[q] && used_base[q] == used_limit[q] - 8'd1;
                 cut[q]      <= ~fits[q];
@@ -261,15 +266,20 @@ module gw_punt_ring (
 
     // pointers
     always @(posedge clk) begin
-        if (keep_done)
-            write_ptr[keep_done_part] <= keep_end;
+        if (keep_done) begin
+            write_ptr[keep_done_part]   <= keep_end;
+            first_ptr[keep_done_part]   <= keep_end + 9'd1;
+            first_after[keep_done_part] <= keep_end + 9'd2;
+        end
         for (r = 0; r < 2; r = r + 1)
             if (free[r])
                 read_ptr[r] <= read_ptr[r] + free_words;
         if (rst)
             for (r = 0; r < 2; r = r + 1) begin
-                write_ptr[r] <= 9'd0;
-                read_ptr[r]  <= 9'd0;
+                write_ptr[r]   <= 9'd0;
+                first_ptr[r]   <= 9'd1;
+                first_after[r] <= 9'd2;
+                read_ptr[r]    <= 9'd0;
             end
     end
 
@@ -360,9 +370,12 @@ module gw_punt_ring (
             $error("%m: spend meets a refill");
         if (!rst && decide && decide_class != 4'd0 && (decide_class & (decide_class - 4'd1)) != 4'd0)
             $error("%m: decision in more than one class");
-        for (s = 0; s < 2; s = s + 1)
+        for (s = 0; s < 2; s = s + 1) begin
             if (!rst && free[s] && free_words > write_ptr[s] - read_ptr[s])
                 $error("%m: part %0d freed past its kept frames", s);
+            if (!rst && (first_ptr[s] != write_ptr[s] + 9'd1 || first_after[s] != write_ptr[s] + 9'd2))
+                $error("%m: part %0d first-word pointers differ from the write pointer", s);
+        end
     end
 `endif
 
