@@ -42,6 +42,17 @@ module gw_egress #(
     always @(posedge clk)
         slot_near <= slot;
 
+    // Quiesce comes from the reset controller at the bottom edge, so each
+    // port takes a kept copy of it, one cycle late; the controller waits one
+    // cycle longer for that.
+    wire        quiesce_near;
+
+    gw_reset_copy #(.COPIES(1)) quiesce_copy (
+        .clk     (clk),
+        .rst_in  (quiesce),
+        .rst_out (quiesce_near)
+    );
+
     gw_reset_copy #(.COPIES(7)) decide_copies (
         .clk     (clk),
         .rst_in  (slot_near == SLOT[1:0] - 2'd3),
@@ -83,7 +94,7 @@ module gw_egress #(
     // at a frame end we wait one slot, because the frame count of the source
     // just finished is not updated yet
     wire        go_on = active && !frame_end && tx_ready;
-    wire        go_new = !active && found && tx_ready && !quiesce;
+    wire        go_new = !active && found && tx_ready && !quiesce_near;
 
     always @(posedge clk) begin
         if (rst) begin

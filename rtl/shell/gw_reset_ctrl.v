@@ -108,9 +108,10 @@ module gw_reset_ctrl (
     always @(posedge core_clk)
         tx_busy_seen <= tx_busy;
 
-    // The egress may hand a first word to a TX MAC in the cycle quiesce rises,
-    // and tx_busy follows a few cycles later, so we wait eight cycles before
-    // trusting an idle tx_busy.
+    // Each egress port takes a registered copy of quiesce, so it may hand a
+    // first word to a TX MAC in the cycle after quiesce rises, and tx_busy
+    // follows a few cycles later, so we wait nine cycles before trusting an
+    // idle tx_busy.
     always @(posedge core_clk or posedge core_full_rst)
         if (core_full_rst) begin
             core_state   <= IDLE;
@@ -128,7 +129,7 @@ module gw_reset_ctrl (
                     if (core_pending) begin
                         core_pending <= core_edge[0];
                         core_quiesce <= 1'b1;
-                        core_count   <= 4'd7;
+                        core_count   <= 4'd8;
                         core_state   <= SETTLE;
                     end else begin
                         core_quiesce <= 1'b0;
