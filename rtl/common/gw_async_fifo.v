@@ -39,12 +39,17 @@ module gw_async_fifo #(
         else         rd_rst_pipe <= {rd_rst_pipe[0], 1'b0};
     wire rd_down = rd_rst_pipe[1];
 
-    // each side waits for the other to be out of reset
+    // Each side waits for the other to be out of reset. The ready flops below
+    // read only the first stage, and the second is left for the assertion,
+    // so both are kept: without it synthesis drops the second stage and the
+    // first loses the name by which the crossing check knows a synchronizer.
+    (* keep *)
     reg [1:0] wr_peer_up;
     always @(posedge wr_clk or posedge any_rst)
         if (any_rst) wr_peer_up <= 2'b00;
         else         wr_peer_up <= {wr_peer_up[0], ~rd_down};
 
+    (* keep *)
     reg [1:0] rd_peer_up;
     always @(posedge rd_clk or posedge any_rst)
         if (any_rst) rd_peer_up <= 2'b00;
