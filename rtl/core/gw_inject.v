@@ -72,9 +72,15 @@ module gw_inject (
     wire [10:0] length_less = length_q - 11'd1;
     wire [1:0]  begin_slot = start_q & ~queued;
 
-    // read enables of the cycle before, and the slot they were made in
+    // Read enables of the cycle before, and the slot they were made in. The
+    // slot counter is far away, so the slot comes from kept copies of it
+    // beside the slot state, which lag it by one cycle and so equal slot - 1
+    // (asserted below).
     reg  [7:0]  rd_en_q;
-    wire [1:0]  read_slot = slot - 2'd1;
+    wire [1:0]  read_slot;
+
+    gw_reset_copy #(.COPIES(1)) read_slot_0 (.clk(clk), .rst_in(slot[0]), .rst_out(read_slot[0]));
+    gw_reset_copy #(.COPIES(1)) read_slot_1 (.clk(clk), .rst_in(slot[1]), .rst_out(read_slot[1]));
 
     always @(posedge clk) begin
         if (rst)
@@ -220,13 +226,20 @@ module gw_inject (
     end
 
 `ifdef SIM
-    // The delayed read holds only if a port reads in its own slot alone.
+    // The delayed read holds only if a port reads in its own slot alone, and
+    // the slot copies equal slot - 1 from the second cycle on.
     integer r;
+    reg     slot_checked;
+    initial slot_checked = 1'b0;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         for (r = 0; r < 8; r = r + 1)
             if (!rst && rd_en[r] && slot != r[1:0])
                 $error("%m: port %0d read outside its slot", r);
+        if (slot_checked && read_slot != slot - 2'd1)
+            $error("%m: slot copy differs from slot - 1");
+        slot_checked <= 1'b1;
+    end
 `endif
 
     // sent in the cycle the egress hands the last word to the TX MAC
