@@ -54,7 +54,7 @@ or held by a cell without a region that can move alone, a flop packed with
 no lookup table or a block RAM, which then takes the old site. Block RAMs
 need the swap: the placer's RAM legalisation leaves a held RAM outside its
 window when the window's RAM sites are taken by RAMs that have no region,
-as on all four GRE seeds of `ad6d80c`. A cell that cannot
+as on all four GRE seeds of commit ad6d80c. A cell that cannot
 be moved fails the run, and so does a locked shell cell of the UDP image
 outside its region, because the GRE run it was copied from must be repaired
 instead. ``scripts/check_shell_members.py`` then checks every routed
@@ -122,7 +122,13 @@ cluster whole, at the GRE positions of its root and of every member. Binding
 single cells is not enough, because every carry chain of the shell starts
 with a cell that the packer makes and names itself, and the analytic placer
 moves a cluster by its root and unbinds locked members with it. The UDP image
-uses the analytic placer (``--placer heap``) around the locked shell.
+is placed around the locked shell with the static placer, as the GRE image.
+Before the frame-buffer RAM windows the static placer never spread the UDP
+image's block RAMs around the locked shell, and the UDP image used the
+analytic placer (``--placer heap``) up to release 1.4's first run. With
+the windows the static placer placed all four UDP seeds of commit 188c2d5
+at 144.9 to 152.3 MHz on core_clk, against 126.5 to 138.9 MHz with the
+analytic placer (``runs/2026-12-23_release_1_4_rerun.md``).
 
 ``scripts/compare_shell.py`` then compares the two routed shells cell by cell
 (type, parameters and BEL). A packer-made carry cell is compared under the
@@ -143,6 +149,6 @@ and the frame buffers and egress in orange.
    :alt: placement of the UDP image, seed 1
 
 The GRE image, placed first with the static placer, keeps the core between
-the strips. The UDP image, placed around the locked shell by the analytic
-placer, pushes part of its core into the free sites of the MPLS strip,
-which the regions allow because they bind shell cells only.
+the strips. In release 1.0 the UDP image, placed around the locked shell by
+the analytic placer, pushed part of its core into the free sites of the MPLS
+strip, which the regions allow because they bind shell cells only.

@@ -60,11 +60,15 @@ pack: $(foreach v,$(VARIANTS),$(PNR)/pack_$(v).log)
 COMMITTED_SEED := 1
 PNR_FLAGS = $(DEVICE) --lpf $(LPF) --threads 1
 
-# The static placer never spread the RAM cells of the UDP image around the
-# 22,507 locked shell cells (overlap stuck at 38.9% after 1,400 iterations),
-# so the locked image uses the analytic placer.
+# Both images use the static placer. Before the frame-buffer RAM windows it
+# never spread the RAM cells of the UDP image around the locked shell cells
+# (overlap stuck at 38.9% after 1,400 iterations), and the UDP image used the
+# analytic placer. With the windows it placed every seed of the UDP netlist of
+# 188c2d5 around the shell of GRE seed 1, at 144.9 to 152.3 MHz on core_clk
+# where the analytic placer gave 126.5 to 138.9
+# (runs/2026-12-23_release_1_4_rerun.md).
 GRE_PLACER := --placer static
-UDP_PLACER := --placer heap
+UDP_PLACER := --placer static
 
 # Both images get the same ties before packing, so the packer builds the same
 # shell clusters in each (see scripts/shell_lock.py).
