@@ -97,57 +97,52 @@ content of its inputs changes, whatever their dates.
 
 ## Status
 
-The figures below come from two `make full` runs from clean checkouts with
-an empty build folder and HOME. The release 1.4 run of `1004702`
-(`runs/2026-12-23_release_1_4.md`) exited 2 on one step, the too-weak check
-of the long lookup-lag runs (known issues); every other check passed. The
-run of `a3833dd`, which adds the core-clock fixes of
-`runs/2026-12-23_core_clk_paths.md`, finished every step but one: GRE seed 1
-did not finish routing (known issues), so that commit has no UDP image, no
-bitstream, no shell comparison and no routed-netlist check; the same
-too-weak check failed there as well. The commits after it change only the
-flow's router and floorplan, each change reverted (`8c0e32a`, `d56d2bf`),
-and the records, so the RTL and flow of `a3833dd` are those of the last
-commit. The Run column names the commit or the CI run of each figure.
+The figures below come from the `make full` run of `b0c86ae` from a clean
+checkout with an empty build folder and HOME
+(`runs/2026-12-23_release_1_4_rerun.md`), the release 1.4 run. It exited 2
+on one step, the too-weak check of the long lookup-lag runs (known issues);
+every other check passed, and both images meet every clock on all four
+seeds. The commits after it change only the records. The Run column names
+the commit or the CI run of each figure; `1004702` is the first release 1.4
+run (`runs/2026-12-23_release_1_4.md`).
 
 | Target | Status | Run |
 |---|---|---|
-| Both images synthesize and pack, pin registers in I/O cells | met | `1004702`, CI |
-| Clock constraints, PLL outputs and synthesis settings equal the clock table | met | `1004702`, CI |
-| No multiplier or other DSP cell in either image | met, 0 in both | `1004702` (`make dsp`), CI |
-| All clocks met, hold included, on the committed seed and at least one other | met at `1004702`: GRE on all four seeds, UDP on seeds 1 and 2; UDP seeds 3 and 4 miss core_clk (118.7 and 111.9 MHz, known issues); committed seeds 146.7 (GRE) and 131.5 MHz (UDP), sram_clk at least 172.5 MHz, reg_clk 143.3 MHz, rx_clk 167.2 MHz; no hold violation. Not shown at `a3833dd`: GRE seeds 2 to 4 meet every clock (core_clk 148.0, 144.8, 144.2 MHz), the committed seed 1 did not finish routing | `1004702`, `a3833dd` |
-| Worst core_clk of either image no lower than release 1.3's 140.4 MHz | missed at `1004702`: 111.9 MHz on UDP seed 4, and five of the eight runs below 140.4 MHz. Open at `a3833dd`: the three GRE seeds that routed are at 144.2 MHz or more, seed 1 did not route and the UDP image was not placed (known issues) | `1004702`, `a3833dd` |
-| Shell cells are exactly those of the shell netlist, each inside its own region | met on all eight routed runs | `1004702` |
-| Every clock crossing within its bound after routing, the punt interrupt included | met | `1004702` |
-| Shell cells identical in both routed images | met, 0 of 27,555 differ | `1004702` |
-| Every pipeline reads only its own configuration copies | met on the synthesized images and all eight routed runs, the punt enables, buckets and MTU included | `1004702`, CI |
-| Bitstreams pack | met for seed 1 of both images | `1004702` |
-| Every unit and assembly a third faster than its clock out of context | met, 27 of 27 figures; the SRAM subsystem on sram_clk at 201.3 MHz against 200 (196.7 at `1004702`) | `a3833dd` (`make ooc`) |
-| Equal-cost groups grow the lookup unit by less than a tenth | met | `1004702`, `a3833dd` (`make group-cost`) |
-| Top-level testbench, 28 cases per image, with the lookup watch | met, 56 of 56 | CI of `1004702`, CI of `8c0e32a` |
-| Punt path: every class on both sides read over SPI and compared with its descriptor, the flood of X1, the resets of X2, the interrupt of X3, the bad frames of X4 | met | `ci_punt`, `ci_puntflood`, `ci_puntreset`, CI of `1004702` |
-| Inject path: 60 and 2,000-byte frames on every port at line rate, checked at the pins; core MTU at its limit | met | `ci_inject`, `ci_mtu`, CI of `1004702` |
-| Forwarding unchanged with every punt class enabled and punt frames mixed into line-rate traffic | met: rates, drops only by policy and counted, latency within 1,501 ns | `1004702` (`long_ratepunt64`, `long_ratepuntmixed`) |
+| Both images synthesize and pack, pin registers in I/O cells | met | `b0c86ae`, CI |
+| Clock constraints, PLL outputs and synthesis settings equal the clock table | met | `b0c86ae`, CI |
+| No multiplier or other DSP cell in either image | met, 0 in both | `b0c86ae` (`make dsp`), CI |
+| All clocks met, hold included, on the committed seed and at least one other | met on all eight runs; committed seeds 161.0 (GRE) and 151.7 MHz (UDP) on core_clk, sram_clk at least 164.1 MHz, reg_clk 144.3 MHz, rx_clk 158.2 MHz; no hold violation | `b0c86ae` |
+| Worst core_clk of either image no lower than release 1.3's 140.4 MHz | met: 147.8 MHz (GRE seed 4); GRE 147.8 to 161.0, UDP 149.2 to 156.3 MHz. Missed at `1004702` (111.9 MHz) | `b0c86ae` |
+| Shell cells are exactly those of the shell netlist, each inside its own region | met on all eight routed runs, the frame-buffer RAMs inside their windows | `b0c86ae` |
+| Every clock crossing within its bound after routing, the punt interrupt included | met | `b0c86ae` |
+| Shell cells identical in both routed images | met, 0 of 27,624 differ | `b0c86ae` |
+| Every pipeline reads only its own configuration copies | met on the synthesized images and all eight routed runs, the punt enables, buckets and MTU included | `b0c86ae`, CI |
+| Bitstreams pack | met for seed 1 of both images | `b0c86ae` |
+| Every unit and assembly a third faster than its clock out of context | met, 27 of 27 figures; the SRAM subsystem on sram_clk at 228.4 MHz against 200 | `b0c86ae` (`make ooc`) |
+| Equal-cost groups grow the lookup unit by less than a tenth | met | `b0c86ae` (`make group-cost`) |
+| Top-level testbench, 28 cases per image, with the lookup watch | met, 56 of 56 | `b0c86ae`, CI of `b0c86ae` |
+| Punt path: every class on both sides read over SPI and compared with its descriptor, the flood of X1, the resets of X2, the interrupt of X3, the bad frames of X4 | met | `ci_punt`, `ci_puntflood`, `ci_puntreset`, CI of `1004702` and `b0c86ae` |
+| Inject path: 60 and 2,000-byte frames on every port at line rate, checked at the pins; core MTU at its limit | met | `ci_inject`, `ci_mtu`, CI of `1004702` and `b0c86ae` |
+| Forwarding unchanged with every punt class enabled and punt frames mixed into line-rate traffic | met: rates, drops only by policy and counted, latency within 1,501 ns | `b0c86ae` (`long_ratepunt64`, `long_ratepuntmixed`) |
 | No received frame lost uncounted behind a stalled core or at a reset release | met | `make unit-rx-overflow` (fails on the release 1.3 receive side), CI |
-| Lookup stage times and the proof's read environment, stage order (A7) and response space (A8) included, asserted in every lag and top-level run | met; each rule fails on its bad input | `1004702`, CI (`unit-watch-selftest`) |
-| Worst read wait at the arbiter proven per read kind | met: 54 SRAM cycles for a label read and 39 for a next-hop read with the pipelines' stage order, 63 and 62 in the wider environment; each figure one lower rejected; both reached by a simulation of the harness | `1004702`, `a3833dd` (`make formal`), `runs/2026-12-22_read_wait_pipelines.md` |
+| Lookup stage times and the proof's read environment, stage order (A7) and response space (A8) included, asserted in every lag and top-level run | met; each rule fails on its bad input | `b0c86ae`, CI (`unit-watch-selftest`) |
+| Worst read wait at the arbiter proven per read kind | met: 54 SRAM cycles for a label read and 39 for a next-hop read with the pipelines' stage order, 63 and 62 in the wider environment; each figure one lower rejected; both reached by a simulation of the harness | `b0c86ae` (`make formal`), `runs/2026-12-22_read_wait_pipelines.md` |
 | Every reset raised through SPI or the pin, with an access in the first cycle after it | met | `ci_resetsync`, `ci_puntreset` |
-| Line rate on all eight ports in both directions: 64, 1,518 and 2,004 bytes, mixed sizes, pops, four-entry stacks, groups, fan-in | met | `1004702` (`long_rate*`, `long_fanin*`) |
-| Added latency at most 2 us with the egress idle, for any run of lookups | met by derivation on the proven read waits: 1.501 us, 1.695 us behind a looked-up runt; measured at most 1,162 ns in the lag testbench and 992 ns in `long_contention` (1,000 ns at `a3833dd`) | `doc/spec.rst` (Latency), `1004702`, `a3833dd` |
+| Line rate on all eight ports in both directions: 64, 1,518 and 2,004 bytes, mixed sizes, pops, four-entry stacks, groups, fan-in | met | `b0c86ae` (`long_rate*`, `long_fanin*`) |
+| Added latency at most 2 us with the egress idle, for any run of lookups | met by derivation on the proven read waits: 1.501 us, 1.695 us behind a looked-up runt; measured at most 1,162 ns in the lag testbench and 1,000 ns in `long_contention` (992 ns at `1004702`, before the slot counter ran free) | `doc/spec.rst` (Latency), `b0c86ae` |
 | Latency at most 1.9 us (design target) | met by derivation for every frame, 1.695 us behind a looked-up runt | `doc/spec.rst` (Latency) |
-| Pipeline-level lag testbench reaches the proven read waits | not met, third attempt: 29 and 20 cycles against 39 and 54; the 8 long runs of the main pattern and `worst` fail the too-weak check, at both commits | `1004702`, `a3833dd` |
-| Long testbench cases | met, 42 of 42 | `1004702`, `a3833dd` |
-| Line coverage of the RTL at least 90% per image | met, 98.2% GRE, 98.1% UDP, 98.6% together, of 2,690 lines | `a3833dd` |
-| Netlist smoke test of both images and the four-state run | pass | `1004702`, `a3833dd` |
-| Update-protocol models | pass, broken configurations fail as they must | `1004702`, `a3833dd` |
-| Planted faults caught | all 11 active rows caught, P11 (punt class decision) and P12 (`PUNT_POP` sequence compare) new | CI of `1004702`, CI of `8c0e32a` |
+| Pipeline-level lag testbench reaches the proven read waits | not met, third attempt: 29 and 20 cycles against 39 and 54; the 8 long runs of the main pattern and `worst` fail the too-weak check, with the same figures in every run since `1004702` | `1004702`, `b0c86ae` |
+| Long testbench cases | met, 42 of 42 | `b0c86ae` |
+| Line coverage of the RTL at least 90% per image | met, 98.2% GRE, 98.1% UDP, 98.6% together, of 2,699 lines | `b0c86ae` |
+| Netlist smoke test of both images and the four-state run | pass | `b0c86ae` |
+| Update-protocol models | pass, broken configurations fail as they must | `b0c86ae` |
+| Planted faults caught | all 11 active rows caught, P11 (punt class decision) and P12 (`PUNT_POP` sequence compare) new | CI of `1004702`, CI of `b0c86ae` |
 | Interface timing budgets | written, on assumed figures | `doc/sram_timing.rst`, `doc/io_timing.rst` |
 
-Seed 1 of the GRE image uses 44,571 TRELLIS_COMB (LUTs and carry halves),
-31,085 flops and 83 block RAMs, the UDP image 44,425, 30,757 and 83
-(`1004702`), against 35,807 and 73 in release 1.3. At `a3833dd` the packed
-GRE image has 44,458 TRELLIS_COMB, 31,195 flops and 83 block RAMs, the same
-for every seed, since packing comes before placement.
+The packed GRE image uses 44,630 TRELLIS_COMB (LUTs and carry halves),
+31,495 flops and 83 block RAMs, the UDP image 44,431, 31,167 and 83, the
+same on every seed, since packing comes before placement (`b0c86ae`),
+against 35,807 and 73 in release 1.3.
 The requirements estimate 50,000 LUTs and 136 block RAMs per image, and the
 architecture about 2,500 LUTs for the exception path. These are estimates,
 and the design is neither padded nor cut toward them. The receive and
@@ -156,8 +151,9 @@ distributed RAM rather than block RAM.
 
 ## Release 1.4
 
-Release 1.4 is commit `1004702` and the records after it
-(`runs/2026-12-23_release_1_4.md`). The control processor now sees and
+Release 1.4 is commit `b0c86ae` and the records after it
+(`runs/2026-12-23_release_1_4_rerun.md`); the first release run, of
+`1004702`, is `runs/2026-12-23_release_1_4.md`. The control processor now sees and
 sends frames: each context punts ARP, local (ICMP, BFD to `LOCAL_IP`),
 TTL-expired and reserved-label frames into a ring split into a control and
 an exception part, with buckets counted in words, a server presents one
@@ -169,17 +165,19 @@ X1 to X4 and the release 1.3 findings V1 to V5 are in
 order (54 and 39 SRAM cycles), which brings the derived latency to 1.501 us
 and 1.695 us behind a looked-up runt, inside the 1.9 us target. The receive
 side counts every frame it cannot store, and the frame buffer reads through
-its block RAMs' own output registers. Both images close on the committed
-seed and one other, but two UDP seeds miss core_clk and the worst core_clk
-falls from 140.4 to 111.9 MHz (known issues).
+its block RAMs' own output registers.
 
-After the release run, `82310f2` and `a3833dd` cut the core-clock paths of
-that run and register the crossing FIFOs' ready flags, which brings every
-unit out of context to its target. Their `make full` met every step but the
-place and route of GRE seed 1, whose placement did not route, so these
-commits are not a release; `runs/2026-12-23_core_clk_paths.md` has the
-figures, the two flow changes that were tried and reverted, and the next
-steps.
+The first release run met every clock on the committed seed and one other,
+but two UDP seeds missed core_clk and the worst core_clk fell from 140.4 to
+111.9 MHz. The release commit cuts the worst paths of that run and of the
+trials after it (egress decide, frame count, stack enables, lookup ending,
+crossing FIFO ready flags, the inject unit's read and slot, the punt ring's
+first-word pointers, quiesce), holds each frame-buffer group's block RAMs
+in a window of one row with a region repair that swaps block RAMs, and
+places the UDP image with the static placer. Both images now meet every
+clock on all four seeds, and the worst core_clk is 147.8 MHz. On the way,
+GRE seed 1 of `a3833dd` did not route, and the run of `188c2d5` failed the
+crossing check on synchronizer names; the record has both.
 
 ## Release 1.3
 
@@ -273,29 +271,25 @@ Release 1.0 is commit `21b5394`, recorded in
   Every lag and top-level run asserts the 20 and 23 own core cycles of the
   two lookup stages, but no proof covers the whole round trip with the
   arbiter idle, and the runs hold the largest stage time only as far as
-  their traffic reaches it. In the CI of `1004702` the label stage reached
-  its 20 own cycles and the next-hop stage 22 of its 23 in every case.
-- **No commit since release 1.4 has closed both images on four seeds, and
-  the worst core_clk is below release 1.3's.** In the release 1.4 run
-  (`1004702`) UDP seeds 3 and 4 reach 118.7 and 111.9 MHz and GRE seed 4
-  126.5 MHz, against 140.4 MHz in release 1.3; the images meet the rule of
-  the committed seed and one other. `82310f2` cuts the worst paths of that
-  run (frame-buffer commit into the frame count, egress decide into the read
-  enables, the stack enables, the lookup ending into the queue's handoff),
-  and in the run of `a3833dd` GRE seeds 2 to 4 reach 148.0, 144.8 and 144.2
-  MHz. GRE seed 1 of that run, the committed seed whose shell the UDP image
-  locks, did not route: the static placer spread five of the eight
-  frame-buffer groups' block RAMs over 47 to 79 columns, router1 still had
-  27,117 wires overused after 117 minutes and router2 stalled near 14,000.
-  Holding each group's block RAMs in a window of one row (`ad6d80c`) fixed
-  the spread but failed region repair on every seed, because block RAMs
-  without a region took sites inside the windows, and was reverted. A UDP
-  trial outside the release flow, with the shell of GRE seed 2, gave 132.2 to
-  136.8 MHz, its worst path the inject unit's read of a far port's read
-  enable (`runs/2026-12-23_core_clk_paths.md`). Neither change since the
-  release run has given a four-seed figure, so the target stays open;
-  holding every block RAM of the core and cutting the inject read path are
-  the next steps.
+  their traffic reaches it. In the CI of `1004702` and of `b0c86ae` the
+  label stage reached its 20 own cycles and the next-hop stage 22 of its 23
+  in every case.
+- **Core-clock closure rests on hand-placed RAM windows.** Both images
+  meet 140.4 MHz on all four seeds only since the frame-buffer block RAMs
+  are held in windows chosen from earlier placements and the UDP image uses
+  the static placer (`runs/2026-12-23_release_1_4_rerun.md`). Without the
+  windows the static placer once spread five groups over 47 to 79 columns
+  and the placement did not route, and the analytic placer left the UDP
+  image at 126.5 MHz. Region repair has to swap one or two frame-buffer
+  RAMs back into their windows on most seeds, because the other block RAMs
+  of the core (delay lines, punt rings, inject slots) have no region. A
+  netlist change that moves the groups may need new windows; no run has
+  tried other windows.
+- **The quiesce copy's delay is covered by a count, not an assertion.**
+  Each egress port reads quiesce one cycle late (`f2ae06d`), and the reset
+  controller waits nine cycles instead of eight before it trusts an idle
+  `tx_busy`. The soft-reset cases check every frame at the pins, but no
+  assertion ties the settle count to the egress start-to-`tx_busy` latency.
 - **Interface budgets rest on assumed figures.** `doc/sram_timing.rst` and
   `doc/io_timing.rst` close on assumed data-sheet figures for the SRAM, the
   PHYs, the control processor, the ECP5 I/O registers and the board. No
