@@ -30,13 +30,16 @@ since then:
 | `06ae26f` | Inject unit reads its slot from kept copies of the slot counter | worst path of a static-placer UDP trial |
 | `b0c86ae` | UDP image placed with the static placer | static-placer trial of the UDP netlist of `188c2d5` (below) |
 
-Each RTL change has a SIM assertion against the term it replaces, and each
-assertion was seen to fail once on a planted fault in a copy of the tree:
+The changes to the inject unit and the punt ring each have a SIM assertion
+against the term they replace, and each assertion was seen to fail once on
+a planted fault in a copy of the tree:
 the inject slot wired to `slot + 1` (read outside its slot), `first_after`
 loaded with `keep_end + 3` (first-word pointers differ), the slot copy of
 bit 0 fed from bit 1 (slot copy differs from slot - 1); `ci_inject_gre` or
-`ci_punt_gre` stopped on the assertion each time. The region repair's new
-block RAM case fails its self-test when block RAMs are not allowed to swap.
+`ci_punt_gre` stopped on the assertion each time. The quiesce copy has no
+assertion (README, known issues), and the FIFO change adds no logic. The
+region repair's new block RAM case fails its self-test when block RAMs are
+not allowed to swap.
 
 ## Place and route
 
