@@ -299,6 +299,20 @@ or by reading the design. They are kept here with the same columns.
      - A member step of one core cycle between the add and the window.
      - ``make ooc``, the lookup unit at 263.4 MHz
        (``runs/2026-12-21_ecmp_lookup.md``).
+   * - I13
+     - A frame dropped before its lookup kept writing the delay FIFO until
+       its end. Past about 500 words (2,004 bytes on an MPLS port, 2,041 to
+       2,048 on a core port) the FIFO filled, the context stopped reading
+       its receive FIFO, the end never came, and the context handled no
+       further frame until a core soft reset.
+     - Serious
+     - A frame that the parser drops writes no word to the delay FIFO after
+       its parse ends, and at its end the parser takes back the words it
+       wrote.
+     - ``ci_longdrop``: 2,100-byte frames dropped before the lookup for
+       every early reason on both sides, each followed by a good frame that
+       must leave, with the oversize and ``rx_bad`` counters. Before the fix
+       the first good frames were lost and no counter moved.
 
 Review of the equal-cost change
 -------------------------------

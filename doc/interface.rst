@@ -176,8 +176,9 @@ happen. The output side loads the frame from the output slot when it has
 finished the previous one.
 
 A frame that needs no lookup never enters the queue. It stays in the parser
-slot until its end is in, and the parser then takes its words back from the
-delay FIFO and reports its event: ``rx_bad`` if its end has a receive fault,
+slot until its end is in and writes no word to the delay FIFO after the step
+in which its parse ends. At its end the parser takes back the words it wrote
+and reports its event: ``rx_bad`` if its end has a receive fault,
 otherwise the first failed check before the lookup. These are exactly the
 reason and counters that the output side reports for the same frame, and the
 event goes out in the next step in which the output side reports none.

@@ -156,7 +156,9 @@ writes at most one word every four SRAM cycles).
 Buffer                  Size                   One per                          Sized for
 ======================  =====================  ===============================  ===============================================
 receive FIFO            32 entries of 37 bits  port                             clock crossing and 1 us of line rate
-delay FIFO              512 words, 500 used    context                          a 2,000-byte frame behind its lookup
+delay FIFO              512 words, 500 used    context                          a 2,000-byte frame behind its lookup (a frame
+                                                                                dropped before its lookup writes only the words
+                                                                                up to the end of its parse)
 ring                    1,024 words (4 KB)     source pipeline and egress port  two stored frames of 2,048 bytes
 TX FIFO                 16 words               port                             prefetch during the preamble
 lookup queues           16 entries each way    pipeline                         two lookups in flight per pipeline
@@ -618,9 +620,11 @@ the frame's result until the move. The output side needs 28 steps for this
 frame, well inside the 42 steps of a frame time. A frame that needs no lookup
 (not for us, a bad header, a reserved label or expired TTL, forwarding off, or
 a receive fault seen before its handoff) never enters the lookup queue. It
-stays in the parser slot until its end is in, and the parser then takes its
-words back from the delay FIFO and reports its drop, with the same reason and
-counters as the output side would have. The next frame cannot start on the
+stays in the parser slot until its end is in. From the step after its parse
+ends it writes no more words to the delay FIFO, so a dropped frame of any
+length takes no more of the FIFO than its parsed words. At its end the
+parser takes back the words it wrote and reports its drop, with the same
+reason and counters as the output side would have. The next frame cannot start on the
 wire before that end, so holding it costs nothing, and a stream of such frames
 can never hold back a looked-up frame behind a full queue.
 

@@ -306,6 +306,68 @@ def read_stall(net, phase, stop=2000, run=9000):
         intact(net, phase, port)
 
 
+# long frames dropped by the parser
+
+LONG_DROP_LENGTH = 2100
+
+
+def long_drop_pair(net, phase, port, route_label, length, gap=0, **fault):
+    """A long frame with `fault`, dropped before its lookup, then a good
+    100-byte frame of the routed label 20 idle byte times behind it (the
+    12-byte gap and 8 more)."""
+    fault.setdefault("label", route_label)
+    fault.setdefault("ttl", 64)
+    either(net, phase, port, depth=2, pop=False, length=length, gap=gap, **fault)
+    either(net, phase, port, label=route_label, depth=2, pop=False, ttl=64, length=100, gap=8)
+
+
+def case_long_drops(name, variant, seed, length=LONG_DROP_LENGTH):
+    case, net, rng, _ = setup_case(name, variant, "frames of %d bytes that the parser drops before a lookup, "
+                                   "for each early reason on both sides, each followed by a good 100-byte "
+                                   "frame 20 idle byte times behind it" % length, seed,
+                                   hops_per_port=1, routes_per_hop=1)
+    routed = {port: pick_label(net, port, pop=False) for port in range(8)}
+
+    # own address with one bit changed
+    phase = case.phase("not_local")
+    for port in (1, 7):
+        destination = net.port_mac[port] ^ (1 << rng.randrange(40))
+        long_drop_pair(net, phase, port, routed[port], length, destination=destination)
+
+    phase = case.phase("parser_drops")
+    mpls_faults = [
+        dict(destination=reg.BROADCAST), dict(destination=0x01005E000001),
+        dict(ethertype=reg.ETH_VLAN), dict(ethertype=reg.ETH_MPLS_MULTICAST), dict(ethertype=reg.ETH_IPV4),
+        dict(label=rng.randrange(16)), dict(label=rng.randrange(16), ttl=0),
+        dict(ttl=1), dict(ttl=0),
+    ]
+    tunnel_fault = dict(gre_flags=0x8000) if variant == reg.GRE else dict(udp_port=reg.UDP_PORT - 1)
+    core_faults = [
+        dict(destination=reg.BROADCAST), dict(ethertype=reg.ETH_IPV6), dict(ethertype=reg.ETH_MPLS),
+        dict(ip_destination=net.local_ip ^ 1), dict(bad_checksum=True), dict(protocol=6),
+        dict(flags_fragment=0x2000), dict(version=6), tunnel_fault,
+        dict(label=rng.randrange(16)), dict(ttl=1), dict(ttl=0),
+    ]
+    for ports, faults in (((0, 2, 3), mpls_faults), ((4, 5, 6), core_faults)):
+        for i, fault in enumerate(faults):
+            port = ports[i % len(ports)]
+            long_drop_pair(net, phase, port, routed[port], length, gap=200, **fault)
+
+    # The good frames behind the long ones are dropped too while forwarding
+    # is off, so the next phase sends one on every port after it is back on.
+    phase = case.phase("fwd_disabled")
+    control.enable(phase, False)
+    phase.read(reg.CONTROL, 0, 1)
+    for port in range(8):
+        long_drop_pair(net, phase, port, routed[port], length, gap=1500)
+    phase = case.phase("fwd_enabled")
+    control.enable(phase, True)
+    phase.read(reg.CONTROL, 1, 1)
+    for port in range(8):
+        either(net, phase, port, label=routed[port], depth=2, pop=False, ttl=64, length=100, gap=1500)
+    return case
+
+
 # table rewrites
 
 def case_rewrite(name, variant, seed, rounds=3):
@@ -1696,6 +1758,7 @@ def register_cases():
             ("ci_ecmpresets_" + tag, lambda n, v=variant, s=seed: case_ecmp_resets(n, v, s + 17)),
             ("ci_ecmpresetsync_" + tag, lambda n, v=variant, s=seed: case_ecmp_reset_sync(n, v, s + 18)),
             ("ci_ecmppop_" + tag, lambda n, v=variant, s=seed: case_ecmp_pop(n, v, s + 19)),
+            ("ci_longdrop_" + tag, lambda n, v=variant, s=seed: case_long_drops(n, v, s + 20)),
             ("long_basic_" + tag, lambda n, v=variant, s=seed: case_basic(n, v, s + 51, 240)),
             ("long_lengths_full_" + tag, lambda n, v=variant, s=seed: case_lengths(n, v, s + 52, True)),
             ("long_rewrite_" + tag, lambda n, v=variant, s=seed: case_rewrite(n, v, s + 54, 10)),

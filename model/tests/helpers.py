@@ -78,3 +78,13 @@ def run_mutant(module, test, mutation=None, copies=("gencases.py",)):
             (root / path).write_text(source.replace(old, new))
         return subprocess.run([sys.executable, "-m", "unittest", module + "." + test],
                               cwd=root / "tests", capture_output=True, text=True, timeout=120)
+
+
+def count_ranges(text):
+    """The count records of a rendered case, address to (low, high)."""
+    found = {}
+    for line in text.splitlines():
+        if line.startswith("count "):
+            _, address, low, high = line.split(" ")
+            found[int(address, 16)] = (int(low), int(high))
+    return found

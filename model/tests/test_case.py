@@ -1,7 +1,7 @@
 import unittest
 from pathlib import Path
 
-import helpers  # noqa: F401
+import helpers
 import gencases
 from gwmodel import control
 from gwmodel import registers as reg
@@ -197,6 +197,68 @@ class Counters(unittest.TestCase):
         for port in range(8):
             self.assertEqual(counts[reg.port_counter(port, reg.RX_RUNT)], (1, 1))
             self.assertEqual(counts[reg.port_counter(port, reg.RX_OVERSIZE)], (1, 1))
+
+
+class LongDrops(unittest.TestCase):
+    EARLY = {reg.NOT_LOCAL, reg.BAD_HEADER, reg.FWD_DISABLED, reg.RESERVED_LABEL, reg.TTL_EXPIRED}
+
+    def test_oversize_frames_dropped_before_lookup(self):
+        for name in ("ci_longdrop_gre", "ci_longdrop_udp"):
+            case = build(name)
+            counts = helpers.count_ranges(case.render())
+            oversize = {port: 0 for port in range(8)}
+            reasons = {side: set() for side in (0, 1)}
+            for phase in case.phases[1:]:
+                for port, specs in phase.frames.items():
+                    for index, spec in enumerate(specs):
+                        if len(spec.data) <= reg.MAX_FRAME:
+                            continue
+                        oversize[port] += 1
+                        self.assertEqual(spec.rx, {reg.RX_OVERSIZE}, name)
+                        self.assertEqual(spec.ctx, {reg.RX_BAD}, name)
+                        self.assertFalse(spec.egress)
+                        # the parser drops it, so it never writes a ring
+                        self.assertFalse(spec.writes)
+                        early = {result.reason for result in spec.results}
+                        self.assertEqual(len(early), 1)
+                        self.assertLessEqual(early, self.EARLY)
+                        reasons[port >= 4] |= early
+
+                        good = specs[index + 1]
+                        self.assertEqual((len(good.data), good.gap), (100, 8))
+                        expected = {reg.FWD_DISABLED} if phase.name == "fwd_disabled" else {reg.FORWARDED}
+                        self.assertEqual(good.ctx, expected, (name, phase.name, port))
+                        self.assertFalse(good.tx_maybe)
+            self.assertEqual(reasons[0], self.EARLY)
+            self.assertEqual(reasons[1], self.EARLY)
+
+            first = case.phases[1]
+            self.assertEqual(first.name, "not_local")
+            for port in range(8):
+                lengths = [len(spec.data) for spec in first.frames[port]]
+                self.assertEqual(lengths, [2100, 100] if port in (1, 7) else [])
+                if lengths:
+                    destination = int.from_bytes(first.frames[port][0].data[0:6], "big")
+                    self.assertEqual(bin(destination ^ case.state.config.port_mac[port]).count("1"), 1)
+            for port in range(8):
+                self.assertEqual(counts[reg.port_counter(port, reg.RX_OVERSIZE)], (oversize[port],) * 2)
+                low, high = counts[reg.context_counter(reg.context_index(port), reg.RX_BAD)]
+                self.assertEqual((low, high), (oversize[port],) * 2)
+            for context in range(8):
+                self.assertEqual(counts[reg.context_counter(context, reg.RING_FULL)], (0, 0))
+
+    def test_shorter_frames_count_their_own_reason(self):
+        case = gencases.case_long_drops("t", reg.UDP, 5, length=1900)
+        counts = helpers.count_ranges(case.render())
+        for phase in case.phases[1:]:
+            for spec in phase.order:
+                if len(spec.data) == 1900:
+                    self.assertEqual(spec.rx, {reg.RX_GOOD})
+                    self.assertEqual(len(spec.ctx), 1)
+                    self.assertLessEqual(spec.ctx, self.EARLY)
+        for port in range(8):
+            self.assertEqual(counts[reg.port_counter(port, reg.RX_OVERSIZE)], (0, 0))
+            self.assertEqual(counts[reg.context_counter(reg.context_index(port), reg.RX_BAD)], (0, 0))
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 import unittest
 
-import helpers  # noqa: F401
+import helpers
 import genrunts
 from gwmodel import registers as reg
 from gwmodel.case import Case
@@ -9,12 +9,7 @@ from gwmodel.frames import parse_stack
 
 
 def counts(text):
-    found = {}
-    for line in text.splitlines():
-        if line.startswith("count "):
-            _, address, low, high = line.split(" ")
-            found[int(address, 16)] = (int(low), int(high))
-    return found
+    return helpers.count_ranges(text)
 
 
 class ReceiveFaults(unittest.TestCase):

@@ -1,7 +1,7 @@
 // Delay FIFO of one context, 512 x 36 in one block RAM, ample for the 40 or so
 // words that arrive during a 150-cycle lookup at one word per four cycles.
-// A frame that the parser drops whole is taken back by moving the write
-// pointer to the frame's first word.
+// The context stops writing a frame once the parser drops it, and takes back
+// the words already written by moving the write pointer to the frame's start.
 // Both sides move only in step cycles. The RAM is written in the cycle after a
 // step and only the read at the end of a step is used, so a used read never meets
 // a write. Its output is retimed into a fabric register before the next step,
@@ -53,20 +53,13 @@ module gw_ctx_fifo (
         if (!step)
             head <= ram_out;
 
-    // first word of the frame being written
-    reg       mark;
+    // Start of the frame being written. The sof strobe comes in a step cycle,
+    // when no write is pending, and a dropped frame may have written nothing.
     reg [9:0] frame_ptr;
 
-    always @(posedge clk) begin
-        if (wr_pending && mark) begin
-            frame_ptr <= wr_ptr;
-            mark <= 1'b0;
-        end
+    always @(posedge clk)
         if (new_frame)
-            mark <= 1'b1;
-        if (rst)
-            mark <= 1'b0;
-    end
+            frame_ptr <= wr_ptr;
 
     // pointers
     // A discard comes steps after the frame's end marker was written and
@@ -102,8 +95,10 @@ module gw_ctx_fifo (
 
 `ifdef SIM
     always @(posedge clk)
-        if (!rst && discard && (wr_pending || wr || mark))
+        if (!rst && discard && (wr_pending || wr || new_frame))
             $error("%m: discard meets a write");
+        else if (!rst && new_frame && wr_pending)
+            $error("%m: frame start meets a pending write");
 `endif
 
 endmodule

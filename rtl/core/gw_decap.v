@@ -129,8 +129,12 @@ module gw_decap #(
     reg         word_parse;
     reg         frame_end;
 
+    // A frame that the parser drops writes no more words to the delay FIFO,
+    // which only the output slot drains, so a long one cannot fill it.
+    wire        dropped;
+
     always @(posedge clk) begin
-        fifo_wr    <= ~step_fifo & in_valid & (in_end | keep);
+        fifo_wr    <= ~step_fifo & in_valid & (in_end | keep) & ~dropped;
         word_in    <= ~step_parse & in_valid & ~in_end;
         word_sof   <= ~step_parse & in_valid & ~in_end & in_sof;
         word_parse <= ~step_parse & in_valid & ~in_end & (in_sof | f_parsing);
@@ -504,8 +508,11 @@ module gw_decap #(
 
     // A frame that needs no lookup never enters the queue. It stays in the
     // parser slot until its end is in and is then dropped whole, so it cannot
-    // hold back a looked-up frame behind it. The strobe is registered in the
-    // cycle before the step, as the parse strobes are.
+    // hold back a looked-up frame behind it. Its early reason is final once
+    // it is parsed. The strobe is registered in the cycle before the step, as
+    // the parse strobes are.
+    assign dropped = f_done & early_reason != 4'd0;
+
     reg        drop_pending;
     reg  [3:0] drop_next;
 
@@ -749,7 +756,7 @@ module gw_decap #(
         if (rst)
             strobe_check <= 1'b1;
         else if (strobe_check &&
-                 (fifo_wr    != (step_fifo & in_valid & (in_end | keep)) ||
+                 (fifo_wr    != (step_fifo & in_valid & (in_end | keep) & ~dropped) ||
                   word_in    != (step_parse & in_valid & ~in_end) ||
                   word_sof   != (step_parse & in_valid & ~in_end & in_sof) ||
                   word_parse != (step_parse & in_valid & ~in_end & (in_sof | f_parsing)) ||
@@ -763,6 +770,18 @@ module gw_decap #(
                                                                          (f_depth != 3'd0 && !entry_in_length) |
                                                                          f_depth == 3'd3))))))
             $error("%m: registered step strobe differs from its step-gated term");
+    end
+
+    // a frame that has stopped writing is never looked up
+    reg dropped_seen;
+
+    always @(posedge clk) begin
+        if (rst || word_sof)
+            dropped_seen <= 1'b0;
+        else if (dropped)
+            dropped_seen <= 1'b1;
+        if (!rst && handoff && (dropped || dropped_seen))
+            $error("%m: a dropped frame is handed to the lookup");
     end
 `endif
 

@@ -132,8 +132,12 @@ module gw_encap #(
     reg         word_parse;
     reg         frame_end;
 
+    // A frame that the parser drops writes no more words to the delay FIFO,
+    // which only the output slot drains, so a long one cannot fill it.
+    wire        dropped;
+
     always @(posedge clk) begin
-        fifo_wr    <= ~step_fifo & in_valid;
+        fifo_wr    <= ~step_fifo & in_valid & ~dropped;
         word_in    <= ~step_parse & in_valid & ~in_end;
         word_sof   <= ~step_parse & in_valid & ~in_end & in_sof;
         word_parse <= ~step_parse & in_valid & ~in_end & (in_sof | f_parsing);
@@ -363,8 +367,11 @@ module gw_encap #(
 
     // A frame that needs no lookup never enters the queue. It stays in the
     // parser slot until its end is in and is then dropped whole, so it cannot
-    // hold back a looked-up frame behind it. The strobe is registered in the
-    // cycle before the step, as the parse strobes are.
+    // hold back a looked-up frame behind it. Its early reason is final once
+    // it is parsed. The strobe is registered in the cycle before the step, as
+    // the parse strobes are.
+    assign dropped = f_done & early_reason != 4'd0;
+
     reg        drop_pending;
     reg  [3:0] drop_next;
 
@@ -673,7 +680,7 @@ module gw_encap #(
         if (rst)
             strobe_check <= 1'b1;
         else if (strobe_check &&
-                 (fifo_wr    != (step_fifo & in_valid) ||
+                 (fifo_wr    != (step_fifo & in_valid & ~dropped) ||
                   word_in    != (step_parse & in_valid & ~in_end) ||
                   word_sof   != (step_parse & in_valid & ~in_end & in_sof) ||
                   word_parse != (step_parse & in_valid & ~in_end & (in_sof | f_parsing)) ||
@@ -684,6 +691,18 @@ module gw_encap #(
                   (word_parse && entry_last != (in_eof | (entry_here & (~entry_whole | entry[8] |
                                                                           f_depth == 3'd3))))))
             $error("%m: registered step strobe differs from its step-gated term");
+    end
+
+    // a frame that has stopped writing is never looked up
+    reg dropped_seen;
+
+    always @(posedge clk) begin
+        if (rst || word_sof)
+            dropped_seen <= 1'b0;
+        else if (dropped)
+            dropped_seen <= 1'b1;
+        if (!rst && handoff && (dropped || dropped_seen))
+            $error("%m: a dropped frame is handed to the lookup");
     end
 `endif
 
