@@ -103,7 +103,7 @@ full                        ``reset_n`` low or PLL lock  all                 on 
 core soft                   ``SOFT_RESET`` bit 0         core_clk            after every TX MAC is idle, held
                                                                              16 cycles
 SRAM soft                   ``SOFT_RESET`` bit 1         sram_clk            between bursts, held 4 cycles
-register soft               ``SOFT_RESET`` bit 2         reg_clk             held 8 cycles
+register soft               ``SOFT_RESET`` bit 2         reg_clk             held 7 cycles
 port soft p                 ``SOFT_RESET`` bit 8+p       rx_clk[p] and the   8 core_clk cycles, then the MAC
                                                          receive side of     waits for the next start of frame
                                                          port p

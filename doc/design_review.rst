@@ -819,7 +819,7 @@ found, all fixed in the design.
    * - X1
      - A forwarding loop brings 2,000-byte tunnel frames with inner TTL 1 to
        one core port at line rate. One copy takes 501 of a 512-word ring
-       and about 1.6 ms to read over SPI, and the next looped frame fills
+       and about 1.8 ms to read over SPI, and the next looped frame fills
        the ring again within 16.2 us of the pop. An ARP request then finds
        11 free words and is refused about 99% of the time, and the
        neighbour's ARP entry and the BFD session expire. Buckets counted in
@@ -830,7 +830,7 @@ found, all fixed in the design.
        exception part (ttl, reserved) of 256 words each. Exception copies
        are cut at 256 bytes and control copies at 1,000, with the full
        length in the descriptor, and the buckets count words against the
-       SPI's about 300,000 words a second.
+       SPI's about 280,000 words a second.
      - ``ci_puntflood``: one core port flooded at line rate by 2,000-byte
        frames of inner TTL 1 while ARP and BFD frames arrive on it. Every
        ARP and BFD frame is punted, the flood is counted, and the other

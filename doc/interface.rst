@@ -37,7 +37,7 @@ sram_clk            1      out   LVCMOS33    forwarded SRAM clock
 sram_we_n           1      out   LVCMOS33    write enable
 sram_adv_n          1      out   LVCMOS33    ADV/LD#, held low (every cycle loads)
 sram_ce_n           1      out   LVCMOS33    chip enable
-spi_sck             1      in    LVCMOS33    host port clock, mode 0, up to 10 MHz
+spi_sck             1      in    LVCMOS33    host port clock, mode 0, up to 9 MHz
 spi_cs_n            1      in    LVCMOS33    host port select
 spi_mosi            1      in    LVCMOS33    host port data in
 spi_miso            1      out   LVCMOS33    host port data out, driven only while selected
@@ -519,7 +519,7 @@ Host port
 ---------
 
 The SPI host port runs in mode 0 (data sampled on the rising SCK edge, changed
-on the falling edge), most significant bit first, at up to 10 MHz. A
+on the falling edge), most significant bit first, at up to 9 MHz. A
 transaction is one CS_N low period:
 
 ==========  ================================================================
@@ -552,14 +552,19 @@ Bit    Name                        When set
 =====  ==========================  ==============================================================
 0      arp                         ARP frames (ethertype 0x0806) to the broadcast address or the
                                    port's own MAC are punted, both sides
-1      local                       core side: outer IPv4 to ``LOCAL_IP`` with a correct header
-                                   checksum that is not the tunnel (another protocol, or in the
-                                   UDP image UDP to a port other than 6635)
+1      local                       core side: frames to the port's own MAC with outer IPv4 to
+                                   ``LOCAL_IP`` and a correct header checksum that are not the
+                                   tunnel (another protocol, or in the UDP image UDP to a port
+                                   other than 6635)
 2      ttl                         frames dropped ``ttl_expired``, both sides
 3      reserved                    frames dropped ``reserved_label``, both sides
 8      punt interrupt enable       ``host_irq_n`` is asserted while a punted frame waits
 31:9   reserved                    read as zero
 =====  ==========================  ==============================================================
+
+Classes are numbered as these bits: 0 arp, 1 local, 2 ttl, 3 reserved.
+``host_irq_n`` is asserted while ``TBL_STATUS`` bit 1 or 2 is set, or while a
+punted frame waits with ``PUNT_CONTROL.8`` set.
 
 Class membership is decided only for a frame that ends with a good status,
 when the parser drops it, and the enable bits are sampled at that moment.
@@ -568,12 +573,12 @@ never both, as well as its usual drop counter. Each context keeps at most
 the first 1,000 bytes of an arp or local frame (the control part of its
 ring) and the first 256 bytes of a ttl or reserved frame (the exception
 part). A frame is refused when its class's bucket holds fewer tokens than
-the words it needs, or its part has too little free space. It needs one
-word for its descriptor and one for each four copied bytes. Each context
-has a bucket per class that gains ``rate`` tokens every 2^17 core cycles
-(1.048576 ms) up to ``burst``. The rates of all contexts and classes, with
-the inject traffic, should stay below the roughly 300,000 words a second
-that a 10 MHz SPI port carries.
+the words it needs, or its part has too little free space. A refused frame
+takes no tokens. A frame needs one word for its descriptor and one for each
+four copied bytes. Each context has a bucket per class that gains ``rate``
+tokens every 2^17 core cycles (1.048576 ms) up to ``burst``. The rates of
+all contexts and classes, with the inject traffic, should stay below the
+roughly 280,000 words a second that the SPI port carries at 9 MHz.
 
 To read punted frames the control processor:
 
@@ -604,11 +609,14 @@ reset in the same cycle included. A command or a data write to a queued slot
 is ignored. Sent and aborted hold until the slot's
 next command.
 
-Core-domain windows and registers behind them read zero and ignore writes
-while ``STATUS`` bit 17 is low, which covers the time from a core soft-reset
-request to the end of the core reset. ``INJECT_STATUS`` and the counters
-stay readable. Addresses 0x814 to 0xFFF, 0x1400 to 0x1FFF and 0x3000 and
-above read zero and ignore writes.
+The punt and inject windows, ``PUNT_STATUS``, ``PUNT_LENGTH``, ``PUNT_POP``
+and ``INJECT_CMD`` read zero and ignore writes while ``STATUS`` bit 17 is
+low, which covers the time from a core soft-reset request to the end of the
+core reset. The configuration registers (``CONTROL``, ``TUNNEL_SRC``,
+``LOCAL_IP``, ``TUNNEL_TTL``, ``PORT_MAC``, ``PUNT_CONTROL``,
+``PUNT_BUCKET``, ``CORE_MTU``), ``INJECT_STATUS`` and the counters work
+as usual throughout. Addresses 0x814 to 0xFFF, 0x1400 to 0x1FFF and 0x3000
+and above read zero and ignore writes.
 
 Table update protocol
 ---------------------
@@ -621,11 +629,13 @@ and falls when the burst has been written (``done``) or when the command was
 discarded by a reset of the SRAM crossing (``aborted``). Writing ``TBL_CMD``
 clears ``done`` and ``aborted``. A command written while the host crossing is
 down (``STATUS`` bit 16 low) is not offered to the crossing, never sets
-``busy`` and reads ``aborted`` at once. A command whose crossing goes down
-after it was granted still completes on the SRAM bus, but its ``done`` is
-dropped, so it also ends ``aborted``. A clear writes zero to
+``busy`` and reads ``aborted`` at once. A clear writes zero to
 ``TBL_CLEAR_COUNT`` consecutive words from ``TBL_ADDR``, one word per burst,
-and lookups are interleaved between its bursts.
+and lookups are interleaved between its bursts. When the crossing goes down
+under a granted command, a write still completes on the SRAM bus and a clear
+stops after its current word. Either way the ``done`` is dropped, so the
+command ends ``aborted`` (after a register soft reset ``TBL_STATUS`` reads
+zero instead).
 
 The arbiter grants the four lookup queues in least-recently-granted order and
 the host queue last: a host burst is granted only in a cycle when no lookup

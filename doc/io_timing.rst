@@ -87,7 +87,7 @@ wire (the FIFO is prefetched during the preamble).
 SPI host port
 -------------
 
-The control processor is the SPI master in mode 0 at up to 10 MHz. SCK, CS_N
+The control processor is the SPI master in mode 0 at up to 9 MHz. SCK, CS_N
 and MOSI pass a two-flop synchronizer in reg_clk (20 ns), and the slave acts
 in the reg_clk cycle after it sees SCK high for the first time: it takes
 MOSI from the same synchronizer stage and shifts the next MISO bit out at the
@@ -97,40 +97,50 @@ released while CS_N is high.
 =====================================================  ======  =====================================================
 Figure                                                 ns      Source
 =====================================================  ======  =====================================================
-SCK period, minimum                                    100     specification, 10 MHz
-SCK high and low, minimum                              45      assumed, master duty cycle 45 to 55%
-MOSI valid from the falling SCK edge until the next    45      assumed, the master changes MOSI on the falling edge
-falling edge                                                   and holds it until the next one
+SCK period, minimum                                    111.1   specification, 9 MHz
+SCK high and low, minimum                              50      assumed, master duty cycle 45 to 55%
+MOSI valid from one falling SCK edge to the next       50      assumed, the master changes MOSI on the falling edge
+                                                               and holds it until the next one
 MISO setup needed by the master                        10      assumed
 MISO hold needed by the master                         0       assumed
 reg_clk period                                         20      clock table
 Extra reg_clk cycle when the first flop is metastable  20      design rule, counted once
+SCK input delay to the first synchronizer flop         5       assumed, slow corner; the pad, the input buffer and
+                                                               the route, to be read from the routed design
 Fabric register to MISO pad, slow corner               8       assumed; the route to the bottom bank and the output
                                                                buffer, to be read from the routed design
 Board flight, each way                                 1       assumed
 =====================================================  ======  =====================================================
 
-MOSI is sampled by the synchronizer's first flop between 0 and 20 ns after
-the rising SCK edge reaches the pin, 40 ns if that flop goes metastable.
-The master holds MOSI until its falling edge at least 45 ns after the rising
-one, so the hold margin is 45 - 40 - 2 x 1 = 3 ns at the slowest first-flop
-resolution and 23 ns without it. The setup side is the whole low half of
-SCK.
+MOSI is sampled by its first synchronizer flop on the reg_clk edge at which
+the SCK flop first sees SCK high, between 0 and 20 ns after the rising SCK
+edge reaches that flop, 40 ns if the SCK flop goes metastable. MOSI passes
+an identical pad and input buffer, but its route may be shorter than that of
+SCK, so the budget takes the MOSI input delay as anything from 0 to 5 ns
+and counts the whole SCK input delay against hold. The master holds MOSI
+until its falling edge at least 50 ns after the rising one, so the hold
+margin is 50 - 40 - 2 x 1 - 5 = 3 ns at the slowest first-flop resolution
+and 23 ns without it. The setup side is the whole low half of SCK.
 
-The next MISO bit leaves the fabric register 60 ns after the rising SCK edge
-at most (one cycle to sample, one to synchronize, one to shift), 80 ns with a
-metastable first flop. It reaches the master's pin 8 + 1 ns later, and the
-master samples it on the next rising edge, 100 ns after the last one:
+The rising SCK edge reaches the first synchronizer flop 1 + 5 ns after it
+leaves the master. The next MISO bit leaves the fabric register at most
+60 ns after that (one cycle to sample, one to synchronize, one to shift),
+80 ns with a metastable first flop. It reaches the master's pin 8 + 1 ns
+later, and the master samples it on the next rising edge, 111.1 ns after
+the last one:
 
-* MISO setup margin = 100 - 80 - 8 - 1 - 10 = 1 ns (21 ns without metastability)
-* MISO hold margin = 40 + 8 + 1 - 0 = 49 ns, since MISO changes no earlier than
-  two reg_clk cycles after the edge that samples it
+* MISO setup margin = 111.1 - 1 - 5 - 80 - 8 - 1 - 10 = 6.1 ns (26.1 ns
+  without metastability)
+* MISO hold margin = 40 - 0 = 40 ns at least, since MISO changes no earlier
+  than two reg_clk cycles after the edge that samples SCK, and every delay
+  on the way only adds to that
 
-The 10 MHz limit is met with 1 ns to spare in the worst case. A slower SCK,
-or a master that samples MISO late in the cycle, gains the difference one to
-one. A register read crosses to its unit during the dummy byte (8 SCK
-periods, 800 ns), which is far more than the register bus needs (see
-``doc/interface.rst``).
+At 10 MHz the same sums give -5 ns for MISO setup and -2 ns for MOSI hold,
+so the port is rated at 9 MHz, the highest whole megahertz at which every
+margin is positive. A slower SCK, or a master that samples MISO late in the
+cycle, adds the difference to the MISO setup margin one to one. A register
+read crosses to its unit during the dummy byte (8 SCK periods, 889 ns),
+which is far more than the register bus needs (see ``doc/interface.rst``).
 
 MDIO
 ----

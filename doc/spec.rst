@@ -531,10 +531,10 @@ frame, and the control part stays free for ARP and BFD.
 
 The rings are served round-robin over their sixteen parts, one whole frame at
 a time, by a server in the core that presents one frame to the register
-bus. With the SPI at 10 MHz one word takes 3.2 us, so a 60-byte frame takes
-about 70 us to read with its status and pop, and a full 1,000-byte copy
-about 820 us. The default buckets (8 words a millisecond each, 28 buckets in
-use) admit about 214,000 words a second in all, below the SPI's 300,000.
+bus. With the SPI at 9 MHz one word takes 3.6 us, so a 60-byte frame takes
+about 74 us to read with its status and pop, and a full 1,000-byte copy
+about 910 us. The default buckets (8 words a millisecond each, 28 buckets in
+use) admit about 214,000 words a second in all, below the SPI's 280,000.
 
 Injecting
 ~~~~~~~~~
@@ -1058,8 +1058,9 @@ Resets
 Each domain has its own reset, asserted asynchronously and released on its
 own clock. A crossing is reset on both sides together and accepts nothing
 until both sides are out of reset. While a side is down, writes to it are
-ignored and its read side shows empty, a lookup requested then ends
-``lookup_aborted`` at once, and the register bus returns zero for reads of
+ignored and its read side shows empty, and a lookup requested then ends
+``lookup_aborted`` at once. While the register bus itself is down (RESET_N,
+a PLL lock loss or a register soft reset), it returns zero for reads of
 core-domain registers and drops writes to them. An SPI transaction that
 overlaps a register reset is ignored to its end, and the first one that
 starts after the reset works.
@@ -1104,15 +1105,16 @@ starts after the reset works.
      - Kept, and so are the SRAM contents.
      - Lookups that start 5 us or more after the request.
    * - register soft reset
-     - The register domain is held for 8 reg_clk cycles: SPI slave, table
+     - The register domain is held for 7 reg_clk cycles: SPI slave, table
        staging, ``TBL_STATUS``, MDIO and ``PHY_RESET`` (which releases PHYs
        held in reset), and the register side of the register bus and the
        host crossings. Frames are not affected.
-     - A command still in the host crossing is discarded. One the arbiter
-       has started completes, but its ``done`` is lost and ``TBL_STATUS``
-       reads zero.
+     - A command still in the host crossing is discarded. A write that the
+       arbiter has started completes, and a clear stops after its current
+       word. Either way its ``done`` is lost and ``TBL_STATUS`` reads zero.
      - Core-domain configuration (``CONTROL``, ``TUNNEL_SRC``, ``LOCAL_IP``,
-       ``TUNNEL_TTL``, ``PORT_MAC``) and counters are kept.
+       ``TUNNEL_TTL``, ``PORT_MAC``, ``PUNT_CONTROL``, ``PUNT_BUCKET``,
+       ``CORE_MTU``) and counters are kept.
      - The first SPI transaction that starts after the reset, within 1 us.
    * - port soft reset p
      - The receive side and both sides of its crossing are reset for 8 core
@@ -1140,7 +1142,7 @@ transfer while the logic behind it is in reset.
      - Lost. The sequence number returns to 0.
      - Both slots idle, their data lost.
      - Counters cleared, ``PUNT_CONTROL`` and ``CORE_MTU`` zero,
-       ``PUNT_BUCKET`` to 0x00080100.
+       ``PUNT_BUCKET`` to 0x00080100. Buckets start full.
    * - core soft reset
      - Every ring is emptied and its admitted frames not yet popped are
        counted ``punt_flushed``. The windows read zero from the request to
@@ -1209,7 +1211,7 @@ Limitations
 
 * The gateway answers no ARP or ICMP itself and sends no TTL-expired
   reply. It punts such frames to the control processor, which answers
-  through an inject slot. The SPI port limits that path to about 300,000
+  through an inject slot. The SPI port limits that path to about 280,000
   words a second in all, and each copy is cut at 1,000 or 256 bytes.
 * A frame dropped after its lookup (``label_invalid``, ``nh_invalid``,
   ``wrong_side``, ``pop_empty``) is not punted, and neither is a frame that

@@ -428,7 +428,7 @@ module gw_core_regs (
     // Short counts. Index 8p+k is port counter k, 64+8c+k punt counter k
     // (k below 3) and 128+16c+k context counter k. The scan skips the other
     // punt indices, so it takes 216 cycles a round. Two host reads at most
-    // fall in one round (8 SCK apart at 10 MHz), and each can stall the scan
+    // fall in one round (8 SCK apart, 800 ns even at 10 MHz), and each can stall the scan
     // four cycles, so every counter is visited within 226 cycles. A port
     // counts at most one receive status per two cycles and a context one
     // event per four (a frame is at least two receive entries, popped on

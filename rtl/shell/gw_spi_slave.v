@@ -1,10 +1,10 @@
 // SPI host port, mode 0, oversampled in reg_clk.
 // SCK, CS_N and MOSI pass a two-flop synchronizer and we act on the rising
 // SCK edge only: MOSI is sampled there and the next MISO bit is shifted out
-// right after it, so MISO settles well before the following rising edge even
-// at 10 MHz. A read word is fetched one word ahead, the first one during the
-// dummy byte. After a reset the port waits for CS_N high, so a transaction
-// that overlaps a reset is ignored to its end.
+// right after it, three reg_clk cycles after the edge (four if the first flop
+// goes metastable). A read word is fetched one word ahead, the first one
+// during the dummy byte. After a reset the port waits for CS_N high, so a
+// transaction that overlaps a reset is ignored to its end.
 module gw_spi_slave (
     input             clk,
     input             rst,

@@ -793,8 +793,8 @@ module tb_lag;
 
     // A clear of 64 unused labels and a four-word write of an unused next
     // hop take turns all through the main phase. Command starts are at least
-    // one TBL_CMD write on the 10 MHz SPI port apart (5.6 us), the fastest a
-    // control processor can go. Each write is held back until it can be
+    // one TBL_CMD write on the SPI port at 10 MHz apart (5.6 us), faster than
+    // a control processor can go at the rated 9 MHz. Each write is held back until it can be
     // granted just before the reads that meet a victim become eligible.
     function automatic void host_next();
         host_t h;

@@ -294,8 +294,11 @@ Release 1.0 is commit `21b5394`, recorded in
   `doc/io_timing.rst` close on assumed data-sheet figures for the SRAM, the
   PHYs, the control processor, the ECP5 I/O registers and the board. No
   real part is named. On those figures the RGMII receive window has 0.38 ns
-  on each side, RGMII transmit 0.2 ns, and the SPI MISO setup at 10 MHz 1 ns
-  in the worst case (a metastable first synchronizer flop).
+  on each side, RGMII transmit 0.2 ns, and the SPI port at its rated 9 MHz
+  6.1 ns of MISO setup and 3 ns of MOSI hold in the worst case (a
+  metastable first synchronizer flop and 5 ns of SCK input delay). The
+  testbench runs SCK at 10 MHz, above the rating, which tests the slave's
+  logic with zero board delay and is no timing claim.
 - **Hold has no figure.** nextpnr 0.11.1 prints hold only for a violation,
   and its report file has no hold slack. `scripts/timing_summary.py` parses
   the violation lines and fails on an unparsed or missing section (its
