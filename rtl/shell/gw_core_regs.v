@@ -309,11 +309,42 @@ module gw_core_regs (
     wire        command_slot   = bus_write_data[0];
     wire [2:0]  command_port   = bus_write_data[6:4];
     wire [10:0] command_length = bus_write_data[26:16];
-    wire        command_bad    = command_length < 11'd60 || command_length > 11'd2000 ||
-                                 port_rst[command_port];
-    wire        command_go     = write_go & punt_space & (word[2:0] == 3'd3) & core_up &
-                                 (slot_state[2*command_slot +: 2] != QUEUED);
-    wire        data_write     = write_go & inject_space & core_up & (slot_state[2*word[9] +: 2] != QUEUED);
+
+    // The decodes of a slot write are taken with the request, while address
+    // and data already hold, so that write_go meets only the slot state. The
+    // port reset is thus sampled one cycle before the write takes effect.
+    reg         command_space;
+    reg         inject_space_seen;
+    reg         length_bad;
+    reg         port_down;
+
+    always @(posedge clk)
+        if (new_request) begin
+            command_space     <= punt_space & (word[2:0] == 3'd3);
+            inject_space_seen <= inject_space;
+            length_bad        <= command_length < 11'd60 || command_length > 11'd2000;
+            port_down         <= port_rst[command_port];
+        end
+
+    wire        command_bad    = length_bad | port_down;
+
+    wire        command_go     = write_go & command_space & core_up & (slot_state[2*command_slot +: 2] != QUEUED);
+    wire        data_write     = write_go & inject_space_seen & core_up & (slot_state[2*word[9] +: 2] != QUEUED);
+
+`ifdef SIM
+    // checked from the first reset on, since flops start random
+    reg decode_check;
+    initial decode_check = 1'b0;
+
+    always @(posedge clk or posedge bus_rst)
+        if (bus_rst) decode_check <= 1'b1;
+
+    always @(posedge clk)
+        if (decode_check && !bus_rst && write_go &&
+            (command_space != (punt_space & (word[2:0] == 3'd3)) || inject_space_seen != inject_space ||
+             length_bad != (command_length < 11'd60 || command_length > 11'd2000)))
+            $error("%m: slot write decode differs from the held address and data");
+`endif
 
     always @(posedge clk)
         if (full_rst) begin
