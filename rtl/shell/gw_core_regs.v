@@ -181,6 +181,14 @@ module gw_core_regs (
         endcase
     end
 
+    // The read multiplexer is registered every cycle. The address holds for
+    // cycles before the request is seen, so at the request this flop holds
+    // the addressed register as it stood one cycle earlier.
+    reg [31:0] config_read;
+
+    always @(posedge clk)
+        config_read <= config_data;
+
     // punt presentation
     // A pop holds frame_waits low until punt_valid has been seen low. The core
     // lowers punt_valid in the cycle after the pop for at least two cycles, so
@@ -344,6 +352,13 @@ module gw_core_regs (
             (command_space != (punt_space & (word[2:0] == 3'd3)) || inject_space_seen != inject_space ||
              length_bad != (command_length < 11'd60 || command_length > 11'd2000)))
             $error("%m: slot write decode differs from the held address and data");
+
+    // STATUS follows the core and the clocks in any cycle, the rest only
+    // writes, and no write falls in the cycle before a request
+    always @(posedge clk)
+        if (decode_check && !bus_rst && new_request && config_space && word[7:0] != 8'h04 &&
+            config_read != config_data)
+            $error("%m: registered read data differs from the held address");
 `endif
 
     always @(posedge clk)
@@ -735,7 +750,7 @@ module gw_core_regs (
         if (new_request) begin
             host_index    <= word[7:0];
             bus_read_data <= bus_write    ? 32'd0 :
-                             config_space ? config_data :
+                             config_space ? config_read :
                              punt_space   ? punt_register_data : 32'd0;
         end else if (valid5 & host5 & host_in_flight) begin
             bus_read_data <= total5;
