@@ -159,6 +159,8 @@ MDC period and high, low time, minimum                 400,    IEEE 802.3, claus
 MDIO setup and hold at the PHY, minimum                10, 10  IEEE 802.3, clause 22.3.4
 MDIO valid from the PHY after the rising MDC edge      0-300   IEEE 802.3, clause 22.3.4
 MDC and MDIO register to pad, either order             0-8     assumed, both from fabric registers in reg_clk
+MDIO input delay to the first synchronizer flop        5       assumed, as the SCK input delay of the SPI port
+Board flight, each way                                 1       assumed
 =====================================================  ======  =====================================================
 
 Writes: MDIO changes with the falling MDC edge and stays for a whole MDC
@@ -168,8 +170,10 @@ hold around the rising edge.
 Reads: the master takes the bit in the reg_clk cycle in which it raises MDC,
 through a two-flop synchronizer, so it sees the pin as it was 40 to 60 ns
 before that rising edge. The PHY drove that bit after the previous rising
-edge, at most 300 ns into the 400 ns period, so the sample comes at least
-400 - 60 - 300 - 8 = 32 ns after the data is valid. During the turnaround
+edge, at most 300 ns into the 400 ns period. With MDC one flight out and
+the bit one flight back and through its input path, the sample comes at
+least 400 - 60 - 300 - 8 - 2 x 1 - 5 = 25 ns after the data is valid at the
+first flop. During the turnaround
 the master releases MDIO a whole MDC period before the PHY drives it.
 
 Static pins

@@ -75,9 +75,8 @@ fails on any multiplier or other DSP cell, packs both images for the device,
 checks that every RGMII and SRAM pin register sits in its I/O cell, and
 checks that every planted fault of `tests/planted/faults.tsv` is caught. It
 closes with one `N passed, N failed` line. On the build machine it took
-about 16 minutes from a clean clone with an empty HOME (282 checks, 0
-failed, commit `1004702`), and 24 minutes for `8c0e32a` with place and
-route running beside it (282 checks, 0 failed).
+20 minutes from a clean clone of `ed1ae04` with an empty HOME (286
+checks, 0 failed).
 
 | Target | What it does |
 |---|---|
@@ -97,57 +96,79 @@ content of its inputs changes, whatever their dates.
 
 ## Status
 
-The figures below come from the `make full` run of `b0c86ae` from a clean
+The figures below come from the `make full` run of `ed1ae04` from a clean
 checkout with an empty build folder and HOME
-(`runs/2026-12-23_release_1_4_rerun.md`), the release 1.4 run. It exited 2
-on one step, the too-weak check of the long lookup-lag runs (known issues);
+(`runs/2026-12-24_release_1_5.md`), the release 1.5 run. It exited 2 on
+one step, the too-weak check of the long lookup-lag runs (known issues);
 every other check passed, and both images meet every clock on all four
-seeds. The commits after it change only the records. The Run column names
-the commit or the CI run of each figure; `1004702` is the first release 1.4
-run (`runs/2026-12-23_release_1_4.md`).
+seeds. The commits after it change only documents and records. The Run
+column names the commit or the CI run of each figure; `b0c86ae` is the
+release 1.4 run (`runs/2026-12-23_release_1_4_rerun.md`) and `1004702` the
+first release 1.4 run.
 
 | Target | Status | Run |
 |---|---|---|
-| Both images synthesize and pack, pin registers in I/O cells | met | `b0c86ae`, CI |
-| Clock constraints, PLL outputs and synthesis settings equal the clock table | met | `b0c86ae`, CI |
-| No multiplier or other DSP cell in either image | met, 0 in both | `b0c86ae` (`make dsp`), CI |
-| All clocks met, hold included, on the committed seed and at least one other | met on all eight runs; committed seeds 161.0 (GRE) and 151.7 MHz (UDP) on core_clk, sram_clk at least 164.1 MHz, reg_clk 144.3 MHz, rx_clk 158.2 MHz; no hold violation | `b0c86ae` |
-| Worst core_clk of either image no lower than release 1.3's 140.4 MHz | met: 147.8 MHz (GRE seed 4); GRE 147.8 to 161.0, UDP 149.2 to 156.3 MHz. Missed at `1004702` (111.9 MHz) | `b0c86ae` |
-| Shell cells are exactly those of the shell netlist, each inside its own region | met on all eight routed runs, the frame-buffer RAMs inside their windows | `b0c86ae` |
-| Every clock crossing within its bound after routing, the punt interrupt included | met | `b0c86ae` |
-| Shell cells identical in both routed images | met, 0 of 27,624 differ | `b0c86ae` |
-| Every pipeline reads only its own configuration copies | met on the synthesized images and all eight routed runs, the punt enables, buckets and MTU included | `b0c86ae`, CI |
-| Bitstreams pack | met for seed 1 of both images | `b0c86ae` |
-| Every unit and assembly a third faster than its clock out of context | met, 27 of 27 figures; the SRAM subsystem on sram_clk at 228.4 MHz against 200 | `b0c86ae` (`make ooc`) |
-| Equal-cost groups grow the lookup unit by less than a tenth | met | `b0c86ae` (`make group-cost`) |
-| Top-level testbench, 28 cases per image, with the lookup watch | met, 56 of 56 | `b0c86ae`, CI of `b0c86ae` |
-| Punt path: every class on both sides read over SPI and compared with its descriptor, the flood of X1, the resets of X2, the interrupt of X3, the bad frames of X4 | met | `ci_punt`, `ci_puntflood`, `ci_puntreset`, CI of `1004702` and `b0c86ae` |
-| Inject path: 60 and 2,000-byte frames on every port at line rate, checked at the pins; core MTU at its limit | met | `ci_inject`, `ci_mtu`, CI of `1004702` and `b0c86ae` |
-| Forwarding unchanged with every punt class enabled and punt frames mixed into line-rate traffic | met: rates, drops only by policy and counted, latency within 1,501 ns | `b0c86ae` (`long_ratepunt64`, `long_ratepuntmixed`) |
+| Both images synthesize and pack, pin registers in I/O cells | met | `ed1ae04`, CI |
+| Clock constraints, PLL outputs and synthesis settings equal the clock table | met | `ed1ae04`, CI |
+| No multiplier or other DSP cell in either image | met, 0 in both | `ed1ae04` (`make dsp`), CI |
+| All clocks met, hold included, on the committed seed and at least one other | met on all eight runs; committed seeds 146.4 (GRE) and 141.9 MHz (UDP) on core_clk, sram_clk at least 167.7 MHz, reg_clk 151.5 MHz, rx_clk 173.5 MHz; no hold violation | `ed1ae04` |
+| Worst core_clk of either image no lower than release 1.3's 140.4 MHz | met: 141.9 MHz (UDP seed 1); GRE 144.8 to 163.6, UDP 141.9 to 153.3 MHz. Missed at `a18c35b` (138.8 MHz) and `70c2b77` (139.8 MHz) | `ed1ae04` |
+| Shell cells are exactly those of the shell netlist, each inside its own region | met on all eight routed runs, the frame-buffer RAMs inside their windows | `ed1ae04` |
+| Every clock crossing within its bound after routing, the punt interrupt included | met | `ed1ae04` |
+| Shell cells identical in both routed images | met, 0 of 27,807 differ | `ed1ae04` |
+| Every pipeline reads only its own configuration copies | met on the synthesized images and all eight routed runs, the punt enables, buckets and MTU included | `ed1ae04`, CI |
+| Bitstreams pack | met for seed 1 of both images | `ed1ae04` |
+| Every unit and assembly a third faster than its clock out of context | met, 27 of 27 figures; the SRAM subsystem on sram_clk at 202.7 MHz against 200, the smallest margin | `ed1ae04` (`make ooc`) |
+| Equal-cost groups grow the lookup unit by less than a tenth | met | `ed1ae04` (`make group-cost`) |
+| Top-level testbench, 29 cases per image, with the lookup watch | met, 58 of 58 | `ed1ae04`, CI of `ed1ae04` |
+| Punt path: every class on both sides read over SPI and compared with its descriptor, the flood of X1, the resets of X2, the interrupt of X3, the bad frames of X4 | met | `ci_punt`, `ci_puntflood`, `ci_puntreset`, `ed1ae04`, CI of `ed1ae04` |
+| Inject path: 60 and 2,000-byte frames on every port at line rate, checked at the pins; core MTU at its limit | met | `ci_inject`, `ci_mtu`, `ed1ae04`, CI of `ed1ae04` |
+| A frame dropped before its lookup, of any length, leaves its context working (I13) | met: 2,100-byte frames for every early reason on both sides count oversize and `rx_bad`, and the good frame behind each leaves; fails at `8e35585` | `ci_longdrop`, `ed1ae04`, CI of `ed1ae04` |
+| Forwarding unchanged with every punt class enabled and punt frames mixed into line-rate traffic | met: rates, drops only by policy and counted, latency within 1,501 ns | `ed1ae04` (`long_ratepunt64`, `long_ratepuntmixed`) |
 | No received frame lost uncounted behind a stalled core or at a reset release | met | `make unit-rx-overflow` (fails on the release 1.3 receive side), CI |
-| Lookup stage times and the proof's read environment, stage order (A7) and response space (A8) included, asserted in every lag and top-level run | met; each rule fails on its bad input | `b0c86ae`, CI (`unit-watch-selftest`) |
-| Worst read wait at the arbiter proven per read kind | met: 54 SRAM cycles for a label read and 39 for a next-hop read with the pipelines' stage order, 63 and 62 in the wider environment; each figure one lower rejected; both reached by a simulation of the harness | `b0c86ae` (`make formal`), `runs/2026-12-22_read_wait_pipelines.md` |
+| Lookup stage times and the proof's read environment, stage order (A7) and response space (A8) included, asserted in every lag and top-level run | met; each rule fails on its bad input | `ed1ae04`, CI (`unit-watch-selftest`) |
+| Worst read wait at the arbiter proven per read kind | met: 54 SRAM cycles for a label read and 39 for a next-hop read with the pipelines' stage order, 63 and 62 in the wider environment; each figure one lower rejected; both reached by a simulation of the harness | `ed1ae04` (`make formal`), `runs/2026-12-22_read_wait_pipelines.md` |
 | Every reset raised through SPI or the pin, with an access in the first cycle after it | met | `ci_resetsync`, `ci_puntreset` |
-| Line rate on all eight ports in both directions: 64, 1,518 and 2,004 bytes, mixed sizes, pops, four-entry stacks, groups, fan-in | met | `b0c86ae` (`long_rate*`, `long_fanin*`) |
-| Added latency at most 2 us with the egress idle, for any run of lookups | met by derivation on the proven read waits: 1.501 us, 1.695 us behind a looked-up runt; measured at most 1,162 ns in the lag testbench and 1,000 ns in `long_contention` (992 ns at `1004702`, before the slot counter ran free) | `doc/spec.rst` (Latency), `b0c86ae` |
+| Line rate on all eight ports in both directions: 64, 1,518 and 2,004 bytes, mixed sizes, pops, four-entry stacks, groups, fan-in | met | `ed1ae04` (`long_rate*`, `long_fanin*`) |
+| Added latency at most 2 us with the egress idle, for any run of lookups | met by derivation on the proven read waits: 1.501 us, 1.695 us behind a looked-up runt; measured at most 1,162 ns in the lag testbench and 1,000 ns in `long_contention` | `doc/spec.rst` (Latency), `ed1ae04` |
 | Latency at most 1.9 us (design target) | met by derivation for every frame, 1.695 us behind a looked-up runt | `doc/spec.rst` (Latency) |
-| Pipeline-level lag testbench reaches the proven read waits | not met, third attempt: 29 and 20 cycles against 39 and 54; the 8 long runs of the main pattern and `worst` fail the too-weak check, with the same figures in every run since `1004702` | `1004702`, `b0c86ae` |
-| Long testbench cases | met, 42 of 42 | `b0c86ae` |
-| Line coverage of the RTL at least 90% per image | met, 98.2% GRE, 98.1% UDP, 98.6% together, of 2,699 lines | `b0c86ae` |
-| Netlist smoke test of both images and the four-state run | pass | `b0c86ae` |
-| Update-protocol models | pass, broken configurations fail as they must | `b0c86ae` |
-| Planted faults caught | all 11 active rows caught, P11 (punt class decision) and P12 (`PUNT_POP` sequence compare) new | CI of `1004702`, CI of `b0c86ae` |
+| Pipeline-level lag testbench reaches the proven read waits | not met, third attempt: 29 and 20 cycles against 39 and 54; the 8 long runs of the main pattern and `worst` fail the too-weak check, with the same figures in every run since `1004702` | `1004702`, `b0c86ae`, `ed1ae04` |
+| Long testbench cases | met, 42 of 42 | `ed1ae04` |
+| Line coverage of the RTL at least 90% per image | met, 98.2% GRE, 98.2% UDP, 98.6% together, of 2,721 lines | `ed1ae04` |
+| Netlist smoke test of both images and the four-state run | pass | `ed1ae04` |
+| Update-protocol models | pass, broken configurations fail as they must | `ed1ae04` |
+| Planted faults caught | all 11 active rows caught | CI of `ed1ae04` |
 | Interface timing budgets | written, on assumed figures | `doc/sram_timing.rst`, `doc/io_timing.rst` |
 
-The packed GRE image uses 44,630 TRELLIS_COMB (LUTs and carry halves),
-31,495 flops and 83 block RAMs, the UDP image 44,431, 31,167 and 83, the
-same on every seed, since packing comes before placement (`b0c86ae`),
+The packed GRE image uses 44,798 TRELLIS_COMB (LUTs and carry halves),
+31,523 flops and 83 block RAMs, the UDP image 44,641, 31,195 and 83, the
+same on every seed, since packing comes before placement (`ed1ae04`),
 against 35,807 and 73 in release 1.3.
 The requirements estimate 50,000 LUTs and 136 block RAMs per image, and the
 architecture about 2,500 LUTs for the exception path. These are estimates,
 and the design is neither padded nor cut toward them. The receive and
 transmit FIFOs, the lookup queues and the SRAM queues are small and sit in
 distributed RAM rather than block RAM.
+
+## Release 1.5
+
+Release 1.5 is commit `ed1ae04` and the records after it
+(`runs/2026-12-24_release_1_5.md`). A frame that the parser drops before
+its lookup now writes no word to the delay FIFO after its parse, so a
+dropped frame of any length counts oversize and `rx_bad` and the frames
+behind it are handled as usual (review row I13, `ci_longdrop`). Before,
+such a frame of 2,004 bytes or more on an MPLS port, or of about 2,048 on a
+core port, stopped its context until a core soft reset. The register unit of the shell
+takes the inject slot write decodes with the request and registers its
+configuration read multiplexer, which cut the worst core_clk paths of the
+first two runs of this release. The documents correct the register soft
+reset (7 cycles, a clear stops after its current word), rate the SPI host
+port at 9 MHz on a budget that now counts both board flights and the SCK
+input delay, and name the sources of `host_irq_n`, the registers that read
+zero during a core soft reset, the punt class numbers and the buckets after
+RESET_N. The new layout keeps the whole placement flow of release 1.4: the
+shell regions and lock, the frame-buffer RAM windows and region repair,
+which moved cells on seven of the eight runs.
 
 ## Release 1.4
 
@@ -277,14 +298,17 @@ Release 1.0 is commit `21b5394`, recorded in
 - **Core-clock closure rests on hand-placed RAM windows.** Both images
   meet 140.4 MHz on all four seeds only since the frame-buffer block RAMs
   are held in windows chosen from earlier placements and the UDP image uses
-  the static placer (`runs/2026-12-23_release_1_4_rerun.md`). Without the
+  the static placer (`runs/2026-12-23_release_1_4_rerun.md`). The margin
+  is small: in the release 1.5 run the worst seed closed at 141.9 MHz, and
+  the two runs before it each had one or two seeds at 138.8 to 139.8 MHz
+  (`runs/2026-12-24_release_1_5.md`). Without the
   windows the static placer once spread five groups over 47 to 79 columns
   and the placement did not route, and the analytic placer left the UDP
   image at 126.5 MHz. Region repair has to swap one or two frame-buffer
-  RAMs back into their windows on most seeds, because the other block RAMs
-  of the core (delay lines, punt rings, inject slots) have no region. A
-  netlist change that moves the groups may need new windows; no run has
-  tried other windows.
+  RAMs back into their windows on most seeds (six of eight in the release
+  1.5 run), because the other block RAMs of the core (delay lines, punt
+  rings, inject slots) have no region. A netlist change that moves the
+  groups may need new windows; no run has tried other windows.
 - **The quiesce copy's delay is covered by a count, not an assertion.**
   Each egress port reads quiesce one cycle late (`f2ae06d`), and the reset
   controller waits nine cycles instead of eight before it trusts an idle
@@ -299,6 +323,19 @@ Release 1.0 is commit `21b5394`, recorded in
   metastable first synchronizer flop and 5 ns of SCK input delay). The
   testbench runs SCK at 10 MHz, above the rating, which tests the slave's
   logic with zero board delay and is no timing claim.
+- **The long-drop case sends one frame length.** `ci_longdrop` drops
+  2,100-byte frames for every early reason on both sides. The lengths at
+  which a context used to stop (2,004 bytes on an MPLS port, 2,041 to 2,048
+  on a core port) are not sent, and no case sends a dropped frame longer
+  than 2,100 bytes. The SIM assertions that a dropped frame is never looked
+  up and that a frame start never meets a pending FIFO write run in every
+  case.
+- **Host eligibility at the arbiter is one cycle old.** The SRAM arbiter
+  registers the host queue's eligibility, so in the cycle after the host
+  crossing falls it can still grant the command at the queue head, and the
+  sentence that a command still in the crossing is discarded holds from the
+  second cycle. This was found by reading the arbiter. No test aims a
+  register or SRAM soft reset at that cycle.
 - **Hold has no figure.** nextpnr 0.11.1 prints hold only for a violation,
   and its report file has no hold slack. `scripts/timing_summary.py` parses
   the violation lines and fails on an unparsed or missing section (its
@@ -380,5 +417,8 @@ Release 1.0 is commit `21b5394`, recorded in
   model's unit test tells them apart.
 - **Out-of-context coverage.** `make ooc` runs one seed a unit, does not
   time paths from input ports and does not place the shell as a whole.
+  The SRAM subsystem met its 200 MHz target at 202.7 MHz in the release
+  1.5 run, against 228.4 MHz in release 1.4, with its own RTL unchanged;
+  the cause of the drop was not looked into.
 - **The host unit is larger than its estimate** (about 4,800 LUTs against
   2,500), mostly the 192 counters.
